@@ -1,0 +1,42 @@
+# ---------------------------------------------------------------
+# tools.mk  Synthesis, layout, simulation and proof commands
+# ---------------------------------------------------------------
+
+THREADS ?= 3
+
+# ----- synthesis -----------------------------------------------
+
+# $(SYNTH) top=NAME out=DIR files=LIST sdc=FILE platform=DIR [resets=a,b]
+#          [blackbox=MODULE] [blackbox_lib=FILE]
+# High effort also builds at medium effort and keeps the better netlist.
+# On an early partition RTL it cut the miss from 161 to 111 ps, in 80 s.
+SYNTH_EFFORT  ?= high
+SYNTH          = gatesyn tools/synth.tcl threads=$(THREADS) effort=$(SYNTH_EFFORT)
+SYNTH_INPUTS   = tools/synth.tcl
+
+# A constraint that failed or matched nothing, flops that no clock reaches
+# and ports without a delay fail the stage, because the netlist was then
+# built for other timing than the constraints state.
+synth_log_check = if grep -E '\[SDC-00[236]\]' $(1); then echo "$(1): constraints not applied as written"; exit 1; fi
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+
+# ----- place and route -----------------------------------------
+
+# $(PNR_RUN) SCRIPT.tcl, with the script's settings in the environment
+PNR            = laypnr
+PNR_RUN        = $(PNR) -no_init -exit
+PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
+
+# ----- simulation ----------------------------------------------
+
+# $(SIM) -f FILES.f --top BENCH --seed N [+plusargs]
+SIM            = poppy sim --threads $(THREADS)
+SIM_VERSION   := $(shell poppy --version 2>/dev/null)
+
+# ----- equivalence ---------------------------------------------
+
+# $(EQUIV) top=NAME netlist=FILE files=LIST stages=DIR work=DIR platform=DIR
+#          [clocks=a,b] [hold=port:value] [remove=port] [ignore=pattern]
+EQUIV          = tools/equiv.sh threads=$(THREADS)
+EQUIV_INPUTS   = tools/equiv.sh
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
