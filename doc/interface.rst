@@ -96,8 +96,10 @@ coreN_rsp_last      out   1      Last beat of the response
 
 ReadShared and ReadUnique responses have four data beats in address order.
 CleanUnique, WriteBack and Evict responses have one beat, with ``last`` high
-and the data zero. The ID, error, state and ack fields are the same on every
-beat of a response. Responses to different requests may return in any order,
+and the data zero. The ID, state and ack fields are the same on every beat of
+a response. ``rsp_err`` rises on the first beat that holds a word that could
+not be corrected and stays high to the last beat, so a core takes the whole
+line as failed when ``rsp_err`` is high on any beat. Responses to different requests may return in any order,
 but the beats of one response are never interleaved with another's on the
 same port.
 
@@ -389,10 +391,11 @@ records ERR_INFO and ERR_ADDR and raises ``err_irq``. ERR_INFO[2:0] is 1 for
 data, 3 for a tag entry and 5 for a filter entry, and ERR_INFO[8] is set when
 no core request received the data (an eviction or a walker writeback). Such
 data is still written to memory. A core that reads a line with an
-uncorrectable data error gets ``rsp_err`` on every beat. A tag entry with an
+uncorrectable data error gets ``rsp_err`` from the failing beat to the last. A tag entry with an
 uncorrectable error is rewritten as invalid and the lookup is retried. A
 filter entry with an uncorrectable error is taken as held by every core with
-no owner, so that every core is snooped. Counters saturate. Writing 1 to
+no owner, so that every core but the requester is snooped, and is rewritten
+that way, so that the error is logged once. Counters saturate. Writing 1 to
 ERR_STATUS[0] clears it and ``err_irq``. The log registers keep the last
 uncorrectable error.
 

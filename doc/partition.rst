@@ -26,7 +26,7 @@ Link        Direction Purpose                                  Credits
 up          in        request and snoop-response flits         4 a core, 4 SR
 dn          out       response beats                           8 beats
 mem_rd      out       memory reads (one a miss)                2
-mem_wr      out       line writes to the writeback buffer      4 lines
+mem_wr      out       line writes to the writeback buffer      4 beats
 fill        in        memory read data, four beats a read      none
 flt         out       filter queries and updates               2
 fltr        in        filter query results                     none
@@ -72,7 +72,7 @@ mem_wr_valid           out   1      Write beat valid
 mem_wr_addr            out   26     Line address [31:6], same on all four beats
 mem_wr_data            out   128    Data beat
 mem_wr_last            out   1      Last beat
-mem_wr_credit          in    1      One pulse a freed line (after its B response)
+mem_wr_credit          in    1      One pulse a write beat taken by the buffer
 fill_valid             in    1      Fill beat valid
 fill_entry             in    4      Tracker entry
 fill_data              in    128    Data beat, in address order
@@ -88,6 +88,7 @@ flt_entry              out   4      Tracker entry, returned with the result
 flt_presence           out   4      Update: holders
 flt_owner              out   2      Update: owner
 flt_owner_valid        out   1      Update: owner valid
+flt_credit             in    1      One pulse a filter request taken
 fltr_valid             in    1      Query result
 fltr_entry             in    4      Tracker entry
 fltr_presence          in    4      Holders before the query
@@ -132,4 +133,9 @@ scan_out               out   4      Scan chain outputs, low in the RTL
   line. An entry with an uncorrectable error is reported as held by all four
   cores, with no owner, and ``fltr_err`` set.
 * The hub holds a memory read of a line in the writeback buffer until that
-  line's B response, and returns a write credit after the B response.
+  line's B response. A bank's write beats wait in a staging buffer of four
+  beats until a line of the writeback buffer is free, and each beat's credit
+  returns when it leaves the staging buffer. The beats of one line are sent in
+  order and never interleaved with another line's.
+* A filter query whose stored tag differs from the query's tag is taken as an
+  entry with no holders.

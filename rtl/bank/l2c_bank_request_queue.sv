@@ -1,0 +1,105 @@
+// ---------------------------------------------------------------
+// l2c_bank_request_queue.sv  Request flit queue of one core
+// ---------------------------------------------------------------
+
+module l2c_bank_request_queue (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic           push,
+  input  logic [2:0]     push_op,
+  input  logic [3:0]     push_id,
+  input  logic [31:8]    push_addr,
+  input  logic [127:0]   push_data,
+  input  logic           push_last,
+  input  logic           pop,
+  input  logic           hold,
+  output logic           head_valid,
+  output logic [2:0]     head_op,
+  output logic [3:0]     head_id,
+  output logic [31:8]    head_addr,
+  output logic [127:0]   head_data,
+  output logic           credit
+);
+
+  localparam int DEPTH = 4;
+
+  logic [2:0]   slot_op   [DEPTH];
+  logic [3:0]   slot_id   [DEPTH];
+  logic [31:8]  slot_addr [DEPTH];
+  logic [127:0] slot_data [DEPTH];
+  logic         slot_last [DEPTH];
+
+  logic [1:0] write_pointer;
+  logic [1:0] read_pointer;
+  logic [2:0] count;
+  logic       held;
+
+  // flit storage
+  always_ff @(posedge clk) begin
+    if (push) begin
+      slot_data[write_pointer] <= push_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        slot_op[slot]   <= '0;
+        slot_id[slot]   <= '0;
+        slot_addr[slot] <= '0;
+        slot_last[slot] <= 1'b0;
+      end
+    end else if (push) begin
+      slot_op[write_pointer]   <= push_op;
+      slot_id[write_pointer]   <= push_id;
+      slot_addr[write_pointer] <= push_addr;
+      slot_last[write_pointer] <= push_last;
+    end
+  end
+
+  // pointers and count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (push) begin
+        write_pointer <= write_pointer + 2'd1;
+      end
+      if (pop) begin
+        read_pointer <= read_pointer + 2'd1;
+      end
+      count <= count + {2'b0, push} - {2'b0, pop};
+    end
+  end
+
+  // A held head belongs to a lookup until its last flit leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else if (pop && slot_last[read_pointer]) begin
+      held <= 1'b0;
+    end else if (hold) begin
+      held <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit <= 1'b0;
+    end else begin
+      credit <= pop;
+    end
+  end
+
+  // head request
+  assign head_op   = slot_op[read_pointer];
+  assign head_id   = slot_id[read_pointer];
+  assign head_addr = slot_addr[read_pointer];
+  assign head_data = slot_data[read_pointer];
+
+  // A write-back is complete once all four of its flits are queued.
+  assign head_valid = (count != 3'd0) && !held && (slot_last[read_pointer] || (count == 3'd4));
+
+endmodule
