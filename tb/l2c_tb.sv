@@ -1,0 +1,1438 @@
+// ---------------------------------------------------------------
+// l2c_tb.sv  Self-checking top-level testbench of Sousse-L2C
+// ---------------------------------------------------------------
+
+// Review row R10 belongs to the ECO revision and is not in this revision's bench.
+
+module l2c_tb;
+
+  import l2c_tb_model_pkg::*;
+  import l2c_tb_control_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  typedef l2c_tb_model   model;
+  typedef l2c_tb_control control;
+
+  localparam logic [2:0] OP_READ_SHARED  = 3'd0;
+  localparam logic [2:0] OP_READ_UNIQUE  = 3'd1;
+  localparam logic [2:0] OP_WRITE_BACK   = 3'd3;
+  localparam logic [2:0] OP_EVICT        = 3'd4;
+
+  localparam logic [11:0] REG_ID           = 12'h000;
+  localparam logic [11:0] REG_WAY_MASK     = 12'h010;
+  localparam logic [11:0] REG_RANGE0_BASE  = 12'h020;
+  localparam logic [11:0] REG_RANGE0_LIMIT = 12'h024;
+  localparam logic [11:0] REG_RANGE1_BASE  = 12'h028;
+  localparam logic [11:0] REG_RANGE1_LIMIT = 12'h02C;
+  localparam logic [11:0] REG_WALK_STATUS  = 12'h040;
+  localparam logic [11:0] REG_ERR_STATUS   = 12'h050;
+  localparam logic [11:0] REG_ERR_COUNT    = 12'h054;
+  localparam logic [11:0] REG_ERR_INFO     = 12'h058;
+  localparam logic [11:0] REG_ERR_ADDR     = 12'h05C;
+  localparam logic [11:0] REG_ERR_INJECT   = 12'h060;
+
+  // way masks, core 3 in the top byte
+  localparam logic [31:0] MASKS_RESET  = 32'hC030_0C03;
+  localparam logic [31:0] MASKS_SHARED = 32'h0804_0201;
+  localparam logic [31:0] MASKS_WIDE   = 32'h3008_0403;
+  localparam logic [31:0] MASKS_MIXED  = 32'h0201_2010;
+
+  // address regions by tag
+  localparam int PRIVATE_TAG = 'h100;
+  localparam int SHARED_TAG  = 'h200;
+  localparam int SHARED_LAST = 'h2FF;
+  localparam int SPARE_TAG   = 'h300;
+
+  localparam int HIT_LATENCY_LIMIT = 11;
+  localparam real BEATS_GOAL = 3.8;
+
+  // ===========================================================
+  // Clocks and resets
+  // ===========================================================
+
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+  real  period_ns;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.176;
+    end
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // pclk starts at an odd offset, so its edges drift against clk
+  initial begin
+    pclk = 1'b0;
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ===========================================================
+  // Design under test
+  // ===========================================================
+
+  logic           req_valid [4];
+  logic           req_ready [4];
+  logic [2:0]     req_op [4];
+  logic [3:0]     req_id [4];
+  logic [25:0]    req_addr [4];
+  logic [127:0]   req_data [4];
+  logic           req_last [4];
+  logic           rsp_valid [4];
+  logic           rsp_ready [4];
+  logic [3:0]     rsp_id [4];
+  logic           rsp_err [4];
+  logic [2:0]     rsp_state [4];
+  logic           rsp_ack [4];
+  logic [127:0]   rsp_data [4];
+  logic           rsp_last [4];
+  logic           snp_valid [4];
+  logic           snp_ready [4];
+  logic [1:0]     snp_op [4];
+  logic [25:0]    snp_addr [4];
+  logic           snprsp_valid [4];
+  logic           snprsp_ready [4];
+  logic [1:0]     snprsp_kind [4];
+  logic [25:0]    snprsp_addr [4];
+  logic [127:0]   snprsp_data [4];
+  logic           snprsp_last [4];
+
+  logic           axi_awvalid;
+  logic           axi_awready;
+  logic [5:0]     axi_awid;
+  logic [31:0]    axi_awaddr;
+  logic [7:0]     axi_awlen;
+  logic [2:0]     axi_awsize;
+  logic [1:0]     axi_awburst;
+  logic           axi_wvalid;
+  logic           axi_wready;
+  logic [127:0]   axi_wdata;
+  logic [15:0]    axi_wstrb;
+  logic           axi_wlast;
+  logic           axi_bvalid;
+  logic           axi_bready;
+  logic [5:0]     axi_bid;
+  logic [1:0]     axi_bresp;
+  logic           axi_arvalid;
+  logic           axi_arready;
+  logic [5:0]     axi_arid;
+  logic [31:0]    axi_araddr;
+  logic [7:0]     axi_arlen;
+  logic [2:0]     axi_arsize;
+  logic [1:0]     axi_arburst;
+  logic           axi_rvalid;
+  logic           axi_rready;
+  logic [5:0]     axi_rid;
+  logic [127:0]   axi_rdata;
+  logic [1:0]     axi_rresp;
+  logic           axi_rlast;
+
+  logic           apb_psel;
+  logic           apb_penable;
+  logic           apb_pwrite;
+  logic [11:0]    apb_paddr;
+  logic [31:0]    apb_pwdata;
+  logic [31:0]    apb_prdata;
+  logic           apb_pready;
+  logic           apb_pslverr;
+
+  logic           scan_en;
+  logic [19:0]    scan_in;
+  logic [19:0]    scan_out;
+  logic           err_irq;
+
+  assign scan_en = 1'b0;
+  assign scan_in = 20'h0;
+
+  l2c dut (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .pclk               (pclk),
+    .presetn            (presetn),
+    .scan_en            (scan_en),
+    .scan_in            (scan_in),
+    .scan_out           (scan_out),
+    .err_irq            (err_irq),
+    .core0_req_valid    (req_valid[0]),
+    .core0_req_ready    (req_ready[0]),
+    .core0_req_op       (req_op[0]),
+    .core0_req_id       (req_id[0]),
+    .core0_req_addr     (req_addr[0]),
+    .core0_req_data     (req_data[0]),
+    .core0_req_last     (req_last[0]),
+    .core0_rsp_valid    (rsp_valid[0]),
+    .core0_rsp_ready    (rsp_ready[0]),
+    .core0_rsp_id       (rsp_id[0]),
+    .core0_rsp_err      (rsp_err[0]),
+    .core0_rsp_state    (rsp_state[0]),
+    .core0_rsp_ack      (rsp_ack[0]),
+    .core0_rsp_data     (rsp_data[0]),
+    .core0_rsp_last     (rsp_last[0]),
+    .core0_snp_valid    (snp_valid[0]),
+    .core0_snp_ready    (snp_ready[0]),
+    .core0_snp_op       (snp_op[0]),
+    .core0_snp_addr     (snp_addr[0]),
+    .core0_snprsp_valid (snprsp_valid[0]),
+    .core0_snprsp_ready (snprsp_ready[0]),
+    .core0_snprsp_kind  (snprsp_kind[0]),
+    .core0_snprsp_addr  (snprsp_addr[0]),
+    .core0_snprsp_data  (snprsp_data[0]),
+    .core0_snprsp_last  (snprsp_last[0]),
+    .core1_req_valid    (req_valid[1]),
+    .core1_req_ready    (req_ready[1]),
+    .core1_req_op       (req_op[1]),
+    .core1_req_id       (req_id[1]),
+    .core1_req_addr     (req_addr[1]),
+    .core1_req_data     (req_data[1]),
+    .core1_req_last     (req_last[1]),
+    .core1_rsp_valid    (rsp_valid[1]),
+    .core1_rsp_ready    (rsp_ready[1]),
+    .core1_rsp_id       (rsp_id[1]),
+    .core1_rsp_err      (rsp_err[1]),
+    .core1_rsp_state    (rsp_state[1]),
+    .core1_rsp_ack      (rsp_ack[1]),
+    .core1_rsp_data     (rsp_data[1]),
+    .core1_rsp_last     (rsp_last[1]),
+    .core1_snp_valid    (snp_valid[1]),
+    .core1_snp_ready    (snp_ready[1]),
+    .core1_snp_op       (snp_op[1]),
+    .core1_snp_addr     (snp_addr[1]),
+    .core1_snprsp_valid (snprsp_valid[1]),
+    .core1_snprsp_ready (snprsp_ready[1]),
+    .core1_snprsp_kind  (snprsp_kind[1]),
+    .core1_snprsp_addr  (snprsp_addr[1]),
+    .core1_snprsp_data  (snprsp_data[1]),
+    .core1_snprsp_last  (snprsp_last[1]),
+    .core2_req_valid    (req_valid[2]),
+    .core2_req_ready    (req_ready[2]),
+    .core2_req_op       (req_op[2]),
+    .core2_req_id       (req_id[2]),
+    .core2_req_addr     (req_addr[2]),
+    .core2_req_data     (req_data[2]),
+    .core2_req_last     (req_last[2]),
+    .core2_rsp_valid    (rsp_valid[2]),
+    .core2_rsp_ready    (rsp_ready[2]),
+    .core2_rsp_id       (rsp_id[2]),
+    .core2_rsp_err      (rsp_err[2]),
+    .core2_rsp_state    (rsp_state[2]),
+    .core2_rsp_ack      (rsp_ack[2]),
+    .core2_rsp_data     (rsp_data[2]),
+    .core2_rsp_last     (rsp_last[2]),
+    .core2_snp_valid    (snp_valid[2]),
+    .core2_snp_ready    (snp_ready[2]),
+    .core2_snp_op       (snp_op[2]),
+    .core2_snp_addr     (snp_addr[2]),
+    .core2_snprsp_valid (snprsp_valid[2]),
+    .core2_snprsp_ready (snprsp_ready[2]),
+    .core2_snprsp_kind  (snprsp_kind[2]),
+    .core2_snprsp_addr  (snprsp_addr[2]),
+    .core2_snprsp_data  (snprsp_data[2]),
+    .core2_snprsp_last  (snprsp_last[2]),
+    .core3_req_valid    (req_valid[3]),
+    .core3_req_ready    (req_ready[3]),
+    .core3_req_op       (req_op[3]),
+    .core3_req_id       (req_id[3]),
+    .core3_req_addr     (req_addr[3]),
+    .core3_req_data     (req_data[3]),
+    .core3_req_last     (req_last[3]),
+    .core3_rsp_valid    (rsp_valid[3]),
+    .core3_rsp_ready    (rsp_ready[3]),
+    .core3_rsp_id       (rsp_id[3]),
+    .core3_rsp_err      (rsp_err[3]),
+    .core3_rsp_state    (rsp_state[3]),
+    .core3_rsp_ack      (rsp_ack[3]),
+    .core3_rsp_data     (rsp_data[3]),
+    .core3_rsp_last     (rsp_last[3]),
+    .core3_snp_valid    (snp_valid[3]),
+    .core3_snp_ready    (snp_ready[3]),
+    .core3_snp_op       (snp_op[3]),
+    .core3_snp_addr     (snp_addr[3]),
+    .core3_snprsp_valid (snprsp_valid[3]),
+    .core3_snprsp_ready (snprsp_ready[3]),
+    .core3_snprsp_kind  (snprsp_kind[3]),
+    .core3_snprsp_addr  (snprsp_addr[3]),
+    .core3_snprsp_data  (snprsp_data[3]),
+    .core3_snprsp_last  (snprsp_last[3]),
+    .axi_awvalid        (axi_awvalid),
+    .axi_awready        (axi_awready),
+    .axi_awid           (axi_awid),
+    .axi_awaddr         (axi_awaddr),
+    .axi_awlen          (axi_awlen),
+    .axi_awsize         (axi_awsize),
+    .axi_awburst        (axi_awburst),
+    .axi_wvalid         (axi_wvalid),
+    .axi_wready         (axi_wready),
+    .axi_wdata          (axi_wdata),
+    .axi_wstrb          (axi_wstrb),
+    .axi_wlast          (axi_wlast),
+    .axi_bvalid         (axi_bvalid),
+    .axi_bready         (axi_bready),
+    .axi_bid            (axi_bid),
+    .axi_bresp          (axi_bresp),
+    .axi_arvalid        (axi_arvalid),
+    .axi_arready        (axi_arready),
+    .axi_arid           (axi_arid),
+    .axi_araddr         (axi_araddr),
+    .axi_arlen          (axi_arlen),
+    .axi_arsize         (axi_arsize),
+    .axi_arburst        (axi_arburst),
+    .axi_rvalid         (axi_rvalid),
+    .axi_rready         (axi_rready),
+    .axi_rid            (axi_rid),
+    .axi_rdata          (axi_rdata),
+    .axi_rresp          (axi_rresp),
+    .axi_rlast          (axi_rlast),
+    .apb_psel           (apb_psel),
+    .apb_penable        (apb_penable),
+    .apb_pwrite         (apb_pwrite),
+    .apb_paddr          (apb_paddr),
+    .apb_pwdata         (apb_pwdata),
+    .apb_prdata         (apb_prdata),
+    .apb_pready         (apb_pready),
+    .apb_pslverr        (apb_pslverr)
+  );
+
+  // ===========================================================
+  // Core models, memory and APB master
+  // ===========================================================
+
+  for (genvar c = 0; c < 4; c++) begin : g_core
+    l2c_tb_core #(.INDEX(c)) core (
+      .clk          (clk),
+      .rst_n        (rst_n),
+      .req_valid    (req_valid[c]),
+      .req_ready    (req_ready[c]),
+      .req_op       (req_op[c]),
+      .req_id       (req_id[c]),
+      .req_addr     (req_addr[c]),
+      .req_data     (req_data[c]),
+      .req_last     (req_last[c]),
+      .rsp_valid    (rsp_valid[c]),
+      .rsp_ready    (rsp_ready[c]),
+      .rsp_id       (rsp_id[c]),
+      .rsp_err      (rsp_err[c]),
+      .rsp_state    (rsp_state[c]),
+      .rsp_ack      (rsp_ack[c]),
+      .rsp_data     (rsp_data[c]),
+      .rsp_last     (rsp_last[c]),
+      .snp_valid    (snp_valid[c]),
+      .snp_ready    (snp_ready[c]),
+      .snp_op       (snp_op[c]),
+      .snp_addr     (snp_addr[c]),
+      .snprsp_valid (snprsp_valid[c]),
+      .snprsp_ready (snprsp_ready[c]),
+      .snprsp_kind  (snprsp_kind[c]),
+      .snprsp_addr  (snprsp_addr[c]),
+      .snprsp_data  (snprsp_data[c]),
+      .snprsp_last  (snprsp_last[c])
+    );
+  end
+
+  l2c_tb_axi_memory memory (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .awvalid (axi_awvalid),
+    .awready (axi_awready),
+    .awid    (axi_awid),
+    .awaddr  (axi_awaddr),
+    .awlen   (axi_awlen),
+    .awsize  (axi_awsize),
+    .awburst (axi_awburst),
+    .wvalid  (axi_wvalid),
+    .wready  (axi_wready),
+    .wdata   (axi_wdata),
+    .wstrb   (axi_wstrb),
+    .wlast   (axi_wlast),
+    .bvalid  (axi_bvalid),
+    .bready  (axi_bready),
+    .bid     (axi_bid),
+    .bresp   (axi_bresp),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .arlen   (axi_arlen),
+    .arsize  (axi_arsize),
+    .arburst (axi_arburst),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  l2c_tb_apb_master apb (
+    .pclk    (pclk),
+    .presetn (presetn),
+    .psel    (apb_psel),
+    .penable (apb_penable),
+    .pwrite  (apb_pwrite),
+    .paddr   (apb_paddr),
+    .pwdata  (apb_pwdata),
+    .prdata  (apb_prdata),
+    .pready  (apb_pready),
+    .pslverr (apb_pslverr)
+  );
+
+  // ===========================================================
+  // Port monitors
+  // ===========================================================
+
+  bit     rst_n_seen;
+  bit     presetn_seen;
+  int     reset_edge_requests;
+  int     presetn_edge_accesses;
+  longint watchdog_cycles = 400000;
+
+  always @(posedge clk) begin
+    model::cycle++;
+    if (model::cycle > watchdog_cycles) begin
+      model::fail($sformatf("watchdog: test %s still running after %0d cycles", model::test_name,
+                            watchdog_cycles));
+      model::finish();
+    end
+
+    if (!rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (req_ready[c] || snprsp_ready[c]) begin
+          model::fail($sformatf("core %0d req_ready %0d snprsp_ready %0d while rst_n is asserted",
+                                c, req_ready[c], snprsp_ready[c]));
+        end
+        if (rsp_valid[c] || snp_valid[c]) begin
+          model::fail($sformatf("core %0d rsp_valid %0d snp_valid %0d while rst_n is asserted",
+                                c, rsp_valid[c], snp_valid[c]));
+        end
+        if (rst_n_seen && (req_valid[c] || snprsp_valid[c])) begin
+          reset_edge_requests++;
+        end
+      end
+      if (axi_awvalid || axi_wvalid || axi_arvalid) begin
+        model::fail("AXI valid output while rst_n is asserted");
+      end
+    end
+    rst_n_seen = rst_n;
+
+    if (err_irq && !model::irq_allowed) begin
+      model::fail("err_irq raised with no uncorrectable error caused by the test");
+    end
+  end
+
+  always @(posedge pclk) begin
+    if ((!presetn || !rst_n) && apb_pready) begin
+      model::fail($sformatf("apb_pready high while a reset is asserted (presetn %0d rst_n %0d)",
+                            presetn, rst_n));
+    end
+    if (!presetn && presetn_seen && apb_psel && apb_penable) begin
+      presetn_edge_accesses++;
+    end
+    presetn_seen = presetn;
+  end
+
+  // ===========================================================
+  // Common tasks
+  // ===========================================================
+
+  function automatic logic [25:0] line_at(int tag, int set, int bank);
+    return {18'(tag), 6'(set), 2'(bank)};
+  endfunction
+
+  function automatic logic [31:0] page_base(int tag);
+    return 32'(tag) << 14;
+  endfunction
+
+  function automatic logic [31:0] page_limit(int tag);
+    return (32'(tag) << 14) | 32'h3000;
+  endfunction
+
+  task automatic tick(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  function automatic bit cores_busy();
+    return control::busy[0] || control::busy[1] || control::busy[2] || control::busy[3];
+  endfunction
+
+  task automatic wait_idle(int limit = 20000);
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      quiet = cores_busy() ? 0 : quiet + 1;
+      if (quiet >= 8) return;
+    end
+    g_core[0].core.report_pending();
+    g_core[1].core.report_pending();
+    g_core[2].core.report_pending();
+    g_core[3].core.report_pending();
+    model::fail($sformatf("cores still busy after %0d cycles (outstanding %0d %0d %0d %0d)", limit,
+                          control::outstanding[0], control::outstanding[1],
+                          control::outstanding[2], control::outstanding[3]));
+    model::finish();
+  endtask
+
+  task automatic stop_traffic();
+    for (int c = 0; c < 4; c++) begin
+      control::random_on[c] = 1'b0;
+      control::stream[c] = 1'b0;
+    end
+    wait_idle();
+  endtask
+
+  function automatic void core_store(int core, logic [25:0] line);
+    case (core)
+      0: g_core[0].core.store(line);
+      1: g_core[1].core.store(line);
+      2: g_core[2].core.store(line);
+      default: g_core[3].core.store(line);
+    endcase
+  endfunction
+
+  function automatic void core_drop(int core, logic [25:0] line);
+    case (core)
+      0: g_core[0].core.drop(line);
+      1: g_core[1].core.drop(line);
+      2: g_core[2].core.drop(line);
+      default: g_core[3].core.drop(line);
+    endcase
+  endfunction
+
+  function automatic logic [2:0] core_state(int core, logic [25:0] line);
+    case (core)
+      0: return g_core[0].core.state(line);
+      1: return g_core[1].core.state(line);
+      2: return g_core[2].core.state(line);
+      default: return g_core[3].core.state(line);
+    endcase
+  endfunction
+
+  function automatic bit core_shared_copy(int core, logic [25:0] line);
+    case (core)
+      0: return g_core[0].core.shared_copy(line);
+      1: return g_core[1].core.shared_copy(line);
+      2: return g_core[2].core.shared_copy(line);
+      default: return g_core[3].core.shared_copy(line);
+    endcase
+  endfunction
+
+  // Sends one request and waits until the core is idle again.
+  task automatic request(int core, logic [2:0] op, logic [25:0] line);
+    control::push(core, op, line);
+    wait_idle();
+  endtask
+
+  // Leaves a line in the core's cache in I, by drop, Evict or WriteBack.
+  task automatic release_line(int core, logic [25:0] line);
+    logic [2:0] state;
+    state = core_state(core, line);
+    if (state == model::ST_M) begin
+      request(core, OP_WRITE_BACK, line);
+    end else if (state != model::ST_I) begin
+      if (core_shared_copy(core, line)) begin
+        request(core, OP_EVICT, line);
+      end else begin
+        core_drop(core, line);
+      end
+    end
+  endtask
+
+  // ===========================================================
+  // Register access
+  // ===========================================================
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] read_data;
+    bit          error;
+    bit          done;
+    bit          expected;
+    apb.access(1'b1, address, data, read_data, error, done);
+    if (!done) begin
+      model::fail($sformatf("APB write of %h to %h did not complete", data, address));
+      return;
+    end
+    expected = model::register_write(address, data);
+    if (error != expected) begin
+      model::fail($sformatf("APB write of %h to %h: PSLVERR %0d, expected %0d", data, address,
+                            error, expected));
+    end
+    if (apb.wait_states < 1) begin
+      model::fail($sformatf("APB write to %h completed with no wait state", address));
+    end
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    logic [31:0] expected;
+    logic [31:0] mask;
+    bit          error;
+    bit          done;
+    bit          known;
+    apb.access(1'b0, address, 32'h0, data, error, done);
+    if (!done) begin
+      model::fail($sformatf("APB read of %h did not complete", address));
+      return;
+    end
+    if (error) begin
+      model::fail($sformatf("APB read of %h: PSLVERR", address));
+    end
+    if (apb.wait_states < 1) begin
+      model::fail($sformatf("APB read of %h completed with no wait state", address));
+    end
+    expected = model::register_read(address, known);
+    mask = model::read_mask(address);
+    if (known && (data & mask) !== (expected & mask)) begin
+      model::fail($sformatf("APB read of %h returned %h, expected %h (mask %h)", address, data,
+                            expected, mask));
+    end
+    if (address == REG_WALK_STATUS && (data[31:8] != 0 || data[3:1] != 0 || data[0] != |data[7:4])) begin
+      model::fail($sformatf("WALK_STATUS %h: busy is not the OR of the bank bits", data));
+    end
+  endtask
+
+  task automatic check_registers();
+    logic [31:0] data;
+    logic [11:0] addresses [$] = '{12'h000, 12'h004, 12'h010, 12'h020, 12'h024, 12'h028, 12'h02C,
+                                   12'h030, 12'h034, 12'h038, 12'h03C, 12'h040, 12'h044, 12'h050,
+                                   12'h054, 12'h058, 12'h05C, 12'h060, 12'h064, 12'h100, 12'hFFC};
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], data);
+    end
+  endtask
+
+  task automatic check_error_registers();
+    logic [31:0] data;
+    for (logic [11:0] address = REG_ERR_STATUS; address <= REG_ERR_INJECT; address += 4) begin
+      reg_read(address, data);
+    end
+  endtask
+
+  task automatic wait_walk();
+    logic [31:0] status;
+    for (int poll = 0; poll < 400; poll++) begin
+      reg_read(REG_WALK_STATUS, status);
+      if (status[0] == 1'b0) return;
+    end
+    model::fail("walker still busy after 400 status reads");
+  endtask
+
+  task automatic configure_shared();
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+  endtask
+
+  task automatic check_irq();
+    tick(4);
+    if (err_irq !== model::irq) begin
+      model::fail($sformatf("err_irq %0d, expected %0d", err_irq, model::irq));
+    end
+  endtask
+
+  // ===========================================================
+  // Reset
+  // ===========================================================
+
+  // Asserts rst_n between edges, with the cores' requests still presented.
+  task automatic assert_rst_n();
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b0;
+    @(posedge clk);
+    model::reset_registers();
+  endtask
+
+  // Releases rst_n; the cache then loses its contents and memory keeps its own.
+  task automatic release_rst_n();
+    model::forget_lines();
+    memory.export_lines();
+    #(period_ns * 0.4);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    tick(12);
+    #(period_ns * 0.3);
+    presetn = 1'b1;
+    tick(4);
+    release_rst_n();
+    tick(400);
+  endtask
+
+  // ===========================================================
+  // Pools of lines
+  // ===========================================================
+
+  function automatic void private_pool(int core, int lines, int first_set);
+    control::pool[core].delete();
+    for (int i = 0; i < lines; i++) begin
+      control::pool[core].push_back(line_at(PRIVATE_TAG + core * 16 + i / 16, first_set + i % 16, i % 4));
+    end
+  endfunction
+
+  function automatic void add_shared_pool(int core);
+    // six lines in one set of bank 0 force shared victims with four shared ways
+    for (int i = 0; i < 6; i++) begin
+      control::pool[core].push_back(line_at(SHARED_TAG + i, 3, 0));
+    end
+    for (int i = 0; i < 3; i++) begin
+      control::pool[core].push_back(line_at(SHARED_TAG + 8 + i, 7, 2));
+    end
+    control::pool[core].push_back(line_at(SHARED_TAG + 12, 1, 1));
+    control::pool[core].push_back(line_at(SHARED_TAG + 13, 60, 3));
+    control::pool[core].push_back(line_at(SHARED_TAG + 14, 33, 1));
+  endfunction
+
+  task automatic random_traffic(int cycles, bit with_private);
+    for (int c = 0; c < 4; c++) begin
+      control::pool[c].delete();
+      if (with_private) private_pool(c, 16, 40);
+      add_shared_pool(c);
+      control::random_on[c] = 1'b1;
+    end
+    tick(cycles);
+  endtask
+
+  // ===========================================================
+  // Tests
+  // ===========================================================
+
+  // Sustained private read hits, each core on its own bank, the pairing rotating.
+  task automatic test_workload();
+    longint beats;
+    longint window;
+    real    figure;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int s = 0; s < 16; s++) begin
+          control::push(c, OP_READ_SHARED, line_at(PRIVATE_TAG + c, s, b));
+        end
+      end
+    end
+    wait_idle();
+    for (int c = 0; c < 4; c++) begin
+      control::max_outstanding[c] = 8;
+    end
+
+    window = 0;
+    beats = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int c = 0; c < 4; c++) begin
+        control::pool[c].delete();
+        for (int s = 0; s < 16; s++) begin
+          control::pool[c].push_back(line_at(PRIVATE_TAG + c, s, (c + phase) % 4));
+        end
+        control::stream[c] = 1'b1;
+      end
+      tick(100);
+      control::clear_counters();
+      tick(800);
+      window += 800;
+      $display("workload phase %0d read beats by core %0d %0d %0d %0d", phase, control::read_beats[0], control::read_beats[1],
+               control::read_beats[2], control::read_beats[3]);
+      beats += control::read_beats[0] + control::read_beats[1] + control::read_beats[2] +
+               control::read_beats[3];
+    end
+    figure = real'(beats) / real'(window);
+    $display("FIGURE beats_per_cycle %0.3f", figure);
+    stop_traffic();
+    if (figure < BEATS_GOAL) begin
+      model::fail($sformatf("read beats a cycle %0.3f below %0.1f", figure, BEATS_GOAL));
+    end
+  endtask
+
+  // Largest first-beat latency of uncontended private read hits.
+  task automatic test_latency();
+    int     worst;
+    longint reads_before;
+    worst = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        logic [25:0] line;
+        line = line_at(PRIVATE_TAG + c, 5 + b * 3, b);
+        request(c, OP_READ_SHARED, line);
+        core_drop(c, line);
+      end
+    end
+    reads_before = control::memory_reads;
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        for (int b = 0; b < 4; b++) begin
+          logic [25:0] line;
+          line = line_at(PRIVATE_TAG + c, 5 + b * 3, b);
+          tick(round * 3);
+          request(c, OP_READ_SHARED, line);
+          core_drop(c, line);
+          if (control::last_latency[c] > worst) worst = control::last_latency[c];
+        end
+      end
+    end
+    if (control::memory_reads != reads_before) begin
+      model::fail("a read that should hit went to memory");
+    end
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    if (worst > HIT_LATENCY_LIMIT) begin
+      model::fail($sformatf("hit latency %0d above %0d cycles", worst, HIT_LATENCY_LIMIT));
+    end
+  endtask
+
+  // Shared-line throughput, then races of every operation on shared lines.
+  task automatic test_shared();
+    longint updates;
+    real    figure;
+    configure_shared();
+
+    for (int c = 0; c < 4; c++) begin
+      control::pool[c].delete();
+      for (int s = 0; s < 8; s++) begin
+        control::pool[c].push_back(line_at(SHARED_TAG + 'h20 + c, 16 + s, s % 4));
+      end
+      control::stream[c] = 1'b1;
+    end
+    tick(300);
+    control::clear_counters();
+    tick(1500);
+    updates = control::completed[0] + control::completed[1] + control::completed[2] +
+              control::completed[3];
+    figure = real'(updates) / 1500.0;
+    $display("FIGURE shared_updates_per_cycle %0.3f", figure);
+    $display("COVER R4 shared-line workload, %0d filter updates in 1500 cycles", updates);
+    stop_traffic();
+
+    for (int c = 0; c < 4; c++) begin
+      control::compack_delay[c] = 8;
+      control::reserved_ops[c] = 1'b1;
+      control::rsp_ready_percent[c] = 85;
+      control::snp_ready_percent[c] = 85;
+    end
+    random_traffic(3000, 1'b0);
+    stop_traffic();
+    $display("snoops taken %0d %0d %0d %0d", control::snoops[0], control::snoops[1],
+             control::snoops[2], control::snoops[3]);
+    if (control::snoops[0] + control::snoops[1] + control::snoops[2] + control::snoops[3] == 0) begin
+      model::fail("shared races sent no snoop");
+    end
+
+    // every line read back by every core
+    for (int c = 0; c < 4; c++) begin
+      foreach (control::pool[c][i]) begin
+        logic [25:0] line;
+        line = control::pool[c][i];
+        if (core_state(c, line) == model::ST_I) request(c, OP_READ_SHARED, line);
+      end
+    end
+  endtask
+
+  // Walker under traffic, configuration writes during a walk, and review row R5.
+  task automatic test_walker();
+    logic [25:0] first;
+    logic [25:0] second;
+    longint      reads;
+    configure_shared();
+
+    // walks under traffic
+    for (int c = 0; c < 4; c++) begin
+      control::compack_delay[c] = 6;
+    end
+    random_traffic(500, 1'b1);
+    reg_write(REG_WAY_MASK, MASKS_WIDE);
+    tick(40);
+    reg_write(REG_RANGE1_LIMIT, page_limit(SPARE_TAG + 3));
+    reg_write(REG_RANGE1_BASE, page_base(SPARE_TAG) | 32'h1);
+    tick(20);
+    reg_write(REG_WAY_MASK, MASKS_MIXED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    wait_walk();
+    tick(250);
+    reg_write(REG_RANGE1_BASE, page_base(SPARE_TAG));
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    wait_walk();
+    tick(250);
+    stop_traffic();
+    $display("COVER walker under traffic with mask and range writes during a walk");
+
+    // A line left in a way that is taken from its owner is written back and dropped.
+    for (int c = 0; c < 4; c++) begin
+      foreach (control::pool[c][i]) release_line(c, control::pool[c][i]);
+    end
+    reg_write(REG_RANGE0_BASE, 32'h0);
+    reg_write(REG_WAY_MASK, MASKS_RESET);
+    wait_walk();
+    first = line_at(SPARE_TAG + 8, 12, 1);
+    second = line_at(SPARE_TAG + 9, 12, 1);
+    request(0, OP_READ_UNIQUE, first);
+    request(0, OP_READ_UNIQUE, second);
+    core_store(0, first);
+    core_store(0, second);
+    request(0, OP_WRITE_BACK, first);
+    request(0, OP_WRITE_BACK, second);
+    reg_write(REG_WAY_MASK, MASKS_RESET & 32'hFFFF_FF00 | 32'h0000_0001);
+    wait_walk();
+    reads = control::memory_reads;
+    request(1, OP_READ_SHARED, first);
+    request(1, OP_READ_SHARED, second);
+    if (control::memory_reads - reads != 1) begin
+      model::fail($sformatf("after taking one of two ways, %0d of the two lines missed, expected 1",
+                            control::memory_reads - reads));
+    end
+    core_drop(1, first);
+    core_drop(1, second);
+
+    // R5 shrink: core 1 holds a shared line in M, the range shrinks, core 0 reads it
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+    first = line_at(SHARED_LAST - 2, 9, 2);
+    request(1, OP_READ_UNIQUE, first);
+    core_store(1, first);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST - 4));
+    request(0, OP_READ_SHARED, first);
+    wait_walk();
+    wait_idle();
+    release_line(0, first);
+    release_line(1, first);
+    $display("COVER R5 range shrink with the line held in M by another core");
+
+    // R5 widen: core 2 cleans its private copy, the range widens, core 3 reads
+    second = line_at(SHARED_LAST + 'h40, 9, 2);
+    request(2, OP_READ_UNIQUE, second);
+    core_store(2, second);
+    request(2, OP_WRITE_BACK, second);
+    reg_write(REG_RANGE1_LIMIT, page_limit(SHARED_LAST + 'h40));
+    reg_write(REG_RANGE1_BASE, page_base(SHARED_LAST + 'h40) | 32'h1);
+    request(3, OP_READ_SHARED, second);
+    wait_walk();
+    wait_idle();
+    release_line(3, second);
+    model::class_exact = 1'b1;
+    request(0, OP_READ_SHARED, second);
+    request(1, OP_READ_SHARED, first);
+    $display("COVER R5 range widen after the private copy was cleaned");
+  endtask
+
+  // ECC injection, memory errors and the error log.
+  task automatic test_ecc();
+    logic [25:0] line;
+    logic [31:0] data;
+    int          snoops_before [4];
+
+    // data, single-bit error on a line written by a WriteBack hit
+    line = line_at(PRIVATE_TAG, 17, 1);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    tick(10);
+    reg_write(REG_ERR_INJECT, 32'h41);
+    request(0, OP_WRITE_BACK, line);
+    tick(10);
+    model::inject_used();
+    reg_read(REG_ERR_INJECT, data);
+    request(0, OP_READ_SHARED, line);
+    model::expect_corrected();
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h2);
+    reg_read(REG_ERR_STATUS, data);
+    core_drop(0, line);
+
+    // data, double-bit error seen by a requester
+    line = line_at(PRIVATE_TAG, 18, 2);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    tick(10);
+    model::expect_uncorrectable(3'd1, 2'd2, line, 1'b0, 1'b1, 1'b1);
+    reg_write(REG_ERR_INJECT, 32'h82);
+    request(0, OP_WRITE_BACK, line);
+    model::set_unknown(line, 1'b1);
+    model::inject_used();
+    request(0, OP_READ_SHARED, line);
+    if (!control::last_err[0]) begin
+      model::fail("double-bit data error returned without rsp_err");
+    end
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+    core_drop(0, line);
+
+    // data, double-bit error in a dirty line that is then evicted
+    line = line_at(PRIVATE_TAG, 19, 3);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    tick(10);
+    reg_write(REG_ERR_INJECT, 32'hC2);
+    request(0, OP_WRITE_BACK, line);
+    model::inject_used();
+    model::irq_allowed = 1'b1;
+    model::set_unknown(line, 1'b1);
+    for (int i = 1; i <= 3; i++) begin
+      request(0, OP_READ_SHARED, line_at(PRIVATE_TAG + i, 19, 3));
+      core_drop(0, line_at(PRIVATE_TAG + i, 19, 3));
+    end
+    model::expect_uncorrectable(3'd1, 2'd3, line, 1'b1, 1'b1, 1'b1);
+    tick(200);
+    check_error_registers();
+    check_irq();
+    $display("COVER R7 dirty eviction of a line with a double-bit error raises err_irq");
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+
+    // tag entries, single then double, on rows rewritten by a WriteBack hit
+    line = line_at(PRIVATE_TAG + 1, 20, 0);
+    request(1, OP_READ_UNIQUE, line);
+    core_store(1, line);
+    tick(10);
+    reg_write(REG_ERR_INJECT, 32'h04);
+    request(1, OP_WRITE_BACK, line);
+    model::inject_used();
+    request(1, OP_READ_SHARED, line);
+    model::expect_corrected();
+    check_error_registers();
+    core_drop(1, line);
+
+    line = line_at(PRIVATE_TAG + 1, 21, 0);
+    request(1, OP_READ_UNIQUE, line);
+    core_store(1, line);
+    tick(10);
+    model::expect_uncorrectable(3'd3, 2'd0, line, 1'b0, 1'b0, 1'b0);
+    reg_write(REG_ERR_INJECT, 32'h08);
+    request(1, OP_WRITE_BACK, line);
+    model::inject_used();
+    request(1, OP_READ_SHARED, line);
+    check_error_registers();
+    check_irq();
+    $display("COVER R7 tag entry errors");
+    reg_write(REG_ERR_STATUS, 32'h3);
+    core_drop(1, line);
+
+    // filter entries
+    configure_shared();
+    line = line_at(SHARED_TAG + 'h40, 22, 1);
+    reg_write(REG_ERR_INJECT, 32'h10);
+    request(0, OP_READ_SHARED, line);
+    model::inject_used();
+    request(1, OP_READ_SHARED, line);
+    model::expect_corrected();
+    check_error_registers();
+    release_line(0, line);
+    release_line(1, line);
+
+    line = line_at(SHARED_TAG + 'h41, 23, 2);
+    model::expect_uncorrectable(3'd5, 2'd2, line, 1'b0, 1'b0, 1'b0);
+    reg_write(REG_ERR_INJECT, 32'h20);
+    request(0, OP_READ_SHARED, line);
+    model::inject_used();
+    for (int c = 0; c < 4; c++) snoops_before[c] = int'(control::snoops[c]);
+    request(1, OP_READ_UNIQUE, line);
+    for (int c = 0; c < 4; c++) begin
+      if (c != 1 && control::snoops[c] == snoops_before[c]) begin
+        model::fail($sformatf("core %0d not snooped after a filter entry error", c));
+      end
+    end
+    check_error_registers();
+    check_irq();
+    $display("COVER R7 filter entry errors");
+    reg_write(REG_ERR_STATUS, 32'h1);
+    release_line(1, line);
+
+    // memory returns SLVERR
+    line = line_at(PRIVATE_TAG + 2, 24, 3);
+    control::error_line[line] = 1'b1;
+    model::expect_uncorrectable(3'd1, 2'd3, line, 1'b0, 1'b1, 1'b1);
+    request(2, OP_READ_SHARED, line);
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+  endtask
+
+  // Each reset alone in mid-traffic, and review rows R8 and R9.
+  bit access_finished;
+
+  task automatic test_reset();
+    logic [31:0] data;
+    logic [31:0] read_data;
+    bit          error;
+    bit          done;
+    configure_shared();
+    for (int c = 0; c < 4; c++) begin
+      control::compack_delay[c] = 6;
+    end
+
+    // rst_n alone, with a register read waiting through it
+    random_traffic(500, 1'b1);
+    for (int c = 0; c < 4; c++) control::random_on[c] = 1'b0;
+    assert_rst_n();
+    access_finished = 1'b0;
+    fork
+      begin
+        apb.access(1'b0, REG_WAY_MASK, 32'h0, read_data, error, done);
+        access_finished = 1'b1;
+      end
+    join_none
+    for (int c = 0; c < 4; c++) begin
+      control::push(c, OP_READ_SHARED, line_at(PRIVATE_TAG + c * 16, 40 + c, c));
+    end
+    tick(12);
+    release_rst_n();
+    wait (access_finished);
+    if (!done || error || read_data !== MASKS_RESET) begin
+      model::fail($sformatf("register read across rst_n: done %0d PSLVERR %0d data %h, expected %h",
+                            done, error, read_data, MASKS_RESET));
+    end
+    wait_idle();
+    check_registers();
+    check_irq();
+    $display("COVER rst_n alone in mid-traffic, %0d requests presented on its first edge",
+             reset_edge_requests);
+
+    // presetn alone, traffic continuing
+    configure_shared();
+    random_traffic(400, 1'b1);
+    access_finished = 1'b0;
+    fork
+      begin
+        apb.access(1'b0, REG_WAY_MASK, 32'h0, read_data, error, done);
+        access_finished = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge pclk);
+    #1.7;
+    presetn = 1'b0;
+    repeat (3) @(posedge pclk);
+    #2.1;
+    presetn = 1'b1;
+    wait (access_finished);
+    if (done) begin
+      model::fail("register access completed although presetn abandoned it");
+    end
+    reg_read(REG_WAY_MASK, data);
+    tick(400);
+    stop_traffic();
+    $display("COVER presetn alone in mid-traffic, %0d accesses presented on its first edge",
+             presetn_edge_accesses);
+
+    // R8: a write waits for initialization, presetn pulses, a read follows at once
+    random_traffic(300, 1'b1);
+    for (int c = 0; c < 4; c++) control::random_on[c] = 1'b0;
+    assert_rst_n();
+    tick(10);
+    release_rst_n();
+    access_finished = 1'b0;
+    fork
+      begin
+        apb.access(1'b1, REG_WAY_MASK, MASKS_MIXED, read_data, error, done);
+        access_finished = 1'b1;
+      end
+    join_none
+    repeat (6) @(posedge pclk);
+    #1.3;
+    presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #4.4;
+    presetn = 1'b1;
+    wait (access_finished);
+    reg_read(REG_WAY_MASK, data);
+    wait_idle();
+    check_error_registers();
+    $display("COVER R8 write dropped by presetn during initialization, read at once after it");
+    $display("COVER R9 no handshake on a reset's first edge: %0d core requests, %0d APB accesses presented",
+             reset_edge_requests, presetn_edge_accesses);
+    if (reset_edge_requests == 0 || presetn_edge_accesses == 0) begin
+      model::fail("no request was presented on the first edge of a reset");
+    end
+
+    // an access in the first cycle after each reset, then traffic again
+    configure_shared();
+    random_traffic(400, 1'b1);
+    stop_traffic();
+  endtask
+
+  // Long stalls of the response and snoop links.
+  task automatic test_backpressure();
+    configure_shared();
+    for (int c = 0; c < 4; c++) begin
+      control::rsp_stall_permille[c] = 4;
+      control::snp_stall_permille[c] = 3;
+      control::stall_cycles[c] = 150 + c * 50;
+      control::rsp_ready_percent[c] = 70;
+      control::snp_ready_percent[c] = 60;
+      control::compack_delay[c] = 20;
+    end
+    random_traffic(2500, 1'b1);
+    control::rsp_hold[1] = 1'b1;
+    control::snp_hold[2] = 1'b1;
+    tick(1200);
+    control::rsp_hold[1] = 1'b0;
+    tick(300);
+    control::snp_hold[2] = 1'b0;
+    tick(1000);
+    stop_traffic();
+    $display("COVER long response and snoop back-pressure");
+  endtask
+
+  // Register map, access rules and review row R6.
+  task automatic test_config();
+    logic [31:0] data;
+    check_registers();
+
+    // read-only and unlisted registers
+    reg_write(REG_ID, 32'hFFFF_FFFF);
+    reg_write(REG_WALK_STATUS, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_COUNT, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_INFO, 32'hFFFF_FFFF);
+    reg_write(REG_ERR_ADDR, 32'hFFFF_FFFF);
+    reg_write(12'h004, 32'h1234_5678);
+    reg_write(12'h0F0, 32'h1234_5678);
+    reg_write(REG_ERR_STATUS, 32'h3);
+    check_registers();
+
+    // R6: no shared way while a range is enabled, or an empty core mask
+    for (int n = 0; n < 4; n++) begin
+      reg_write(12'(REG_RANGE0_BASE + n * 8), page_base(SHARED_TAG) | 32'h1);
+    end
+    for (int c = 0; c < 4; c++) begin
+      reg_write(REG_WAY_MASK, MASKS_SHARED & ~(32'hFF << (8 * c)));
+    end
+    reg_read(REG_WAY_MASK, data);
+    for (int n = 0; n < 4; n++) begin
+      reg_read(12'(REG_RANGE0_BASE + n * 8), data);
+    end
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    for (int n = 0; n < 4; n++) begin
+      reg_write(12'(REG_RANGE0_LIMIT + n * 8), page_limit(SHARED_TAG + n));
+      reg_write(12'(REG_RANGE0_BASE + n * 8), page_base(SHARED_TAG + n) | 32'h1);
+    end
+    reg_write(REG_WAY_MASK, MASKS_RESET);
+    reg_write(REG_WAY_MASK, 32'hF804_0201);
+    reg_write(REG_WAY_MASK, 32'h0004_0201);
+    check_registers();
+    for (int n = 0; n < 4; n++) begin
+      reg_write(12'(REG_RANGE0_BASE + n * 8), page_base(SHARED_TAG + n));
+      if (n < 3) reg_write(REG_WAY_MASK, 32'hF804_0201);
+    end
+    reg_write(REG_WAY_MASK, 32'hF804_0201);
+    wait_walk();
+
+    // random writes, each checked against the legality rule
+    for (int i = 0; i < 20; i++) begin
+      logic [11:0] address;
+      logic [31:0] value;
+      int          pick;
+      pick = $urandom_range(9);
+      if (pick < 4) begin
+        address = REG_WAY_MASK;
+        value = $urandom();
+        for (int c = 0; c < 4; c++) begin
+          if ($urandom_range(3) == 0) value[8*c +: 8] = 8'h0;
+        end
+      end else begin
+        address = 12'(REG_RANGE0_BASE + pick % 8 * 4);
+        value = $urandom();
+      end
+      reg_write(address, value);
+      if (i % 10 == 9) check_registers();
+    end
+    wait_walk();
+    $display("COVER R6 illegal configurations refused with PSLVERR, registers unchanged");
+
+    // traffic on the final configuration
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    for (int n = 1; n < 4; n++) reg_write(12'(REG_RANGE0_BASE + n * 8), 32'h0);
+    wait_walk();
+    random_traffic(600, 1'b1);
+    stop_traffic();
+  endtask
+
+  // Review row R1: CompAck on its own link.
+  task automatic test_compack();
+    logic [25:0] line_a;
+    logic [25:0] line_b;
+    configure_shared();
+    control::compack_delay[0] = 60;
+    line_a = line_at(SHARED_TAG + 'h50, 1, 0);
+    line_b = line_at(SHARED_TAG + 'h51, 1, 0);
+    control::push(0, OP_READ_SHARED, line_a);
+    control::push(0, OP_READ_SHARED, line_b);
+    wait_idle(5000);
+    $display("COVER R1 ReadShared A then B in one set of bank 0");
+
+    control::memory_latency_min = 80;
+    control::memory_latency_max = 160;
+    for (int c = 0; c < 4; c++) begin
+      control::compack_delay[c] = 60;
+    end
+    for (int i = 0; i < 9; i++) begin
+      control::push(0, OP_READ_SHARED, line_at(SHARED_TAG + 'h60, 8 + i, 0));
+    end
+    tick(40);
+    if (control::outstanding[0] < 9) begin
+      model::fail($sformatf("core 0 has %0d requests outstanding, expected 9", control::outstanding[0]));
+    end
+    wait_idle(20000);
+    for (int c = 0; c < 4; c++) begin
+      for (int i = 0; i < 9; i++) begin
+        control::push(c, OP_READ_SHARED, line_at(SHARED_TAG + 'h70 + c, 8 + i, 0));
+      end
+    end
+    wait_idle(40000);
+    $display("COVER R1 nine outstanding ReadShared from core 0 alone, then from every core, against the tracker");
+    control::memory_latency_min = 8;
+    control::memory_latency_max = 40;
+    for (int i = 0; i < 9; i++) begin
+      release_line(0, line_at(SHARED_TAG + 'h60, 8 + i, 0));
+    end
+  endtask
+
+  // Review row R2: back-to-back hits with rsp_ready dropped mid-line.
+  task automatic test_hits();
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hF3F3_F3F3, 32'hCE73_9CE7, 32'h0F0F_0F0F};
+    longint      reads;
+    logic [25:0] lines [$];
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) begin
+        request(c, OP_READ_SHARED, line_at(PRIVATE_TAG + c, 10 + s, c));
+      end
+      request(c, OP_READ_SHARED, line_at(PRIVATE_TAG + c, 20, c));
+      request(c, OP_READ_SHARED, line_at(PRIVATE_TAG + c + 'h40, 20, c));
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int s = 0; s < 4; s++) core_drop(c, line_at(PRIVATE_TAG + c, 10 + s, c));
+      core_drop(c, line_at(PRIVATE_TAG + c, 20, c));
+      core_drop(c, line_at(PRIVATE_TAG + c + 'h40, 20, c));
+    end
+    reads = control::memory_reads;
+    for (int round = 0; round < 8; round++) begin
+      for (int c = 0; c < 4; c++) begin
+        control::rsp_pattern[c] = patterns[(round + c) % 4];
+        lines.delete();
+        if (round % 2 == 0) begin
+          for (int s = 0; s < 4; s++) lines.push_back(line_at(PRIVATE_TAG + c, 10 + s, c));
+        end else begin
+          lines.push_back(line_at(PRIVATE_TAG + c, 20, c));
+          lines.push_back(line_at(PRIVATE_TAG + c + 'h40, 20, c));
+          lines.push_back(line_at(PRIVATE_TAG + c, 11, c));
+          lines.push_back(line_at(PRIVATE_TAG + c + 'h40, 20, c));
+        end
+        foreach (lines[i]) begin
+          if (core_state(c, lines[i]) != model::ST_I) core_drop(c, lines[i]);
+          control::push(c, OP_READ_SHARED, lines[i]);
+          if (i == 2) control::push(c, OP_READ_SHARED, lines[i]);
+        end
+      end
+      wait_idle();
+      for (int c = 0; c < 4; c++) begin
+        for (int s = 0; s < 4; s++) core_drop(c, line_at(PRIVATE_TAG + c, 10 + s, c));
+        core_drop(c, line_at(PRIVATE_TAG + c, 20, c));
+        core_drop(c, line_at(PRIVATE_TAG + c + 'h40, 20, c));
+      end
+    end
+    if (control::memory_reads != reads) begin
+      model::fail($sformatf("%0d of the back-to-back hits went to memory", control::memory_reads - reads));
+    end
+    $display("COVER R2 back-to-back hits to one way and to two ways, rsp_ready dropped mid-line");
+  endtask
+
+  // Review row R3: hits of cores 1 and 2 while core 0's misses wait in the same bank.
+  task automatic test_blocking();
+    logic [25:0] hit_one;
+    logic [25:0] hit_two;
+    int          quiet_latency;
+    int          worst;
+    hit_one = line_at(PRIVATE_TAG + 1, 1, 0);
+    hit_two = line_at(PRIVATE_TAG + 2, 2, 0);
+    request(1, OP_READ_SHARED, hit_one);
+    request(2, OP_READ_SHARED, hit_two);
+    core_drop(1, hit_one);
+    core_drop(2, hit_two);
+    quiet_latency = 0;
+    for (int i = 0; i < 3; i++) begin
+      request(1, OP_READ_SHARED, hit_one);
+      core_drop(1, hit_one);
+      if (control::last_latency[1] > quiet_latency) quiet_latency = control::last_latency[1];
+      request(2, OP_READ_SHARED, hit_two);
+      core_drop(2, hit_two);
+      if (control::last_latency[2] > quiet_latency) quiet_latency = control::last_latency[2];
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      logic [25:0] line;
+      line = line_at(PRIVATE_TAG + 'h80 + i, i < 4 ? 1 : i, 0);
+      control::slow_line[line] = 1'b1;
+      control::push(0, OP_READ_SHARED, line);
+    end
+    tick(80);
+    worst = 0;
+    for (int i = 0; i < 6; i++) begin
+      int c;
+      logic [25:0] line;
+      c = 1 + i % 2;
+      line = c == 1 ? hit_one : hit_two;
+      control::push(c, OP_READ_SHARED, line);
+      tick(2);
+      while (control::busy[c]) @(posedge clk);
+      core_drop(c, line);
+      if (control::last_latency[c] > worst) worst = control::last_latency[c];
+      tick(5);
+    end
+    if (control::outstanding[0] == 0) begin
+      model::fail("core 0's misses completed before the hits were measured");
+    end
+    if (worst > quiet_latency || worst > HIT_LATENCY_LIMIT) begin
+      model::fail($sformatf("hit latency %0d with core 0's misses outstanding, %0d without",
+                            worst, quiet_latency));
+    end
+    $display("COVER R3 hit latency %0d with core 0's misses outstanding, %0d without", worst,
+             quiet_latency);
+    wait_idle();
+  endtask
+
+  // ===========================================================
+  // Run
+  // ===========================================================
+
+  initial begin
+    string test;
+    int    seed;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    model::test_name = test;
+    model::reset_registers();
+    initial_reset();
+
+    case (test)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "shared":       test_shared();
+      "walker":       test_walker();
+      "ecc":          test_ecc();
+      "reset":        test_reset();
+      "backpressure": test_backpressure();
+      "config":       test_config();
+      "compack":      test_compack();
+      "hits":         test_hits();
+      "blocking":     test_blocking();
+      default:        model::fail($sformatf("unknown test %s", test));
+    endcase
+
+    stop_traffic();
+    check_registers();
+    check_irq();
+    model::finish();
+  end
+
+endmodule

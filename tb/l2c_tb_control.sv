@@ -1,0 +1,94 @@
+// ---------------------------------------------------------------
+// l2c_tb_control.sv  Test knobs and counters shared by bench models
+// ---------------------------------------------------------------
+
+package l2c_tb_control_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  class l2c_tb_control;
+
+    typedef struct {
+      logic [2:0]  op;
+      logic [25:0] line;
+    } command_t;
+
+    // ===========================================================
+    // Core models
+    // ===========================================================
+
+    // directed requests, issued in order
+    static command_t    commands [4][$];
+
+    // random traffic
+    static bit          random_on [4];
+    static logic [25:0] pool [4][$];
+    static int          max_outstanding [4] = '{16, 16, 16, 16};
+    static int          write_percent [4] = '{50, 50, 50, 50};
+    static bit          reserved_ops [4];
+    // Reads the pool in turn, dropping or evicting each line before reading it again.
+    static bit          stream [4];
+
+    // back-pressure: percent of ready cycles, and long stalls
+    static int          rsp_ready_percent [4] = '{100, 100, 100, 100};
+    static int          snp_ready_percent [4] = '{100, 100, 100, 100};
+    static int          rsp_stall_permille [4];
+    static int          snp_stall_permille [4];
+    static int          stall_cycles [4] = '{200, 200, 200, 200};
+    static logic [31:0] rsp_pattern [4];
+    static bit          rsp_hold [4];
+    static bit          snp_hold [4];
+    static int          compack_delay [4] = '{4, 4, 4, 4};
+
+    // counters kept by the cores
+    static int          outstanding [4];
+    static longint      read_beats [4];
+    static longint      completed [4];
+    static int          last_latency [4];
+    static int          max_latency [4];
+    static longint      snoops [4];
+    static bit          busy [4];
+    static bit          last_err [4];
+
+    static function void clear_counters();
+      for (int core = 0; core < 4; core++) begin
+        read_beats[core] = 0;
+        completed[core] = 0;
+        max_latency[core] = 0;
+        snoops[core] = 0;
+      end
+    endfunction
+
+    static function void push(int core, logic [2:0] op, logic [25:0] line);
+      command_t command;
+      command.op = op;
+      command.line = line;
+      commands[core].push_back(command);
+    endfunction
+
+    // ===========================================================
+    // Memory model
+    // ===========================================================
+
+    static int          memory_latency_min = 8;
+    static int          memory_latency_max = 40;
+    static int          memory_ready_percent = 80;
+    static int          slow_latency = 600;
+    static bit          slow_line [logic [25:0]];
+    static bit          error_line [logic [25:0]];
+    static longint      memory_reads;
+    static longint      memory_writes;
+    static longint      reads_of [logic [25:0]];
+
+    // ===========================================================
+    // Addresses
+    // ===========================================================
+
+    static function logic [25:0] line_of(logic [17:0] tag, logic [5:0] set, logic [1:0] bank);
+      return {tag, set, bank};
+    endfunction
+
+  endclass
+
+endpackage

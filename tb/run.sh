@@ -1,0 +1,45 @@
+#!/bin/bash
+# ---------------------------------------------------------------
+# run.sh  Build the testbench once and run every test
+# ---------------------------------------------------------------
+
+set -u
+cd "$(dirname "$0")/.."
+
+build=${BUILD_DIR:-build/tb}
+tests="workload latency shared walker ecc reset backpressure config compack hits blocking"
+
+# packages ahead of the modules that import them
+ordered() {
+  ls "$@" | grep '_pkg\.sv$'
+  ls "$@" | grep -v '_pkg\.sv$'
+}
+files="rtl/l2c_pkg.sv $(ordered rtl/lib/*.sv) $(ordered rtl/bank/*.sv) $(ordered rtl/top/*.sv)"
+files="$files tb/macros/*.sv tb/cells/*.sv $(cat tb/l2c_tb.f)"
+
+# build
+mkdir -p "$build"
+if ! verilator --binary --timing -j 3 -Wno-fatal --top-module l2c_tb -Mdir "$build/obj" -o l2c_tb \
+     $files > "$build/build.log" 2>&1; then
+  grep -E -A4 '%Error|error:' "$build/build.log" | head -40
+  echo "BENCH FAIL build"
+  exit 1
+fi
+
+# runs
+status=0
+for test in $tests; do
+  timeout 300 "$build/obj/l2c_tb" +test=$test +period_ns=1.176 > "$build/$test.log" 2>&1
+  code=$?
+  last=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1)
+  grep -E '^FIGURE' "$build/$test.log" | sed "s/^/$test: /"
+  if [ $code -ne 0 ] || [ "${last%% *}" != "BENCH" ] || [[ "$last" != "BENCH PASS"* ]] ||
+     grep -q -E '%Error|BENCH FAIL' "$build/$test.log"; then
+    status=1
+    echo "$test: ${last:-no verdict} (exit $code)"
+  else
+    echo "$test: $last"
+  fi
+done
+
+exit $status
