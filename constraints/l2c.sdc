@@ -1,0 +1,134 @@
+# ---------------------------------------------------------------
+# l2c.sdc  Top-level constraints, functional mode
+# ---------------------------------------------------------------
+
+# ----- clocks --------------------------------------------------
+
+create_clock -name clk  -period 1176  [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----- test ----------------------------------------------------
+
+# Sign-off's functional mode holds scan_en low (SCAN_ENABLE = 0). The flow
+# leaves it free so that the shift paths between flops get hold repair.
+if {[info exists ::env(SCAN_ENABLE)]} {
+    set_case_analysis $::env(SCAN_ENABLE) [get_ports scan_en]
+}
+
+# ----- variation -----------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The hub's SRAM and register file have typical views only, so they carry
+# twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# ----- drivers and loads ---------------------------------------
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ----- port groups ---------------------------------------------
+
+set core_inputs  [get_ports {core*_req_valid core*_req_op* core*_req_id* core*_req_addr* core*_req_data*
+                             core*_req_last core*_rsp_ready core*_snp_ready core*_snprsp_valid core*_snprsp_kind*
+                             core*_snprsp_addr* core*_snprsp_data* core*_snprsp_last}]
+set core_outputs [get_ports {core*_req_ready core*_rsp_valid core*_rsp_id* core*_rsp_err core*_rsp_state*
+                             core*_rsp_ack core*_rsp_data* core*_rsp_last core*_snp_valid core*_snp_op*
+                             core*_snp_addr* core*_snprsp_ready}]
+set axi_inputs   [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* axi_arready axi_rvalid
+                             axi_rid* axi_rdata* axi_rresp* axi_rlast}]
+set axi_outputs  [get_ports {axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_wvalid
+                             axi_wdata* axi_wstrb* axi_wlast axi_bready axi_arvalid axi_arid* axi_araddr*
+                             axi_arlen* axi_arsize* axi_arburst* axi_rready}]
+set apb_inputs   [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs  [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+set clk_scan_in   {}
+set clk_scan_out  {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend clk_scan_in  [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
+
+# ----- core ports ----------------------------------------------
+
+source /opt/signoff/sdc.tcl
+set core_clock [at_mean_arrival clk]
+
+set_input_delay  {*}$core_clock -max 530 $core_inputs
+set_input_delay  {*}$core_clock -min   0 $core_inputs
+set_output_delay {*}$core_clock -max 530 $core_outputs
+set_output_delay {*}$core_clock -min   0 $core_outputs
+
+# ----- AXI master ----------------------------------------------
+
+set_input_delay  {*}$core_clock -max 470 $axi_inputs
+set_input_delay  {*}$core_clock -min   0 $axi_inputs
+set_output_delay {*}$core_clock -max 470 $axi_outputs
+set_output_delay {*}$core_clock -min   0 $axi_outputs
+
+# ----- interrupt -----------------------------------------------
+
+set_output_delay {*}$core_clock -max 530 [get_ports err_irq]
+set_output_delay {*}$core_clock -min   0 [get_ports err_irq]
+
+# ----- APB slave -----------------------------------------------
+
+set apb_clock [at_mean_arrival pclk]
+
+set_input_delay  {*}$apb_clock -max 5000 $apb_inputs
+set_input_delay  {*}$apb_clock -min    0 $apb_inputs
+set_output_delay {*}$apb_clock -max 5000 $apb_outputs
+set_output_delay {*}$apb_clock -min    0 $apb_outputs
+
+# ----- scan ports ----------------------------------------------
+
+# Scan ports are test ports, driven and sampled by registers of the scan
+# controller. They get 100 ps outside, so that the scan enable tree across
+# the die and into the partitions is not built to the functional ports'
+# budget. Chain 19 holds the pclk registers.
+set_input_delay  {*}$core_clock -max 100 [concat [get_ports scan_en] $clk_scan_in]
+set_input_delay  {*}$core_clock -min   0 [concat [get_ports scan_en] $clk_scan_in]
+set_output_delay {*}$core_clock -max 100 $clk_scan_out
+set_output_delay {*}$core_clock -min   0 $clk_scan_out
+set_input_delay  {*}$apb_clock  -max 100 [get_ports {scan_in[19]}]
+set_input_delay  {*}$apb_clock  -min   0 [get_ports {scan_in[19]}]
+set_output_delay {*}$apb_clock  -max 100 [get_ports {scan_out[19]}]
+set_output_delay {*}$apb_clock  -min   0 [get_ports {scan_out[19]}]
+
+# ----- resets --------------------------------------------------
+
+set_input_delay {*}$core_clock 0 [get_ports rst_n]
+set_input_delay {*}$apb_clock  0 [get_ports presetn]
+
+# Both resets assert asynchronously through the synchronizers' clears, and
+# from there gate the ready outputs. Bound the assertion to one cycle of each
+# clock in place of recovery timing against an unrelated edge.
+set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+
+# Removal is not checked on an asynchronous assertion, which the
+# synchronizers release two edges later.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----- APB crossing --------------------------------------------
+
+# The bridge's 4-phase handshake passes through two-flop synchronizers and
+# holds address and data stable while the other side samples them. Bound
+# every path between the clocks to one clk period, so that the held data
+# settles before the synchronized request or acknowledge can use it.
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay -ignore_clock_latency 1176 -from [get_clocks clk] -to [get_clocks pclk]
+
+# Hold between unrelated clocks has no meaning at the synchronizers.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

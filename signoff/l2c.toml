@@ -1,0 +1,120 @@
+# ---------------------------------------------------------------
+# l2c.toml  Top-level sign-off configuration
+# ---------------------------------------------------------------
+
+include = "signoff/l2c.limits.toml"
+design  = "designs/l2c.json"
+
+[files]
+synth = "build/l2c/synth.v"
+def   = "build/l2c/final.def"
+gds   = "build/l2c/final.gds"
+
+# ----- modes ---------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2c.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2c_shift.sdc"]
+
+# ----- port budgets --------------------------------------------
+
+# Scan ports are test ports, driven and sampled by the scan controller.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+
+# The interrupt takes the core ports' budget.
+[[timing.port]]
+name      = "err_irq"
+output_ns = [0.0, 0.530]
+
+# Shift mode keeps each interface's functional budget.
+[[timing.port]]
+name      = "core*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.530]
+output_ns = [0.0, 0.530]
+
+[[timing.port]]
+name      = "axi_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name      = "apb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# ----- macros --------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# The hardened partition, with the views that its own flow writes
+[[macro]]
+name = "l2c_bank"
+lef  = "build/l2c_bank/abstract/l2c_bank.lef"
+gds  = "build/l2c_bank/final.gds"
+lib  = { slow = "build/l2c_bank/abstract/l2c_bank.lib", typical = "build/l2c_bank/abstract/l2c_bank_typical.lib", fast = "build/l2c_bank/abstract/l2c_bank_fast.lib" }
+
+# ----- scan ----------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----- crossings -----------------------------------------------
+
+# In shift mode the tester holds both resets high, and the chains pass
+# through no synchronizer first stage.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "presetn"]
+modes  = ["shift"]
+reason = "both resets stay deasserted while the chains shift"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "asynchronous assertion, released through the two-flop reset synchronizers"
+
+# The APB bridge passes each access by a 4-phase handshake. Request and
+# acknowledge are levels, each through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_cfg_regs.acknowledge"]
+reason = "request and acknowledge of the APB bridge handshake"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.request_write", "u_apb_bridge.request_addr", "u_apb_bridge.request_wdata"]
+reason = "the pclk side holds the access while request is high, and the clk side reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.response_rdata", "u_cfg_regs.response_error"]
+reason = "the clk side holds the response while acknowledge is high, and the pclk side reads it only after the synchronized acknowledge"

@@ -1,0 +1,69 @@
+# ---------------------------------------------------------------
+# l2c_bank.toml  Bank partition sign-off configuration
+# ---------------------------------------------------------------
+
+include = "signoff/l2c_bank.limits.toml"
+design  = "designs/l2c_bank.json"
+
+[files]
+synth = "build/l2c_bank/synth.v"
+def   = "build/l2c_bank/final.def"
+gds   = "build/l2c_bank/final.gds"
+
+# ----- modes ---------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/l2c_bank.sdc"]
+vars = { SCAN_ENABLE = "0" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/l2c_bank_shift.sdc"]
+
+# ----- port budgets --------------------------------------------
+
+# Scan ports are test ports, driven and sampled by the scan controller.
+[[timing.port]]
+name      = "scan_*"
+input_ns  = [0.0, 0.100]
+output_ns = [0.0, 0.100]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# Every other port is registered at the partition edge. An input's strip wire
+# takes 400 ps, so that its queue decode keeps the rest of the cycle; an
+# output leaves a flip-flop, and its strip wire takes the rest.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.841]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ----- macros --------------------------------------------------
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# The top's writeback buffer, needed by the bench around the partition
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/macros/fakeregfile_64x64.sv"]
+
+# ----- scan ----------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
