@@ -1,0 +1,91 @@
+.. ---------------------------------------------------------------
+.. design_review.rst  Faults found in the plan and their cover
+.. ---------------------------------------------------------------
+
+=======================
+Sousse-L2C design review
+=======================
+
+1. Method
+=========
+
+The plan was reviewed by reading, against the requirements, for three kinds
+of failure: ordinary operation; limits, errors and mode changes; budgets.
+Every finding below has a concrete failing case. The two Murphi models added
+rows of their own (section 3). Each row names the testbench run or the flow
+run that covers it. Bench runs are named by their ``+test=`` argument and
+print ``COVER`` lines with the row's name.
+
+2. Findings on the plan
+=======================
+
+The following table lists the findings, their severity, the fix taken and the
+run that covers each.
+
+===== ========================================== ========= ====================================== ==============================
+Row   Failing case                               Severity  Fix, or reason for none                Cover
+===== ========================================== ========= ====================================== ==============================
+R1    Core 0 sends ReadShared A, then B, both    serious   CompAck travels on the snoop-response  bench ``race``; message model
+      shared, in bank 0 set 1. A's entry waits             link, in the class that never waits
+      for CompAck, B waits for A's entry, and              for a tracker entry.
+      the CompAck waits behind B.
+R2    Two private hits on consecutive cycles     serious   Data queue of two line operations      bench ``latency``,
+      collide in a way macro or the response               after the tag compare, issue gated by  ``workload``; pipeline model
+      register during their four beats.                    its credit, a line started only with
+                                                           four beats of response credit.
+R3    Core 0's miss blocks set 1, and core 1's   serious   Blocking on the line (fill and victim  bench ``latency``
+      and core 2's hits wait behind it in one              address), victim way fill-pending,
+      queue.                                               a request queue a core, an entry
+                                                           guaranteed a core.
+R4    With ways 6 and 7 shared, every shared     moderate  Filter macro chosen by set bit 0; the  bench ``shared``
+      entry sits in one filter macro, which                bound of one shared-line update a
+      gives half the needed accesses.                      cycle is stated.
+R5    A range shrinks during a walk and a core   serious   The stored shared bit chooses the      bench ``walker``
+      reads a line that is now private by                  path until the walker rewrites the
+      address, with a dirty copy in another                line; software cleans private copies
+      core.                                                before it widens a range.
+R6    Masks that leave no shared way with a      serious   Such writes get PSLVERR and change     bench ``config``
+      range enabled, or an empty core mask.                nothing; reset values are legal.
+R7    A dirty line with a double-bit error is    serious   ``err_irq``; SEC-DED on tag and        bench ``ecc``
+      evicted and only a polled log sees it.               filter entries with retry.
+R8    After ``rst_n`` alone a write waits; then  moderate  The ``clk`` side takes a request only  bench ``reset``
+      ``presetn`` pulses and a new read takes              when it can complete it and drops it
+      the old write's acknowledge.                         if it falls; after ``presetn`` the APB
+                                                           side waits for the acknowledge to fall.
+R9    A ready output from a flop with a          moderate  Ready outputs gated by the             bench ``reset`` (assertion in
+      synchronous reset is high on the first               asynchronously asserted reset.         every run)
+      edge of a reset.
+R10   The ECO counts walker lookups but not its  moderate  Every grant made for the walker        the ECO revision's bench; not
+      tag writes.                                          counts.                                in this revision
+R11   Clock latency taken from the output        not       Port budgets count from the mean       top sign-off timing, flat
+      budgets.                                   adopted   clock arrival; port registers of a     timing
+                                                           clock are balanced as one group.
+R12   Two bank placements off the routing grid.  moderate  Partition origins and outlines on      floorplan check, top detailed
+                                                           1.728 um in x.                         route
+R13   The sizing rule can leave 6 to 12 tracker  partly    Entries held within 6 to 12; a         first synthesis, run table
+      entries.                                   adopted   planned size still off is corrected.
+===== ========================================== ========= ====================================== ==============================
+
+3. Findings of the models
+=========================
+
+The message model and the pipeline model (specification, section 10) found
+the following faults in the plan. Each fix is now part of the specification.
+
+===== ========================================== ========= ====================================== ==============================
+Row   Failing case                               Severity  Fix                                    Cover
+===== ========================================== ========= ====================================== ==============================
+M1    Core 1's ReadShared X fills the only       serious   A miss never picks as victim a way     bench ``race``; both models
+      shared way and waits for CompAck. Core 0's           whose line a tracker entry holds; it
+      miss on Y picks X's way as victim, so two            waits while no way qualifies.
+      entries hold X and a back-invalidation
+      reaches core 1 ahead of its CompAck.
+M2    With three cycles from a lookup's grant    serious   The tag write is granted exactly two   pipeline model; bench
+      to its tag write, another lookup to the              cycles after its lookup, ahead of      assertion in every run
+      set is granted between them and reads the            every other request.
+      old row.
+M3    A victim's line is unblocked while its     serious   The victim's line stays blocked until  message model; bench ``ecc``
+      write is still on its way to the                     every beat of its write has returned
+      writeback buffer, and a new miss reads               its credit, so the line is held by the
+      memory ahead of it.                                  buffer's read-after-write hold.
+===== ========================================== ========= ====================================== ==============================

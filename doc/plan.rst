@@ -1,0 +1,287 @@
+.. ---------------------------------------------------------------
+.. plan.rst  Specification, floorplan and clocking of Sousse-L2C
+.. ---------------------------------------------------------------
+
+==========================
+Sousse-L2C specification
+==========================
+
+1. Design
+=========
+
+Sousse-L2C is a 128 KB, 8-way, way-partitioned coherent L2 cache for the four
+real-time cores of an automotive zone controller, built in ASAP7 at 850 MHz
+(period 1.176 ns). Four identical bank partitions (``l2c_bank``) stand in a
+row inside the top level (``l2c``), which holds the core-side switch, the snoop
+filter, the writeback buffer, the AXI4 master and the APB configuration block.
+The ports, the protocol and the registers are specified in the interface
+datasheet, and the bank partition's links in the partition datasheet.
+
+Lines are 64 bytes and addresses 32 bits. Address bits [7:6] select the bank,
+bits [13:8] the set (64 sets a bank) and bits [31:14] form the 18-bit tag.
+Each core has a mask of the ways in which its private lines may allocate.
+The ways in no core's mask are the shared ways, in which lines of the shared
+address ranges allocate. This follows the per-core split allocation of
+"Organizing the Last Line of Defense before Hitting the Memory Wall for CMPs"
+(section 2.2), with the split held in the way masks. Shared lines keep MOESI
+state and are tracked by a snoop filter, in the sense of "Memory Subsystem
+Characterization in a 16-Core Snoop-Based Chip-Multiprocessor Architecture"
+(section 3), with the filter in place of a broadcast bus.
+
+The following table lists the main figures.
+
+======================== ======================================================
+Item                     Value
+======================== ======================================================
+Capacity                 128 KB, 4 banks x 64 sets x 8 ways x 64 bytes
+Core ports               4, request, response, snoop and snoop-response links
+Memory port              AXI4, 128 bits, INCR 4 beats, 6-bit IDs
+Configuration port       APB, 12-bit address, 32-bit data, 100 MHz
+Hit latency              11 cycles at most, 9 planned (section 6.3)
+Throughput               one lookup a cycle a bank, a line in four beats
+Macros                   48: 44 in the banks, 4 in the hub
+Tracker entries          ``TRACKER_ENTRIES`` a bank, 6 to 12 (section 9)
+======================== ======================================================
+
+2. Clocks, resets and test
+==========================
+
+2.1 Clocks
+----------
+
+The following table gives the clocks.
+
+======= ========= ======================================== ====================
+Clock   Frequency Domain                                   Entry
+======= ========= ======================================== ====================
+clk     850 MHz   all logic but the APB side of the bridge west edge
+pclk    100 MHz   APB side of the bridge, in the hub       west edge
+======= ========= ======================================== ====================
+
+``clk`` runs in a trunk from the west pin to the centre of the bank row, then
+in a balanced tree to the four partition clock pins (the centre of each
+partition's north edge), the switch, the hub and the south-strip stages. Each
+partition builds its own tree from its clock pin. The top balances its leaves
+to the partition pin latency plus the partition's insertion delay, taken from
+the partition's timing view. Port registers of ``clk`` are balanced as one
+group, because the port budgets count from their mean arrival (section 6.1).
+
+The only clock-domain crossing is the APB bridge. Its request and
+acknowledge are level signals of a 4-phase handshake, each through a two-flop
+synchronizer. The address, write data and read data are held stable by the
+handshake while the other side samples them.
+
+2.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asserted asynchronously and released through
+two-flop synchronizers (``l2c_reset_sync``). Every other flip-flop has a
+synchronous reset or none, because ASAP7 scan flip-flops have no asynchronous
+reset. The synchronized reset feeds the banks' ``rst_n`` pins. Each ready
+output at a top port is the AND of its register and the synchronizer output,
+so it falls in the same cycle in which a reset is asserted, before any edge
+can take a transfer.
+
+2.3 Test
+--------
+
+Scan chains are stitched by location after placement, per clock domain. Each
+partition has four chains on its ``scan_in[3:0]`` and ``scan_out[3:0]``
+ports, declared in the RTL and tied low there. The top threads them to
+``scan_in[15:0]`` and ``scan_out[15:0]`` and adds three chains of its own
+``clk`` registers and one of its ``pclk`` registers. Clock gates are ICG
+cells behind the ``l2c_clock_gate`` wrapper, with their test enable on
+``scan_en``. The shift mode runs both clocks at 100 MHz. No chain ends on a
+synchronizer's first stage.
+
+3. Bank partition
+=================
+
+3.1 Macros
+----------
+
+Each bank holds eleven single-port macros with typical-only views. Every pin
+of each macro lies on its left edge in M4.
+
+=========== ================== ===== =============== ===============================
+Macro       Cell               Count Size (um)       Contents
+=========== ================== ===== =============== ===============================
+data        fakeram_256x128    8     16.72 x 84.0    one way each, row {set, beat}
+check bits  fakeram_256x64     2     16.72 x 42.0    row {way[1:0], set}, way[2] picks
+                                                     the macro, 8 check bytes a line
+tags        fakeram7_64x256    1     33.25 x 46.8    one set a row, 8 way entries
+=========== ================== ===== =============== ===============================
+
+A tag way entry is 32 bits, laid out as follows.
+
+======= ============ ====================================================
+Bits    Field        Use
+======= ============ ====================================================
+17:0    tag          address bits [31:14]
+20:18   state        I, S, E, O or M (``l2c_pkg``)
+21      shared       allocated as a shared line
+23:22   owner        core that allocated a private line, or unique holder
+24      fill         fill pending: the way is reserved by a miss
+30:25   check        SEC-DED over bits 24:0
+31      spare        zero
+======= ============ ====================================================
+
+The stored state is the L2's view of the line. E and M mean that one core may
+hold the line unique, S and O that cores hold at most shared copies. M and O
+mean that the L2's data is newer than memory. Pseudo-LRU is a 7-bit tree a
+set, kept in flip-flops, so that read hits never write the tag macro.
+
+3.2 Units
+---------
+
+The bank is built from the units below.
+
+============== ===================================================================
+Unit           Function
+============== ===================================================================
+input queues   a request queue a core and one snoop-response and CompAck queue,
+               each with its own credits toward the switch
+issue loop     arbitrates among the queue heads and the internal requesters,
+               checks the line against every tracker entry and the set against
+               the previous issue, and grants one lookup a cycle
+tag pipeline   reads the tag row, compares eight ways beside the syndrome, picks
+               a masked pseudo-LRU victim, writes the row back when state changes
+data pipeline  a queue of line operations after the tag compare; reads or writes
+               one way's four rows on four cycles, merges the ways, corrects
+               SEC-DED and drives the response
+tracker        ``TRACKER_ENTRIES`` entries, each with a 64-byte line buffer,
+               line and victim addresses, requester, ID, operation and state
+walker         visits every set after a mask or range write and removes the
+               lines that the new configuration no longer allows
+hub interface  memory reads and line writes, fill data, filter queries and
+               updates, configuration and error reports
+============== ===================================================================
+
+The issue loop grants in this order: pending tag writes, snoop completions,
+fill completions, the walker, then the core queues in round robin. A request
+waits while a tracker entry holds its line, as fill or as victim, so the
+tracker orders the walker, fills, snoops and core traffic on a line, and a
+core's blocked request never holds back another core's queue. A request that
+returns data is granted only with a free slot in the data queue. Two lookups
+to one set are never granted on consecutive cycles, because the first one's
+tag write is not yet visible. The loop can grant in every cycle.
+
+4. Top level
+============
+
+The core-side switch sits in the north strip at the centre of the bank row. A
+per-bank arbiter takes one flit a cycle from the four core ports in round
+robin and sends it on the bank's up link, request flits against that core's
+request credits and snoop responses against their own class. A SnpRespData's
+four flits stay together on the link. A per-core arbiter takes responses from
+the four banks' response buffers and never interleaves two responses on one
+port.
+
+The hub at the west end holds the snoop filter, the writeback buffer, the AXI
+master, the APB bridge, the configuration registers and the reset
+synchronizers. The snoop filter uses two ``fakeram_256x128`` macros. Set bit 0
+selects the macro, the row is {bank, set[5:1], way[2]}, and each row holds four
+32-bit entries in the order of way[1:0]. An entry belongs to the L2 line at the
+same bank, set and way, so the filter never evicts on its own.
+
+======= ============ ====================================================
+Bits    Field        Use
+======= ============ ====================================================
+17:0    tag          tag of the L2 line
+21:18   presence     bit n set when core n holds the line
+23:22   owner        core that holds the line unique
+24      owned        owner valid
+30:25   check        SEC-DED over bits 24:0
+31      spare        zero
+======= ============ ====================================================
+
+Every filter request is a read and a write of one row, so the filter serves one
+shared-line update a cycle for the whole cache. That is the bound on
+shared-line throughput (design review R4).
+
+The writeback buffer uses two ``fakeregfile_64x64`` (1R1W) macros as 16 lines
+of four 128-bit beats, one macro for each half beat, with four lines for each
+bank. A memory read of a line in the buffer is held until that write's B
+response.
+
+5. Coherence and ordering
+=========================
+
+The home bank is the serialization point for a line. Private lines are found
+in any way, allocate only in the requester's ways and have no filter entry.
+Shared lines allocate only in the shared ways and are inclusive: every line
+that a core holds as shared is present in the L2 with a filter entry, and a
+shared victim is back-invalidated in every core that holds it before it
+leaves. On a hit the stored shared bit, not the current ranges, chooses the
+path until the walker has rewritten the line (design review R5).
+
+For a shared request the bank queries the filter, the hub sends the snoops,
+the cores' snoop responses return to the home bank through the switch, and the
+bank completes the request and updates the filter. The bank keeps its tracker
+entry until the requester's CompAck, so no snoop for the line can reach the
+core ahead of its data. The protocol as the cores see it, and the outcome
+wherever requests meet, are given in the interface datasheet (sections 3 and
+4).
+
+6. Timing
+=========
+
+6.1 Port budgets
+----------------
+
+Every top port is registered within about 50 um of its pin. Port budgets
+count from the mean clock arrival at the port registers, so the clock's
+insertion delay is credited and only the spread of the port registers around
+their mean is charged. The following table derives the time left for the
+path between a pin and its register.
+
+======== ============ ============ ============= =============================
+Ports    Period (ps)  Budget (ps)  Uncertainty   Left inside (ps)
+======== ============ ============ ============= =============================
+core     1,176        530          35            611
+AXI      1,176        470          35            671
+APB      10,000       5,000        35            4,965
+======== ============ ============ ============= =============================
+
+6.2 Partition budgets
+---------------------
+
+Partition ports are registered at the partition edge, so each wire across a
+strip is one register-to-register cycle: a launching flip-flop on one side, up
+to 450 um of repeated wire, and a capturing flip-flop on the other. Of the
+1,141 ps that the 35 ps uncertainty leaves, the cycle is split as follows.
+
+========= ======================================= ========= ===============
+Direction Outside the partition                   Delay     Inside (ps)
+========= ======================================= ========= ===============
+input     top flip-flop (60 to 80 ps) and strip   400 ps    741: queue
+          wire (250 to 320 ps)                              decode, setup
+output    strip wire, top setup, margin           841 ps    300: flip-flop
+                                                            and pin buffer
+========= ======================================= ========= ===============
+
+An input keeps the larger share inside, because it fans out to a queue slot
+through the write decode, while an output leaves a flip-flop next to its pin.
+The scan ports get 100 ps outside at both levels.
+
+6.3 Hit latency
+---------------
+
+The following table gives the cycle budget of an uncontended private read hit,
+counted from the request handshake at edge 0.
+
+===== ================================================================
+Edge  Stage
+===== ================================================================
+1     port register to switch, bank select and per-bank arbitration
+2     switch to bank input queue, up to 450 um
+3     issue loop grants and presents the set to the tag macro
+4     tag compare and hit way, data and check macros addressed
+5     data and check rows out, way merge
+6     SEC-DED correction, bank response register
+7     bank to switch, up to 450 um
+8     per-core response arbitration, port output register
+9     first beat handshake at the core port
+===== ================================================================
+
+This leaves two cycles of the specification's 11 for later timing fixes.

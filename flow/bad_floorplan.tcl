@@ -1,0 +1,57 @@
+# ---------------------------------------------------------------
+# bad_floorplan.tcl  Placed partition with planted floorplan and scan faults
+# ---------------------------------------------------------------
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+
+# One mirrored data macro turned back to R0, pins away from its channel
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+    set x [[$inst getBBox] xMin]
+    $inst setPlacementStatus PLACED
+    $inst setOrient R0
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] $origin_y
+    $inst setPlacementStatus FIRM
+    puts "bad_floorplan: [$inst getName] turned to R0"
+    break
+  }
+}
+
+# One core-side pin moved to the south edge
+set bterm [$block findBTerm up_valid]
+set bpin  [lindex [$bterm getBPins] 0]
+set box   [lindex [$bpin getBoxes] 0]
+set layer [$box getTechLayer]
+set x1 [$box xMin]
+set x2 [$box xMax]
+set height [expr {[$box yMax] - [$box yMin]}]
+odb::dbBPin_destroy $bpin
+set bpin [odb::dbBPin_create $bterm]
+odb::dbBox_create $bpin $layer $x1 0 $x2 $height
+$bpin setPlacementStatus FIRM
+puts "bad_floorplan: up_valid moved to the south edge"
+
+# One scan flip-flop put back to a plain flip-flop
+foreach inst [$block getInsts] {
+  if {[regexp {^SDFHx([0-9])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive vt]} {
+    set name [$inst getName]
+    set location [$inst getLocation]
+    set nets {}
+    foreach pin {CLK D QN} {
+      dict set nets $pin [[$inst findITerm $pin] getNet]
+    }
+    odb::dbInst_destroy $inst
+    set plain [odb::dbInst_create $block [[ord::get_db] findMaster DFFHQNx${drive}_ASAP7_75t_$vt] $name]
+    dict for {pin net} $nets {
+      [$plain findITerm $pin] connect $net
+    }
+    $plain setLocation {*}$location
+    $plain setPlacementStatus PLACED
+    puts "bad_floorplan: $name is a plain flip-flop again"
+    break
+  }
+}
+
+write_db $::env(BAD_DB)

@@ -1,0 +1,61 @@
+# ---------------------------------------------------------------
+# repair.tcl  Buffering, legal placement and setup repair
+# ---------------------------------------------------------------
+
+source $::env(FLOW_DIR)/libraries.tcl
+read_db $::env(RESULTS)/4_place.odb
+read_sdc $::env(SDC)
+source $::env(FLOW_DIR)/wires.tcl
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# ===============================================================
+# Electrical repair
+# ===============================================================
+
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+report_design_area
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ===============================================================
+# Setup repair
+# ===============================================================
+
+# Clocks are still ideal here, so hold is left to the tree stage.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+detailed_placement
+check_placement -verbose
+
+write_db  $::env(RESULTS)/5_repair.odb
+write_def $::env(RESULTS)/5_repair.def
+write_verilog $::env(RESULTS)/5_repair.v
+
+# ===============================================================
+# Reports
+# ===============================================================
+
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1 >  $reports/timing.rpt
+report_tns -digits 1              >> $reports/timing.rpt
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap fanout} > $reports/setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
+report_design_area
+report_design_area > $reports/area.rpt
+
+# Congestion from a global route of the placed cells. The route itself is
+# not kept, and the per-layer table stands in the stage's log.
+global_route -allow_congestion -verbose
+
+if {$::env(LEVEL) eq "l2c"} {
+  source $::env(FLOW_DIR)/top/strips.tcl
+}
