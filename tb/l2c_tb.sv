@@ -1401,38 +1401,125 @@ module l2c_tb;
   // Run
   // ===========================================================
 
-  initial begin
-    string test;
-    int    seed;
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if ($value$plusargs("seed=%d", seed)) begin
-      void'($urandom(seed));
-    end
-    model::test_name = test;
-    model::reset_registers();
-    initial_reset();
+  // Each test runs in a process of its own: one process calling every test
+  // would inline them all into one function that takes far too long to compile.
+  string test_name;
+  bit    reset_done;
 
-    case (test)
-      "workload":     test_workload();
-      "latency":      test_latency();
-      "shared":       test_shared();
-      "walker":       test_walker();
-      "ecc":          test_ecc();
-      "reset":        test_reset();
-      "backpressure": test_backpressure();
-      "config":       test_config();
-      "compack":      test_compack();
-      "hits":         test_hits();
-      "blocking":     test_blocking();
-      default:        model::fail($sformatf("unknown test %s", test));
-    endcase
-
+  task automatic finish_run();
     stop_traffic();
     check_registers();
     check_irq();
     model::finish();
+  endtask
+
+  initial begin
+    int seed;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      void'($urandom(seed));
+    end
+    model::test_name = test_name;
+    model::reset_registers();
+    initial_reset();
+    reset_done = 1'b1;
+  end
+
+  initial begin
+    wait (reset_done);
+    if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking"})) begin
+      model::fail($sformatf("unknown test %s", test_name));
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "latency") begin
+      test_latency();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "shared") begin
+      test_shared();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "walker") begin
+      test_walker();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "ecc") begin
+      test_ecc();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "reset") begin
+      test_reset();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "backpressure") begin
+      test_backpressure();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "config") begin
+      test_config();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "compack") begin
+      test_compack();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "hits") begin
+      test_hits();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "blocking") begin
+      test_blocking();
+      finish_run();
+    end
   end
 
 endmodule
