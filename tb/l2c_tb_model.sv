@@ -58,7 +58,8 @@ package l2c_tb_model_pkg;
     static function void finish();
       $display("FIGURE cycles %0d", cycle);
       if (errors == 0) begin
-        $display("BENCH PASS test=%s cycles=%0d", test_name, cycle);
+        $display("test %s ended at cycle %0d", test_name, cycle);
+        $display("BENCH PASS");
         $finish;
       end else begin
         $display("BENCH FAIL test=%s mismatches=%0d", test_name, errors);
