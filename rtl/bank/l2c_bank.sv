@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------
 
 module l2c_bank #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -82,6 +82,18 @@ module l2c_bank #(
   import l2c_bank_pkg::*;
 
   // ---------------------------------------------------------------
+  // Reset
+  // ---------------------------------------------------------------
+
+  // The reset is retimed by one flip-flop at the partition edge, so the wire
+  // from the hub drives one load and the fan-out tree starts inside the bank.
+  logic bank_rst_n;
+
+  always_ff @(posedge clk) begin
+    bank_rst_n <= rst_n;
+  end
+
+  // ---------------------------------------------------------------
   // Configuration inputs
   // ---------------------------------------------------------------
 
@@ -94,7 +106,7 @@ module l2c_bank #(
   logic [1:0]  inject_tag_armed;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!bank_rst_n) begin
       way_mask          <= '0;
       range_base        <= '0;
       range_limit       <= '0;
@@ -145,7 +157,7 @@ module l2c_bank #(
 
   l2c_bank_input_queues u_input_queues (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n),
     .up_valid         (up_valid),
     .up_class         (up_class),
     .up_core          (up_core),
@@ -181,7 +193,7 @@ module l2c_bank #(
 
   l2c_bank_init u_init (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (bank_rst_n),
     .init_write (init_write),
     .init_set   (init_set),
     .init_done  (init_done)
@@ -210,7 +222,7 @@ module l2c_bank #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_issue (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (bank_rst_n),
     .init_done          (init_done),
     .tag_write_pending  (tag_write_pending),
     .tag_stage_valid    (tag_stage.valid),
@@ -257,7 +269,7 @@ module l2c_bank #(
 
   l2c_bank_tag_pipe u_tag_pipe (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .grant           (grant),
     .init_write      (init_write),
     .init_set        (init_set),
@@ -338,7 +350,7 @@ module l2c_bank #(
 
   l2c_bank_walker u_walker (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (bank_rst_n),
     .cfg_walk_start  (walk_start),
     .cfg_way_mask    (way_mask),
     .cfg_range_base  (range_base),
@@ -375,6 +387,10 @@ module l2c_bank #(
   logic         done_valid;
   logic [3:0]   done_entry;
   logic [1:0]   done_notify;
+  logic         done_to_memory;
+  logic         written_valid;
+  logic [3:0]   written_entry;
+  logic [1:0]   written_notify;
   logic [3:0]   buffer_entry;
   logic [1:0]   buffer_beat;
   logic [127:0] buffer_data;
@@ -383,7 +399,7 @@ module l2c_bank #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_tracker (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (bank_rst_n),
     .scan_en            (scan_en),
     .entry_write        (entry_write),
     .entry_index        (entry_index),
@@ -411,6 +427,10 @@ module l2c_bank #(
     .done_valid         (done_valid),
     .done_entry         (done_entry),
     .done_notify        (done_notify),
+    .done_to_memory     (done_to_memory),
+    .written_valid      (written_valid),
+    .written_entry      (written_entry),
+    .written_notify     (written_notify),
     .buffer_entry       (buffer_entry),
     .buffer_beat        (buffer_beat),
     .buffer_data        (buffer_data),
@@ -438,7 +458,7 @@ module l2c_bank #(
 
   l2c_bank_data_pipe u_data_pipe (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (bank_rst_n),
     .op_push             (op_push),
     .op                  (op),
     .queue_free          (data_queue_free),
@@ -450,6 +470,7 @@ module l2c_bank #(
     .done_valid          (done_valid),
     .done_entry          (done_entry),
     .done_notify         (done_notify),
+    .done_to_memory      (done_to_memory),
     .dn_valid            (dn_valid),
     .dn_core             (dn_core),
     .dn_id               (dn_id),
@@ -481,7 +502,7 @@ module l2c_bank #(
     .TRACKER_ENTRIES (TRACKER_ENTRIES)
   ) u_hub_if (
     .clk                 (clk),
-    .rst_n               (rst_n),
+    .rst_n               (bank_rst_n),
     .bank_index          (bank_index),
     .entries             (entries),
     .mem_rd_valid        (mem_rd_valid),
@@ -496,6 +517,12 @@ module l2c_bank #(
     .memory_data         (memory_data),
     .memory_last         (memory_last),
     .memory_credit_ready (memory_credit_ready),
+    .notice_valid        (done_valid && done_to_memory),
+    .notice_entry        (done_entry),
+    .notice_notify       (done_notify),
+    .written_valid       (written_valid),
+    .written_entry       (written_entry),
+    .written_notify      (written_notify),
     .mem_wr_valid        (mem_wr_valid),
     .mem_wr_addr         (mem_wr_addr),
     .mem_wr_data         (mem_wr_data),
@@ -545,7 +572,7 @@ module l2c_bank #(
 
   l2c_bank_errors u_errors (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (bank_rst_n),
     .bank_index        (bank_index),
     .tag_valid         (tag_error_valid),
     .tag_kind          (tag_error_kind),
@@ -562,7 +589,7 @@ module l2c_bank #(
 
   l2c_bank_inject u_inject (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (bank_rst_n),
     .cfg_inject_data  (inject_data_armed),
     .cfg_inject_tag   (inject_tag_armed),
     .data_used        (inject_data_used),

@@ -25,6 +25,7 @@ module l2c_bank_data_pipe
   output logic           done_valid,
   output logic [3:0]     done_entry,
   output logic [1:0]     done_notify,
+  output logic           done_to_memory,
 
   // response link
   output logic           dn_valid,
@@ -213,9 +214,10 @@ module l2c_bank_data_pipe
 
   assign memory_spend = start && candidate.to_memory;
 
-  assign done_valid  = issue_valid && (issue_beat == final_beat) && (issue_op.notify != NOTE_NONE);
-  assign done_entry  = issue_op.entry;
-  assign done_notify = issue_op.notify;
+  assign done_valid     = issue_valid && (issue_beat == final_beat) && (issue_op.notify != NOTE_NONE);
+  assign done_entry     = issue_op.entry;
+  assign done_notify    = issue_op.notify;
+  assign done_to_memory = issue_op.to_memory;
 
   // ---------------------------------------------------------------
   // Sources and array access

@@ -6,7 +6,7 @@ module l2c_bank_decision
   import l2c_pkg::*;
   import l2c_bank_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   // lookup under decision
   input  lookup_t        look,
@@ -184,7 +184,15 @@ module l2c_bank_decision
   logic           listed;
   logic           dirty_after;
 
-  assign current     = entries[look.entry[$clog2(TRACKER_ENTRIES)-1:0]];
+  always_comb begin
+    current = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (look.entry == 4'(index)) begin
+        current = entries[index];
+      end
+    end
+  end
+
   assign current_way = row[current.way];
   assign requester   = 4'b0001 << current.core;
   assign listed      = |(current.presence & requester);
@@ -294,6 +302,7 @@ module l2c_bank_decision
               lru_write              = 1'b1;
             end else if (read_op) begin
               allocate_miss = victim_found;
+              way_wait      = !victim_found;
             end else if (look.op == OP_WRITE_BACK && hit_any) begin
               op_push                 = 1'b1;
               op.source               = SRC_REQUEST;
@@ -352,6 +361,7 @@ module l2c_bank_decision
             end
           end else if (read_op) begin
             allocate_miss = victim_found;
+            way_wait      = !victim_found;
           end else if (look.op == OP_WRITE_BACK) begin
             // A shared line that the L2 lacks has no holder, so the data is stale.
             op_push                 = 1'b1;

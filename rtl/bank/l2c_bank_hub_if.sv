@@ -6,7 +6,7 @@ module l2c_bank_hub_if
   import l2c_pkg::*;
   import l2c_bank_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -28,6 +28,14 @@ module l2c_bank_hub_if
   input  logic [127:0]   memory_data,
   input  logic           memory_last,
   output logic           memory_credit_ready,
+
+  // memory write notices
+  input  logic           notice_valid,
+  input  logic [3:0]     notice_entry,
+  input  logic [1:0]     notice_notify,
+  output logic           written_valid,
+  output logic [3:0]     written_entry,
+  output logic [1:0]     written_notify,
   output logic           mem_wr_valid,
   output logic [31:6]    mem_wr_addr,
   output logic [127:0]   mem_wr_data,
@@ -85,20 +93,32 @@ module l2c_bank_hub_if
   logic [1:0] read_credits;
 
   // Entries take turns, so a busy low index never starves a high one.
-  logic [3:0] read_turn;
+  logic [3:0]                 read_turn;
+  logic [TRACKER_ENTRIES-1:0] read_ready;
+  logic [31:8]                read_line;
 
   always_comb begin
+    logic after_turn;
     read_sent  = 1'b0;
     read_entry = '0;
-    for (int offset = TRACKER_ENTRIES - 1; offset >= 0; offset--) begin
-      int index;
-      index = (int'(read_turn) + offset) % TRACKER_ENTRIES;
-      if (entries[index].state == TS_READ) begin
-        read_sent  = 1'b1;
+    after_turn = 1'b0;
+    for (int index = TRACKER_ENTRIES - 1; index >= 0; index--) begin
+      read_ready[index] = (entries[index].state == TS_READ);
+      if (read_ready[index] && (!after_turn || (4'(index) >= read_turn))) begin
         read_entry = 4'(index);
+        after_turn = 4'(index) >= read_turn;
       end
     end
-    read_sent = read_sent && (read_credits != 2'd0);
+    read_sent = (|read_ready) && (read_credits != 2'd0);
+  end
+
+  always_comb begin
+    read_line = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (read_entry == 4'(index)) begin
+        read_line = entries[index].line;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -121,7 +141,7 @@ module l2c_bank_hub_if
       read_credits   <= read_credits - {1'b0, read_sent} + {1'b0, read_credit_in};
       mem_rd_valid   <= read_sent;
       if (read_sent) begin
-        mem_rd_addr  <= {entries[read_entry[$clog2(TRACKER_ENTRIES)-1:0]].line, bank_index};
+        mem_rd_addr  <= {read_line, bank_index};
         mem_rd_entry <= read_entry;
       end
     end
@@ -162,6 +182,33 @@ module l2c_bank_hub_if
 
   assign memory_credit_ready = (write_credits + {2'b0, write_credit_in}) >= 3'd4;
 
+  // A written line reaches the writeback buffer, and its read-after-write
+  // hold, only when the credit of its last beat returns. The next line
+  // starts only then, so one notice waits at a time.
+  logic notice_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      notice_held    <= 1'b0;
+      written_entry  <= '0;
+      written_notify <= NOTE_NONE;
+    end else begin
+      if (written_valid) begin
+        notice_held <= 1'b0;
+      end
+      if (notice_valid) begin
+        notice_held    <= 1'b1;
+        written_entry  <= notice_entry;
+        written_notify <= notice_notify;
+      end
+    end
+  end
+
+  assign written_valid = notice_held && memory_credit_ready;
+
+  single_notice : assert property (@(posedge clk) disable iff (!rst_n)
+    notice_valid |-> !notice_held);
+
   // ---------------------------------------------------------------
   // Fill beats, counted per entry
   // ---------------------------------------------------------------
@@ -187,16 +234,23 @@ module l2c_bank_hub_if
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (!rst_n) begin
         fill_count[index] <= '0;
+      end else if (fill_write && (fill_write_entry == 4'(index))) begin
+        fill_count[index] <= fill_write_beat + 2'd1;
       end
-    end else if (fill_write) begin
-      fill_count[fill_write_entry[$clog2(TRACKER_ENTRIES)-1:0]] <= fill_write_beat + 2'd1;
     end
   end
 
-  assign fill_write_beat = fill_count[fill_write_entry[$clog2(TRACKER_ENTRIES)-1:0]];
+  always_comb begin
+    fill_write_beat = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (fill_write_entry == 4'(index)) begin
+        fill_write_beat = fill_count[index];
+      end
+    end
+  end
 
   // ---------------------------------------------------------------
   // Filter requests

@@ -6,7 +6,7 @@ module l2c_bank_issue
   import l2c_pkg::*;
   import l2c_bank_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -47,8 +47,6 @@ module l2c_bank_issue
 
   output lookup_t        grant
 );
-
-  localparam int INDEX_BITS = $clog2(TRACKER_ENTRIES);
 
   // ---------------------------------------------------------------
   // Resources
@@ -137,29 +135,57 @@ module l2c_bank_issue
   // Candidates
   // ---------------------------------------------------------------
 
-  logic                  snoop_found;
-  logic [INDEX_BITS-1:0] snoop_index;
-  logic                  fill_found;
-  logic [INDEX_BITS-1:0] fill_index;
+  logic                       snoop_found;
+  logic [3:0]                 snoop_index;
+  logic                       fill_found;
+  logic [3:0]                 fill_index;
+  logic [TRACKER_ENTRIES-1:0] snoop_ready;
+  logic [TRACKER_ENTRIES-1:0] fill_ready;
 
   // Completions take turns from the entry after the last one granted.
-  logic [INDEX_BITS-1:0] completion_turn;
+  // Every index is a constant, so no read can pass the last entry.
+  logic [3:0] completion_turn;
 
   always_comb begin
-    snoop_found = 1'b0;
-    snoop_index = '0;
-    fill_found  = 1'b0;
-    fill_index  = '0;
-    for (int offset = TRACKER_ENTRIES - 1; offset >= 0; offset--) begin
-      int index;
-      index = (int'(completion_turn) + offset) % TRACKER_ENTRIES;
-      if ((entries[index].state == TS_SNOOP_DONE) && entry_set_free[index]) begin
-        snoop_found = 1'b1;
-        snoop_index = INDEX_BITS'(index);
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      snoop_ready[index] = (entries[index].state == TS_SNOOP_DONE) && entry_set_free[index];
+      fill_ready[index]  = (entries[index].state == TS_FILL_DONE) && entry_set_free[index];
+    end
+  end
+
+  always_comb begin
+    logic snoop_after_turn;
+    logic fill_after_turn;
+    snoop_found      = |snoop_ready;
+    fill_found       = |fill_ready;
+    snoop_index      = '0;
+    fill_index       = '0;
+    snoop_after_turn = 1'b0;
+    fill_after_turn  = 1'b0;
+    for (int index = TRACKER_ENTRIES - 1; index >= 0; index--) begin
+      if (snoop_ready[index] && (!snoop_after_turn || (4'(index) >= completion_turn))) begin
+        snoop_index      = 4'(index);
+        snoop_after_turn = 4'(index) >= completion_turn;
       end
-      if ((entries[index].state == TS_FILL_DONE) && entry_set_free[index]) begin
-        fill_found = 1'b1;
-        fill_index = INDEX_BITS'(index);
+      if (fill_ready[index] && (!fill_after_turn || (4'(index) >= completion_turn))) begin
+        fill_index      = 4'(index);
+        fill_after_turn = 4'(index) >= completion_turn;
+      end
+    end
+  end
+
+  logic [31:8] snoop_line;
+  logic [31:8] fill_line;
+
+  always_comb begin
+    snoop_line = '0;
+    fill_line  = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (snoop_index == 4'(index)) begin
+        snoop_line = entries[index].line;
+      end
+      if (fill_index == 4'(index)) begin
+        fill_line = entries[index].line;
       end
     end
   end
@@ -232,13 +258,13 @@ module l2c_bank_issue
       if (snoop_found) begin
         grant.valid = 1'b1;
         grant.kind  = LK_SNOOP;
-        grant.entry = 4'(snoop_index);
-        grant.line  = entries[snoop_index].line;
+        grant.entry = snoop_index;
+        grant.line  = snoop_line;
       end else if (fill_found) begin
         grant.valid = 1'b1;
         grant.kind  = LK_FILL;
-        grant.entry = 4'(fill_index);
-        grant.line  = entries[fill_index].line;
+        grant.entry = fill_index;
+        grant.line  = fill_line;
       end else if (walk_ready) begin
         grant.valid = 1'b1;
         grant.kind  = walk_evict ? LK_WALK_EVICT : LK_WALK_SCAN;
@@ -264,7 +290,7 @@ module l2c_bank_issue
         round_robin <= core_pick + 2'd1;
       end
       if (grant.valid && ((grant.kind == LK_SNOOP) || (grant.kind == LK_FILL))) begin
-        completion_turn <= (grant.entry == 4'(TRACKER_ENTRIES - 1)) ? '0 : INDEX_BITS'(grant.entry + 4'd1);
+        completion_turn <= (grant.entry == 4'(TRACKER_ENTRIES - 1)) ? '0 : grant.entry + 4'd1;
       end
     end
   end

@@ -6,7 +6,7 @@ module l2c_bank_tracker
   import l2c_pkg::*;
   import l2c_bank_pkg::*;
 #(
-  parameter int TRACKER_ENTRIES = 8
+  parameter int TRACKER_ENTRIES = 6
 ) (
   input  logic           clk,
   input  logic           rst_n,
@@ -47,9 +47,11 @@ module l2c_bank_tracker
   input  logic           done_valid,
   input  logic [3:0]     done_entry,
   input  logic [1:0]     done_notify,
-  // verilator lint_off UNUSEDSIGNAL
+  input  logic           done_to_memory,
+  input  logic           written_valid,
+  input  logic [3:0]     written_entry,
+  input  logic [1:0]     written_notify,
   input  logic [3:0]     buffer_entry,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [1:0]     buffer_beat,
   output logic [127:0]   buffer_data,
 
@@ -113,7 +115,18 @@ module l2c_bank_tracker
     );
   end
 
-  assign buffer_data = lines[buffer_entry[$clog2(TRACKER_ENTRIES)-1:0]][128*buffer_beat +: 128];
+  logic [511:0] buffer_line;
+
+  always_comb begin
+    buffer_line = '0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (buffer_entry == 4'(index)) begin
+        buffer_line = lines[index];
+      end
+    end
+  end
+
+  assign buffer_data = buffer_line[128*buffer_beat +: 128];
 
   // ---------------------------------------------------------------
   // Entry state
@@ -123,7 +136,7 @@ module l2c_bank_tracker
 
   always_comb begin
     for (int index = 0; index < TRACKER_ENTRIES; index++) begin
-      retiring[index] = (entries[index].state == TS_RETIRE) && entries[index].op_done
+      retiring[index] = (entries[index].state == TS_RETIRE) && entries[index].op_done && !entries[index].block_victim
                        && (!entries[index].ack_needed || entries[index].ack_received);
     end
   end
@@ -175,13 +188,19 @@ module l2c_bank_tracker
         end
       end
 
+      // A line written to memory stays blocked until its last write credit.
       if (done_valid && (done_entry == 4'(index))) begin
-        if (done_notify == NOTE_VICTIM) begin
+        if ((done_notify == NOTE_VICTIM) && (next.state == TS_VICTIM_WAIT)) begin
+          next.state = TS_READ;
+        end else if ((done_notify == NOTE_FINAL) && !done_to_memory) begin
+          next.op_done = 1'b1;
+        end
+      end
+
+      if (written_valid && (written_entry == 4'(index))) begin
+        if (written_notify == NOTE_VICTIM) begin
           next.block_victim = 1'b0;
-          if (next.state == TS_VICTIM_WAIT) begin
-            next.state = TS_READ;
-          end
-        end else if (done_notify == NOTE_FINAL) begin
+        end else if (written_notify == NOTE_FINAL) begin
           next.op_done = 1'b1;
         end
       end
