@@ -25,15 +25,16 @@ run that covers each.
 ===== ========================================== ========= ====================================== ==============================
 Row   Failing case                               Severity  Fix, or reason for none                Cover
 ===== ========================================== ========= ====================================== ==============================
-R1    Core 0 sends ReadShared A, then B, both    serious   CompAck travels on the snoop-response  bench ``race``; message model
+R1    Core 0 sends ReadShared A, then B, both    serious   CompAck travels on the snoop-response  bench ``compack``, ``models``;
+                                                                                                  message model
       shared, in bank 0 set 1. A's entry waits             link, in the class that never waits
       for CompAck, B waits for A's entry, and              for a tracker entry.
       the CompAck waits behind B.
-R2    Two private hits on consecutive cycles     serious   Data queue of two line operations      bench ``latency``,
+R2    Two private hits on consecutive cycles     serious   Data queue of two line operations      bench ``hits``,
       collide in a way macro or the response               after the tag compare, issue gated by  ``workload``; pipeline model
       register during their four beats.                    its credit, a line started only with
                                                            four beats of response credit.
-R3    Core 0's miss blocks set 1, and core 1's   serious   Blocking on the line (fill and victim  bench ``latency``
+R3    Core 0's miss blocks set 1, and core 1's   serious   Blocking on the line (fill and victim  bench ``blocking``
       and core 2's hits wait behind it in one              address), victim way fill-pending,
       queue.                                               a request queue a core, an entry
                                                            guaranteed a core.
@@ -75,16 +76,16 @@ the following faults in the plan. Each fix is now part of the specification.
 ===== ========================================== ========= ====================================== ==============================
 Row   Failing case                               Severity  Fix                                    Cover
 ===== ========================================== ========= ====================================== ==============================
-M1    Core 1's ReadShared X fills the only       serious   A miss never picks as victim a way     bench ``race``; both models
+M1    Core 1's ReadShared X fills the only       serious   A miss never picks as victim a way     bench ``models``; both models
       shared way and waits for CompAck. Core 0's           whose line a tracker entry holds; it
       miss on Y picks X's way as victim, so two            waits while no way qualifies.
       entries hold X and a back-invalidation
       reaches core 1 ahead of its CompAck.
-M2    With three cycles from a lookup's grant    serious   The tag write is granted exactly two   pipeline model; bench
-      to its tag write, another lookup to the              cycles after its lookup, ahead of      assertion in every run
-      set is granted between them and reads the            every other request.
+M2    With three cycles from a lookup's grant    serious   No lookup is granted to a set within   pipeline model; issue
+      to its tag write, another lookup to the              two cycles of an earlier lookup to it, loop assertions; bench
+      set is granted between them and reads the            nor in the cycle of a tag write.       ``models``
       old row.
-M3    A victim's line is unblocked while its     serious   The victim's line stays blocked until  message model; bench ``ecc``
+M3    A victim's line is unblocked while its     serious   The victim's line stays blocked until  message model; bench ``models``
       write is still on its way to the                     every beat of its write has returned
       writeback buffer, and a new miss reads               its credit, so the line is held by the
       memory ahead of it.                                  buffer's read-after-write hold.

@@ -957,6 +957,10 @@ module l2c_tb;
     if (!control::last_err[0]) begin
       model::fail("double-bit data error returned without rsp_err");
     end
+    if (control::last_err_beats[0] != 4'hF) begin
+      model::fail($sformatf("double-bit error in the first word: rsp_err on beats 3 to 0 is %b, expected 1111",
+                            control::last_err_beats[0]));
+    end
     check_error_registers();
     check_irq();
     reg_write(REG_ERR_STATUS, 32'h1);
@@ -1398,6 +1402,309 @@ module l2c_tb;
   endtask
 
   // ===========================================================
+  // Counterexamples of the protocol models
+  // ===========================================================
+
+  // way 7 alone is shared and way 4 alone belongs to core 2
+  localparam logic [31:0] MASKS_NARROW = 32'h6010_0C03;
+
+  function automatic logic [27:0] key(int core, logic [25:0] line);
+    return {2'(core), line};
+  endfunction
+
+  function automatic void forget_cycles(int core, logic [25:0] line);
+    control::response_cycle.delete(key(core, line));
+    control::compack_cycle.delete(key(core, line));
+    control::snoop_cycle.delete(key(core, line));
+  endfunction
+
+  function automatic longint reads_of(logic [25:0] line);
+    if (control::reads_of.exists(line)) return control::reads_of[line];
+    return 0;
+  endfunction
+
+  task automatic wait_response(int core, logic [25:0] line, int limit);
+    for (int i = 0; i < limit; i++) begin
+      if (control::response_cycle.exists(key(core, line))) return;
+      @(posedge clk);
+    end
+    model::fail($sformatf("core %0d got no response for line %h within %0d cycles", core, line, limit));
+  endtask
+
+  // Brings a line into the L2 dirty, through ReadUnique, a store and WriteBack.
+  task automatic preload(int core, logic [25:0] lines [$]);
+    foreach (lines[i]) control::push(core, OP_READ_UNIQUE, lines[i]);
+    wait_idle();
+    foreach (lines[i]) core_store(core, lines[i]);
+    foreach (lines[i]) control::push(core, OP_WRITE_BACK, lines[i]);
+    wait_idle();
+  endtask
+
+  // M1: a filled way whose line waits for CompAck is never taken as a victim.
+  task automatic models_m1();
+    int          hold;
+    logic [25:0] first;
+    logic [25:0] second;
+    longint      reads;
+    hold = 300;
+
+    // shared: the miss on Y comes from another core, then from X's own core
+    for (int round = 0; round < 2; round++) begin
+      int other;
+      other = round == 0 ? 0 : 1;
+      first = line_at(SHARED_TAG + 'h10 + round, 4 + round, 0);
+      second = line_at(SHARED_TAG + 'h18 + round, 4 + round, 0);
+      forget_cycles(1, first);
+      forget_cycles(other, second);
+      control::compack_hold[1] = 1'b1;
+      control::push(1, OP_READ_SHARED, first);
+      wait_response(1, first, 2000);
+      control::push(other, OP_READ_SHARED, second);
+      tick(hold);
+      if (control::response_cycle.exists(key(other, second))) begin
+        model::fail($sformatf("core %0d line %h completed while core 1 still held the CompAck of line %h in the only shared way",
+                              other, second, first));
+      end
+      control::compack_hold[1] = 1'b0;
+      wait_idle();
+      if (!control::compack_cycle.exists(key(1, first)) || !control::response_cycle.exists(key(other, second))) begin
+        model::fail($sformatf("M1 round %0d: CompAck or response missing", round));
+      end else if (control::response_cycle[key(other, second)] <= control::compack_cycle[key(1, first)]) begin
+        model::fail($sformatf("core %0d line %h response at cycle %0d, before core 1's CompAck at %0d",
+                              other, second, control::response_cycle[key(other, second)],
+                              control::compack_cycle[key(1, first)]));
+      end
+      if (!control::snoop_cycle.exists(key(1, first))) begin
+        model::fail($sformatf("core 1 was not back-invalidated on line %h when line %h took its way",
+                              first, second));
+      end else if (control::snoop_cycle[key(1, first)] <= control::compack_cycle[key(1, first)]) begin
+        model::fail($sformatf("core 1 snooped on line %h at cycle %0d, ahead of its CompAck at %0d", first,
+                              control::snoop_cycle[key(1, first)], control::compack_cycle[key(1, first)]));
+      end
+      if (core_state(1, first) != model::ST_I) begin
+        model::fail($sformatf("core 1 still holds line %h after its back-invalidation", first));
+      end
+      $display("COVER M1 shared, second miss from core %0d: CompAck held %0d cycles, miss completed %0d cycles after it, holder snooped %0d cycles after it",
+               other, hold, control::response_cycle[key(other, second)] - control::compack_cycle[key(1, first)],
+               control::snoop_cycle[key(1, first)] - control::compack_cycle[key(1, first)]);
+      request(1, OP_READ_SHARED, first);
+    end
+
+    // private: core 2 owns way 4 alone, and its second miss meets a fill-pending way
+    first = line_at(PRIVATE_TAG + 'h20, 6, 0);
+    second = line_at(PRIVATE_TAG + 'h21, 6, 0);
+    control::slow_latency = 150;
+    control::slow_line[first] = 1'b1;
+    control::rsp_hold[2] = 1'b1;
+    control::push(2, OP_READ_SHARED, first);
+    control::push(2, OP_READ_SHARED, second);
+    tick(250);
+    control::rsp_hold[2] = 1'b0;
+    wait_idle();
+    core_drop(2, first);
+    core_drop(2, second);
+    reads = control::memory_reads;
+    request(2, OP_READ_SHARED, second);
+    if (reads_of(first) != 1 || reads_of(second) != 1 || control::memory_reads != reads) begin
+      model::fail($sformatf("private lines %h and %h read %0d and %0d times from memory, expected once each",
+                            first, second, reads_of(first), reads_of(second)));
+    end
+    core_drop(2, second);
+    $display("COVER M1 private, one-way mask: second miss waited for a fill-pending way held by rsp_ready low");
+  endtask
+
+  // M3: a dirty victim's write reaches memory before its line is read again.
+  task automatic models_m3();
+    int          delays [8] = '{0, 2, 4, 7, 11, 16, 24, 36};
+    logic [25:0] shared_lines [$];
+    logic [25:0] private_lines [$];
+    int          shared_misses;
+    int          private_misses;
+
+    for (int i = 0; i < 8; i++) begin
+      shared_lines.push_back(line_at(SHARED_TAG + 'h30 + i, 8 + i, 1));
+      private_lines.push_back(line_at(PRIVATE_TAG + 'h30 + i, 8 + i, 2));
+    end
+    preload(0, shared_lines);
+    preload(2, private_lines);
+
+    shared_misses = 0;
+    private_misses = 0;
+    for (int i = 0; i < 8; i++) begin
+      logic [25:0] victim_shared;
+      logic [25:0] victim_private;
+      longint      shared_reads;
+      longint      private_reads;
+      longint      writes;
+      victim_shared = shared_lines[i];
+      victim_private = private_lines[i];
+      shared_reads = reads_of(victim_shared);
+      private_reads = reads_of(victim_private);
+      writes = control::memory_writes;
+      control::write_first[victim_shared] = 1'b1;
+      control::write_first[victim_private] = 1'b1;
+
+      // the miss on W evicts V, and V is read again d cycles later
+      control::push(0, OP_READ_SHARED, line_at(SHARED_TAG + 'h38 + i, 8 + i, 1));
+      control::push(2, OP_READ_SHARED, line_at(PRIVATE_TAG + 'h38 + i, 8 + i, 2));
+      tick(delays[i]);
+      control::push(1, OP_READ_SHARED, victim_shared);
+      control::push(2, OP_READ_SHARED, victim_private);
+      wait_idle();
+
+      if (control::write_first.exists(victim_private) || control::write_first.exists(victim_shared)) begin
+        model::fail($sformatf("round %0d: dirty victim not written to memory (shared %0d private %0d pending)", i,
+                              control::write_first.exists(victim_shared),
+                              control::write_first.exists(victim_private)));
+        control::write_first.delete();
+      end
+      if (control::memory_writes - writes != 2) begin
+        model::fail($sformatf("round %0d: %0d line writes to memory, expected 2", i,
+                              control::memory_writes - writes));
+      end
+      if (reads_of(victim_private) - private_reads > 1) begin
+        model::fail($sformatf("round %0d: private line %h read %0d times after its eviction", i,
+                              victim_private, reads_of(victim_private) - private_reads));
+      end
+      if (reads_of(victim_shared) - shared_reads > 1) begin
+        model::fail($sformatf("round %0d: shared line %h read %0d times after its eviction", i,
+                              victim_shared, reads_of(victim_shared) - shared_reads));
+      end
+      shared_misses += int'(reads_of(victim_shared) - shared_reads);
+      private_misses += int'(reads_of(victim_private) - private_reads);
+    end
+    if (shared_misses == 0 || private_misses == 0) begin
+      model::fail($sformatf("victims read back from memory in %0d shared and %0d private rounds, expected some of each",
+                            shared_misses, private_misses));
+    end
+    $display("COVER M3 dirty victim, then a miss on its line from another core: %0d of 8 rounds read it back from memory after its write",
+             shared_misses);
+    $display("COVER M3 dirty victim, then a miss on its line from the same core: %0d of 8 rounds read it back after its write",
+             private_misses);
+  endtask
+
+  // R1: more outstanding ReadShared than any legal tracker size, CompAcks late.
+  task automatic models_r1();
+    for (int c = 0; c < 4; c++) begin
+      control::compack_fixed[c] = 1'b1;
+      control::compack_delay[c] = 150;
+    end
+    for (int i = 0; i < 13; i++) begin
+      control::push(i % 4, OP_READ_SHARED, line_at(SHARED_TAG + 'h40 + i, 16 + i, 0));
+    end
+    tick(12);
+    if (control::outstanding[0] + control::outstanding[1] + control::outstanding[2] +
+        control::outstanding[3] != 13) begin
+      model::fail($sformatf("%0d %0d %0d %0d requests outstanding, expected 13 in all", control::outstanding[0],
+                            control::outstanding[1], control::outstanding[2], control::outstanding[3]));
+    end
+    wait_idle(6000);
+    for (int c = 0; c < 4; c++) begin
+      control::compack_fixed[c] = 1'b0;
+      control::compack_delay[c] = 4;
+    end
+    $display("COVER R1 thirteen outstanding ReadShared from four cores into bank 0, each CompAck 150 cycles late");
+  endtask
+
+  // Lookups of one bank on consecutive cycles, to different sets and to one set.
+  task automatic models_spacing();
+    logic [25:0] hits [4];
+    logic [25:0] misses [4];
+    logic [25:0] shared_line;
+    logic [25:0] lines [$];
+    longint      reads;
+
+    // a dirty line of each core in sets 40 to 43, and of cores 0, 1 and 3 in set 50
+    for (int c = 0; c < 4; c++) begin
+      hits[c] = line_at(PRIVATE_TAG + 'h50 + c, 40 + c, 3);
+      misses[c] = line_at(PRIVATE_TAG + 'h58 + c, 50, 3);
+      lines.delete();
+      lines.push_back(hits[c]);
+      if (c != 2) lines.push_back(line_at(PRIVATE_TAG + 'h60 + c, 50, 3));
+      preload(c, lines);
+    end
+
+    // four hits to four sets, requested in the same cycle
+    reads = control::memory_reads;
+    for (int c = 0; c < 4; c++) control::push(c, OP_READ_SHARED, hits[c]);
+    wait_idle();
+    if (control::memory_reads != reads) begin
+      model::fail($sformatf("%0d of four hits to different sets went to memory", control::memory_reads - reads));
+    end
+
+    // one set: hits, misses and two cores on one shared line, all in the same cycle
+    shared_line = line_at(SHARED_TAG + 'h58, 50, 3);
+    reads = control::memory_reads;
+    for (int c = 0; c < 4; c++) begin
+      if (c != 2) control::push(c, OP_READ_SHARED, line_at(PRIVATE_TAG + 'h60 + c, 50, 3));
+      if (c != 2) control::push(c, OP_READ_SHARED, misses[c]);
+    end
+    control::push(2, OP_READ_SHARED, shared_line);
+    control::push(3, OP_READ_SHARED, shared_line);
+    wait_idle();
+    if (control::memory_reads - reads != 4 || reads_of(shared_line) != 1) begin
+      model::fail($sformatf("one set back to back: %0d memory reads (shared line %0d), expected 4 (1)",
+                            control::memory_reads - reads, reads_of(shared_line)));
+    end
+
+    // every line read again must hit, so no tag write was lost
+    for (int c = 0; c < 4; c++) begin
+      core_drop(c, hits[c]);
+      if (c != 2) core_drop(c, line_at(PRIVATE_TAG + 'h60 + c, 50, 3));
+      if (c != 2) core_drop(c, misses[c]);
+    end
+    release_line(2, shared_line);
+    release_line(3, shared_line);
+    reads = control::memory_reads;
+    for (int c = 0; c < 4; c++) begin
+      control::push(c, OP_READ_SHARED, hits[c]);
+      if (c != 2) control::push(c, OP_READ_SHARED, misses[c]);
+      if (c != 2) control::push(c, OP_READ_SHARED, line_at(PRIVATE_TAG + 'h60 + c, 50, 3));
+    end
+    control::push(2, OP_READ_SHARED, shared_line);
+    wait_idle();
+    if (control::memory_reads != reads) begin
+      model::fail($sformatf("%0d lines missed on a second read after back-to-back lookups", control::memory_reads - reads));
+    end
+    $display("COVER M2 lookups of bank 3 on consecutive cycles to four sets, and to one set from four cores back to back");
+  endtask
+
+  // rsp_err when memory fails only the third beat of a line
+  task automatic models_late_error();
+    logic [25:0] line;
+    line = line_at(PRIVATE_TAG + 'h70, 60, 1);
+    control::error_line[line] = 1'b1;
+    control::error_first_beat[line] = 2;
+    model::expect_uncorrectable(3'd1, 2'd1, line, 1'b0, 1'b1, 1'b1);
+    request(3, OP_READ_SHARED, line);
+    if (control::last_err_beats[3][3:2] != 2'b11) begin
+      model::fail($sformatf("SLVERR from beat 2: rsp_err on beats 3 to 0 is %b, expected high from beat 2 at the latest",
+                            control::last_err_beats[3]));
+    end
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+    core_drop(3, line);
+    $display("COVER rsp_err with memory failing beat 2 of 4: rsp_err on beats 3 to 0 %b", control::last_err_beats[3]);
+  endtask
+
+  task automatic test_models_first();
+    reg_write(REG_WAY_MASK, MASKS_NARROW);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+    models_m1();
+    models_m3();
+  endtask
+
+  task automatic test_models_second();
+    models_r1();
+    models_spacing();
+    models_late_error();
+  endtask
+
+  // ===========================================================
   // Run
   // ===========================================================
 
@@ -1429,7 +1736,7 @@ module l2c_tb;
 
   initial begin
     wait (reset_done);
-    if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking"})) begin
+    if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
   end
@@ -1518,6 +1825,26 @@ module l2c_tb;
     wait (reset_done);
     if (test_name == "blocking") begin
       test_blocking();
+      finish_run();
+    end
+  end
+
+  // The models run is split over two processes for the same reason.
+  bit models_first_done;
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "models") begin
+      test_models_first();
+      models_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "models") begin
+      wait (models_first_done);
+      test_models_second();
       finish_run();
     end
   end

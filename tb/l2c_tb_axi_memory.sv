@@ -62,7 +62,8 @@ module l2c_tb_axi_memory
   line_t contents [logic [25:0]];
 
   function automatic line_t read_line(logic [25:0] line);
-    return contents.exists(line) ? contents[line] : model::initial_line(line);
+    if (contents.exists(line)) return contents[line];
+    return model::initial_line(line);
   endfunction
 
   function automatic void export_lines();
@@ -174,6 +175,9 @@ module l2c_tb_axi_memory
         burst.due = cycle + latency(burst.line);
         if (pending_writes.exists(burst.line)) begin
           model::fail($sformatf("AXI read of line %h before the B response of its write", burst.line));
+        end else if (control::write_first.exists(burst.line)) begin
+          model::fail($sformatf("AXI read of line %h ahead of the write that the test expects first",
+                                burst.line));
         end
         reads.push_back(burst);
         control::memory_reads++;
@@ -206,7 +210,13 @@ module l2c_tb_axi_memory
         value = read_line(read_burst.line);
         rid <= read_burst.id;
         rdata <= value[read_beat*128 +: 128];
-        rresp <= control::error_line.exists(read_burst.line) ? RESP_SLVERR : RESP_OKAY;
+        rresp <= RESP_OKAY;
+        if (control::error_line.exists(read_burst.line)) begin
+          rresp <= RESP_SLVERR;
+          if (control::error_first_beat.exists(read_burst.line)) begin
+            if (read_beat < control::error_first_beat[read_burst.line]) rresp <= RESP_OKAY;
+          end
+        end
         rlast <= read_beat == 3;
       end
       rvalid <= read_active;
@@ -258,6 +268,9 @@ module l2c_tb_axi_memory
         pending_writes[burst.line]--;
         if (pending_writes[burst.line] == 0) begin
           pending_writes.delete(burst.line);
+        end
+        if (control::write_first.exists(burst.line)) begin
+          control::write_first.delete(burst.line);
         end
         write_response_active = 1'b0;
       end

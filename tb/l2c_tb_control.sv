@@ -40,6 +40,9 @@ package l2c_tb_control_pkg;
     static bit          rsp_hold [4];
     static bit          snp_hold [4];
     static int          compack_delay [4] = '{4, 4, 4, 4};
+    // CompAck exactly compack_delay cycles after the response, or held until released
+    static bit          compack_fixed [4];
+    static bit          compack_hold [4];
 
     // counters kept by the cores
     static int          outstanding [4];
@@ -50,6 +53,13 @@ package l2c_tb_control_pkg;
     static longint      snoops [4];
     static bit          busy [4];
     static bit          last_err [4];
+    // rsp_err seen on each beat of the last read response
+    static logic [3:0]  last_err_beats [4];
+
+    // cycles of the last response end, CompAck and snoop, keyed by {core, line}
+    static longint      response_cycle [logic [27:0]];
+    static longint      compack_cycle [logic [27:0]];
+    static longint      snoop_cycle [logic [27:0]];
 
     static function void clear_counters();
       for (int core = 0; core < 4; core++) begin
@@ -77,6 +87,10 @@ package l2c_tb_control_pkg;
     static int          slow_latency = 600;
     static bit          slow_line [logic [25:0]];
     static bit          error_line [logic [25:0]];
+    // SLVERR only from this beat of the line's read on
+    static int          error_first_beat [logic [25:0]];
+    // lines whose write must reach memory before any read of them
+    static bit          write_first [logic [25:0]];
     static longint      memory_reads;
     static longint      memory_writes;
     static longint      reads_of [logic [25:0]];

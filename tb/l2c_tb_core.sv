@@ -81,7 +81,8 @@ module l2c_tb_core
   bit          awaiting_ack [logic [25:0]];
 
   function automatic logic [2:0] state_of(logic [25:0] line);
-    return l1_state.exists(line) ? l1_state[line] : ST_I;
+    if (l1_state.exists(line)) return l1_state[line];
+    return ST_I;
   endfunction
 
   function automatic void set_state(logic [25:0] line, logic [2:0] state);
@@ -148,6 +149,7 @@ module l2c_tb_core
   int           response_beats;
   line_t        response_data;
   bit           response_err;
+  logic [3:0]   response_err_beats;
   logic [2:0]   response_state;
   bit           response_ack;
   logic [127:0] first_data;
@@ -281,6 +283,8 @@ module l2c_tb_core
     model::check_grant(INDEX, entry.op, entry.line, response_state, response_ack, response_beats,
                        held_shared);
     control::last_err[INDEX] = response_err;
+    control::last_err_beats[INDEX] = response_err_beats;
+    control::response_cycle[{2'(INDEX), entry.line}] = cycle;
 
     if (entry.op == OP_READ_SHARED || entry.op == OP_READ_UNIQUE) begin
       expect_err = control::error_line.exists(entry.line);
@@ -321,7 +325,8 @@ module l2c_tb_core
     control::completed[INDEX]++;
     if (response_ack) begin
       compack_t compack;
-      compack.due = cycle + $urandom_range(control::compack_delay[INDEX]);
+      compack.due = cycle + (control::compack_fixed[INDEX] ? control::compack_delay[INDEX]
+                                                            : $urandom_range(control::compack_delay[INDEX]));
       compack.line = entry.line;
       compacks.push_back(compack);
       awaiting_ack[entry.line] = 1'b1;
@@ -342,6 +347,7 @@ module l2c_tb_core
     flit_t      flit;
 
     control::snoops[INDEX]++;
+    control::snoop_cycle[{2'(INDEX), line}] = cycle;
     if (op > 2'd1) begin
       model::fail($sformatf("core %0d snoop op %0d is reserved", INDEX, op));
     end
@@ -468,6 +474,7 @@ module l2c_tb_core
             response_slot = rsp_id;
             response_beats = 0;
             response_err = rsp_err;
+            response_err_beats = 4'h0;
             response_state = rsp_state;
             response_ack = rsp_ack;
             first_data = rsp_data;
@@ -477,11 +484,19 @@ module l2c_tb_core
                 control::max_latency[INDEX] = control::last_latency[INDEX];
               end
             end
-          end else if (rsp_err != response_err || rsp_state != response_state || rsp_ack != response_ack) begin
+          end else if (rsp_state != response_state || rsp_ack != response_ack) begin
             model::fail($sformatf("core %0d response %0d fields change between beats", INDEX, rsp_id));
           end
+
+          // rsp_err may rise on any beat and then stays high to the last
+          if (response_err && !rsp_err) begin
+            model::fail($sformatf("core %0d response %0d rsp_err falls on beat %0d", INDEX, rsp_id,
+                                  response_beats));
+          end
+          response_err = response_err | rsp_err;
           if (response_beats < 4) begin
             response_data[response_beats*128 +: 128] = rsp_data;
+            response_err_beats[response_beats] = rsp_err;
           end
           response_beats++;
           if (rsp_last) begin
@@ -501,7 +516,7 @@ module l2c_tb_core
       end
 
       // CompAck after its delay
-      while (compacks.size() != 0 && compacks[0].due <= cycle) begin
+      while (compacks.size() != 0 && compacks[0].due <= cycle && !control::compack_hold[INDEX]) begin
         flit_t flit;
         flit.kind = SR_COMP_ACK;
         flit.line = compacks[0].line;
@@ -515,6 +530,7 @@ module l2c_tb_core
       if (snprsp_active && snprsp_ready) begin
         snprsp_active = 1'b0;
         if (snprsp_kind == SR_COMP_ACK) begin
+          control::compack_cycle[{2'(INDEX), snprsp_addr}] = cycle;
           awaiting_ack.delete(snprsp_addr);
           line_busy.delete(snprsp_addr);
         end

@@ -86,7 +86,8 @@ package l2c_tb_model_pkg;
     static bit    unknown [logic [25:0]];
 
     static function line_t line_value(logic [25:0] line);
-      return golden.exists(line) ? golden[line] : initial_line(line);
+      if (golden.exists(line)) return golden[line];
+      return initial_line(line);
     endfunction
 
     static function void set_unknown(logic [25:0] line, bit value);
@@ -146,7 +147,8 @@ package l2c_tb_model_pkg;
     static function logic [2:0] l1_state(int core, logic [25:0] line);
       logic [27:0] key;
       key = {2'(core), line};
-      return l1.exists(key) ? l1[key] : ST_I;
+      if (l1.exists(key)) return l1[key];
+      return ST_I;
     endfunction
 
     static function void l1_update(int core, logic [25:0] line, logic [2:0] state);

@@ -7,7 +7,7 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD_DIR:-build/tb}
-tests="workload latency shared walker ecc reset backpressure config compack hits blocking"
+tests="workload latency shared walker ecc reset backpressure config compack hits blocking models"
 
 # packages ahead of the modules that import them
 ordered() {
