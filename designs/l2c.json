@@ -14,7 +14,7 @@
               "tb/l2c_tb_apb_master.sv", "tb/l2c_tb.sv"],
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=shared", "+test=walker", "+test=ecc", "+test=reset", "+test=backpressure", "+test=config", "+test=compack", "+test=hits", "+test=blocking"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=shared", "+test=walker", "+test=ecc", "+test=reset", "+test=backpressure", "+test=config", "+test=compack", "+test=hits", "+test=blocking", "+test=models"]
   },
   "spec": "doc/interface.rst",
   "model": null,

@@ -14,7 +14,7 @@
     "instance": "dut.u_bank0",
     "inc": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=latency", "+test=shared", "+test=walker", "+test=ecc", "+test=reset", "+test=backpressure", "+test=config", "+test=compack", "+test=hits", "+test=blocking"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=shared", "+test=walker", "+test=ecc", "+test=reset", "+test=backpressure", "+test=config", "+test=compack", "+test=hits", "+test=blocking", "+test=models"]
   },
   "spec": "doc/partition.rst",
   "model": null,
