@@ -1,37 +1,53 @@
 # ---------------------------------------------------------------
-# bad_floorplan.tcl  Placed partition with planted floorplan and scan faults
+# bad_floorplan.tcl  Placed level with planted floorplan and scan faults
 # ---------------------------------------------------------------
 
 read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 
-# One mirrored data macro turned back to R0, pins away from its channel
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
-    set x [[$inst getBBox] xMin]
-    $inst setPlacementStatus PLACED
-    $inst setOrient R0
-    lassign [$inst getLocation] origin_x origin_y
-    $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] $origin_y
-    $inst setPlacementStatus FIRM
-    puts "bad_floorplan: [$inst getName] turned to R0"
-    break
-  }
+# One core-side pin moved to the south edge
+proc move_pin_south {name} {
+  set bterm [$::block findBTerm $name]
+  set bpin  [lindex [$bterm getBPins] 0]
+  set box   [lindex [$bpin getBoxes] 0]
+  set layer [$box getTechLayer]
+  set x1 [$box xMin]
+  set x2 [$box xMax]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  odb::dbBPin_destroy $bpin
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $layer $x1 0 $x2 $height
+  $bpin setPlacementStatus FIRM
+  puts "bad_floorplan: $name moved to the south edge"
 }
 
-# One core-side pin moved to the south edge
-set bterm [$block findBTerm up_valid]
-set bpin  [lindex [$bterm getBPins] 0]
-set box   [lindex [$bpin getBoxes] 0]
-set layer [$box getTechLayer]
-set x1 [$box xMin]
-set x2 [$box xMax]
-set height [expr {[$box yMax] - [$box yMin]}]
-odb::dbBPin_destroy $bpin
-set bpin [odb::dbBPin_create $bterm]
-odb::dbBox_create $bpin $layer $x1 0 $x2 $height
-$bpin setPlacementStatus FIRM
-puts "bad_floorplan: up_valid moved to the south edge"
+if {$::env(LEVEL) eq "l2c_bank"} {
+  # One mirrored data macro turned back to R0, pins away from its channel
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
+      set x [[$inst getBBox] xMin]
+      $inst setPlacementStatus PLACED
+      $inst setOrient R0
+      lassign [$inst getLocation] origin_x origin_y
+      $inst setLocation [expr {$origin_x + $x - [[$inst getBBox] xMin]}] $origin_y
+      $inst setPlacementStatus FIRM
+      puts "bad_floorplan: [$inst getName] turned to R0"
+      break
+    }
+  }
+  move_pin_south up_valid
+} else {
+  # One relay register moved under the last partition, far from x = 620 um
+  foreach inst [$block getInsts] {
+    if {[string match {u_south_strip.relay_*} [$inst getName]]} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {[[$block getDieArea] xMax] - 20000}] $y
+      puts "bad_floorplan: [$inst getName] moved east"
+      break
+    }
+  }
+  move_pin_south core0_req_valid
+}
 
 # One scan flip-flop put back to a plain flip-flop
 foreach inst [$block getInsts] {

@@ -176,7 +176,8 @@ $(TOP_OUT)/5_repair.odb: $(TOP_OUT)/5_repair.sum
 # Floorplan and scan checks
 # ===============================================================
 
-.PHONY: check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-bad
+.PHONY: check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-bad \
+  check-floorplan-bad-bank check-floorplan-bad-top
 
 BANK_CHECK_DB ?= $(BANK_OUT)/5_repair.odb
 TOP_CHECK_DB  ?= $(TOP_OUT)/5_repair.odb
@@ -189,26 +190,37 @@ check-floorplan-bank: $(BANK_CHECK_DB)
 check-floorplan-top: $(TOP_CHECK_DB)
 	env $(TOP_ENV) CHECK_DB=$(TOP_CHECK_DB) $(PNR_RUN) scripts/check_floorplan.tcl
 
-# A copy of the placed partition with one data macro turned, one core-side
-# pin moved to the south edge and one scan flip-flop made plain must fail
-# on exactly these checks: the macro's orientation, its pin edge (now
-# against the die edge), the pin side and the scan flops.
-check-floorplan-bad: $(BANK_CHECK_DB)
-	@mkdir -p $(BANK_OUT)/bad
-	env $(BANK_ENV) CHECK_DB=$(BANK_CHECK_DB) BAD_DB=$(BANK_OUT)/bad/bad.odb \
-	  $(PNR_RUN) flow/bad_floorplan.tcl > $(BANK_OUT)/bad/make_bad.log 2>&1
-	@if env $(BANK_ENV) CHECK_DB=$(BANK_OUT)/bad/bad.odb $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(BANK_OUT)/bad/check.log 2>&1; then \
-	  echo "check-floorplan-bad: the check passed a bad floorplan"; exit 1; \
+# A copy of each placed level with planted faults must fail on exactly
+# these checks. In the partition one data macro is turned, one core-side
+# pin moved to the south edge and one scan flip-flop made plain: the
+# macro's orientation, its pin edge (now against the die edge), the pin
+# side and the scan flops. In the top one relay register is moved east,
+# one core port moved to the south edge and one scan flip-flop made plain:
+# the unit placement, the pin side and the scan flops.
+check-floorplan-bad: check-floorplan-bad-bank check-floorplan-bad-top
+
+# $(call bad_floorplan,ENVIRONMENT,DATABASE,FOLDER,EXPECTED CHECKS)
+define bad_floorplan
+	@mkdir -p $(3)
+	env $(1) CHECK_DB=$(2) BAD_DB=$(3)/bad.odb $(PNR_RUN) flow/bad_floorplan.tcl > $(3)/make_bad.log 2>&1
+	@if env $(1) CHECK_DB=$(3)/bad.odb $(PNR_RUN) scripts/check_floorplan.tcl > $(3)/check.log 2>&1; then \
+	  echo "$@: the check passed a bad floorplan"; exit 1; \
 	fi
-	@grep -q '^FAIL  macro orientation' $(BANK_OUT)/bad/check.log && \
-	 grep -q '^FAIL  pin edges' $(BANK_OUT)/bad/check.log && \
-	 grep -q '^FAIL  pin side' $(BANK_OUT)/bad/check.log && \
-	 grep -q '^FAIL  scan flops' $(BANK_OUT)/bad/check.log && \
-	 grep -q '^check_floorplan: 4 of' $(BANK_OUT)/bad/check.log || \
-	 { cat $(BANK_OUT)/bad/check.log; echo "check-floorplan-bad: not the expected misses"; exit 1; }
-	@grep '^FAIL' $(BANK_OUT)/bad/check.log
-	@echo "check-floorplan-bad: failed as expected"
+	@for name in $(4); do \
+	  grep -q "^FAIL  $${name//_/ }" $(3)/check.log || \
+	    { cat $(3)/check.log; echo "$@: '$${name//_/ }' did not fail"; exit 1; }; \
+	done
+	@grep -q '^check_floorplan: $(words $(4)) of' $(3)/check.log || \
+	 { cat $(3)/check.log; echo "$@: not the expected misses"; exit 1; }
+	@grep '^FAIL' $(3)/check.log
+	@echo "$@: failed as expected"
+endef
+
+check-floorplan-bad-bank: $(BANK_CHECK_DB)
+	$(call bad_floorplan,$(BANK_ENV),$(BANK_CHECK_DB),$(BANK_OUT)/bad,macro_orientation pin_edges pin_side scan_flops)
+
+check-floorplan-bad-top: $(TOP_CHECK_DB)
+	$(call bad_floorplan,$(TOP_ENV),$(TOP_CHECK_DB),$(TOP_OUT)/bad,unit_placement pin_side scan_flops)
 
 # ===============================================================
 # Pictures

@@ -53,8 +53,10 @@ report_design_area
 report_design_area > $reports/area.rpt
 
 # Congestion from a global route of the placed cells. The route itself is
-# not kept, and the per-layer table stands in the stage's log.
-global_route -allow_congestion -verbose
+# not kept, and the per-layer table stands in the stage's log. On an
+# overfull top the rounds against overflow each took about a minute and
+# gained little, so they are cut to eight.
+global_route -allow_congestion -congestion_iterations 8 -verbose
 
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/strips.tcl

@@ -207,7 +207,7 @@ set strip_top     [expr {$south_strip - $halo_y}]
 # Hub: filter, writeback buffer, AXI, APB, configuration, reset
 # synchronizers, and the hub end of the south-strip chains
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
-            u_reset_sync.* u_preset_sync.* u_south_strip.end_* u_south_strip.hub_phase*} \
+            u_preset_sync.* u_south_strip.end_* u_south_strip.hub_phase*} \
   0 0 [expr {$hub_width - $halo_x}] $height
 
 # Each bank's station sits in the south strip under the west end of its
@@ -233,27 +233,88 @@ set relay_x  [expr {($hub_width + ([um [$far_box xMin]] + [um [$far_box xMax]]) 
 region relay [list u_south_strip.relay_* {u_south_strip.g_direct\[[23]\].g_relayed.*}] \
   [expr {$relay_x - 40.0}] 0 [expr {$relay_x + 40.0}] $strip_top
 
-# The switch is centred on the bank row in the north strip, and its width
-# is set from its own cell area at 50% density.
-set switch_patterns {u_switch.*}
+# The switch is centred on the bank row in the north strip. Its width is
+# set from its registers' area at a quarter of the box, which leaves the
+# other quarter for its logic. Columns per core in this box made every
+# bank's responses cross it and took the miss to -3.3 ns, so the switch is one
+# region, and only the core ports are kept apart (see Pins).
 set switch_x     [expr {($hub_width + $width) / 2.0}]
-set north_height [expr {$height - $partition_top - $halo_y}]
-set switch_width [expr {[cell_area $switch_patterns] / 0.50 / $north_height}]
+set north_y      [expr {$partition_top + $halo_y}]
+set north_height [expr {$height - $north_y}]
+set switch_width [expr {[cell_area {u_switch.*}] / 0.25 / $north_height}]
 set switch_width [expr {min($switch_width, $width - $hub_width)}]
-region switch $switch_patterns \
-  [expr {max($hub_width, $switch_x - $switch_width / 2.0)}] [expr {$partition_top + $halo_y}] \
-  [expr {min($width, $switch_x + $switch_width / 2.0)}] $height
+set switch_x1    [expr {max($hub_width, $switch_x - $switch_width / 2.0)}]
+set column_width [expr {$switch_width / 4.0}]
+region switch {u_switch.*} \
+  $switch_x1 $north_y [expr {$switch_x1 + $switch_width}] $height
+
+# The reset synchronizer stands at the centre of the switch, because every
+# core's ready output is gated by its output and has only the core port's
+# budget inside. Its paths to the hub's registers have a whole cycle.
+region reset {u_reset_sync.*} \
+  [expr {$switch_x - 10.0}] $north_y [expr {$switch_x + 10.0}] $height
+
+# The snoop stage between the filter and the switch stands in the north
+# strip halfway between the hub and the switch's west edge, 80 um wide.
+set snoop_x [expr {($hub_width + $switch_x - $switch_width / 2.0) / 2.0}]
+region snoop {u_snoop_pipe.* u_snoop_credit_pipe.*} \
+  [expr {$snoop_x - 40.0}] $north_y [expr {$snoop_x + 40.0}] $height
+
+# Synthesis names only registers and clock gates, and the global placer
+# places each region apart from the free cells. The logic between a
+# unit's registers was left outside its region, up to 150 um away across
+# a partition. So each unnamed cell joins the region of its neighbours,
+# where all of them that have a region agree, over four passes. Nets of
+# more than 32 pins (resets, enables) are not followed.
+set member [dict create]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    dict set member [$inst getName] $group
+  }
+}
+
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $member $name] || [[$inst getMaster] isBlock] ||
+        [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set groups {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {[dict exists $member $other_name]} {
+          lappend groups [dict get $member $other_name]
+        }
+      }
+    }
+    set groups [lsort -unique $groups]
+    if {[llength $groups] == 1} {
+      lappend joined $inst [lindex $groups 0]
+    }
+  }
+  foreach {inst group} $joined {
+    $group addInst $inst
+    dict set member [$inst getName] $group
+  }
+  puts "floorplan: pass [expr {$pass + 1}] joined [expr {[llength $joined] / 2}] cells to regions"
+}
 
 # ===============================================================
 # Pins
 # ===============================================================
 
-# Core ports stand above the core-side switch at the centre of the bank
-# row (633 um with 270 um partitions), AXI next to the hub on the south
-# edge, and APB, clocks, resets, scan and the interrupt on the west edge.
-# The west pins use M6, above the filter macros' M4.
-set core_reach 260.0
-set axi_reach  240.0
+# Core ports stand above the core-side switch, each core's in its own
+# quarter of the switch's width, and AXI below the hub, so that every port
+# register is near its pin and no AXI wire enters the south strip. APB, clocks, resets, scan and the interrupt are on the west
+# edge, on M6 above the filter macros' M4.
+set axi_reach  [expr {$hub_width - $halo_x}]
 
 set core_ports {}
 set axi_ports  {}
@@ -272,8 +333,11 @@ foreach port [get_ports *] {
 place_pin -pin_name clk -layer M6 -force_to_die_boundary \
   -location [list 0 [expr {$height / 2.0}]]
 
-set_io_pin_constraint -pin_names $core_ports \
-  -region top:[expr {$switch_x - $core_reach}]-[expr {$switch_x + $core_reach}]
+for {set index 0} {$index < 4} {incr index} {
+  set column_x1 [expr {$switch_x1 + $index * $column_width}]
+  set_io_pin_constraint -pin_names [lsearch -all -inline $core_ports core${index}_*] \
+    -region top:[expr {$column_x1 + 1.0}]-[expr {$column_x1 + $column_width - 1.0}]
+}
 set_io_pin_constraint -pin_names $axi_ports -region bottom:0-$axi_reach
 set_io_pin_constraint -pin_names $west_ports -region left:*
 place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2.0 -exclude right:*
