@@ -380,9 +380,16 @@ module l2c_snoop_filter
     end
   end
 
+  // The slot is written at constant offsets. A variable-offset write is
+  // netlisted as a select that starts below bit 0, and the simulator reads
+  // that select as zero for slots 1 to 3.
   always_comb begin
     write_row = base_row;
-    write_row[32 * request_slot +: 32] = write_word;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (request_slot == 2'(slot)) begin
+        write_row[32*slot +: 32] = write_word;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
