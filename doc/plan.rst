@@ -285,3 +285,182 @@ Edge  Stage
 ===== ================================================================
 
 This leaves two cycles of the specification's 11 for later timing fixes.
+
+7. Floorplan
+============
+
+7.1 Partition
+-------------
+
+The partition is sized from its synthesis at the specification's 52%
+utilization, counted as cells, taps and macros over the core. The following
+table derives the outline from run syn-4 (section 9).
+
+============================== ==================
+Item                           Value
+============================== ==================
+Standard cells                 5,705 um2
+Macros                         13,901 um2
+Cells and macros at 52%        37,704 um2
+Height (bands and macro row)   131.760 um
+Width, rounded up to 1.728 um  293.760 um
+Core area                      38,706 um2
+============================== ==================
+
+The height is set by the macro row: 84 um of data macros with a north band
+of 21.84 um for the input queues and response driver, and a south band of
+25.92 um for the tracker line buffers and the hub interface. The eleven
+macros stand in one row at mid-height with their pin edges facing channels:
+D0 (MY) | channel | D1, D2 (MY) | channel | D3, C0 over C1 (MY) | issue
+column | T, D4 (MY) | channel | D5, D6 (MY) | channel | D7. The issue loop,
+tag compare and ECC sit in the 24 um issue column, whose placement density is
+held under 60%, so that later cells can land beside the logic they join.
+Core-side pins are on the north edge, hub-side pins on the south edge, and
+``clk`` at the centre of the north edge.
+
+7.2 Top
+-------
+
+The top is a 6.5:1 strip of 1,283.904 x 198 um (0.254 mm2). The table gives
+the regions from west to east and south to north.
+
+============== ========================= ==========================================
+Region         Size (um)                 Contents
+============== ========================= ==========================================
+hub            77.76 x 198, west end     filter macros, writeback buffer, AXI, APB,
+                                         reset synchronizer of ``pclk``, clock entry
+south strip    1,206 x 30.24             broadcast buses, bank stations, relay at
+                                         about x = 620
+bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 77.760, 381.888,
+                                         686.016, 990.144, channels 10.368
+north strip    1,206 x 36                core-side switch centred on the bank row,
+                                         core port pins above it
+============== ========================= ==========================================
+
+Partition origins and the channels are multiples of 1.728 um, a common
+multiple of the M3, M5, M7 and site pitches, so one layout's pins are on the
+top's tracks in all four places (design review R12). The top routes only in
+its strips and the hub, because it owns no horizontal layer over a partition:
+partitions use M1 to M6, the top M7, and M8 and M9 carry power.
+
+7.3 Strip wiring
+----------------
+
+The strip heights follow from the wires that cross their busiest cut, at
+about 22 usable horizontal wires a micrometre on M2, M4 and M6. In the north
+strip, the cut beside the switch carries two banks' up and response links
+(164 and 141 wires each) and the snoop request bus, about 660 wires, which
+needs 30 um of the 36. In the south strip, the cut next to the hub carries
+the shared buses counted in the RTL: 360 broadcast wires (configuration 197,
+fill 136, filter results 19 and injection), 262 on the time-slotted chains
+(line writes 156, filter requests 45, memory reads 31, error reports 31),
+12 credit pulses and 16 status wires, 650 in all, which needs 30 um.
+
+8. Power
+========
+
+Both levels have M1 and M2 rails and M5 and M6 straps, with M5 straps over
+the macros' M4 supply pins. The partition's M6 straps are its supply pins.
+The top adds M7 straps over the whole die and an M8 and M9 mesh, fed at
+points on M9 every 50 um for each rail, which stand for the bump array above
+the block. The specification's 3% static drop is shared as 1.0% for the
+partition and 2.0% for the top, because the two levels' drops add. Macros
+count 5 mW for each 256x128 and 64x256 and 3 mW for each 256x64 and 64x64,
+which is 51 mW a bank and 16 mW in the hub.
+
+9. Size
+=======
+
+The following table compares the planned sizes with synthesis (runs syn-2,
+syn-3 and syn-4, each at the SS corner).
+
+============= ========== ============== ============ ============== ============
+Level         Planned    Synthesized    Flip-flops   Sign-off bar   Entries
+============= ========== ============== ============ ============== ============
+l2c_bank      26,000     36,784         9,884        78,000         6
+l2c (own)     17,500     43,884         17,269       52,500         --
+============= ========== ============== ============ ============== ============
+
+A tracker entry costs about 2,150 cells, against the planned 1,150, and the
+logic outside the tracker is about 23,000 cells, so no entry count within 6
+to 12 reaches 26,000. ``TRACKER_ENTRIES`` is 6, the nearest, and the planned
+partition size is corrected to about 37,000 cells. The top's own logic is led
+by the core-side switch (about 27,000 cells), whose 8-beat response buffer
+for each bank is set by the response credit loop. No logic was added or
+removed to reach a size.
+
+10. Models
+==========
+
+Two Murphi models were checked before the coherent RTL: ``make model`` runs
+both, and variants that must fail, outside CI.
+
+The message model contains two cores, one bank with two tracker entries, the
+snoop filter, memory with a one-line writeback buffer, and two shared lines
+in a set with one shared way. It carries every request, response, snoop,
+snoop response and CompAck on the links of the interface, and any message
+that a state does not expect is an error. It checks single writer and
+multiple readers, that every read response and every valid core copy holds
+the latest written value, inclusion, one tracker entry a line, and that the
+bank drains to idle from every state once the cores stop issuing. It explores
+7.1 million states in about 210 s. It leaves out private lines, the walker,
+errors, a snoop response arriving before its filter result, and repeated
+stores under one ownership.
+
+The pipeline model runs the issue loop, tag read-modify-write, tracker and
+data stage of one bank cycle by cycle, with two cores, one set of two ways,
+two lines, two entries, a two-slot data queue and eight response credits. It
+checks that no lookup precedes an earlier lookup's tag write, that no two
+misses pick one victim way, that no way macro or the response register is
+used twice in a cycle and no beat is sent without credit, that every response
+beat carries its line's data, that a ready core request is overtaken at most
+once, and that every request completes. It explores 217 thousand states in
+about 50 s. It leaves out the walker, WriteBack, one-beat responses and other
+sets.
+
+The models decided the following rules, which the RTL follows:
+
+* A core that holds no tracker entry may take any free one. A core that
+  holds one takes another only while free entries outnumber the other cores
+  that hold none.
+* Every shared request takes a tracker entry, and its line stays blocked
+  until the response, or until the CompAck where ``rsp_ack`` is high.
+* A miss never picks as victim a way whose line a tracker entry holds, and
+  waits, without retrying, while no way qualifies (design review M1).
+* No lookup is granted to a set within two cycles of an earlier lookup to it,
+  nor in the cycle of a tag write (M2).
+* A victim's line stays blocked until every beat of its write has returned
+  its credit (M3).
+* A miss issues its memory read at its grant. A shared victim is
+  back-invalidated, then written if dirty, and the fill enters the way only
+  after the victim is done.
+* A clean E owner answers SnpShared with SnpResp and moves to S. After a
+  ReadShared the filter has no owner. A WriteBack or Evict from the owner
+  clears the owner.
+* Returned snoop data is written into the L2 way, which becomes dirty, for
+  victims too.
+* Snoop responses that reach the bank before its filter result are counted
+  and stored, so either order completes.
+
+11. Verification and sign-off
+=============================
+
+The self-checking testbench, written from the interface datasheet, drives the
+top with four core models, an AXI memory and an APB master, and checks every
+response against a reference model. Twelve runs cover the workload, latency,
+shared-line races, the walker, ECC, each reset alone, back-pressure, illegal
+configurations, the review rows and the models' counterexamples. The run
+``workload`` prints ``FIGURE beats_per_cycle`` and gives the activity for
+power, and ``latency`` prints ``FIGURE hit_latency_cycles``. The partition is
+tested where it stands, by the top's bench.
+
+The ``signoff`` command is the sign-off at both levels, configured in
+``signoff/l2c_bank.toml`` and ``signoff/l2c.toml`` with the locked limits.
+The project's own check of the floorplan and scan rules
+(``scripts/check_floorplan.tcl``) holds the placed design of each level to
+the outline, utilization, macro orientation and keep-outs, pin sides, grid,
+scan flops and routing layers. The other checks that the command does not
+make (a scan shift through every chain, flat timing across the levels, the
+SLVT share, the levels' IR drops added per rail, the four-state reset
+simulation and the port-trace comparison against the first RTL that passed
+the full regression) are not written yet.
