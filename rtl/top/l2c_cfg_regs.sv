@@ -89,10 +89,15 @@ module l2c_cfg_regs
   // Bridge request
   // ---------------------------------------------------------------
 
-  logic request_sync;
-  logic take;
-  logic take_write;
-  logic take_read;
+  logic        request_sync;
+  logic        capture;
+  logic        captured;
+  logic        held_write;
+  logic [11:2] held_addr;
+  logic [31:0] held_wdata;
+  logic        take;
+  logic        take_write;
+  logic        take_read;
 
   l2c_sync u_request_sync (
     .clk      (clk),
@@ -101,10 +106,32 @@ module l2c_cfg_regs
     .sync_out (request_sync)
   );
 
+  // The held request is copied into this clock domain when first seen and
+  // decoded a cycle later, so no decode path starts at the pclk side.
+  assign capture = request_sync && !acknowledge && !captured;
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      held_write <= request_write;
+      held_addr  <= request_addr;
+      held_wdata <= request_wdata;
+    end
+  end
+
   // Take a request only when it completes at once. One that falls before is dropped.
-  assign take       = request_sync && !acknowledge && system_ready;
-  assign take_write = take && request_write;
-  assign take_read  = take && !request_write;
+  assign take       = captured && request_sync && system_ready;
+  assign take_write = take && held_write;
+  assign take_read  = take && !held_write;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      captured <= 1'b0;
+    end else if (take || !request_sync) begin
+      captured <= 1'b0;
+    end else if (capture) begin
+      captured <= 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------
   // Configuration rules
@@ -123,7 +150,7 @@ module l2c_cfg_regs
   logic       legal;
   logic       accept_config;
 
-  assign word               = request_addr;
+  assign word               = held_addr;
   assign range_index        = word[2:1];
   assign range_limit_select = word[0];
   assign write_mask         = take_write && (word == ADDR_WAY_MASK);
@@ -132,15 +159,15 @@ module l2c_cfg_regs
   assign write_inject       = take_write && (word == ADDR_ERR_INJECT);
 
   assign shared_now    = ~(way_mask[7:0] | way_mask[15:8] | way_mask[23:16] | way_mask[31:24]);
-  assign shared_new    = ~(request_wdata[7:0] | request_wdata[15:8] | request_wdata[23:16] | request_wdata[31:24]);
-  assign masks_nonzero = (request_wdata[7:0] != 8'd0) && (request_wdata[15:8] != 8'd0) && (request_wdata[23:16] != 8'd0) && (request_wdata[31:24] != 8'd0);
+  assign shared_new    = ~(held_wdata[7:0] | held_wdata[15:8] | held_wdata[23:16] | held_wdata[31:24]);
+  assign masks_nonzero = (held_wdata[7:0] != 8'd0) && (held_wdata[15:8] != 8'd0) && (held_wdata[23:16] != 8'd0) && (held_wdata[31:24] != 8'd0);
 
   always_comb begin
     legal = 1'b1;
     if (write_mask) begin
       legal = masks_nonzero && ((range_en == 4'd0) || (shared_new != 8'd0));
     end
-    if (write_range && !range_limit_select && request_wdata[0]) begin
+    if (write_range && !range_limit_select && held_wdata[0]) begin
       legal = (shared_now != 8'd0);
     end
   end
@@ -157,12 +184,12 @@ module l2c_cfg_regs
       end
     end else if (accept_config) begin
       if (write_mask) begin
-        way_mask <= request_wdata;
+        way_mask <= held_wdata;
       end else if (range_limit_select) begin
-        range_limit[range_index] <= request_wdata[31:12];
+        range_limit[range_index] <= held_wdata[31:12];
       end else begin
-        range_base[range_index] <= request_wdata[31:12];
-        range_en[range_index]   <= request_wdata[0];
+        range_base[range_index] <= held_wdata[31:12];
+        range_en[range_index]   <= held_wdata[0];
       end
     end
   end
@@ -239,7 +266,7 @@ module l2c_cfg_regs
     if (!rst_n) begin
       err_inject <= 8'd0;
     end else if (write_inject) begin
-      err_inject <= request_wdata[7:0];
+      err_inject <= held_wdata[7:0];
     end else begin
       if (inject_data_done != 4'd0) begin
         err_inject[1:0] <= 2'd0;
@@ -348,8 +375,8 @@ module l2c_cfg_regs
     end else begin
       err_count_corrected     <= sum_corrected[16] ? 16'hFFFF : sum_corrected[15:0];
       err_count_uncorrectable <= sum_uncorrectable[16] ? 16'hFFFF : sum_uncorrectable[15:0];
-      err_status[0]           <= (log_uncorrectable != 3'd0) || (err_status[0] && !(write_status && request_wdata[0]));
-      err_status[1]           <= (log_corrected != 3'd0) || (err_status[1] && !(write_status && request_wdata[1]));
+      err_status[0]           <= (log_uncorrectable != 3'd0) || (err_status[0] && !(write_status && held_wdata[0]));
+      err_status[1]           <= (log_corrected != 3'd0) || (err_status[1] && !(write_status && held_wdata[1]));
       err_irq                 <= err_status[0];
       if (log_uncorrectable != 3'd0) begin
         err_info_source       <= log_source;

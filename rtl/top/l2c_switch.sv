@@ -66,12 +66,24 @@ module l2c_switch #(
   logic [3:0][3:0]     snprsp_grant;
 
   for (genvar core = 0; core < 4; core++) begin : g_port_in
+    logic port_open;
+
+    // Each port keeps its own copy of the hub's ready flag, so that the ready
+    // pin sees only this flop, the stage's flop and the reset gate.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_open <= 1'b0;
+      end else begin
+        port_open <= system_ready;
+      end
+    end
+
     l2c_skid_buffer #(
       .WIDTH (162)
     ) u_req_stage (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (core_req_valid[core] && system_ready),
+      .in_valid  (core_req_valid[core] && port_open),
       .in_ready  (req_stage_ready[core]),
       .in_data   (core_req_flit[core]),
       .out_valid (req_head_valid[core]),
@@ -84,7 +96,7 @@ module l2c_switch #(
     ) u_snprsp_stage (
       .clk       (clk),
       .rst_n     (rst_n),
-      .in_valid  (core_snprsp_valid[core] && system_ready),
+      .in_valid  (core_snprsp_valid[core] && port_open),
       .in_ready  (snprsp_stage_ready[core]),
       .in_data   (core_snprsp_flit[core]),
       .out_valid (snprsp_head_valid[core]),
@@ -92,8 +104,8 @@ module l2c_switch #(
       .out_data  (snprsp_head[core])
     );
 
-    assign core_req_ready[core]    = req_stage_ready[core] && system_ready;
-    assign core_snprsp_ready[core] = snprsp_stage_ready[core] && system_ready;
+    assign core_req_ready[core]    = req_stage_ready[core] && port_open;
+    assign core_snprsp_ready[core] = snprsp_stage_ready[core] && port_open;
 
     // a head targets one bank, so at most one grant
     assign req_pop[core]    = req_grant[0][core] || req_grant[1][core] || req_grant[2][core] || req_grant[3][core];
@@ -105,6 +117,9 @@ module l2c_switch #(
   // ---------------------------------------------------------------
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_up
+    logic         link_valid;
+    logic [162:0] link_flit;
+
     l2c_up_arbiter #(
       .BANK (bank)
     ) u_up_arbiter (
@@ -116,17 +131,43 @@ module l2c_switch #(
       .snprsp_valid     (snprsp_head_valid),
       .snprsp_flit      (snprsp_head),
       .snprsp_grant     (snprsp_grant[bank]),
-      .up_valid         (up_valid[bank]),
-      .up_class         (up_class[bank]),
-      .up_core          (up_core[bank]),
-      .up_op            (up_op[bank]),
-      .up_id            (up_id[bank]),
-      .up_addr          (up_addr[bank]),
-      .up_data          (up_data[bank]),
-      .up_last          (up_last[bank]),
+      .up_valid         (link_valid),
+      .up_class         (link_flit[162]),
+      .up_core          (link_flit[161:160]),
+      .up_op            (link_flit[159:157]),
+      .up_id            (link_flit[156:153]),
+      .up_addr          (link_flit[152:129]),
+      .up_data          (link_flit[128:1]),
+      .up_last          (link_flit[0]),
       .up_req_credit    (up_req_credit[bank]),
       .up_snprsp_credit (up_snprsp_credit[bank])
     );
+
+    // The outer banks' pins lie too far from the switch for one cycle, so
+    // their links get a stage placed between the two. A flit in the stage
+    // holds its credit, which only lengthens the credit loop by a cycle.
+    if (bank == 0 || bank == 3) begin : g_outer_stage
+      logic         up_stage_valid;
+      logic [162:0] up_stage_flit;
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          up_stage_valid <= 1'b0;
+        end else begin
+          up_stage_valid <= link_valid;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        up_stage_flit <= link_flit;
+      end
+
+      assign up_valid[bank] = up_stage_valid;
+      assign {up_class[bank], up_core[bank], up_op[bank], up_id[bank], up_addr[bank], up_data[bank], up_last[bank]} = up_stage_flit;
+    end else begin : g_direct
+      assign up_valid[bank] = link_valid;
+      assign {up_class[bank], up_core[bank], up_op[bank], up_id[bank], up_addr[bank], up_data[bank], up_last[bank]} = link_flit;
+    end
   end
 
   // ---------------------------------------------------------------
