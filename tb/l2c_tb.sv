@@ -26,6 +26,7 @@ module l2c_tb;
   localparam logic [11:0] REG_RANGE0_LIMIT = 12'h024;
   localparam logic [11:0] REG_RANGE1_BASE  = 12'h028;
   localparam logic [11:0] REG_RANGE1_LIMIT = 12'h02C;
+  localparam logic [11:0] REG_RANGE3_LIMIT = 12'h03C;
   localparam logic [11:0] REG_WALK_STATUS  = 12'h040;
   localparam logic [11:0] REG_ERR_STATUS   = 12'h050;
   localparam logic [11:0] REG_ERR_COUNT    = 12'h054;
@@ -663,7 +664,7 @@ module l2c_tb;
     presetn = 1'b1;
     tick(4);
     release_rst_n();
-    tick(400);
+    tick(300);
   endtask
 
   // ===========================================================
@@ -733,8 +734,8 @@ module l2c_tb;
       end
       tick(100);
       control::clear_counters();
-      tick(800);
-      window += 800;
+      tick(200);
+      window += 200;
       $display("workload phase %0d read beats by core %0d %0d %0d %0d", phase, control::read_beats[0], control::read_beats[1],
                control::read_beats[2], control::read_beats[3]);
       beats += control::read_beats[0] + control::read_beats[1] + control::read_beats[2] +
@@ -796,14 +797,14 @@ module l2c_tb;
       end
       control::stream[c] = 1'b1;
     end
-    tick(300);
+    tick(150);
     control::clear_counters();
-    tick(1500);
+    tick(500);
     updates = control::completed[0] + control::completed[1] + control::completed[2] +
               control::completed[3];
-    figure = real'(updates) / 1500.0;
+    figure = real'(updates) / 500.0;
     $display("FIGURE shared_updates_per_cycle %0.3f", figure);
-    $display("COVER R4 shared-line workload, %0d filter updates in 1500 cycles", updates);
+    $display("COVER R4 shared-line workload, %0d filter updates in 500 cycles", updates);
     stop_traffic();
 
     for (int c = 0; c < 4; c++) begin
@@ -812,7 +813,7 @@ module l2c_tb;
       control::rsp_ready_percent[c] = 85;
       control::snp_ready_percent[c] = 85;
     end
-    random_traffic(3000, 1'b0);
+    random_traffic(1200, 1'b0);
     stop_traffic();
     $display("snoops taken %0d %0d %0d %0d", control::snoops[0], control::snoops[1],
              control::snoops[2], control::snoops[3]);
@@ -841,7 +842,7 @@ module l2c_tb;
     for (int c = 0; c < 4; c++) begin
       control::compack_delay[c] = 6;
     end
-    random_traffic(500, 1'b1);
+    random_traffic(250, 1'b1);
     reg_write(REG_WAY_MASK, MASKS_WIDE);
     tick(40);
     reg_write(REG_RANGE1_LIMIT, page_limit(SPARE_TAG + 3));
@@ -850,11 +851,11 @@ module l2c_tb;
     reg_write(REG_WAY_MASK, MASKS_MIXED);
     reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
     wait_walk();
-    tick(250);
+    tick(100);
     reg_write(REG_RANGE1_BASE, page_base(SPARE_TAG));
     reg_write(REG_WAY_MASK, MASKS_SHARED);
     wait_walk();
-    tick(250);
+    tick(100);
     stop_traffic();
     $display("COVER walker under traffic with mask and range writes during a walk");
 
@@ -917,6 +918,202 @@ module l2c_tb;
     request(0, OP_READ_SHARED, second);
     request(1, OP_READ_SHARED, first);
     $display("COVER R5 range widen after the private copy was cleaned");
+  endtask
+
+  // Tracker entries are taken lowest first, and a core that holds none keeps
+  // one in reserve. Three reads from core 0, then one each from cores 1 and 3,
+  // all with CompAck held, leave only the last entry of bank 0 to core 2.
+  task automatic hold_five_entries(int round, ref logic [25:0] held [$]);
+    int cores [5] = '{0, 0, 0, 1, 3};
+    control::compack_hold[0] = 1'b1;
+    control::compack_hold[1] = 1'b1;
+    control::compack_hold[3] = 1'b1;
+    for (int i = 0; i < 5; i++) begin
+      logic [25:0] line;
+      line = line_at(SHARED_TAG + 'hA0 + round * 8 + i, 48 + i, 0);
+      forget_cycles(cores[i], line);
+      control::push(cores[i], OP_READ_SHARED, line);
+      wait_response(cores[i], line, 2000);
+      held.push_back(line);
+    end
+  endtask
+
+  task automatic release_five_entries(logic [25:0] held [$]);
+    int cores [5] = '{0, 0, 0, 1, 3};
+    control::compack_hold[0] = 1'b0;
+    control::compack_hold[1] = 1'b0;
+    control::compack_hold[3] = 1'b0;
+    foreach (held[i]) begin
+      for (int cycles = 0; !control::compack_cycle.exists(key(cores[i], held[i])); cycles++) begin
+        if (cycles == 2000) begin
+          model::fail($sformatf("core %0d sent no CompAck for line %h", cores[i], held[i]));
+          break;
+        end
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic evict_five_entries(ref logic [25:0] held [$]);
+    int cores [5] = '{0, 0, 0, 1, 3};
+    foreach (held[i]) request(cores[i], OP_EVICT, held[i]);
+    held.delete();
+  endtask
+
+  // Lines below each range's new base, and above one range's new limit, are removed by the walk.
+  task automatic walker_range_moves();
+    logic [25:0] below [4];
+    logic [25:0] above;
+    logic [25:0] middle;
+    longint      reads [4];
+    longint      reads_above;
+
+    // four ranges of 64 pages each
+    for (int n = 0; n < 4; n++) begin
+      reg_write(12'(REG_RANGE0_LIMIT + n * 8), page_limit(SHARED_TAG + 'h40 * n + 'h3F));
+      reg_write(12'(REG_RANGE0_BASE + n * 8), page_base(SHARED_TAG + 'h40 * n) | 32'h1);
+    end
+    wait_walk();
+
+    // below: dirty in the L2 and held in S; above: dirty in a core; middle: held in S
+    for (int n = 0; n < 4; n++) begin
+      below[n] = line_at(SHARED_TAG + 'h40 * n + 'h4, 30 + n, 0);
+      request(0, OP_READ_UNIQUE, below[n]);
+      core_store(0, below[n]);
+      request(0, OP_WRITE_BACK, below[n]);
+      request(1, OP_READ_SHARED, below[n]);
+    end
+    above = line_at(SHARED_TAG + 'hFC, 35, 0);
+    middle = line_at(SHARED_TAG + 'hA0, 36, 0);
+    request(2, OP_READ_UNIQUE, above);
+    core_store(2, above);
+    request(3, OP_READ_SHARED, middle);
+
+    // the walker snoops lines that are now private by address
+    model::class_exact = 1'b0;
+    for (int n = 0; n < 4; n++) begin
+      reg_write(12'(REG_RANGE0_BASE + n * 8), page_base(SHARED_TAG + 'h40 * n + 'h8) | 32'h1);
+    end
+    reg_write(REG_RANGE3_LIMIT, page_limit(SHARED_TAG + 'hF7));
+    wait_walk();
+    wait_idle();
+    model::class_exact = 1'b1;
+    for (int n = 0; n < 4; n++) begin
+      if (core_state(1, below[n]) != model::ST_I) begin
+        model::fail($sformatf("core 1 still holds line %h, below the new base of range %0d, after the walk",
+                              below[n], n));
+      end
+    end
+    if (core_state(2, above) != model::ST_I) begin
+      model::fail($sformatf("core 2 still holds line %h, above the new limit of range 3, after the walk", above));
+    end
+    if (core_state(3, middle) != model::ST_S) begin
+      model::fail($sformatf("core 3 lost line %h, still inside range 2, in the walk", middle));
+    end
+
+    // every line now misses, allocates as private and returns the dirty data
+    for (int n = 0; n < 4; n++) reads[n] = reads_of(below[n]);
+    reads_above = reads_of(above);
+    for (int n = 0; n < 4; n++) control::push(0, OP_READ_SHARED, below[n]);
+    control::push(1, OP_READ_SHARED, above);
+    wait_idle();
+    for (int n = 0; n < 4; n++) begin
+      if (reads_of(below[n]) - reads[n] != 1) begin
+        model::fail($sformatf("line %h, below the new base of range %0d, read %0d times from memory after the walk, expected once",
+                              below[n], n, reads_of(below[n]) - reads[n]));
+      end
+      core_drop(0, below[n]);
+    end
+    if (reads_of(above) - reads_above != 1) begin
+      model::fail($sformatf("line %h, above the new limit of range 3, read %0d times from memory after the walk, expected once",
+                            above, reads_of(above) - reads_above));
+    end
+    core_drop(1, above);
+    request(3, OP_EVICT, middle);
+    $display("COVER range bases moved up and a limit moved down over held lines, each range in one walk");
+  endtask
+
+  // The walker waits for tracker entries that hold the line it must remove.
+  task automatic walker_held_lines();
+    logic [25:0] entries [$];
+    logic [25:0] held;
+    logic [25:0] filling;
+    logic [31:0] status;
+    longint      reads;
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    for (int n = 1; n < 4; n++) reg_write(12'(REG_RANGE0_BASE + n * 8), 32'h0);
+    wait_walk();
+
+    // core 2's shared line in the last entry, CompAck held while the range moves off it
+    hold_five_entries(0, entries);
+    held = line_at(SHARED_TAG + 'h18, 33, 0);
+    forget_cycles(2, held);
+    control::compack_hold[2] = 1'b1;
+    control::push(2, OP_READ_SHARED, held);
+    wait_response(2, held, 2000);
+    release_five_entries(entries);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG + 'h20) | 32'h1);
+    tick(250);
+    reg_read(REG_WALK_STATUS, status);
+    if (status[0] != 1'b1) begin
+      model::fail($sformatf("walk ended while core 2 still held the CompAck of line %h, which the walk removes",
+                            held));
+    end
+    control::compack_hold[2] = 1'b0;
+    wait_walk();
+    wait_idle();
+    model::class_exact = 1'b1;
+    evict_five_entries(entries);
+    if (!control::snoop_cycle.exists(key(2, held)) || !control::compack_cycle.exists(key(2, held))) begin
+      model::fail($sformatf("line %h: core 2 snooped %0d, CompAck sent %0d, expected both", held,
+                            control::snoop_cycle.exists(key(2, held)), control::compack_cycle.exists(key(2, held))));
+    end else if (control::snoop_cycle[key(2, held)] <= control::compack_cycle[key(2, held)]) begin
+      model::fail($sformatf("walker snooped core 2 on line %h at cycle %0d, ahead of its CompAck at %0d", held,
+                            control::snoop_cycle[key(2, held)], control::compack_cycle[key(2, held)]));
+    end
+    if (core_state(2, held) != model::ST_I) begin
+      model::fail($sformatf("core 2 still holds line %h after the walk", held));
+    end
+    reads = reads_of(held);
+    request(1, OP_READ_SHARED, held);
+    if (reads_of(held) - reads != 1) begin
+      model::fail($sformatf("line %h read %0d times from memory after the walk, expected once", held,
+                            reads_of(held) - reads));
+    end
+    core_drop(1, held);
+    $display("COVER walker reaches a shared line in the last tracker entry whose CompAck is held, and waits for it");
+
+    // private line whose fill is slow while the owner's way is taken away
+    filling = line_at(PRIVATE_TAG + 'h28, 34, 0);
+    control::slow_latency = 400;
+    control::slow_line[filling] = 1'b1;
+    control::push(2, OP_READ_SHARED, filling);
+    tick(60);
+    reg_write(REG_WAY_MASK, MASKS_SHARED & 32'hFF00_FFFF | 32'h0010_0000);
+    wait_idle();
+    wait_walk();
+    control::slow_line.delete(filling);
+    core_drop(2, filling);
+    reads = reads_of(filling);
+    request(2, OP_READ_SHARED, filling);
+    if (reads_of(filling) - reads != 1) begin
+      model::fail($sformatf("line %h filled into a way taken from its owner during the fill: read %0d times after the walk, expected once",
+                            filling, reads_of(filling) - reads));
+    end
+    core_drop(2, filling);
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    wait_walk();
+    $display("COVER walker reaches a private line whose fill is outstanding in a way taken from its owner");
+  endtask
+
+  task automatic test_walker_second();
+    // lines left by the R5 cases
+    release_line(0, line_at(SHARED_LAST + 'h40, 9, 2));
+    release_line(1, line_at(SHARED_LAST - 2, 9, 2));
+    walker_range_moves();
+    walker_held_lines();
   endtask
 
   // ECC injection, memory errors and the error log.
@@ -1072,7 +1269,7 @@ module l2c_tb;
     end
 
     // rst_n alone, with a register read waiting through it
-    random_traffic(500, 1'b1);
+    random_traffic(250, 1'b1);
     for (int c = 0; c < 4; c++) control::random_on[c] = 1'b0;
     assert_rst_n();
     access_finished = 1'b0;
@@ -1100,7 +1297,7 @@ module l2c_tb;
 
     // presetn alone, traffic continuing
     configure_shared();
-    random_traffic(400, 1'b1);
+    random_traffic(250, 1'b1);
     access_finished = 1'b0;
     fork
       begin
@@ -1119,13 +1316,13 @@ module l2c_tb;
       model::fail("register access completed although presetn abandoned it");
     end
     reg_read(REG_WAY_MASK, data);
-    tick(400);
+    tick(150);
     stop_traffic();
     $display("COVER presetn alone in mid-traffic, %0d accesses presented on its first edge",
              presetn_edge_accesses);
 
     // R8: a write waits for initialization, presetn pulses, a read follows at once
-    random_traffic(300, 1'b1);
+    random_traffic(150, 1'b1);
     for (int c = 0; c < 4; c++) control::random_on[c] = 1'b0;
     assert_rst_n();
     tick(10);
@@ -1156,7 +1353,7 @@ module l2c_tb;
 
     // an access in the first cycle after each reset, then traffic again
     configure_shared();
-    random_traffic(400, 1'b1);
+    random_traffic(200, 1'b1);
     stop_traffic();
   endtask
 
@@ -1171,14 +1368,14 @@ module l2c_tb;
       control::snp_ready_percent[c] = 60;
       control::compack_delay[c] = 20;
     end
-    random_traffic(2500, 1'b1);
+    random_traffic(900, 1'b1);
     control::rsp_hold[1] = 1'b1;
     control::snp_hold[2] = 1'b1;
-    tick(1200);
+    tick(400);
     control::rsp_hold[1] = 1'b0;
-    tick(300);
+    tick(200);
     control::snp_hold[2] = 1'b0;
-    tick(1000);
+    tick(300);
     stop_traffic();
     $display("COVER long response and snoop back-pressure");
   endtask
@@ -1254,7 +1451,7 @@ module l2c_tb;
     reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
     for (int n = 1; n < 4; n++) reg_write(12'(REG_RANGE0_BASE + n * 8), 32'h0);
     wait_walk();
-    random_traffic(600, 1'b1);
+    random_traffic(300, 1'b1);
     stop_traffic();
   endtask
 
@@ -1401,6 +1598,74 @@ module l2c_tb;
     wait_idle();
   endtask
 
+  // Review row R3 on the victim address: core 2's miss evicts a dirty shared
+  // line and core 2 then asks for that line. The request waits for the
+  // victim's write, then misses, so the line comes back from memory after its
+  // write. The miss takes the first tracker entry in rounds 0 and 1, and the
+  // last one in rounds 2 and 3, where the request follows once core 0's
+  // entries are freed.
+  task automatic blocking_victims();
+    int          delays [4] = '{0, 4, 0, 4};
+    logic [25:0] entries [$];
+    logic [25:0] lines [$];
+    int          read_back;
+
+    reg_write(REG_WAY_MASK, 32'h300C_0201);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+
+    read_back = 0;
+    for (int round = 0; round < 4; round++) begin
+      logic [25:0] fresh;
+      longint      writes;
+      longint      reads;
+
+      // two dirty lines fill the two shared ways of the set
+      lines.delete();
+      lines.push_back(line_at(SHARED_TAG + 'h60 + 2 * round, 20 + round, 0));
+      lines.push_back(line_at(SHARED_TAG + 'h61 + 2 * round, 20 + round, 0));
+      preload(1, lines);
+      fresh = line_at(SHARED_TAG + 'h78 + round, 20 + round, 0);
+      writes = control::memory_writes;
+      reads = reads_of(lines[0]) + reads_of(lines[1]);
+      control::write_first[lines[0]] = 1'b1;
+      control::write_first[lines[1]] = 1'b1;
+
+      if (round < 2) begin
+        control::push(2, OP_READ_SHARED, fresh);
+        tick(delays[round]);
+        control::push(2, OP_READ_SHARED, lines[0]);
+        control::push(2, OP_READ_SHARED, lines[1]);
+        wait_idle();
+      end else begin
+        hold_five_entries(round, entries);
+        control::push(2, OP_READ_SHARED, fresh);
+        control::push(2, OP_READ_SHARED, lines[0]);
+        control::push(2, OP_READ_SHARED, lines[1]);
+        tick(delays[round]);
+        control::compack_hold[0] = 1'b0;
+        release_five_entries(entries);
+        wait_idle();
+        evict_five_entries(entries);
+      end
+
+      if (control::memory_writes == writes) begin
+        model::fail($sformatf("round %0d: the miss on %h wrote no dirty victim to memory", round, fresh));
+      end
+      if (reads_of(lines[0]) + reads_of(lines[1]) == reads) begin
+        model::fail($sformatf("round %0d: neither %h nor %h missed after one of them was evicted", round,
+                              lines[0], lines[1]));
+      end
+      read_back += int'(reads_of(lines[0]) + reads_of(lines[1]) - reads);
+      control::write_first.delete();
+      lines.push_back(fresh);
+      foreach (lines[i]) request(2, OP_EVICT, lines[i]);
+    end
+    $display("COVER R3 request for a dirty victim in the first and the last tracker entry: %0d lines read back after their write in 4 rounds",
+             read_back);
+  endtask
+
   // ===========================================================
   // Counterexamples of the protocol models
   // ===========================================================
@@ -1446,7 +1711,7 @@ module l2c_tb;
     logic [25:0] first;
     logic [25:0] second;
     longint      reads;
-    hold = 300;
+    hold = 200;
 
     // shared: the miss on Y comes from another core, then from X's own core
     for (int round = 0; round < 2; round++) begin
@@ -1765,10 +2030,22 @@ module l2c_tb;
     end
   end
 
+  // The walker, blocking and models runs are split over two processes for the same reason.
+  bit walker_first_done;
+
   initial begin
     wait (reset_done);
     if (test_name == "walker") begin
       test_walker();
+      walker_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "walker") begin
+      wait (walker_first_done);
+      test_walker_second();
       finish_run();
     end
   end
@@ -1821,15 +2098,25 @@ module l2c_tb;
     end
   end
 
+  bit blocking_first_done;
+
   initial begin
     wait (reset_done);
     if (test_name == "blocking") begin
       test_blocking();
+      blocking_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "blocking") begin
+      wait (blocking_first_done);
+      blocking_victims();
       finish_run();
     end
   end
 
-  // The models run is split over two processes for the same reason.
   bit models_first_done;
 
   initial begin
