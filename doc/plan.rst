@@ -284,7 +284,14 @@ Edge  Stage
 9     first beat handshake at the core port
 ===== ================================================================
 
-This leaves two cycles of the specification's 11 for later timing fixes.
+This plan left two cycles of the specification's 11 for later timing fixes,
+and both were spent. The bank needs five cycles from its input queue to its
+response port, one more than planned, because the SRAM outputs need a
+decision stage and a register ahead of the correction. Placement then showed
+that bank 0's and bank 3's pins lie up to 430 um beyond the switch, so their
+up links pass one register stage in the north strip. An uncontended private
+hit therefore takes 10 cycles through banks 1 and 2 and 11 through banks 0
+and 3, exactly the specification's limit (bench run ``latency``).
 
 7. Floorplan
 ============

@@ -157,7 +157,7 @@ for {set index 0} {$index < 3} {incr index} {
 proc region {name patterns x1 y1 x2 y2} {
   set members {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
       continue
     }
     set bare [string map {\\ ""} [$inst getName]]
@@ -245,6 +245,20 @@ set switch_width [expr {[cell_area {u_switch.*}] / 0.25 / $north_height}]
 set switch_width [expr {min($switch_width, $width - $hub_width)}]
 set switch_x1    [expr {max($hub_width, $switch_x - $switch_width / 2.0)}]
 set column_width [expr {$switch_width / 4.0}]
+# The up links of the outer banks pass one register stage, which stands in
+# the north strip halfway between the switch's edge and the bank's centre.
+foreach index {0 3} {
+  set box    [[$block findInst [lindex $banks $index]] getBBox]
+  set bank_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  if {$bank_x < $switch_x} {
+    set stage_x [expr {($bank_x + $switch_x1) / 2.0}]
+  } else {
+    set stage_x [expr {($bank_x + $switch_x1 + $switch_width) / 2.0}]
+  }
+  region stage$index [list "u_switch.g_up\\\[$index\\\].g_outer_stage.*"] \
+    [expr {$stage_x - 20.0}] $north_y [expr {$stage_x + 20.0}] $height
+}
+
 region switch {u_switch.*} \
   $switch_x1 $north_y [expr {$switch_x1 + $switch_width}] $height
 
