@@ -39,6 +39,7 @@ module l2c_tb;
   localparam logic [31:0] MASKS_SHARED = 32'h0804_0201;
   localparam logic [31:0] MASKS_WIDE   = 32'h3008_0403;
   localparam logic [31:0] MASKS_MIXED  = 32'h0201_2010;
+  localparam logic [31:0] MASKS_LOW    = 32'h8040_2010;
 
   // address regions by tag
   localparam int PRIVATE_TAG = 'h100;
@@ -478,6 +479,19 @@ module l2c_tb;
     model::finish();
   endtask
 
+  // Waits for one core while the others keep streaming.
+  task automatic wait_core(int core, int limit = 20000);
+    int quiet;
+    quiet = 0;
+    for (int i = 0; i < limit; i++) begin
+      @(posedge clk);
+      quiet = control::busy[core] ? 0 : quiet + 1;
+      if (quiet >= 8) return;
+    end
+    model::fail($sformatf("core %0d still busy after %0d cycles", core, limit));
+    model::finish();
+  endtask
+
   task automatic stop_traffic();
     for (int c = 0; c < 4; c++) begin
       control::random_on[c] = 1'b0;
@@ -784,6 +798,58 @@ module l2c_tb;
     end
   endtask
 
+  // Two ways of one core, so tree pseudo-LRU is plain LRU: the way not touched last is the victim.
+  // Every core works on its own ways of every bank at once.
+  task automatic victim_order();
+    logic [25:0] first [$];
+    logic [25:0] second [$];
+    logic [25:0] third [$];
+    logic [25:0] kept [$];
+    logic [25:0] evicted [$];
+    int          owner [$];
+    longint      reads [$];
+    for (int c = 0; c < 4; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        for (int touch = 0; touch < 2; touch++) begin
+          owner.push_back(c);
+          first.push_back(line_at(PRIVATE_TAG + 'h40 + c * 4, 60 + touch, b));
+          second.push_back(line_at(PRIVATE_TAG + 'h41 + c * 4, 60 + touch, b));
+          third.push_back(line_at(PRIVATE_TAG + 'h42 + c * 4, 60 + touch, b));
+          kept.push_back(touch == 0 ? first[$] : second[$]);
+          evicted.push_back(touch == 0 ? second[$] : first[$]);
+        end
+      end
+    end
+
+    read_and_drop(owner, first);
+    read_and_drop(owner, second);
+    read_and_drop(owner, kept);
+    read_and_drop(owner, third);
+
+    foreach (kept[i]) reads.push_back(reads_of(kept[i]));
+    read_and_drop(owner, kept);
+    foreach (kept[i]) begin
+      if (reads_of(kept[i]) != reads[i]) begin
+        model::fail($sformatf("core %0d line %h touched last was evicted, expected %h", owner[i],
+                              kept[i], evicted[i]));
+      end
+    end
+    foreach (evicted[i]) reads[i] = reads_of(evicted[i]);
+    read_and_drop(owner, evicted);
+    foreach (evicted[i]) begin
+      if (reads_of(evicted[i]) == reads[i]) begin
+        model::fail($sformatf("core %0d line %h touched first was kept", owner[i], evicted[i]));
+      end
+    end
+    $display("COVER victim order of a two-way mask in every bank, each way touched last");
+  endtask
+
+  task automatic read_and_drop(int owner [$], logic [25:0] lines [$]);
+    foreach (lines[i]) control::push(owner[i], OP_READ_SHARED, lines[i]);
+    wait_idle();
+    foreach (lines[i]) core_drop(owner[i], lines[i]);
+  endtask
+
   // Shared-line throughput, then races of every operation on shared lines.
   task automatic test_shared();
     longint updates;
@@ -829,6 +895,95 @@ module l2c_tb;
         if (core_state(c, line) == model::ST_I) request(c, OP_READ_SHARED, line);
       end
     end
+  endtask
+
+  // Four ranges with shared ways 0 to 3, every bank, grants checked strictly after the walk.
+  task automatic shared_ranges();
+    logic [25:0] shared_lines [$];
+    logic [25:0] private_lines [$];
+    reg_write(REG_WAY_MASK, MASKS_LOW);
+    for (int range = 1; range < 4; range++) begin
+      reg_write(REG_RANGE0_LIMIT + 12'(8 * range), page_limit(SPARE_TAG + 'h20 * range + 'h3));
+      reg_write(REG_RANGE0_BASE + 12'(8 * range), page_base(SPARE_TAG + 'h20 * range) | 32'h1);
+    end
+    wait_walk();
+
+    // one line of each range in one set of each bank fills the four shared ways
+    for (int bank = 0; bank < 4; bank++) begin
+      shared_lines.push_back(line_at(SHARED_TAG + 'h50 + bank, 50, bank));
+      for (int range = 1; range < 4; range++) begin
+        shared_lines.push_back(line_at(SPARE_TAG + 'h20 * range + bank % 4, 50, bank));
+      end
+      private_lines.push_back(line_at(SPARE_TAG + 'h20 * 1 - 1, 51, bank));
+      private_lines.push_back(line_at(SPARE_TAG + 'h20 * 3 + 'h4, 51, bank));
+    end
+    foreach (shared_lines[i]) begin
+      if (!model::in_ranges(shared_lines[i])) model::fail($sformatf("bench line %h private_lines the ranges", shared_lines[i]));
+      control::push(i % 4, OP_READ_SHARED, shared_lines[i]);
+    end
+    wait_idle();
+    foreach (shared_lines[i]) begin
+      control::push((i + 1) % 4, OP_READ_SHARED, shared_lines[i]);
+    end
+    wait_idle();
+    foreach (shared_lines[i]) begin
+      control::push((i + 2) % 4, OP_READ_UNIQUE, shared_lines[i]);
+    end
+    wait_idle();
+    foreach (shared_lines[i]) begin
+      control::push((i + 3) % 4, OP_READ_SHARED, shared_lines[i]);
+    end
+    wait_idle();
+    foreach (private_lines[i]) begin
+      if (model::in_ranges(private_lines[i])) model::fail($sformatf("bench line %h shared_lines a range", private_lines[i]));
+      control::push(i % 4, OP_READ_SHARED, private_lines[i]);
+    end
+    wait_idle();
+
+    // hits on the shared ways log no error
+    check_error_registers();
+    foreach (shared_lines[i]) begin
+      for (int c = 0; c < 4; c++) release_line(c, shared_lines[i]);
+    end
+    foreach (private_lines[i]) release_line(i % 4, private_lines[i]);
+    $display("COVER R4 shared lines of four ranges in every bank and shared ways 0 to 3, strict grants after the walk");
+  endtask
+
+  // Dirty shared lines read back through SnpRespData, several tracker entries per bank.
+  task automatic snoop_data_beats();
+    logic [25:0] lines [$];
+    for (int bank = 0; bank < 4; bank++) begin
+      lines.delete();
+      for (int i = 0; i < 6; i++) begin
+        lines.push_back(line_at(SHARED_TAG + 'h60 + i, 52 + i, bank));
+      end
+      foreach (lines[i]) control::push(0, OP_READ_UNIQUE, lines[i]);
+      wait_idle();
+      foreach (lines[i]) core_store(0, lines[i]);
+      for (int c = 1; c < 4; c++) begin
+        foreach (lines[i]) control::push(c, OP_READ_SHARED, lines[i]);
+      end
+      wait_idle();
+      foreach (lines[i]) begin
+        if (core_state(0, lines[i]) != model::ST_S) begin
+          model::fail($sformatf("line %h: core 0 in %0d after SnpShared, expected S", lines[i],
+                                core_state(0, lines[i])));
+        end
+      end
+      // the L2 copy is dirty now, read again after the holders leave
+      foreach (lines[i]) begin
+        for (int c = 0; c < 4; c++) release_line(c, lines[i]);
+      end
+      foreach (lines[i]) control::push(bank, OP_READ_SHARED, lines[i]);
+      wait_idle();
+      foreach (lines[i]) release_line(bank, lines[i]);
+    end
+    $display("COVER R4 SnpRespData of six dirty lines per bank, all four beats changed, three readers each");
+  endtask
+
+  task automatic test_shared_second();
+    shared_ranges();
+    snoop_data_beats();
   endtask
 
   // Walker under traffic, configuration writes during a walk, and review row R5.
@@ -1253,6 +1408,55 @@ module l2c_tb;
     check_irq();
     reg_write(REG_ERR_STATUS, 32'h1);
     check_irq();
+  endtask
+
+  // Bank 3's error queue flooded with corrected reports, then one uncorrectable.
+  task automatic ecc_queue_flood();
+    logic [25:0] flooded [4];
+    logic [25:0] line;
+    logic [31:0] data;
+    for (int c = 1; c < 4; c++) begin
+      flooded[c] = line_at(PRIVATE_TAG + 8 + c, 40 + c, 3);
+      request(c, OP_READ_UNIQUE, flooded[c]);
+      core_store(c, flooded[c]);
+      reg_write(REG_ERR_INJECT, 32'hC1);
+      request(c, OP_WRITE_BACK, flooded[c]);
+      model::inject_used();
+    end
+    line = line_at(PRIVATE_TAG + 8, 44, 3);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+
+    model::corrected_unknown();
+    for (int c = 1; c < 4; c++) begin
+      control::pool[c].delete();
+      control::pool[c].push_back(flooded[c]);
+      control::stream[c] = 1'b1;
+    end
+    tick(200);
+    model::expect_uncorrectable(3'd1, 2'd3, line, 1'b0, 1'b1, 1'b1);
+    reg_write(REG_ERR_INJECT, 32'hC2);
+    control::push(0, OP_WRITE_BACK, line);
+    wait_core(0);
+    model::set_unknown(line, 1'b1);
+    model::inject_used();
+    control::push(0, OP_READ_SHARED, line);
+    wait_core(0);
+    if (!control::last_err[0]) begin
+      model::fail("double-bit data error among corrected reports returned without rsp_err");
+    end
+    tick(100);
+    stop_traffic();
+    check_error_registers();
+    check_irq();
+    reg_read(REG_ERR_COUNT, data);
+    $display("COVER R7 uncorrectable error behind %0d corrected reports of bank 3", data[15:0]);
+    if (data[15:0] < 16'd10) begin
+      model::fail($sformatf("ERR_COUNT corrected %0d after the flood, expected at least 10", data[15:0]));
+    end
+    reg_write(REG_ERR_STATUS, 32'h3);
+    check_irq();
+    core_drop(0, line);
   endtask
 
   // Each reset alone in mid-traffic, and review rows R8 and R9.
@@ -2014,10 +2218,23 @@ module l2c_tb;
     end
   end
 
+  // The latency, shared, walker, ecc, blocking and models runs are split over two processes for the same reason.
+  bit latency_first_done;
+  bit shared_first_done;
+
   initial begin
     wait (reset_done);
     if (test_name == "latency") begin
       test_latency();
+      latency_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "latency") begin
+      wait (latency_first_done);
+      victim_order();
       finish_run();
     end
   end
@@ -2026,11 +2243,19 @@ module l2c_tb;
     wait (reset_done);
     if (test_name == "shared") begin
       test_shared();
+      shared_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "shared") begin
+      wait (shared_first_done);
+      test_shared_second();
       finish_run();
     end
   end
 
-  // The walker, blocking and models runs are split over two processes for the same reason.
   bit walker_first_done;
 
   initial begin
@@ -2050,10 +2275,21 @@ module l2c_tb;
     end
   end
 
+  bit ecc_first_done;
+
   initial begin
     wait (reset_done);
     if (test_name == "ecc") begin
       test_ecc();
+      ecc_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "ecc") begin
+      wait (ecc_first_done);
+      ecc_queue_flood();
       finish_run();
     end
   end

@@ -337,12 +337,21 @@ package l2c_tb_model_pkg;
       inject_mask = '1;
       irq = 1'b0;
       irq_allowed = 1'b0;
+      corrected_known = 1'b1;
     endfunction
 
     static function void expect_corrected();
       if (corrected_count != 16'hFFFF) begin
         corrected_count++;
       end
+      status_corrected = 1'b1;
+    endfunction
+
+    // Repeated reads of a corrupted word leave the corrected count to the design.
+    static bit corrected_known = 1'b1;
+
+    static function void corrected_unknown();
+      corrected_known = 1'b0;
       status_corrected = 1'b1;
     endfunction
 
@@ -375,6 +384,7 @@ package l2c_tb_model_pkg;
       if (address == REG_ERR_INJECT) return inject_mask;
       if (address == REG_ERR_INFO) return info_mask;
       if (address == REG_ERR_ADDR) return address_mask;
+      if (address == REG_ERR_COUNT && !corrected_known) return 32'hFFFF_0000;
       return 32'hFFFF_FFFF;
     endfunction
 
