@@ -384,7 +384,10 @@ Data carries SEC-DED (72,64) on each 64-bit word, tag way entries and filter
 entries SEC-DED over 25 bits. A single-bit error is corrected: data on the
 way out, a tag entry by writing the corrected row back and retrying the
 lookup, a filter entry in its read-modify-write. A corrected error increments
-ERR_COUNT[15:0] and sets ERR_STATUS[1].
+ERR_COUNT[15:0] and sets ERR_STATUS[1]. Under a burst of errors in one bank
+some corrected reports can be dropped on their way to the hub, so
+ERR_COUNT[15:0] is then a lower bound; an uncorrectable report is never
+dropped.
 
 An uncorrectable error increments ERR_COUNT[31:16], sets ERR_STATUS[0],
 records ERR_INFO and ERR_ADDR and raises ``err_irq``. ERR_INFO[2:0] is 1 for
