@@ -12,3 +12,5 @@ pnr-bank-1,83a18d0,l2c_bank,placement,-0.1487,-15.253,,,,21194,293.760 x 131.760
 pnr-bank-1,83a18d0,l2c_bank,repair,0.0831,0,,0,,21313,utilization 55.1%; global route 18.6% used; worst 121% at one spot
 pnr-top-1,35b867a,l2c,repair,-0.7849,-376.442,,20902,,170493,1283.904 x 198 um; utilization 67%; 6646 buffers; busiest cuts 1777 south and 1860 north
 pnr-top-2,90ccf22,l2c,repair,-0.7068,-353.986,,11229,,170659,ready registers at the switch; APB capture; outer up-link stages; tightest spot 298%
+final-l2c,9ba5ebe,l2c,bench and mutants,,,,,,,12 runs pass; mutants 26 of 30 all and 17 of 20 control
+final-l2c_bank,9ba5ebe,l2c_bank,bench and mutants,,,,,,,12 runs pass; mutants 26 of 30 all and 19 of 20 control
