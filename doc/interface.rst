@@ -23,9 +23,10 @@ Each line is either private or shared. A line is shared when its address lies
 in an enabled shared range (section 6.3) at the time it is allocated. Private
 lines allocate only in the requesting core's ways, have no snoop filter entry
 and are never snooped. Shared lines allocate only in the shared ways, keep
-MOESI state and are tracked by the snoop filter. On a hit the shared bit
-stored with the line, not the current ranges, chooses the path until the
-walker has rewritten or removed the line.
+MOESI state and are tracked by the snoop filter. Each line stores its shared
+bit. A hit whose stored bit differs from the current ranges first writes the
+line back if it is dirty and invalidates it, a shared line after it has been
+back-invalidated in its holders, and the request is then replayed as a miss.
 
 2. Signals
 ==========
@@ -247,12 +248,15 @@ testbench's core models follow:
 * A core sends CompAck after the last beat of every response with
   ``rsp_ack`` high.
 * A core that has sent a WriteBack answers snoops for that line with
-  SnpRespData carrying the WriteBack's data until the WriteBack's response.
-  One that has sent an Evict answers SnpResp.
+  SnpRespData carrying the WriteBack's data until the WriteBack's response,
+  or until the first SnpUnique for the line, after which it answers SnpResp
+  as a core that does not hold the line. One that has sent an Evict answers
+  SnpResp.
 * A core accepts every snoop and every response within a bounded time, and
   its snoop responses do not wait for its own requests.
-* Software cleans the cores' private copies of an address range before it
-  widens a shared range over it, because private lines are never snooped.
+* Software cleans and invalidates the cores' private copies of an address
+  range before it widens a shared range over it, because private lines are
+  never snooped.
 
 4. Ordering where requests meet
 ===============================
@@ -268,10 +272,12 @@ Two cores on one line           Served one after the other in the bank's grant
                                 order. The second waits while a tracker entry
                                 holds the line. Which core goes first is free.
 Two lines in one set            Independent. Lookups to one set are never granted
-                                on consecutive cycles. A miss marks its victim
-                                way fill-pending, so a later miss takes another
-                                way, or waits while every allowed way is
-                                fill-pending.
+                                on consecutive cycles. A victim is never a way
+                                whose line a tracker entry holds, whether the
+                                entry serves a miss (the way is fill-pending)
+                                or a shared hit (until its CompAck). A later
+                                miss takes another way, or waits while every
+                                allowed way is held.
 Hit against a fill              A request for a line whose fill is outstanding
                                 waits for the fill's completion, then hits.
 Request against a victim        A request for a line being evicted waits until
@@ -279,12 +285,17 @@ Request against a victim        A request for a line being evicted waits until
                                 then misses.
 Snoop against WriteBack         The core answers with its WriteBack data. The
                                 WriteBack is then dropped if the snoop removed
-                                the core from the holders (section 3.2).
+                                the core from the holders (section 3.2), so
+                                that it never overwrites a newer owner's data.
 CompAck                         The bank keeps the line blocked until the
                                 requester's CompAck, so no snoop for the line
                                 reaches the core ahead of its data.
 Miss against writeback buffer   A memory read of a line held in the writeback
-                                buffer is issued after that write's B response.
+                                buffer is issued after the B responses of every
+                                write of that line. A second write of a line is
+                                issued only after the first write's B response,
+                                so that memory applies them in order whatever
+                                their IDs.
 Walker against live traffic     The walker's lookups and evictions are granted
                                 by the issue loop like any request and wait for
                                 a tracker entry that holds the line.
@@ -394,8 +405,15 @@ records ERR_INFO and ERR_ADDR and raises ``err_irq``. ERR_INFO[2:0] is 1 for
 data, 3 for a tag entry and 5 for a filter entry, and ERR_INFO[8] is set when
 no core request received the data (an eviction or a walker writeback). Such
 data is still written to memory. A core that reads a line with an
-uncorrectable data error gets ``rsp_err`` from the failing beat to the last. A tag entry with an
-uncorrectable error is rewritten as invalid and the lookup is retried. A
+uncorrectable data error gets ``rsp_err`` from the failing beat to the last.
+
+A tag entry with an uncorrectable error is never retried as it stands. The way
+is rewritten as invalid, and if the snoop filter lists holders for that set and
+way, they are sent SnpUnique for the line whose tag the filter entry holds;
+data that they return is written to memory. The request that found the error
+is then replayed, and every beat of its response has ``rsp_err`` set, because a
+dirty copy of its line may have been lost with the entry. ERR_ADDR then gives
+the bank and set of the entry. A
 filter entry with an uncorrectable error is taken as held by every core with
 no owner, so that every core but the requester is snooped, and is rewritten
 that way, so that the error is logged once. Counters saturate. Writing 1 to

@@ -212,8 +212,9 @@ in any way, allocate only in the requester's ways and have no filter entry.
 Shared lines allocate only in the shared ways and are inclusive: every line
 that a core holds as shared is present in the L2 with a filter entry, and a
 shared victim is back-invalidated in every core that holds it before it
-leaves. On a hit the stored shared bit, not the current ranges, chooses the
-path until the walker has rewritten the line (design review R5).
+leaves. A hit whose stored shared bit no longer matches the ranges evicts the
+line, as the walker would, and the request is replayed as a miss (design
+review R5 and R16).
 
 For a shared request the bank queries the filter, the hub sends the snoops,
 the cores' snoop responses return to the home bank through the switch, and the
@@ -471,3 +472,21 @@ make (a scan shift through every chain, flat timing across the levels, the
 SLVT share, the levels' IR drops added per rail, the four-state reset
 simulation and the port-trace comparison against the first RTL that passed
 the full regression) are not written yet.
+
+12. Walker issue limit
+======================
+
+A later revision limits the walker to one issue slot in four while a core
+request waits in the bank. Both the walker's lookups and its tag writes count
+as its grants (design review R10). The base revision writes a row two slots
+after its lookup, so only the next slot needs a set check. Under the limit a
+walker tag write can be held longer, and a core lookup to the same set granted
+in between would read the old row, after which both would write back whole
+rows from stale copies. The revision therefore refuses every other lookup to
+the walker's set from the walker's lookup until its tag write, and lets other
+tag writes pass the held one (design review R15).
+
+That revision's bench adds a directed test in which a core miss to the
+walker's set arrives in the slot where the walker's tag write is held, and
+checks both the walker's invalidation and the miss's new tag and fill-pending
+flag.
