@@ -29,9 +29,17 @@ PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
 
 # ----- simulation ----------------------------------------------
 
-# $(SIM) -f FILES.f --top BENCH --seed N [+plusargs]
+# $(SIM) -f FILES.f --top BENCH --seed N [+plusargs], four states
 SIM            = poppy sim --threads $(THREADS)
 SIM_VERSION   := $(shell poppy --version 2>/dev/null)
+
+# netlists with the kit's cell models, paths and timing checks off
+SIM_NETLIST    = $(SIM) -nospecify
+
+# $(call sim_compile,BENCH,DIR,FILES.f) builds DIR/BENCH, two states,
+# which takes the bench's plusargs
+sim_compile    = poppy verilate --binary --timing -j $(THREADS) -Wno-fatal -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+                 --top-module $(1) -Mdir $(2) -o $(1) -f $(3)
 
 # ----- equivalence ---------------------------------------------
 
