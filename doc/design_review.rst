@@ -13,8 +13,9 @@ The plan was reviewed by reading, against the requirements, for three kinds
 of failure: ordinary operation; limits, errors and mode changes; budgets.
 Every finding below has a concrete failing case. The two Murphi models added
 rows of their own (section 3). Each row names the testbench run or the flow
-run that covers it. Bench runs are named by their ``+test=`` argument and
-print ``COVER`` lines with the row's name.
+run that covers it. Rows R14 to R19 come from a second reading of the plan.
+Bench runs are named by their ``+test=`` argument and print ``COVER`` lines
+with the row's name.
 
 2. Findings on the plan
 =======================
@@ -41,10 +42,11 @@ R3    Core 0's miss blocks set 1, and core 1's   serious   Blocking on the line 
 R4    With ways 6 and 7 shared, every shared     moderate  Filter macro chosen by set bit 0; the  bench ``shared``
       entry sits in one filter macro, which                bound of one shared-line update a
       gives half the needed accesses.                      cycle is stated.
-R5    A range shrinks during a walk and a core   serious   The stored shared bit chooses the      bench ``walker``
-      reads a line that is now private by                  path until the walker rewrites the
-      address, with a dirty copy in another                line; software cleans private copies
-      core.                                                before it widens a range.
+R5    A range shrinks during a walk and a core   serious   A hit whose stored shared bit no       bench ``walker``
+      reads a line that is now private by                  longer matches the ranges evicts the
+      address, with a dirty copy in another                line first (R16); software cleans and
+      core.                                                invalidates private copies before it
+                                                           widens a range.
 R6    Masks that leave no shared way with a      serious   Such writes get PSLVERR and change     bench ``config``
       range enabled, or an empty core mask.                nothing; reset values are legal.
 R7    A dirty line with a double-bit error is    serious   ``err_irq``; SEC-DED on tag and        bench ``ecc``
@@ -65,6 +67,28 @@ R12   Two bank placements off the routing grid.  moderate  Partition origins and
                                                            1.728 um in x.                         route
 R13   The sizing rule can leave 6 to 12 tracker  partly    Entries held within 6 to 12; a         first synthesis, run table
       entries.                                   adopted   planned size still off is corrected.
+R14   One shared way holds V. Core 1's           serious   A victim is never a way that a tracker bench ``models``
+      ReadUnique V hits and awaits CompAck, and            entry holds, a shared hit's included,
+      core 2's shared miss in the set picks V              until its CompAck; the miss waits.
+      as victim, ahead of core 1's data.                   The RTL already did so.
+R15   Under the walker's one-in-four limit its   serious   From the walker's lookup until its tag the ECO revision's bench; not
+      tag write is held, and a core miss to the            write, other lookups to its set are    in this revision
+      set reads the old row between them.                  refused; other tag writes may pass.
+R16   A range widens over a clean private line.  serious   A hit whose stored shared bit differs  bench ``walker``
+      Before the walker reaches it, core 0's               from the ranges evicts the line and is
+      hit takes it unique with no filter entry,            replayed as a miss; software cleans
+      and core 1 then misses and gets it too.              and invalidates core copies.
+R17   Two writes of one line leave the           serious   A write of a line waits for the B      bench ``blocking`` (memory
+      writeback buffer with different IDs, and             response of every earlier write of     that reorders B responses)
+      memory applies the newer one first.                  that line.
+R18   Core 0's WriteBack waits in its queue      serious   The WriteBack of a core no longer      bench ``shared``
+      while core 1 takes the line by                       listed as a holder is dropped; after
+      SnpUnique, writes it and writes it back;             SnpUnique a core answers later snoops
+      the old WriteBack then overwrites it.                as not holding the line.
+R19   A double-bit error in a tag entry is       serious   The way is invalidated, its filter     bench ``ecc``
+      retried as it stands, for ever, and a                holders are back-invalidated with the
+      dirty line's loss is not reported.                   filter's tag, and the request's
+                                                           response carries ``rsp_err``.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models

@@ -254,6 +254,8 @@ testbench's core models follow:
   SnpResp.
 * A core accepts every snoop and every response within a bounded time, and
   its snoop responses do not wait for its own requests.
+* A core whose copy of a line is invalidated by a snoop while its CleanUnique
+  for the line is outstanding takes the grant as I and issues ReadUnique.
 * Software cleans and invalidates the cores' private copies of an address
   range before it widens a shared range over it, because private lines are
   never snooped.
@@ -413,7 +415,10 @@ way, they are sent SnpUnique for the line whose tag the filter entry holds;
 data that they return is written to memory. The request that found the error
 is then replayed, and every beat of its response has ``rsp_err`` set, because a
 dirty copy of its line may have been lost with the entry. ERR_ADDR then gives
-the bank and set of the entry. A
+the bank and set of the entry. Requests to that set wait until the recall of
+the lost line has ended. A fill or snoop completion that finds a lost entry in
+another way of its row completes as usual, and the next core or walker lookup
+of the set recalls the entry and receives ``rsp_err``. A
 filter entry with an uncorrectable error is taken as held by every core with
 no owner, so that every core but the requester is snooped, and is rewritten
 that way, so that the error is logged once. Counters saturate. Writing 1 to

@@ -78,7 +78,7 @@ fill_entry             in    4      Tracker entry
 fill_data              in    128    Data beat, in address order
 fill_err               in    1      Memory returned an error for this beat
 flt_valid              out   1      Filter request
-flt_op                 out   2      0 query, 1 update
+flt_op                 out   2      0 query, 1 update, 2 recall
 flt_kind               out   2      Query kind (shared, unique, back-invalidate, read)
 flt_set                out   6      Set
 flt_way                out   3      Way
@@ -139,3 +139,10 @@ scan_out               out   4      Scan chain outputs, low in the RTL
   order and never interleaved with another line's.
 * A filter query whose stored tag differs from the query's tag is taken as an
   entry with no holders.
+* A recall serves a tag entry that the bank has lost to an uncorrectable
+  error. It takes the holders of the set and way whatever their tag and sends
+  them SnpUnique at the stored tag, and its result counts the snoops like a
+  query. The bank matches those snoop responses by set, and data that they
+  return is written to memory at the line address that they carry.
+* The hub holds a write of a line until every earlier write of that line has
+  its B response, and a read of a line until every write of it has one.

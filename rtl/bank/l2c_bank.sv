@@ -142,7 +142,9 @@ module l2c_bank #(
   logic [3:0]   request_pop_decision;
   logic [3:0]   request_pop_data;
   logic [3:0]   request_hold;
+  logic [3:0]   request_mark;
   logic [3:0]   head_valid;
+  logic [3:0]   head_marked;
   logic [2:0]   head_op   [4];
   logic [3:0]   head_id   [4];
   logic [31:8]  head_addr [4];
@@ -170,7 +172,9 @@ module l2c_bank #(
     .up_snprsp_credit (up_snprsp_credit),
     .request_pop      (request_pop_decision | request_pop_data),
     .request_hold     (request_hold),
+    .request_mark     (request_mark),
     .head_valid       (head_valid),
+    .head_marked      (head_marked),
     .head_op          (head_op),
     .head_id          (head_id),
     .head_addr        (head_addr),
@@ -255,6 +259,7 @@ module l2c_bank #(
   // ---------------------------------------------------------------
 
   way_entry_t tag_write_entries [8];
+  logic [7:0] tag_write_poison;
   logic       lru_write;
   logic [5:0] lru_set;
   logic [6:0] lru_bits;
@@ -266,6 +271,7 @@ module l2c_bank #(
   logic [7:0] decide_double;
   logic [6:0] decide_lru;
   logic       decide_in_range;
+  logic       decide_stale;
 
   l2c_bank_tag_pipe u_tag_pipe (
     .clk             (clk),
@@ -276,6 +282,7 @@ module l2c_bank #(
     .write_request   (tag_write),
     .write_set       (tag_write_set),
     .write_entries   (tag_write_entries),
+    .write_poison    (tag_write_poison),
     .lru_write       (lru_write),
     .lru_set         (lru_set),
     .lru_bits        (lru_bits),
@@ -292,7 +299,8 @@ module l2c_bank #(
     .decide_single   (decide_single),
     .decide_double   (decide_double),
     .decide_lru      (decide_lru),
-    .decide_in_range (decide_in_range)
+    .decide_in_range (decide_in_range),
+    .decide_stale    (decide_stale)
   );
 
   logic            op_push;
@@ -318,14 +326,18 @@ module l2c_bank #(
     .double_error      (decide_double),
     .lru               (decide_lru),
     .in_range          (decide_in_range),
+    .stale             (decide_stale),
     .cfg_way_mask      (way_mask),
     .entries           (entries),
     .free_index        (free_index),
+    .head_marked       (head_marked),
     .request_pop       (request_pop_decision),
     .request_hold      (request_hold),
+    .request_mark      (request_mark),
     .tag_write         (tag_write),
     .tag_write_set     (tag_write_set),
     .tag_write_entries (tag_write_entries),
+    .tag_write_poison  (tag_write_poison),
     .lru_write         (lru_write),
     .lru_set           (lru_set),
     .lru_bits          (lru_bits),

@@ -370,6 +370,7 @@ module l2c_bank_data_pipe
     logic [2:0]  state;
     logic        ack;
     logic        poison;
+    logic        response_error;
     logic [31:8] line;
   } beat_control_t;
 
@@ -383,22 +384,23 @@ module l2c_bank_data_pipe
     logic final_data;
     final_data = (issue_op.source == SRC_NONE) || (issue_beat == 3'd3);
 
-    issue_control.valid         = data_beat;
-    issue_control.from_way      = (issue_op.source == SRC_WAY);
-    issue_control.first         = (issue_beat == 3'd0);
-    issue_control.emit_response = (issue_op.response == RSP_DATA) || ((issue_op.response == RSP_SINGLE) && final_data);
-    issue_control.emit_memory   = issue_op.to_memory;
-    issue_control.last          = final_data;
-    issue_control.beat          = issue_beat[1:0];
-    issue_control.way           = issue_op.way;
-    issue_control.response_data = (issue_op.response == RSP_DATA);
-    issue_control.no_requester  = (issue_op.response != RSP_DATA);
-    issue_control.core          = issue_op.core;
-    issue_control.id            = issue_op.id;
-    issue_control.state         = issue_op.state;
-    issue_control.ack           = issue_op.ack;
-    issue_control.poison        = issue_op.poison;
-    issue_control.line          = issue_op.line;
+    issue_control.valid          = data_beat;
+    issue_control.from_way       = (issue_op.source == SRC_WAY);
+    issue_control.first          = (issue_beat == 3'd0);
+    issue_control.emit_response  = (issue_op.response == RSP_DATA) || ((issue_op.response == RSP_SINGLE) && final_data);
+    issue_control.emit_memory    = issue_op.to_memory;
+    issue_control.last           = final_data;
+    issue_control.beat           = issue_beat[1:0];
+    issue_control.way            = issue_op.way;
+    issue_control.response_data  = (issue_op.response == RSP_DATA);
+    issue_control.no_requester   = (issue_op.response != RSP_DATA);
+    issue_control.core           = issue_op.core;
+    issue_control.id             = issue_op.id;
+    issue_control.state          = issue_op.state;
+    issue_control.ack            = issue_op.ack;
+    issue_control.poison         = issue_op.poison;
+    issue_control.response_error = issue_op.response_error;
+    issue_control.line           = issue_op.line;
   end
 
   always_ff @(posedge clk) begin
@@ -503,7 +505,7 @@ module l2c_bank_data_pipe
       dn_valid <= correct_control.valid && correct_control.emit_response;
       dn_core  <= correct_control.core;
       dn_id    <= correct_control.id;
-      dn_err   <= correct_control.valid && (correct_control.poison || any_uncorrectable);
+      dn_err   <= correct_control.valid && (correct_control.poison || correct_control.response_error || any_uncorrectable);
       dn_state <= correct_control.state;
       dn_ack   <= correct_control.ack;
       dn_last  <= correct_control.last;

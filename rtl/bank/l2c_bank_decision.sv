@@ -16,6 +16,7 @@ module l2c_bank_decision
   input  logic [7:0]     double_error,
   input  logic [6:0]     lru,
   input  logic           in_range,
+  input  logic           stale,
 
   // state
   input  logic [31:0]    cfg_way_mask,
@@ -23,13 +24,16 @@ module l2c_bank_decision
   input  logic [3:0]     free_index,
 
   // request queues
+  input  logic [3:0]     head_marked,
   output logic [3:0]     request_pop,
   output logic [3:0]     request_hold,
+  output logic [3:0]     request_mark,
 
   // tag row write and pseudo-LRU
   output logic           tag_write,
   output logic [5:0]     tag_write_set,
   output way_entry_t     tag_write_entries [8],
+  output logic [7:0]     tag_write_poison,
   output logic           lru_write,
   output logic [5:0]     lru_set,
   output logic [6:0]     lru_bits,
@@ -66,11 +70,11 @@ module l2c_bank_decision
 
   logic [17:0] tag;
   logic [5:0]  set;
-  logic        row_error;
+  logic        marked;
 
-  assign tag       = look.line[31:14];
-  assign set       = look.line[13:8];
-  assign row_error = |(single_error | double_error);
+  assign tag    = look.line[31:14];
+  assign set    = look.line[13:8];
+  assign marked = head_marked[look.core];
 
   logic       hit_any;
   logic [2:0] hit_way;
@@ -119,6 +123,48 @@ module l2c_bank_decision
       end
     end
   end
+
+  // Lost tag entries. A way that a tracker entry holds is rewritten from the
+  // entry. Another lost way is recalled through the filter on a free tracker
+  // entry, one recall a set at a time, or else written back still
+  // uncorrectable for a later lookup. Completions never recall: they stop
+  // only for an error in their own way, because an entry that they free may
+  // be the one that a recall waits for.
+  logic [7:0] lost_ways;
+  logic       entry_free;
+  logic       recall_running;
+  logic       recall;
+  logic [2:0] recall_way;
+  logic [7:0] kept_ways;
+  logic       lost_held;
+
+  always_comb begin
+    entry_free     = 1'b0;
+    recall_running = 1'b0;
+    for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+      if (entries[index].state == TS_IDLE) begin
+        entry_free = 1'b1;
+      end
+      if (entries[index].line_unknown && (entries[index].line[13:8] == set)) begin
+        recall_running = 1'b1;
+      end
+    end
+  end
+
+  assign lost_ways = double_error & ~held_ways;
+
+  always_comb begin
+    recall_way = '0;
+    for (int way = 7; way >= 0; way--) begin
+      if (lost_ways[way]) begin
+        recall_way = 3'(way);
+      end
+    end
+  end
+
+  assign recall    = (|lost_ways) && entry_free && !recall_running && (look.kind != LK_SNOOP) && (look.kind != LK_FILL);
+  assign kept_ways = lost_ways & ~({7'b0, recall} << recall_way);
+  assign lost_held = |(double_error & held_ways);
 
   logic [7:0] pending_ways;
   logic [7:0] invalid_ways;
@@ -173,6 +219,20 @@ module l2c_bank_decision
   assign victim_line   = {victim_entry.tag, set};
 
   // ---------------------------------------------------------------
+  // Line eviction
+  // ---------------------------------------------------------------
+
+  // The walker evicts the way it names, and a core request the way of its hit
+  // when the line's stored shared bit no longer matches the ranges.
+  // verilator lint_off UNUSEDSIGNAL
+  way_entry_t evict_target;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [2:0] evict_way;
+
+  assign evict_way    = (look.kind == LK_WALK_EVICT) ? look.way : hit_way;
+  assign evict_target = (look.kind == LK_WALK_EVICT) ? row[look.way] : hit_entry;
+
+  // ---------------------------------------------------------------
   // Completing entry
   // ---------------------------------------------------------------
 
@@ -197,6 +257,12 @@ module l2c_bank_decision
   assign requester   = 4'b0001 << current.core;
   assign listed      = |(current.presence & requester);
   assign dirty_after = state_dirty(current_way.state) || current.snoop_data;
+
+  logic completion;
+  logic row_error;
+
+  assign completion = (look.kind == LK_SNOOP) || (look.kind == LK_FILL);
+  assign row_error  = (|single_error) || (completion ? double_error[look.way] : (|double_error));
 
   function automatic logic [2:0] holder_state(input logic owned, input logic dirty);
     if (owned) begin
@@ -225,6 +291,7 @@ module l2c_bank_decision
     logic [2:0] new_state;
     logic       read_op;
     logic       allocate_miss;
+    logic       evict;
     logic [2:0] granted;
     // verilator lint_off UNUSEDSIGNAL
     way_entry_t target;
@@ -232,13 +299,16 @@ module l2c_bank_decision
 
     read_op           = (look.op == OP_READ_SHARED) || (look.op == OP_READ_UNIQUE);
     allocate_miss     = 1'b0;
+    evict             = 1'b0;
     granted           = (current.shared && (current.op == OP_READ_SHARED)) ? ST_S : ST_E;
     target            = row[look.way];
     request_pop       = '0;
     request_hold      = '0;
+    request_mark      = '0;
     tag_write         = 1'b0;
     tag_write_set     = set;
     tag_write_entries = row;
+    tag_write_poison  = row_error ? kept_ways : double_error;
     lru_write         = 1'b0;
     lru_set           = set;
     lru_bits          = lru_touched;
@@ -271,15 +341,36 @@ module l2c_bank_decision
     if (look.valid && row_error) begin
       // Rewrite the corrected row, invalidate uncorrectable entries, retry the lookup.
       tag_write   = 1'b1;
-      error_valid = 1'b1;
-      error_kind  = (|double_error) ? ERR_TAG_UNCORR : ERR_TAG_CORR;
+      error_valid = (|single_error) || lost_held || recall;
+      error_kind  = (lost_held || recall) ? ERR_TAG_UNCORR : ERR_TAG_CORR;
       walk_retry  = 1'b1;
       // A way that a tracker entry holds stays fill-pending under the entry's
       // tag, so that it is not chosen as a victim before the entry rewrites it.
       for (int way = 0; way < 8; way++) begin
-        if (double_error[way]) begin
-          tag_write_entries[way] = held_ways[way] ? held_entries[way] : '0;
+        if (double_error[way] && held_ways[way]) begin
+          tag_write_entries[way] = held_entries[way];
         end
+      end
+
+      // The request that found the lost entry answers with rsp_err when replayed.
+      if ((look.kind == LK_CORE) && (lost_held || recall)) begin
+        request_mark[look.core] = 1'b1;
+      end
+
+      // recall of the lost way's line from its holders
+      if (recall) begin
+        tag_write_entries[recall_way] = '0;
+        entry_write                   = 1'b1;
+        entry_value.state             = TS_FILTER;
+        entry_value.walker            = 1'b1;
+        entry_value.line_unknown      = 1'b1;
+        entry_value.line              = {18'b0, set};
+        entry_value.holds_way         = 1'b1;
+        entry_value.way               = recall_way;
+        filter_push                   = 1'b1;
+        filter_request.op             = FLT_RECALL;
+        filter_request.kind           = FQ_BACKINV;
+        filter_request.way            = recall_way;
       end
     end else if (look.valid) begin
       case (look.kind)
@@ -288,10 +379,15 @@ module l2c_bank_decision
         // Core requests
         // ---------------------------------------------------------
         LK_CORE: begin
-          op.response = RSP_SINGLE;
-          op.state    = ST_I;
+          op.response                = RSP_SINGLE;
+          op.state                   = ST_I;
+          op.response_error          = marked;
+          entry_value.response_error = marked;
 
-          if (!shared_path) begin
+          if (stale && hit_any && (look.op <= OP_EVICT)) begin
+            // The line left the ranges or entered one: evict it, replay the request.
+            evict = 1'b1;
+          end else if (!shared_path) begin
             if (read_op && hit_any) begin
               op_push                = 1'b1;
               op.source              = SRC_WAY;
@@ -472,6 +568,7 @@ module l2c_bank_decision
             op.line              = current.line;
             op.notify            = NOTE_FINAL;
             op.response          = RSP_SINGLE;
+            op.response_error    = current.response_error;
             op.state             = ST_I;
             filter_push          = 1'b1;
             entry_value.state    = TS_RETIRE;
@@ -551,20 +648,21 @@ module l2c_bank_decision
           tag_write                      = 1'b1;
           tag_write_entries[current.way] = '{fill_pending: 1'b0, owner: current.core, shared: current.shared, state: granted, tag: current.line[31:14]};
 
-          op_push      = 1'b1;
-          op           = '0;
-          op.source    = SRC_BUFFER;
-          op.write_way = 1'b1;
-          op.response  = RSP_DATA;
-          op.way       = current.way;
-          op.entry     = look.entry;
-          op.notify    = NOTE_FINAL;
-          op.core      = current.core;
-          op.id        = current.id;
-          op.state     = granted;
-          op.ack       = current.shared;
-          op.poison    = current.fill_error;
-          op.line      = current.line;
+          op_push           = 1'b1;
+          op                = '0;
+          op.source         = SRC_BUFFER;
+          op.write_way      = 1'b1;
+          op.response       = RSP_DATA;
+          op.way            = current.way;
+          op.entry          = look.entry;
+          op.notify         = NOTE_FINAL;
+          op.core           = current.core;
+          op.id             = current.id;
+          op.state          = granted;
+          op.ack            = current.shared;
+          op.poison         = current.fill_error;
+          op.line           = current.line;
+          op.response_error = current.response_error;
 
           filter_request.op    = FLT_UPDATE;
           filter_request.way   = current.way;
@@ -595,42 +693,49 @@ module l2c_bank_decision
           if (held_ways[look.way]) begin
             walk_retry = 1'b1;
           end else if ((target.state != ST_I) && !target.fill_pending && (target.tag == tag)) begin
-            entry_value.walker       = 1'b1;
-            entry_value.line         = look.line;
-            entry_value.block_line   = 1'b1;
-            entry_value.holds_way    = 1'b1;
-            entry_value.way          = look.way;
-            entry_value.victim_dirty = state_dirty(target.state);
-            if (target.shared) begin
-              entry_write         = 1'b1;
-              entry_value.state   = TS_FILTER;
-              filter_push         = 1'b1;
-              filter_request.op   = FLT_QUERY;
-              filter_request.kind = FQ_BACKINV;
-              filter_request.way  = look.way;
-              filter_request.tag  = tag;
-            end else begin
-              tag_write                   = 1'b1;
-              tag_write_entries[look.way] = '0;
-              if (state_dirty(target.state)) begin
-                entry_write       = 1'b1;
-                entry_value.state = TS_RETIRE;
-                op_push           = 1'b1;
-                op                = '0;
-                op.source         = SRC_WAY;
-                op.to_memory      = 1'b1;
-                op.way            = look.way;
-                op.line           = look.line;
-                op.notify         = NOTE_FINAL;
-                op.entry          = free_index;
-              end
-            end
+            evict = 1'b1;
           end
         end
 
         default: begin
         end
       endcase
+
+      // ---------------------------------------------------------
+      // Line eviction
+      // ---------------------------------------------------------
+      if (evict) begin
+        entry_value.walker       = 1'b1;
+        entry_value.line         = look.line;
+        entry_value.block_line   = 1'b1;
+        entry_value.holds_way    = 1'b1;
+        entry_value.way          = evict_way;
+        entry_value.victim_dirty = state_dirty(evict_target.state);
+        if (evict_target.shared) begin
+          entry_write         = 1'b1;
+          entry_value.state   = TS_FILTER;
+          filter_push         = 1'b1;
+          filter_request.op   = FLT_QUERY;
+          filter_request.kind = FQ_BACKINV;
+          filter_request.way  = evict_way;
+          filter_request.tag  = tag;
+        end else begin
+          tag_write                    = 1'b1;
+          tag_write_entries[evict_way] = '0;
+          if (state_dirty(evict_target.state)) begin
+            entry_write       = 1'b1;
+            entry_value.state = TS_RETIRE;
+            op_push           = 1'b1;
+            op                = '0;
+            op.source         = SRC_WAY;
+            op.to_memory      = 1'b1;
+            op.way            = evict_way;
+            op.line           = look.line;
+            op.notify         = NOTE_FINAL;
+            op.entry          = free_index;
+          end
+        end
+      end
     end
   end
 

@@ -21,7 +21,9 @@ module l2c_bank_input_queues (
   // request queue heads
   input  logic [3:0]     request_pop,
   input  logic [3:0]     request_hold,
+  input  logic [3:0]     request_mark,
   output logic [3:0]     head_valid,
+  output logic [3:0]     head_marked,
   output logic [2:0]     head_op   [4],
   output logic [3:0]     head_id   [4],
   output logic [31:8]    head_addr [4],
@@ -49,22 +51,24 @@ module l2c_bank_input_queues (
     assign push = up_valid && !up_class && (up_core == 2'(core));
 
     l2c_bank_request_queue u_queue (
-      .clk        (clk),
-      .rst_n      (rst_n),
-      .push       (push),
-      .push_op    (up_op),
-      .push_id    (up_id),
-      .push_addr  (up_addr),
-      .push_data  (up_data),
-      .push_last  (up_last),
-      .pop        (request_pop[core]),
-      .hold       (request_hold[core]),
-      .head_valid (head_valid[core]),
-      .head_op    (head_op[core]),
-      .head_id    (head_id[core]),
-      .head_addr  (head_addr[core]),
-      .head_data  (head_data[core]),
-      .credit     (up_req_credit[core])
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .push        (push),
+      .push_op     (up_op),
+      .push_id     (up_id),
+      .push_addr   (up_addr),
+      .push_data   (up_data),
+      .push_last   (up_last),
+      .pop         (request_pop[core]),
+      .hold        (request_hold[core]),
+      .mark        (request_mark[core]),
+      .head_valid  (head_valid[core]),
+      .head_marked (head_marked[core]),
+      .head_op     (head_op[core]),
+      .head_id     (head_id[core]),
+      .head_addr   (head_addr[core]),
+      .head_data   (head_data[core]),
+      .credit      (up_req_credit[core])
     );
   end
 

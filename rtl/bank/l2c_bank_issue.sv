@@ -110,7 +110,8 @@ module l2c_bank_issue
     end
   end
 
-  // tracker entries that hold a line as fill or victim
+  // Tracker entries that hold a line as fill or victim. A recall of a lost
+  // tag entry does not know its line yet, so it holds the whole set.
   logic       walk_blocked;
   logic [3:0] head_blocked;
 
@@ -119,12 +120,14 @@ module l2c_bank_issue
     head_blocked = '0;
     for (int index = 0; index < TRACKER_ENTRIES; index++) begin
       if ((entries[index].block_line && (entries[index].line == walk_line))
-          || (entries[index].block_victim && (entries[index].victim == walk_line))) begin
+          || (entries[index].block_victim && (entries[index].victim == walk_line))
+          || (entries[index].line_unknown && (entries[index].line[13:8] == walk_line[13:8]))) begin
         walk_blocked = 1'b1;
       end
       for (int core = 0; core < 4; core++) begin
         if ((entries[index].block_line && (entries[index].line == head_addr[core]))
-            || (entries[index].block_victim && (entries[index].victim == head_addr[core]))) begin
+            || (entries[index].block_victim && (entries[index].victim == head_addr[core]))
+            || (entries[index].line_unknown && (entries[index].line[13:8] == head_addr[core][13:8]))) begin
           head_blocked[core] = 1'b1;
         end
       end
@@ -174,18 +177,26 @@ module l2c_bank_issue
     end
   end
 
+  // A completion carries its entry's way, so that the decision stage finds
+  // an error in that way from registered fields.
   logic [31:8] snoop_line;
   logic [31:8] fill_line;
+  logic [2:0]  snoop_way;
+  logic [2:0]  fill_way;
 
   always_comb begin
     snoop_line = '0;
     fill_line  = '0;
+    snoop_way  = '0;
+    fill_way   = '0;
     for (int index = 0; index < TRACKER_ENTRIES; index++) begin
       if (snoop_index == 4'(index)) begin
         snoop_line = entries[index].line;
+        snoop_way  = entries[index].way;
       end
       if (fill_index == 4'(index)) begin
         fill_line = entries[index].line;
+        fill_way  = entries[index].way;
       end
     end
   end
@@ -260,11 +271,13 @@ module l2c_bank_issue
         grant.kind  = LK_SNOOP;
         grant.entry = snoop_index;
         grant.line  = snoop_line;
+        grant.way   = snoop_way;
       end else if (fill_found) begin
         grant.valid = 1'b1;
         grant.kind  = LK_FILL;
         grant.entry = fill_index;
         grant.line  = fill_line;
+        grant.way   = fill_way;
       end else if (walk_ready) begin
         grant.valid = 1'b1;
         grant.kind  = walk_evict ? LK_WALK_EVICT : LK_WALK_SCAN;

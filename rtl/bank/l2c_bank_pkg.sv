@@ -37,6 +37,11 @@ package l2c_bank_pkg;
   localparam logic [1:0] NOTE_VICTIM = 2'd1;
   localparam logic [1:0] NOTE_FINAL  = 2'd2;
 
+  // Filter request that back-invalidates the holders of an entry's own line,
+  // whatever its tag. It is sent when a tag entry is lost, so the bank does
+  // not know the line. Codes 0 and 1 are l2c_pkg::FLT_QUERY and FLT_UPDATE.
+  localparam logic [1:0] FLT_RECALL = 2'd2;
+
   // tag way entry, bits [24:0] of the 32-bit slot
   typedef struct packed {
     logic        fill_pending;
@@ -70,6 +75,7 @@ package l2c_bank_pkg;
     logic [2:0]  state;
     logic        ack;
     logic        poison;
+    logic        response_error;
     logic [31:8] line;
   } data_op_t;
 
@@ -114,6 +120,8 @@ package l2c_bank_pkg;
     logic        ack_needed;
     logic        ack_received;
     logic        op_done;
+    logic        line_unknown;
+    logic        response_error;
   } tracker_entry_t;
 
   // Line state as the L2 sees it: E or M while one core holds the line

@@ -13,7 +13,9 @@ module l2c_bank_request_queue (
   input  logic           push_last,
   input  logic           pop,
   input  logic           hold,
+  input  logic           mark,
   output logic           head_valid,
+  output logic           head_marked,
   output logic [2:0]     head_op,
   output logic [3:0]     head_id,
   output logic [31:8]    head_addr,
@@ -82,6 +84,17 @@ module l2c_bank_request_queue (
       held <= 1'b0;
     end else if (hold) begin
       held <= 1'b1;
+    end
+  end
+
+  // A head that found a lost tag entry keeps the mark until it leaves.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_marked <= 1'b0;
+    end else if (pop && slot_last[read_pointer]) begin
+      head_marked <= 1'b0;
+    end else if (mark) begin
+      head_marked <= 1'b1;
     end
   end
 

@@ -20,6 +20,7 @@ module l2c_bank_tag_pipe
   input  logic           write_request,
   input  logic [5:0]     write_set,
   input  way_entry_t     write_entries [8],
+  input  logic [7:0]     write_poison,
 
   // pseudo-LRU update from the decision stage
   input  logic           lru_write,
@@ -42,7 +43,8 @@ module l2c_bank_tag_pipe
   output logic [7:0]     decide_single,
   output logic [7:0]     decide_double,
   output logic [6:0]     decide_lru,
-  output logic           decide_in_range
+  output logic           decide_in_range,
+  output logic           decide_stale
 );
 
   // ---------------------------------------------------------------
@@ -52,6 +54,7 @@ module l2c_bank_tag_pipe
   logic         write_valid;
   logic [5:0]   write_row;
   way_entry_t   write_row_entries [8];
+  logic [7:0]   write_row_poison;
   logic [255:0] array_write_data;
   // verilator lint_off UNUSEDSIGNAL
   logic [255:0] array_read_data;
@@ -90,7 +93,9 @@ module l2c_bank_tag_pipe
       .check (check)
     );
 
-    assign encoded_row[32*way +: 32] = {1'b0, check, write_row_entries[way]};
+    // A lost entry that is kept for a later recall is written back with two
+    // check bits flipped, so that it still reads as uncorrectable.
+    assign encoded_row[32*way +: 32] = {1'b0, check ^ {4'b0, {2{write_row_poison[way]}}}, write_row_entries[way]};
   end
 
   // Initialization writes all-invalid entries, whose check bits are zero.
@@ -121,6 +126,7 @@ module l2c_bank_tag_pipe
   always_ff @(posedge clk) begin
     if (write_request) begin
       write_row_entries <= write_entries;
+      write_row_poison  <= write_poison;
     end
   end
 
@@ -188,6 +194,13 @@ module l2c_bank_tag_pipe
     .in_range     (in_range)
   );
 
+  // hit on a line whose stored shared bit no longer matches the ranges
+  logic [7:0] stale_hit;
+
+  for (genvar way = 0; way < 8; way++) begin : g_stale
+    assign stale_hit[way] = hit[way] && (raw_entries[way].shared != in_range);
+  end
+
   // ---------------------------------------------------------------
   // Decision stage registers
   // ---------------------------------------------------------------
@@ -198,11 +211,13 @@ module l2c_bank_tag_pipe
       decide_hit    <= '0;
       decide_single <= '0;
       decide_double <= '0;
+      decide_stale  <= 1'b0;
     end else begin
       decide_stage  <= tag_stage;
       decide_hit    <= hit;
       decide_single <= single_error & {8{tag_stage.valid}};
       decide_double <= double_error & {8{tag_stage.valid}};
+      decide_stale  <= |stale_hit;
     end
   end
 

@@ -64,18 +64,26 @@ module l2c_bank_tracker
   // Snoop-response match
   // ---------------------------------------------------------------
 
+  logic [TRACKER_ENTRIES-1:0] line_match;
+  logic [TRACKER_ENTRIES-1:0] set_match;
   logic [TRACKER_ENTRIES-1:0] snoop_match;
   logic [TRACKER_ENTRIES-1:0] ack_match;
 
   always_comb begin
     for (int index = 0; index < TRACKER_ENTRIES; index++) begin
       logic [31:8] snoop_line;
-      snoop_line         = (entries[index].hit || entries[index].walker) ? entries[index].line : entries[index].victim;
-      snoop_match[index] = (entries[index].state == TS_FILTER) && (snoop_line == snoop_addr);
-      ack_match[index]   = (entries[index].state == TS_RETIRE) && entries[index].ack_needed && !entries[index].ack_received
-                           && (entries[index].core == snoop_core) && (entries[index].line == snoop_addr);
+      snoop_line        = (entries[index].hit || entries[index].walker) ? entries[index].line : entries[index].victim;
+      line_match[index] = (entries[index].state == TS_FILTER) && !entries[index].line_unknown && (snoop_line == snoop_addr);
+      set_match[index]  = (entries[index].state == TS_FILTER) && entries[index].line_unknown
+                          && (entries[index].line[13:8] == snoop_addr[13:8]);
+      ack_match[index]  = (entries[index].state == TS_RETIRE) && entries[index].ack_needed && !entries[index].ack_received
+                          && (entries[index].core == snoop_core) && (entries[index].line == snoop_addr);
     end
   end
+
+  // A recall of a lost tag entry knows only its set, so it takes the responses
+  // in that set that no other entry claims. One recall a set runs at a time.
+  assign snoop_match = (|line_match) ? line_match : set_match;
 
   // Fill beats own the buffer write port, so snoop data waits for a free cycle.
   logic snoop_is_data;
@@ -175,6 +183,11 @@ module l2c_bank_tracker
 
       if (snoop_pop && (snoop_kind == SR_COMP_ACK) && ack_match[index]) begin
         next.ack_received = 1'b1;
+      end
+
+      // the recalled line, for the write of its returned data
+      if (snoop_pop && (snoop_kind != SR_COMP_ACK) && set_match[index] && !(|line_match)) begin
+        next.line = snoop_addr;
       end
 
       if (read_sent && (read_entry == 4'(index))) begin

@@ -72,6 +72,7 @@ module l2c_axi_read (
     );
 
     assert property (@(posedge clk) disable iff (!rst_n) !(mem_rd_valid[bank] && queue_full[bank]));
+    assert property (@(posedge clk) disable iff (!rst_n) !mem_rd_valid[bank] || (mem_rd_addr[bank][7:6] == 2'(bank)));
   end
 
   l2c_rr_arbiter #(
@@ -95,16 +96,24 @@ module l2c_axi_read (
     end
   end
 
-  // Only the picked head is checked against the held lines. A held read
-  // still moves the arbiter on, so it blocks no other bank.
+  // Reads and writes of a line come from its home bank, so each bank's head
+  // is compared with that bank's share of the writeback buffer, beside the
+  // arbiter rather than behind it. A held read still moves the arbiter on,
+  // so it blocks no other bank.
+  logic [3:0] bank_held;
+
   always_comb begin
-    held = 1'b0;
-    for (int line = 0; line < 16; line++) begin
-      if (hold_valid[line] && (hold_addr[line] == selected[25:0])) begin
-        held = 1'b1;
+    bank_held = 4'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (hold_valid[4*bank + slot] && (hold_addr[4*bank + slot][31:8] == queue_head[bank][25:2])) begin
+          bank_held[bank] = 1'b1;
+        end
       end
     end
   end
+
+  assign held = ((pick & bank_held) != 4'd0);
 
   assign ar_start = ar_stage_ready && (pick != 4'd0) && !held;
 

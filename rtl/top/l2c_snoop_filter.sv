@@ -45,6 +45,10 @@ module l2c_snoop_filter
 
   localparam int CREDIT_BITS = $clog2(SNOOP_QUEUE_DEPTH + 1);
 
+  // A recall back-invalidates the holders of the line that the entry holds,
+  // whatever its tag. A bank sends it when it has lost the tag of that way.
+  localparam logic [1:0] FLT_RECALL = 2'd2;
+
   // ---------------------------------------------------------------
   // Bank queues
   // ---------------------------------------------------------------
@@ -132,7 +136,7 @@ module l2c_snoop_filter
       if (s2_valid && s2_write && (s2_macro == queue_head[bank][4])) begin
         eligible[bank] = 1'b0;
       end
-      if ((queue_head[bank][1:0] == FLT_QUERY) && !credits_ok) begin
+      if ((queue_head[bank][1:0] != FLT_UPDATE) && !credits_ok) begin
         eligible[bank] = 1'b0;
       end
     end
@@ -173,7 +177,7 @@ module l2c_snoop_filter
   // macro = set[0], row = {bank, set[5:1], way[2]}
   assign s0_macro = s0_request[4];
   assign s0_row   = {s0_bank, s0_request[9:5], s0_request[12]};
-  assign s0_query = s0_valid && (s0_request[1:0] == FLT_QUERY);
+  assign s0_query = s0_valid && (s0_request[1:0] != FLT_UPDATE);
 
   // ---------------------------------------------------------------
   // Stage 1: check the entry
@@ -303,23 +307,29 @@ module l2c_snoop_filter
   assign entry_double = s2_double && !bypass_slot;
 
   // holders before the request
-  logic       tag_hit;
-  logic [3:0] holders;
-  logic       owner_known;
-  logic [3:0] requester_bit;
-  logic [3:0] owner_bit;
-  logic [3:0] targets;
+  logic        recall;
+  logic        tag_hit;
+  logic [3:0]  holders;
+  logic        owner_known;
+  logic [3:0]  requester_bit;
+  logic [3:0]  owner_bit;
+  logic [3:0]  targets;
+  logic [17:0] snoop_tag;
 
-  assign tag_hit       = (entry[17:0] == request_tag);
+  assign recall        = (request_op == FLT_RECALL);
+  assign tag_hit       = (entry[17:0] == request_tag) || recall;
   assign holders       = entry_double ? 4'hF : (tag_hit ? entry[21:18] : 4'h0);
   assign owner_known   = !entry_double && tag_hit && entry[24];
+  assign snoop_tag     = recall ? entry[17:0] : request_tag;
   assign requester_bit = 4'b0001 << request_core;
   assign owner_bit     = 4'b0001 << entry[23:22];
 
   // snoop targets by query kind
   always_comb begin
     targets = 4'h0;
-    if (request_op == FLT_QUERY) begin
+    if (recall) begin
+      targets = holders;
+    end else if (request_op == FLT_QUERY) begin
       case (request_kind)
         FQ_SHARED: begin
           if (entry_double) begin
@@ -444,7 +454,7 @@ module l2c_snoop_filter
 
   logic s2_query;
 
-  assign s2_query = s2_valid && (request_op == FLT_QUERY);
+  assign s2_query = s2_valid && (request_op != FLT_UPDATE);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -466,10 +476,10 @@ module l2c_snoop_filter
     fltr_snooped      <= targets;
     fltr_err          <= entry_double;
     snoop_op          <= (request_kind == FQ_SHARED) ? SNP_SHARED : SNP_UNIQUE;
-    snoop_addr        <= {request_tag, request_set, s2_bank};
+    snoop_addr        <= {snoop_tag, request_set, s2_bank};
     err_uncorrectable <= entry_double;
     err_bank          <= s2_bank;
-    err_addr          <= {request_tag, request_set, s2_bank};
+    err_addr          <= {snoop_tag, request_set, s2_bank};
   end
 
   // Snoop credits: a query reserves one a core, and the cores it does not snoop

@@ -46,6 +46,8 @@ module l2c_wb_buffer (
   logic [15:0][31:6] line_addr;
   logic [15:0]       line_set;
   logic [15:0]       line_clear;
+  logic              b_valid_pin;
+  logic [3:0]        b_line_pin;
   logic [3:0][1:0]   bank_beat;
   logic [3:0][1:0]   bank_line;
   logic [3:0]        share_valid;
@@ -155,23 +157,162 @@ module l2c_wb_buffer (
   );
 
   // ---------------------------------------------------------------
+  // Write order on one line
+  // ---------------------------------------------------------------
+
+  // AXI does not order writes with different IDs, so a line that meets an
+  // earlier write of its address is held out of AW until that write's B
+  // response. It waits only for the latest earlier write, which waited in
+  // turn for the one before it. Writes of one line come from its home bank,
+  // so the first beat is compared with that bank's share alone.
+  logic [15:0]      line_latest;
+  logic [15:0]      line_waits;
+  logic [15:0][1:0] line_predecessor;
+  logic [15:0]      line_parked;
+  logic [15:0]      same_line;
+  logic             has_predecessor;
+  logic [1:0]       predecessor;
+  logic [3:0]       bank_waits;
+  logic [3:0][1:0]  bank_predecessor;
+  logic [3:0]       bank_released;
+  logic [3:0]       bank_held;
+
+  always_comb begin
+    same_line = 16'd0;
+    for (int line = 0; line < 16; line++) begin
+      if (line_valid[line] && !line_clear[line] && line_latest[line] && (2'(line / 4) == wr_bank) &&
+          (line_addr[line][31:8] == wr_addr[31:8])) begin
+        same_line[line] = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    predecessor = 2'd0;
+    for (int line = 0; line < 16; line++) begin
+      if (same_line[line]) begin
+        predecessor = predecessor | 2'(line);
+      end
+    end
+  end
+
+  assign has_predecessor = (same_line != 16'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_waits <= 16'd0;
+    end else begin
+      for (int line = 0; line < 16; line++) begin
+        if (line_set[line]) begin
+          line_waits[line] <= has_predecessor;
+        end else if (b_valid_pin && (b_line_pin == {2'(line / 4), line_predecessor[line]})) begin
+          line_waits[line] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int line = 0; line < 16; line++) begin
+      if (line_set[line]) begin
+        line_latest[line]      <= 1'b1;
+        line_predecessor[line] <= predecessor;
+      end else if (write_first && same_line[line]) begin
+        line_latest[line] <= 1'b0;
+      end
+    end
+  end
+
+  // Each bank's open line keeps a copy of its wait, so the last beat
+  // decides from registers of its own bank and not through the line index.
+  // A B response in the cycle of the last beat counts as already arrived.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank_wait
+    assign bank_released[bank] = b_valid_pin && (b_line_pin == {2'(bank), bank_predecessor[bank]});
+  end
+
+  assign bank_held = bank_waits & ~bank_released;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bank_waits <= 4'd0;
+    end else begin
+      for (int bank = 0; bank < 4; bank++) begin
+        if (write_first && (wr_bank == 2'(bank))) begin
+          bank_waits[bank] <= has_predecessor;
+        end else if (bank_released[bank]) begin
+          bank_waits[bank] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_first) begin
+      bank_predecessor[wr_bank] <= predecessor;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) !wr_valid || (wr_addr[7:6] == wr_bank));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(wr_valid && (write_beat != 2'd0)) || (bank_waits[wr_bank] == line_waits[write_line]));
+  assert property (@(posedge clk) disable iff (!rst_n) !write_first || $onehot0(same_line));
+
+  // ---------------------------------------------------------------
   // Complete lines to AW, then W
   // ---------------------------------------------------------------
 
-  logic       line_done;
-  logic       aw_queue_valid;
-  logic [3:0] aw_queue_head;
-  logic       aw_queue_pop;
-  logic       w_queue_valid;
-  logic [3:0] w_queue_head;
-  logic       w_queue_pop;
-  logic       w_queue_full;
-  logic       aw_stage_ready;
-  logic       unused_aw_full;
-  logic [4:0] unused_aw_count;
-  logic [4:0] unused_w_count;
+  // A line that completes with no wait enters the queue in that cycle. A
+  // held line is parked and enters in a later cycle in which no line
+  // completes, lowest line first.
+  logic        line_done;
+  logic        direct_push;
+  logic [15:0] release_ready;
+  logic        release_push;
+  logic [3:0]  release_line;
+  logic        aw_queue_push;
+  logic [3:0]  aw_queue_line;
+  logic        aw_queue_valid;
+  logic [3:0]  aw_queue_head;
+  logic        aw_queue_pop;
+  logic        w_queue_valid;
+  logic [3:0]  w_queue_head;
+  logic        w_queue_pop;
+  logic        w_queue_full;
+  logic        aw_stage_ready;
+  logic        unused_aw_full;
+  logic [4:0]  unused_aw_count;
+  logic [4:0]  unused_w_count;
 
-  assign line_done = wr_valid && (write_beat == 2'd3);
+  assign line_done     = wr_valid && (write_beat == 2'd3);
+  assign direct_push   = line_done && !bank_held[wr_bank];
+  assign release_ready = line_parked & ~line_waits;
+  assign release_push  = (release_ready != 16'd0) && !direct_push;
+
+  // lowest parked line whose wait has ended
+  always_comb begin
+    release_line = 4'd0;
+    for (int line = 15; line >= 0; line--) begin
+      if (release_ready[line]) begin
+        release_line = 4'(line);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_parked <= 16'd0;
+    end else begin
+      if (line_done && bank_held[wr_bank]) begin
+        line_parked[write_line] <= 1'b1;
+      end
+      if (release_push) begin
+        line_parked[release_line] <= 1'b0;
+      end
+    end
+  end
+
+  assign aw_queue_push = direct_push || release_push;
+  assign aw_queue_line = direct_push ? write_line : release_line;
 
   l2c_fifo #(
     .WIDTH (4),
@@ -181,8 +322,8 @@ module l2c_wb_buffer (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
-    .push      (line_done),
-    .push_data (write_line),
+    .push      (aw_queue_push),
+    .push_data (aw_queue_line),
     .pop       (aw_queue_pop),
     .head      (aw_queue_head),
     .not_empty (aw_queue_valid),
@@ -300,8 +441,6 @@ module l2c_wb_buffer (
   // Write responses free the line
   // ---------------------------------------------------------------
 
-  logic       b_valid_pin;
-  logic [3:0] b_line_pin;
   logic [1:0] unused_bid;
 
   always_ff @(posedge clk) begin
