@@ -2,7 +2,7 @@
 // l2c_tb.sv  Self-checking top-level testbench of Sousse-L2C
 // ---------------------------------------------------------------
 
-// Review row R10 belongs to the ECO revision and is not in this revision's bench.
+// Review rows R10 and R15 belong to the ECO revision and are not in this revision's bench.
 
 module l2c_tb;
 
@@ -1358,10 +1358,11 @@ module l2c_tb;
     request(1, OP_READ_UNIQUE, line);
     core_store(1, line);
     tick(10);
-    model::expect_uncorrectable(3'd3, 2'd0, line, 1'b0, 1'b0, 1'b0);
+    model::expect_tag_uncorrectable(2'd0, 6'd21);
     reg_write(REG_ERR_INJECT, 32'h08);
     request(1, OP_WRITE_BACK, line);
     model::inject_used();
+    control::err_expected[line] = 1'b1;
     request(1, OP_READ_SHARED, line);
     check_error_registers();
     check_irq();
@@ -2174,6 +2175,370 @@ module l2c_tb;
   endtask
 
   // ===========================================================
+  // Second review cases
+  // ===========================================================
+
+  localparam logic [11:0] REG_RANGE2_BASE  = 12'h030;
+  localparam logic [11:0] REG_RANGE2_LIMIT = 12'h034;
+
+  // way 4 alone belongs to core 2; ways 2, 5, 6 and 7 are shared
+  localparam logic [31:0] MASKS_CORE2_WAY4  = 32'h0810_0201;
+  // way 0 alone is shared
+  localparam logic [31:0] MASKS_WAY0_SHARED = 32'hC030_0C02;
+
+  localparam logic [1:0] SNOOP_UNIQUE = 2'd1;
+
+  function automatic longint writes_of(logic [25:0] line);
+    if (control::writes_of.exists(line)) return control::writes_of[line];
+    return 0;
+  endfunction
+
+  function automatic bit snooped_unique(int core, logic [25:0] line);
+    return control::snoop_op.exists(key(core, line)) && control::snoop_op[key(core, line)] == SNOOP_UNIQUE;
+  endfunction
+
+  task automatic check_memory_line(logic [25:0] line, string what);
+    if (memory.read_line(line) !== model::line_value(line)) begin
+      model::fail($sformatf("%s: memory holds %h for line %h, expected %h", what,
+                            memory.read_line(line), line, model::line_value(line)));
+    end
+  endtask
+
+  // R14: core 1's ReadUnique hits V in the only shared way and holds it until
+  // its CompAck. Core 2's miss on X in the same set must wait for that CompAck
+  // before it takes the way, and V's back-invalidation follows the CompAck.
+  // The first round holds the CompAck, the others race the two requests.
+  task automatic models_held_hit();
+    int delays [3] = '{0, 2, 5};
+    int hits;
+    hits = 0;
+    for (int round = 0; round < 4; round++) begin
+      logic [25:0] held;
+      logic [25:0] miss;
+      logic [25:0] lines [$];
+      longint      reads;
+      held = line_at(SHARED_TAG + 'hB0 + round, 24 + round, 2);
+      miss = line_at(SHARED_TAG + 'hB8 + round, 24 + round, 2);
+      lines.push_back(held);
+      preload(1, lines);
+      forget_cycles(1, held);
+      forget_cycles(2, miss);
+      reads = reads_of(held);
+      control::write_first[held] = 1'b1;
+
+      control::compack_hold[1] = round == 0;
+      control::push(1, OP_READ_UNIQUE, held);
+      if (round == 0) begin
+        wait_response(1, held, 2000);
+        if (reads_of(held) != reads) begin
+          model::fail($sformatf("line %h dirty in the L2 missed on core 1's ReadUnique, so no hit held the way", held));
+        end
+        control::push(2, OP_READ_SHARED, miss);
+        tick(120);
+        if (control::response_cycle.exists(key(2, miss))) begin
+          model::fail($sformatf("core 2 line %h completed while core 1's hit on line %h in the only shared way awaited its CompAck",
+                                miss, held));
+        end
+        control::compack_hold[1] = 1'b0;
+      end else begin
+        tick(delays[round - 1]);
+        control::push(2, OP_READ_SHARED, miss);
+      end
+      wait_idle();
+
+      // one of the two lines left in the cores, and a hit's way given up only after its CompAck
+      if (core_state(1, held) != model::ST_I && core_state(2, miss) != model::ST_I) begin
+        model::fail($sformatf("core 1 holds line %h and core 2 line %h, which share the only shared way",
+                              held, miss));
+      end
+      if (reads_of(held) == reads) begin
+        hits++;
+        if (!control::compack_cycle.exists(key(1, held)) || !control::response_cycle.exists(key(2, miss))) begin
+          model::fail($sformatf("round %0d: CompAck of line %h or response of line %h missing", round, held, miss));
+        end else if (control::response_cycle[key(2, miss)] <= control::compack_cycle[key(1, held)]) begin
+          model::fail($sformatf("core 2 line %h response at cycle %0d, before core 1's CompAck of hit %h at %0d",
+                                miss, control::response_cycle[key(2, miss)], held,
+                                control::compack_cycle[key(1, held)]));
+        end
+        if (!snooped_unique(1, held)) begin
+          model::fail($sformatf("core 1 got no SnpUnique for line %h when line %h took its way", held, miss));
+        end else if (control::snoop_cycle[key(1, held)] <= control::compack_cycle[key(1, held)]) begin
+          model::fail($sformatf("core 1 snooped on line %h at cycle %0d, ahead of its CompAck at %0d", held,
+                                control::snoop_cycle[key(1, held)], control::compack_cycle[key(1, held)]));
+        end
+        if (control::write_first.exists(held)) begin
+          model::fail($sformatf("dirty line %h was evicted with no write to memory", held));
+        end
+      end
+      control::write_first.delete(held);
+
+      // later reads of both lines from another core
+      for (int c = 1; c < 3; c++) begin
+        release_line(c, held);
+        release_line(c, miss);
+      end
+      request(0, OP_READ_SHARED, held);
+      request(0, OP_READ_SHARED, miss);
+      release_line(0, held);
+      release_line(0, miss);
+    end
+    if (hits == 0) begin
+      model::fail("no round had core 1's ReadUnique hit, so no hit held the only shared way");
+    end
+    $display("COVER R14 shared hit holding the only shared way until its CompAck, against a miss in the set: %0d of 4 rounds hit, CompAck held in one",
+             hits);
+  endtask
+
+  // R16: lines whose stored shared bit differs from the ranges, read before the
+  // walker reaches them. A slow fill into a way taken from core 2 holds the
+  // walker of bank 1 at set 20, below both lines.
+  task automatic walker_mismatch();
+    logic [25:0] widened;
+    logic [25:0] narrowed;
+    logic [25:0] filling;
+    logic [31:0] status;
+    longint      widened_reads;
+    longint      narrowed_reads;
+    widened = line_at(SPARE_TAG + 'h30, 63, 1);
+    narrowed = line_at(SPARE_TAG + 'h38, 62, 1);
+    filling = line_at(PRIVATE_TAG + 'h2C, 20, 1);
+
+    reg_write(REG_WAY_MASK, MASKS_CORE2_WAY4);
+    reg_write(REG_RANGE2_LIMIT, page_limit(SPARE_TAG + 'h38));
+    reg_write(REG_RANGE2_BASE, page_base(SPARE_TAG + 'h38) | 32'h1);
+    wait_walk();
+
+    // one line clean and private in the L2 with no core copy, one shared and modified in core 3
+    request(0, OP_READ_UNIQUE, widened);
+    core_drop(0, widened);
+    request(3, OP_READ_UNIQUE, narrowed);
+    core_store(3, narrowed);
+
+    control::slow_latency = 1200;
+    control::slow_line[filling] = 1'b1;
+    control::push(2, OP_READ_SHARED, filling);
+    tick(40);
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+
+    // a range widens over the private line, and the shared line's range is disabled
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE1_LIMIT, page_limit(SPARE_TAG + 'h30));
+    reg_write(REG_RANGE1_BASE, page_base(SPARE_TAG + 'h30) | 32'h1);
+    reg_write(REG_RANGE2_BASE, page_base(SPARE_TAG + 'h38));
+
+    // the widened line is replayed as a shared miss, so core 1's ReadUnique snoops core 0
+    widened_reads = reads_of(widened);
+    control::push(0, OP_READ_UNIQUE, widened);
+    wait_core(0, 3000);
+    if (reads_of(widened) - widened_reads != 1) begin
+      model::fail($sformatf("line %h, private in the L2 and inside a widened range: %0d memory reads for core 0's ReadUnique, expected 1",
+                            widened, reads_of(widened) - widened_reads));
+    end
+    core_store(0, widened);
+    control::push(1, OP_READ_UNIQUE, widened);
+    wait_core(1, 3000);
+    if (!snooped_unique(0, widened)) begin
+      model::fail($sformatf("core 1's ReadUnique of line %h sent no SnpUnique to core 0, which held it modified", widened));
+    end
+
+    // the narrowed line's holder is back-invalidated, the dirty line written, then a private miss
+    narrowed_reads = reads_of(narrowed);
+    control::write_first[narrowed] = 1'b1;
+    control::push(1, OP_READ_SHARED, narrowed);
+    wait_core(1, 3000);
+    if (!snooped_unique(3, narrowed) || core_state(3, narrowed) != model::ST_I) begin
+      model::fail($sformatf("core 3 still holds line %h after a read of it as private, state %0d", narrowed,
+                            core_state(3, narrowed)));
+    end
+    if (control::write_first.exists(narrowed)) begin
+      model::fail($sformatf("dirty line %h stored as shared was not written to memory before its private read", narrowed));
+      control::write_first.delete(narrowed);
+    end
+    if (reads_of(narrowed) - narrowed_reads != 1) begin
+      model::fail($sformatf("line %h, stored as shared after its range was disabled: %0d memory reads, expected 1",
+                            narrowed, reads_of(narrowed) - narrowed_reads));
+    end
+
+    reg_read(REG_WALK_STATUS, status);
+    if (status[5] != 1'b1) begin
+      model::fail("the walk of bank 1 ended before the reads, so it may have reached sets 62 and 63 first");
+    end
+    control::slow_line.delete(filling);
+    wait_idle();
+    core_drop(2, filling);
+    wait_walk();
+    model::class_exact = 1'b1;
+
+    // later reads see the data of the last writer
+    release_line(1, widened);
+    release_line(1, narrowed);
+    request(2, OP_READ_SHARED, widened);
+    request(2, OP_READ_SHARED, narrowed);
+    release_line(2, widened);
+    release_line(2, narrowed);
+    $display("COVER R16 widen: clean private line read as shared before the walker, then taken by a second core");
+    $display("COVER R16 narrow: modified shared line read as private after its range was disabled, before the walker");
+  endtask
+
+  // R17: core 0 owns way 0 alone. X, dirty in the L2, is evicted by a miss,
+  // and core 0's WriteBack of newer X data follows before the first write's
+  // B response. Memory returns B responses out of order and applies each
+  // write at its B response.
+  task automatic blocking_write_order();
+    logic [25:0] line;
+    logic [25:0] filler;
+    logic [25:0] lines [$];
+    longint      writes;
+    longint      reads;
+    control::write_reorder = 1'b1;
+    line = line_at(PRIVATE_TAG + 'h90, 30, 2);
+    filler = line_at(PRIVATE_TAG + 'h91, 30, 2);
+    lines.push_back(line);
+    preload(0, lines);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+
+    writes = writes_of(line);
+    control::slow_write[line] = 1'b1;
+    control::push(0, OP_READ_SHARED, filler);
+    for (int cycles = 0; writes_of(line) == writes; cycles++) begin
+      if (cycles == 2000) begin
+        model::fail($sformatf("miss on line %h wrote no dirty victim %h to memory", filler, line));
+        break;
+      end
+      @(posedge clk);
+    end
+    control::push(0, OP_WRITE_BACK, line);
+    wait_idle();
+    for (int cycles = 0; writes_of(line) - writes != 2 || memory.pending_writes.exists(line); cycles++) begin
+      if (cycles == 2000) begin
+        model::fail($sformatf("line %h written %0d times to memory, expected 2 (victim, then WriteBack)", line,
+                              writes_of(line) - writes));
+        break;
+      end
+      @(posedge clk);
+    end
+    check_memory_line(line, "victim write and later WriteBack");
+
+    core_drop(0, filler);
+    reads = reads_of(line);
+    request(0, OP_READ_SHARED, line);
+    if (reads_of(line) - reads != 1) begin
+      model::fail($sformatf("line %h read %0d times from memory after its WriteBack miss, expected once", line,
+                            reads_of(line) - reads));
+    end
+    core_drop(0, line);
+    control::write_reorder = 1'b0;
+    $display("COVER R17 victim write and WriteBack of one line, the first B response held %0d cycles, memory free to reorder B responses",
+             control::slow_write_latency);
+  endtask
+
+  // R18: core 0's WriteBack of X waits in its queue behind a read of Y that
+  // core 2's slow miss holds. Core 1 takes X through a SnpUnique, writes it
+  // and writes it back. Core 0's WriteBack, granted last, must be dropped.
+  task automatic shared_overtaken_write_back();
+    logic [25:0] line;
+    logic [25:0] blocker;
+    line = line_at(SHARED_TAG + 'h90, 36, 1);
+    blocker = line_at(SHARED_TAG + 'h91, 37, 1);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+
+    control::slow_latency = 500;
+    control::slow_line[blocker] = 1'b1;
+    control::push(2, OP_READ_SHARED, blocker);
+    tick(40);
+    forget_cycles(0, line);
+    control::push(0, OP_READ_SHARED, blocker);
+    control::push(0, OP_WRITE_BACK, line);
+    tick(30);
+
+    control::push(1, OP_READ_UNIQUE, line);
+    wait_core(1, 2000);
+    if (!snooped_unique(0, line)) begin
+      model::fail($sformatf("core 1's ReadUnique of line %h sent no SnpUnique to core 0, whose WriteBack waits", line));
+    end
+    core_store(1, line);
+    control::push(1, OP_WRITE_BACK, line);
+    wait_core(1, 2000);
+    if (control::response_cycle.exists(key(0, line))) begin
+      model::fail($sformatf("core 0's WriteBack of line %h completed before core 1's, so it was not held behind line %h",
+                            line, blocker));
+    end
+    control::slow_line.delete(blocker);
+    wait_idle();
+
+    // core 1's data stays, in the L2 and then in memory
+    request(3, OP_READ_SHARED, line);
+    release_line(3, line);
+    release_line(0, blocker);
+    release_line(2, blocker);
+    $display("COVER R18 WriteBack held behind a blocked read, overtaken by a SnpUnique, a new owner's write and WriteBack");
+  endtask
+
+  // R19: a double-bit error in the tag entry of way 0, the only shared way,
+  // whose line core 1 holds modified. Core 0's read of another line in the
+  // set finds it, completes with rsp_err on every beat, and core 1's data
+  // reaches memory. It runs first in its run, because the walk that makes
+  // way 0 shared would evict the lines that the other cases leave with data
+  // errors and log them.
+  task automatic ecc_lost_tag_entry();
+    logic [25:0] line;
+    logic [25:0] held;
+    longint      reads;
+    reg_write(REG_WAY_MASK, MASKS_WAY0_SHARED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+    line = line_at(PRIVATE_TAG + 5, 26, 2);
+    held = line_at(SHARED_TAG + 'h48, 26, 2);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    request(1, OP_READ_UNIQUE, held);
+    core_store(1, held);
+
+    // the WriteBack hit writes the row, with the error in way 0's entry
+    model::expect_tag_uncorrectable(2'd2, 6'd26);
+    reg_write(REG_ERR_INJECT, 32'h88);
+    request(0, OP_WRITE_BACK, line);
+    model::inject_used();
+
+    // A lookup that retries the lost entry never completes, so the run stops here.
+    control::err_expected[line] = 1'b1;
+    forget_cycles(0, line);
+    control::push(0, OP_READ_SHARED, line);
+    wait_response(0, line, 3000);
+    if (!control::response_cycle.exists(key(0, line))) begin
+      model::finish();
+    end
+    if (!snooped_unique(1, held) || core_state(1, held) != model::ST_I) begin
+      model::fail($sformatf("core 1 not sent SnpUnique for line %h, whose tag entry was lost (state %0d)", held,
+                            core_state(1, held)));
+    end
+    wait_idle();
+    tick(100);
+    check_memory_line(held, "snoop data of a lost tag entry");
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+
+    reads = reads_of(held);
+    request(2, OP_READ_SHARED, held);
+    if (reads_of(held) - reads != 1) begin
+      model::fail($sformatf("line %h read %0d times from memory after its tag entry was lost, expected once", held,
+                            reads_of(held) - reads));
+    end
+    release_line(2, held);
+    core_drop(0, line);
+    reg_write(REG_RANGE0_BASE, 32'h0);
+    reg_write(REG_WAY_MASK, MASKS_RESET);
+    wait_walk();
+    $display("COVER R19 double-bit error in a tag entry of a shared line held modified: rsp_err on beats 3 to 0 %b",
+             control::last_err_beats[0]);
+  endtask
+
+  // ===========================================================
   // Run
   // ===========================================================
 
@@ -2218,9 +2583,10 @@ module l2c_tb;
     end
   end
 
-  // The latency, shared, walker, ecc, blocking and models runs are split over two processes for the same reason.
+  // The latency, shared, walker, ecc, blocking and models runs are split over two or three processes for the same reason.
   bit latency_first_done;
   bit shared_first_done;
+  bit shared_second_done;
 
   initial begin
     wait (reset_done);
@@ -2252,11 +2618,21 @@ module l2c_tb;
     if (test_name == "shared") begin
       wait (shared_first_done);
       test_shared_second();
+      shared_second_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "shared") begin
+      wait (shared_second_done);
+      shared_overtaken_write_back();
       finish_run();
     end
   end
 
   bit walker_first_done;
+  bit walker_second_done;
 
   initial begin
     wait (reset_done);
@@ -2271,16 +2647,26 @@ module l2c_tb;
     if (test_name == "walker") begin
       wait (walker_first_done);
       test_walker_second();
+      walker_second_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "walker") begin
+      wait (walker_second_done);
+      walker_mismatch();
       finish_run();
     end
   end
 
   bit ecc_first_done;
+  bit ecc_second_done;
 
   initial begin
     wait (reset_done);
     if (test_name == "ecc") begin
-      test_ecc();
+      ecc_lost_tag_entry();
       ecc_first_done = 1'b1;
     end
   end
@@ -2289,6 +2675,15 @@ module l2c_tb;
     wait (reset_done);
     if (test_name == "ecc") begin
       wait (ecc_first_done);
+      test_ecc();
+      ecc_second_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "ecc") begin
+      wait (ecc_second_done);
       ecc_queue_flood();
       finish_run();
     end
@@ -2335,6 +2730,7 @@ module l2c_tb;
   end
 
   bit blocking_first_done;
+  bit blocking_second_done;
 
   initial begin
     wait (reset_done);
@@ -2349,11 +2745,21 @@ module l2c_tb;
     if (test_name == "blocking") begin
       wait (blocking_first_done);
       blocking_victims();
+      blocking_second_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "blocking") begin
+      wait (blocking_second_done);
+      blocking_write_order();
       finish_run();
     end
   end
 
   bit models_first_done;
+  bit models_second_done;
 
   initial begin
     wait (reset_done);
@@ -2368,6 +2774,15 @@ module l2c_tb;
     if (test_name == "models") begin
       wait (models_first_done);
       test_models_second();
+      models_second_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "models") begin
+      wait (models_second_done);
+      models_held_hit();
       finish_run();
     end
   end

@@ -76,6 +76,7 @@ module l2c_tb_axi_memory
     logic [5:0]  id;
     logic [25:0] line;
     longint      due;
+    line_t       data;
   } burst_t;
 
   burst_t reads [$];
@@ -90,6 +91,7 @@ module l2c_tb_axi_memory
   burst_t read_burst;
   int     read_beat;
   bit     write_response_active;
+  int     response_index;
 
   // handshake checks
   bit     ar_waiting;
@@ -114,19 +116,25 @@ module l2c_tb_axi_memory
     return 1'b1;
   endfunction
 
-  // Picks a read that is due and has no older read of the same ID.
-  function automatic int next_read();
+  // Picks a burst that is due and has no older burst of the same ID.
+  function automatic int next_due(ref burst_t bursts [$]);
     int candidates [$];
-    for (int i = 0; i < reads.size(); i++) begin
+    for (int i = 0; i < bursts.size(); i++) begin
       bit older;
       older = 1'b0;
       for (int j = 0; j < i; j++) begin
-        if (reads[j].id == reads[i].id) older = 1'b1;
+        if (bursts[j].id == bursts[i].id) older = 1'b1;
       end
-      if (!older && reads[i].due <= cycle) candidates.push_back(i);
+      if (!older && bursts[i].due <= cycle) candidates.push_back(i);
     end
     if (candidates.size() == 0) return -1;
     return candidates[$urandom_range(candidates.size() - 1)];
+  endfunction
+
+  function automatic int next_response();
+    if (control::write_reorder) return next_due(responses);
+    if (responses.size() != 0 && responses[0].due <= cycle) return 0;
+    return -1;
   endfunction
 
   always @(posedge clk) begin
@@ -148,6 +156,12 @@ module l2c_tb_axi_memory
       rvalid <= 1'b0;
       bvalid <= 1'b0;
     end else begin
+
+      // A second write of a line waits for the first write's B response.
+      if (awvalid && !aw_waiting && pending_writes.exists(awaddr[31:6])) begin
+        model::fail($sformatf("AXI write of line %h presented before the B response of its earlier write",
+                              awaddr[31:6]));
+      end
 
       // handshake rules on the master
       if (ar_waiting && (!arvalid || ar_payload != {arid, araddr, arlen, arsize, arburst})) begin
@@ -197,7 +211,7 @@ module l2c_tb_axi_memory
       end
       if (!read_active) begin
         int index;
-        index = next_read();
+        index = next_due(reads);
         if (index >= 0 && $urandom_range(99) < control::memory_ready_percent) begin
           read_burst = reads[index];
           reads.delete(index);
@@ -229,6 +243,11 @@ module l2c_tb_axi_memory
         burst.line = awaddr[31:6];
         burst.due = 0;
         writes.push_back(burst);
+        if (control::writes_of.exists(burst.line)) begin
+          control::writes_of[burst.line]++;
+        end else begin
+          control::writes_of[burst.line] = 1;
+        end
         if (pending_writes.exists(burst.line)) begin
           pending_writes[burst.line]++;
         end else begin
@@ -252,8 +271,15 @@ module l2c_tb_axi_memory
           end else begin
             burst_t burst;
             burst = writes.pop_front();
-            contents[burst.line] = write_data;
+            burst.data = write_data;
+            if (!control::write_reorder) begin
+              contents[burst.line] = write_data;
+            end
             burst.due = cycle + $urandom_range(control::memory_latency_max / 2, 1);
+            if (control::slow_write.exists(burst.line)) begin
+              burst.due = cycle + control::slow_write_latency;
+              control::slow_write.delete(burst.line);
+            end
             responses.push_back(burst);
             control::memory_writes++;
           end
@@ -264,7 +290,11 @@ module l2c_tb_axi_memory
       // write response
       if (write_response_active && bready) begin
         burst_t burst;
-        burst = responses.pop_front();
+        burst = responses[response_index];
+        responses.delete(response_index);
+        if (control::write_reorder) begin
+          contents[burst.line] = burst.data;
+        end
         pending_writes[burst.line]--;
         if (pending_writes[burst.line] == 0) begin
           pending_writes.delete(burst.line);
@@ -274,10 +304,13 @@ module l2c_tb_axi_memory
         end
         write_response_active = 1'b0;
       end
-      if (!write_response_active && responses.size() != 0 && responses[0].due <= cycle) begin
-        write_response_active = 1'b1;
-        bid <= responses[0].id;
-        bresp <= RESP_OKAY;
+      if (!write_response_active) begin
+        response_index = next_response();
+        if (response_index >= 0) begin
+          write_response_active = 1'b1;
+          bid <= responses[response_index].id;
+          bresp <= RESP_OKAY;
+        end
       end
       bvalid <= write_response_active;
 

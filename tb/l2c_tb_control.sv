@@ -55,11 +55,14 @@ package l2c_tb_control_pkg;
     static bit          last_err [4];
     // rsp_err seen on each beat of the last read response
     static logic [3:0]  last_err_beats [4];
+    // lines whose next response must carry rsp_err on every beat
+    static bit          err_expected [logic [25:0]];
 
     // cycles of the last response end, CompAck and snoop, keyed by {core, line}
     static longint      response_cycle [logic [27:0]];
     static longint      compack_cycle [logic [27:0]];
     static longint      snoop_cycle [logic [27:0]];
+    static logic [1:0]  snoop_op [logic [27:0]];
 
     static function void clear_counters();
       for (int core = 0; core < 4; core++) begin
@@ -94,6 +97,12 @@ package l2c_tb_control_pkg;
     static longint      memory_reads;
     static longint      memory_writes;
     static longint      reads_of [logic [25:0]];
+    static longint      writes_of [logic [25:0]];
+    // B responses in any order between IDs, each write applied at its B response
+    static bit          write_reorder;
+    // the next write of each listed line gets its B response this late
+    static bit          slow_write [logic [25:0]];
+    static int          slow_write_latency = 300;
 
     // ===========================================================
     // Addresses

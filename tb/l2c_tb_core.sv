@@ -118,6 +118,7 @@ module l2c_tb_core
     logic [25:0] line;
     line_t       write_data;
     longint      request_cycle;
+    bit          unique_snooped;
   } transaction_t;
 
   typedef struct {
@@ -278,6 +279,7 @@ module l2c_tb_core
     transaction_t entry;
     bit           held_shared;
     bit           expect_err;
+    bit           every_beat;
     entry = transactions[slot];
     held_shared = entry.op == OP_CLEAN_UNIQUE && state_of(entry.line) == ST_S;
     model::check_grant(INDEX, entry.op, entry.line, response_state, response_ack, response_beats,
@@ -286,8 +288,18 @@ module l2c_tb_core
     control::last_err_beats[INDEX] = response_err_beats;
     control::response_cycle[{2'(INDEX), entry.line}] = cycle;
 
+    // A request that found an uncorrectable tag entry has rsp_err on every beat.
+    every_beat = control::err_expected.exists(entry.line);
+    if (every_beat) begin
+      control::err_expected.delete(entry.line);
+    end
+
     if (entry.op == OP_READ_SHARED || entry.op == OP_READ_UNIQUE) begin
-      expect_err = control::error_line.exists(entry.line);
+      expect_err = control::error_line.exists(entry.line) || every_beat;
+      if (every_beat && response_err_beats != 4'hF) begin
+        model::fail($sformatf("core %0d line %h: rsp_err on beats 3 to 0 is %b, expected 1111 after a lost tag entry",
+                              INDEX, entry.line, response_err_beats));
+      end
       if (response_err != expect_err && !model::unknown.exists(entry.line)) begin
         model::fail($sformatf("core %0d line %h rsp_err %0d, expected %0d", INDEX, entry.line,
                               response_err, expect_err));
@@ -306,9 +318,9 @@ module l2c_tb_core
         model::fail($sformatf("core %0d op %0d line %h: one-beat response carries data %h",
                               INDEX, entry.op, entry.line, first_data));
       end
-      if (response_err) begin
-        model::fail($sformatf("core %0d op %0d line %h: rsp_err on a dataless response",
-                              INDEX, entry.op, entry.line));
+      if (response_err != every_beat) begin
+        model::fail($sformatf("core %0d op %0d line %h: rsp_err %0d on a dataless response, expected %0d",
+                              INDEX, entry.op, entry.line, response_err, every_beat));
       end
       if (entry.op == OP_CLEAN_UNIQUE) begin
         if (response_state == ST_E && state_of(entry.line) == ST_S) begin
@@ -348,6 +360,7 @@ module l2c_tb_core
 
     control::snoops[INDEX]++;
     control::snoop_cycle[{2'(INDEX), line}] = cycle;
+    control::snoop_op[{2'(INDEX), line}] = op;
     if (op > 2'd1) begin
       model::fail($sformatf("core %0d snoop op %0d is reserved", INDEX, op));
     end
@@ -361,9 +374,14 @@ module l2c_tb_core
     slot = write_back_slot(line);
     state = state_of(line);
     with_data = 1'b0;
+    // After the first SnpUnique the WriteBack's data belongs to the new owner,
+    // so later snoops are answered as by a core that does not hold the line.
     if (slot >= 0) begin
-      with_data = 1'b1;
+      with_data = !transactions[slot].unique_snooped;
       value = transactions[slot].write_data;
+      if (op == 2'd1) begin
+        transactions[slot].unique_snooped = 1'b1;
+      end
     end else if (state == ST_M) begin
       with_data = 1'b1;
       value = l1_data[line];
@@ -572,6 +590,7 @@ module l2c_tb_core
           transactions[slot].op = op;
           transactions[slot].line = line;
           transactions[slot].request_cycle = cycle;
+          transactions[slot].unique_snooped = 1'b0;
           line_busy[line] = 1'b1;
           control::outstanding[INDEX]++;
           if (op == OP_WRITE_BACK) begin

@@ -199,7 +199,8 @@ package l2c_tb_model_pkg;
     static logic [31:0] range_limit [4];
     static logic [7:0]  err_inject;
 
-    // Set while the stored shared bit of a line may differ from the ranges.
+    // Cleared while a line stored as shared may be private by the ranges, so
+    // that its back-invalidation is not taken for a snoop of a private line.
     static bit class_exact = 1'b1;
 
     static function void reset_registers();
@@ -371,6 +372,12 @@ package l2c_tb_model_pkg;
       address_mask = address_known ? 32'hFFFF_FFFF : 32'h0;
     endfunction
 
+    // An uncorrectable tag entry is logged with the bank and set of its row.
+    static function void expect_tag_uncorrectable(logic [1:0] bank, logic [5:0] set);
+      expect_uncorrectable(3'd3, bank, {18'h0, set, bank}, 1'b0, 1'b0, 1'b1);
+      address_mask = 32'h0000_3FC0;
+    endfunction
+
     // The kind fields return to zero once used. Whether the bank field is kept
     // is not stated, so it is not compared after use.
     static logic [31:0] inject_mask = '1;
@@ -393,36 +400,33 @@ package l2c_tb_model_pkg;
     // ===========================================================
 
     // Checks a whole response against section 2.3. held_shared tells whether
-    // the core still held the line in S when a CleanUnique returned.
+    // the core still held the line in S when a CleanUnique returned. A hit
+    // whose stored shared bit differs from the ranges is evicted and replayed
+    // as a miss, so every grant follows the ranges. No test changes a range
+    // while a request to a line that it moves is outstanding.
     static function void check_grant(int core, logic [2:0] op, logic [25:0] line,
                                      logic [2:0] state, bit ack, int beats,
                                      bit held_shared);
       bit shared;
-      bit exact;
       string where;
       shared = in_ranges(line);
-      exact = class_exact;
       where = $sformatf("core %0d op %0d line %h", core, op, line);
       case (op)
         OP_READ_SHARED: begin
           if (beats != 4) fail($sformatf("%s: %0d beats, expected 4", where, beats));
-          if (exact) begin
-            if (shared && !(state == ST_S && ack)) fail($sformatf("%s: shared ReadShared granted %0d ack %0d, expected S ack 1", where, state, ack));
-            if (!shared && !(state == ST_E && !ack)) fail($sformatf("%s: private ReadShared granted %0d ack %0d, expected E ack 0", where, state, ack));
-          end else if (!((state == ST_S && ack) || (state == ST_E && !ack))) begin
-            fail($sformatf("%s: ReadShared granted %0d ack %0d", where, state, ack));
-          end
+          if (shared && !(state == ST_S && ack)) fail($sformatf("%s: shared ReadShared granted %0d ack %0d, expected S ack 1", where, state, ack));
+          if (!shared && !(state == ST_E && !ack)) fail($sformatf("%s: private ReadShared granted %0d ack %0d, expected E ack 0", where, state, ack));
         end
         OP_READ_UNIQUE: begin
           if (beats != 4) fail($sformatf("%s: %0d beats, expected 4", where, beats));
           if (state != ST_E) fail($sformatf("%s: ReadUnique granted %0d, expected E", where, state));
-          if (exact && ack != shared) fail($sformatf("%s: ReadUnique ack %0d, expected %0d", where, ack, shared));
+          if (ack != shared) fail($sformatf("%s: ReadUnique ack %0d, expected %0d", where, ack, shared));
         end
         OP_CLEAN_UNIQUE: begin
           if (beats != 1) fail($sformatf("%s: %0d beats, expected 1", where, beats));
           if (held_shared) begin
             if (state != ST_E) fail($sformatf("%s: CleanUnique from a listed holder granted %0d, expected E", where, state));
-            if (exact && ack != shared) fail($sformatf("%s: CleanUnique ack %0d, expected %0d", where, ack, shared));
+            if (ack != shared) fail($sformatf("%s: CleanUnique ack %0d, expected %0d", where, ack, shared));
           end else if (state != ST_I) begin
             fail($sformatf("%s: CleanUnique after losing the line granted %0d, expected I", where, state));
           end

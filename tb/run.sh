@@ -20,7 +20,7 @@ files="$files tb/macros/*.sv tb/cells/*.sv $(cat tb/l2c_tb.f)"
 # build
 mkdir -p "$build"
 # C++ optimization as sign-off builds the bench
-if ! verilator --binary --timing -j 3 -Wno-fatal --top-module l2c_tb -Mdir "$build/obj" -o l2c_tb \
+if ! verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal --top-module l2c_tb -Mdir "$build/obj" -o l2c_tb \
      -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" $files > "$build/build.log" 2>&1; then
   grep -E -A4 '%Error|error:' "$build/build.log" | head -40
   echo "BENCH FAIL build"
