@@ -118,3 +118,10 @@ reason = "the pclk side holds the access while request is high, and the clk side
 scheme = "qualified"
 from   = ["u_cfg_regs.response_rdata", "u_cfg_regs.response_error"]
 reason = "the clk side holds the response while acknowledge is high, and the pclk side reads it only after the synchronized acknowledge"
+
+# ----- coverage ------------------------------------------------
+
+[[coverage.exclude]]
+module = "l2c_bank_tracker"
+text   = ["end else if (written_notify == NOTE_FINAL) begin"]
+reason = "a write notice is raised only for an operation with a victim or final notice, so its path for neither is never taken"

@@ -67,3 +67,10 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----- coverage ------------------------------------------------
+
+[[coverage.exclude]]
+module = "l2c_bank_tracker"
+text   = ["end else if (written_notify == NOTE_FINAL) begin"]
+reason = "a write notice is raised only for an operation with a victim or final notice, so its path for neither is never taken"
