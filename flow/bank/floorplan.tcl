@@ -31,7 +31,7 @@ proc snap {value grid} {
 # ===============================================================
 
 # The width is sized from the netlist at the specification's 52%, counted
-# as cells, taps and macros over the core, and kept on 1.728 um so that
+# as cells, taps and macros over the core, and rounded to 1.728 um so that
 # every copy's pins fall on the top's M3, M5 and M7 tracks.
 set utilization 0.52
 set x_grid      1.728
@@ -65,7 +65,7 @@ if {$width < $least_width} {
   puts "floorplan: width $width um is below the macro row's $least_width um, widened"
   set width $least_width
 }
-set width [expr {ceil($width / $x_grid - 1e-6) * $x_grid}]
+set width [expr {round($width / $x_grid) * $x_grid}]
 
 # Once the outline is frozen, BANK_WIDTH holds it against later netlists.
 if {[info exists ::env(BANK_WIDTH)] && $::env(BANK_WIDTH) ne ""} {
