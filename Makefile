@@ -21,6 +21,8 @@ all: synth-bank synth-top
 
 include tools/tools.mk
 -include flow/flow.mk
+include flow/checks.mk
+include tb/tb.mk
 
 # ----- sources -------------------------------------------------
 
@@ -63,8 +65,8 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 
 # ----- equivalence ---------------------------------------------
 
-eqcheck-bank-synth: $(BANK)/equiv_synth/pass
-eqcheck-bank: $(BANK)/equiv_place/pass
+equiv-bank-synth: $(BANK)/equiv_synth/pass
+equiv-bank: $(BANK)/equiv_place/pass
 
 $(BANK)/equiv_synth.sum: $(BANK)/synth.v FORCE
 	@scripts/stamp.sh $@ $(BANK)/synth.v $(BANK)/stages $(BANK_RTL) $(EQUIV_INPUTS) -- "$(EQUIV_VERSION)"
@@ -76,8 +78,9 @@ $(BANK)/equiv_synth/pass: $(BANK)/equiv_synth.sum
 	touch $@
 
 # CI proves the last netlist of the partition flow that it runs, the one
-# after global placement. BANK_PLACED names another stage's database.
-BANK_PLACED ?= $(BANK)/4_place
+# with the scan chains stitched after global placement. BANK_PLACED names
+# another stage's database.
+BANK_PLACED ?= $(BANK)/4_stitch
 
 $(BANK_PLACED).v: $(BANK_PLACED).odb
 	DATABASE=$< NETLIST=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(basename $@)_netlist.log 2>&1
@@ -86,11 +89,16 @@ $(BANK_PLACED).v: $(BANK_PLACED).odb
 $(BANK_PLACED).def: $(BANK_PLACED).odb ;
 
 $(BANK)/equiv_place.sum: $(BANK_PLACED).v $(BANK)/synth.v FORCE
-	@scripts/stamp.sh $@ $(BANK_PLACED).v $(BANK)/stages $(BANK_RTL) $(EQUIV_INPUTS) -- "$(EQUIV_VERSION)"
+	@scripts/stamp.sh $@ $(BANK_PLACED).v scripts/lockups_as_buffers.tcl $(BANK)/stages $(BANK_RTL) $(EQUIV_INPUTS) -- "$(EQUIV_VERSION)"
 
+# The proof holds scan_en low, so no scan input is read. The lockup
+# latches between clock groups drive scan inputs alone, and the prover
+# finds no partner for their state and gives no answer, so it reads a copy
+# with those latches as buffers. A latch that drives anything else stays.
 $(BANK)/equiv_place/pass: $(BANK)/equiv_place.sum
 	rm -f $@
-	$(EQUIV) top=l2c_bank netlist=$(BANK_PLACED).v files=$(BANK)/rtl.f stages=$(BANK)/stages \
+	tclsh scripts/lockups_as_buffers.tcl $(BANK_PLACED).v $(BANK)/equiv_place.v
+	$(EQUIV) top=l2c_bank netlist=$(BANK)/equiv_place.v files=$(BANK)/rtl.f stages=$(BANK)/stages \
 	    work=$(@D) platform=$(PLATFORM_DIR) hold=scan_en:0 remove=scan_out ignore='TAPCELL*,FILLER*,DECAP*'
 	touch $@
 
@@ -142,10 +150,13 @@ model:
 # and scan rules are checked on that database.
 ci:
 	$(MAKE) bench
+	$(MAKE) reset-sim
+	$(MAKE) port-trace
+	$(MAKE) coverage
 	$(MAKE) mutants
 	$(MAKE) place-bank-global
 	$(MAKE) check-floorplan-bank BANK_CHECK_DB=$(BANK_PLACED).odb
-	$(MAKE) eqcheck-bank
+	$(MAKE) equiv-bank
 	$(MAKE) early
 
 # ----- sign-off ------------------------------------------------
@@ -170,5 +181,5 @@ clean:
 
 FORCE:
 
-.PHONY: all synth-bank synth-top eqcheck-bank-synth eqcheck-bank bench mutants early early-bank early-top \
+.PHONY: all synth-bank synth-top equiv-bank-synth equiv-bank bench mutants early early-bank early-top \
         model ci signoff signoff-bank signoff-top clean FORCE

@@ -49,6 +49,19 @@ if {$::env(LEVEL) eq "l2c_bank"} {
   move_pin_south core0_req_valid
 }
 
+# One chain broken: the last scan flip-flop takes its own output as scan
+# input again
+set last ""
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set last $inst
+  }
+}
+set scan_input [$last findITerm SI]
+$scan_input disconnect
+$scan_input connect [[$last findITerm QN] getNet]
+puts "bad_floorplan: [$last getName] takes its own output as scan input"
+
 # One scan flip-flop put back to a plain flip-flop
 foreach inst [$block getInsts] {
   if {[regexp {^SDFHx([0-9])_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> drive vt]} {

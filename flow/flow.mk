@@ -86,10 +86,11 @@ FLOW_COMMON := flow/libraries.tcl flow/wires.tcl
 # Bank partition
 # ===============================================================
 
-.PHONY: floorplan-bank place-bank-global place-bank abstract-bank
+.PHONY: floorplan-bank place-bank-global stitch-bank place-bank abstract-bank
 
 floorplan-bank: $(BANK_OUT)/2_power.odb
 place-bank-global: $(BANK_OUT)/4_place.odb
+stitch-bank: $(BANK_OUT)/4_stitch.odb
 place-bank: $(BANK_OUT)/5_repair.odb
 abstract-bank: $(ABSTRACT_OUT)/l2c_bank.lib $(ABSTRACT_OUT)/l2c_bank_typical.lib \
   $(ABSTRACT_OUT)/l2c_bank_fast.lib
@@ -114,26 +115,78 @@ $(BANK_OUT)/4_place.sum: $(BANK_OUT)/3_scan.odb FORCE
 $(BANK_OUT)/4_place.odb: $(BANK_OUT)/4_place.sum
 	$(call pnr_stage,flow/place.tcl,$(BANK_ENV) $(FUNCTIONAL))
 
-$(BANK_OUT)/5_repair.sum: $(BANK_OUT)/4_place.odb FORCE
+$(BANK_OUT)/4_stitch.sum: $(BANK_OUT)/4_place.odb FORCE
+	@$(STAMP) $@ flow/stitch.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(BANK_ENV)"
+$(BANK_OUT)/4_stitch.odb: $(BANK_OUT)/4_stitch.sum
+	$(call pnr_stage,flow/stitch.tcl,$(BANK_ENV))
+
+$(BANK_OUT)/5_repair.sum: $(BANK_OUT)/4_stitch.odb FORCE
 	@$(STAMP) $@ flow/repair.tcl $(FLOW_COMMON) $< $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(FUNCTIONAL)"
 $(BANK_OUT)/5_repair.odb: $(BANK_OUT)/5_repair.sum
 	$(call pnr_stage,flow/repair.tcl,$(BANK_ENV) $(FUNCTIONAL))
 
-# One view a corner, each in a session of its own. The slow session also
-# writes the LEF.
-$(ABSTRACT_OUT)/l2c_bank.sum: $(BANK_OUT)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=SS"
+# ===============================================================
+# Bank partition: clock tree, route and final
+# ===============================================================
+
+.PHONY: cts-bank route-bank final-bank handoff-bank
+
+cts-bank: $(BANK_OUT)/6_cts.odb
+route-bank: $(BANK_OUT)/7_route.odb
+final-bank: $(BANK_OUT)/final.gds
+handoff-bank: final-bank abstract-bank
+
+# The tree and route stages repair hold in both modes, so they read both
+# SDCs.
+BANK_SHIFT_SDC ?= constraints/l2c_bank_shift.sdc
+BANK_MODES      = SHIFT_SDC=$(BANK_SHIFT_SDC)
+
+$(BANK_OUT)/6_cts.sum: $(BANK_OUT)/5_repair.odb FORCE
+	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+$(BANK_OUT)/6_cts.odb: $(BANK_OUT)/6_cts.sum
+	$(call pnr_stage,flow/cts.tcl,$(BANK_ENV) $(BANK_MODES))
+
+$(BANK_OUT)/7_route.sum: $(BANK_OUT)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+$(BANK_OUT)/7_route.odb: $(BANK_OUT)/7_route.sum
+	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES))
+
+$(BANK_OUT)/8_final.sum: $(BANK_OUT)/7_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+$(BANK_OUT)/final.odb: $(BANK_OUT)/8_final.sum
+	$(call pnr_stage,flow/final.tcl,$(BANK_ENV) $(BANK_MODES))
+$(BANK_OUT)/final.def $(BANK_OUT)/final.v $(BANK_OUT)/final.spef: $(BANK_OUT)/final.odb ;
+
+# The kit's technology, cells and memories. The memories have no layout
+# in the kit and stay empty cells in the GDS.
+KIT_LEF   = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+KIT_GDS   = $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_MERGE = $(PYTHON) scripts/merge_gds.py --layers $(PLATFORM_DIR)/KLayout/asap7.lyt \
+  $(addprefix --lef ,$(KIT_LEF)) $(addprefix --gds ,$(KIT_GDS))
+
+$(BANK_OUT)/final_gds.sum: $(BANK_OUT)/final.odb FORCE
+	@$(STAMP) $@ scripts/merge_gds.py $(BANK_OUT)/final.def -- "$(GDS_MERGE)"
+$(BANK_OUT)/final.gds: $(BANK_OUT)/final_gds.sum
+	$(GDS_MERGE) --def $(BANK_OUT)/final.def --empty 'fakeram*' --out $@ \
+	  > $(BANK_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(BANK_OUT)/logs/merge_gds.log; exit 1; }
+
+# One view a corner from the routed partition, each in a session of its
+# own. The slow session also writes the LEF.
+$(ABSTRACT_OUT)/l2c_bank.sum: $(BANK_OUT)/final.odb FORCE
+	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_OUT)/final.spef $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=SS"
 $(ABSTRACT_OUT)/l2c_bank.lib: $(ABSTRACT_OUT)/l2c_bank.sum
 	$(call pnr_stage,flow/bank/abstract.tcl,$(BANK_ENV) CORNER=SS)
 $(ABSTRACT_OUT)/l2c_bank.lef: $(ABSTRACT_OUT)/l2c_bank.lib
 
-$(ABSTRACT_OUT)/l2c_bank_typical.sum: $(BANK_OUT)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=TT"
+$(ABSTRACT_OUT)/l2c_bank_typical.sum: $(BANK_OUT)/final.odb FORCE
+	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_OUT)/final.spef $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=TT"
 $(ABSTRACT_OUT)/l2c_bank_typical.lib: $(ABSTRACT_OUT)/l2c_bank_typical.sum
 	$(call pnr_stage,flow/bank/abstract.tcl,$(BANK_ENV) CORNER=TT)
 
-$(ABSTRACT_OUT)/l2c_bank_fast.sum: $(BANK_OUT)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=FF"
+$(ABSTRACT_OUT)/l2c_bank_fast.sum: $(BANK_OUT)/final.odb FORCE
+	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_OUT)/final.spef $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) CORNER=FF"
 $(ABSTRACT_OUT)/l2c_bank_fast.lib: $(ABSTRACT_OUT)/l2c_bank_fast.sum
 	$(call pnr_stage,flow/bank/abstract.tcl,$(BANK_ENV) CORNER=FF)
 
@@ -141,9 +194,10 @@ $(ABSTRACT_OUT)/l2c_bank_fast.lib: $(ABSTRACT_OUT)/l2c_bank_fast.sum
 # Top
 # ===============================================================
 
-.PHONY: floorplan-top place-top
+.PHONY: floorplan-top stitch-top place-top
 
 floorplan-top: $(TOP_OUT)/2_power.odb
+stitch-top: $(TOP_OUT)/4_stitch.odb
 place-top: $(TOP_OUT)/5_repair.odb
 
 $(TOP_OUT)/1_floorplan.sum: $(ABSTRACT_OUT)/l2c_bank.lib FORCE
@@ -167,10 +221,53 @@ $(TOP_OUT)/4_place.sum: $(TOP_OUT)/3_scan.odb FORCE
 $(TOP_OUT)/4_place.odb: $(TOP_OUT)/4_place.sum
 	$(call pnr_stage,flow/place.tcl,$(TOP_ENV) $(FUNCTIONAL))
 
-$(TOP_OUT)/5_repair.sum: $(TOP_OUT)/4_place.odb FORCE
+$(TOP_OUT)/4_stitch.sum: $(TOP_OUT)/4_place.odb FORCE
+	@$(STAMP) $@ flow/stitch.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(TOP_ENV)"
+$(TOP_OUT)/4_stitch.odb: $(TOP_OUT)/4_stitch.sum
+	$(call pnr_stage,flow/stitch.tcl,$(TOP_ENV))
+
+$(TOP_OUT)/5_repair.sum: $(TOP_OUT)/4_stitch.odb FORCE
 	@$(STAMP) $@ flow/repair.tcl flow/top/strips.tcl $(FLOW_COMMON) $< $(TOP_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(FUNCTIONAL)"
 $(TOP_OUT)/5_repair.odb: $(TOP_OUT)/5_repair.sum
 	$(call pnr_stage,flow/repair.tcl,$(TOP_ENV) $(FUNCTIONAL))
+
+.PHONY: cts-top route-top final-top
+
+cts-top: $(TOP_OUT)/6_cts.odb
+route-top: $(TOP_OUT)/7_route.odb
+final-top: $(TOP_OUT)/final.gds
+
+# The top is timed with the partition's slow and fast views together, and
+# its tree is built by flow/top/clock.tcl inside the tree stage.
+TOP_SHIFT_SDC ?= constraints/l2c_shift.sdc
+TOP_MODES      = SHIFT_SDC=$(TOP_SHIFT_SDC) BANK_FAST_LIB=$(ABSTRACT_OUT)/l2c_bank_fast.lib
+
+$(TOP_OUT)/6_cts.sum: $(TOP_OUT)/5_repair.odb $(ABSTRACT_OUT)/l2c_bank_fast.lib FORCE
+	@$(STAMP) $@ flow/cts.tcl flow/top/clock.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	  $(ABSTRACT_OUT)/l2c_bank.lib $(ABSTRACT_OUT)/l2c_bank_fast.lib -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
+$(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.sum
+	$(call pnr_stage,flow/cts.tcl,$(TOP_ENV) $(TOP_MODES))
+
+$(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
+$(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
+	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES))
+
+$(TOP_OUT)/8_final.sum: $(TOP_OUT)/7_route.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
+$(TOP_OUT)/final.odb: $(TOP_OUT)/8_final.sum
+	$(call pnr_stage,flow/final.tcl,$(TOP_ENV) $(TOP_MODES))
+$(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef: $(TOP_OUT)/final.odb ;
+
+# The partitions' layout comes from their own GDS. The writeback buffer's
+# register files have no layout in the kit and stay empty cells.
+$(TOP_OUT)/final_gds.sum: $(TOP_OUT)/final.odb $(BANK_OUT)/final.gds FORCE
+	@$(STAMP) $@ scripts/merge_gds.py $(TOP_OUT)/final.def $(BANK_OUT)/final.gds \
+	  $(ABSTRACT_OUT)/l2c_bank.lef -- "$(GDS_MERGE)"
+$(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
+	$(GDS_MERGE) --lef $(ABSTRACT_OUT)/l2c_bank.lef --gds $(BANK_OUT)/final.gds \
+	  --def $(TOP_OUT)/final.def --empty 'fakeram*' --empty 'fakeregfile*' --out $@ \
+	  > $(TOP_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_OUT)/logs/merge_gds.log; exit 1; }
 
 # ===============================================================
 # Floorplan and scan checks
@@ -192,11 +289,12 @@ check-floorplan-top: $(TOP_CHECK_DB)
 
 # A copy of each placed level with planted faults must fail on exactly
 # these checks. In the partition one data macro is turned, one core-side
-# pin moved to the south edge and one scan flip-flop made plain: the
-# macro's orientation, its pin edge (now against the die edge), the pin
-# side and the scan flops. In the top one relay register is moved east,
-# one core port moved to the south edge and one scan flip-flop made plain:
-# the unit placement, the pin side and the scan flops.
+# pin moved to the south edge, one scan flip-flop made plain and another
+# one's scan input put back on its own output: the macro's orientation,
+# its pin edge (now against the die edge), the pin side, the scan flops
+# and the chains. In the top one relay register is moved east, one core
+# port moved to the south edge and the same two scan faults planted: the
+# unit placement, the pin side, the scan flops and the chains.
 check-floorplan-bad: check-floorplan-bad-bank check-floorplan-bad-top
 
 # $(call bad_floorplan,ENVIRONMENT,DATABASE,FOLDER,EXPECTED CHECKS)
@@ -217,10 +315,80 @@ define bad_floorplan
 endef
 
 check-floorplan-bad-bank: $(BANK_CHECK_DB)
-	$(call bad_floorplan,$(BANK_ENV),$(BANK_CHECK_DB),$(BANK_OUT)/bad,macro_orientation pin_edges pin_side scan_flops)
+	$(call bad_floorplan,$(BANK_ENV),$(BANK_CHECK_DB),$(BANK_OUT)/bad,macro_orientation pin_edges pin_side scan_flops scan_chains)
 
 check-floorplan-bad-top: $(TOP_CHECK_DB)
-	$(call bad_floorplan,$(TOP_ENV),$(TOP_CHECK_DB),$(TOP_OUT)/bad,unit_placement pin_side scan_flops)
+	$(call bad_floorplan,$(TOP_ENV),$(TOP_CHECK_DB),$(TOP_OUT)/bad,unit_placement pin_side scan_flops scan_chains)
+
+# ===============================================================
+# Scan shift simulation
+# ===============================================================
+
+.PHONY: scan-sim scan-sim-bank scan-sim-top scan-sim-bad
+
+SCAN_BANK_NETLIST ?= $(BANK_OUT)/4_stitch.v
+SCAN_TOP_NETLIST  ?= $(TOP_OUT)/4_stitch.v
+SCAN_BANK_REPORT  ?= $(BANK_OUT)/reports/scan_chains.rpt
+SCAN_TOP_REPORT   ?= $(TOP_OUT)/reports/scan_chains.rpt
+SCAN_SEED         ?= 1
+SCAN_CELLS         = $(PLATFORM_DIR)/verilog/stdcell
+
+# Run-time copies of the kit's cell models, one for each threshold
+# voltage. The kit's clock gates are left out, because the testbench
+# brings its own model of the gate in use.
+define scan_cell_models
+	@mkdir -p $(1)
+	@for vt in R L SL; do \
+	  for file in $(SCAN_CELLS)/asap7sc7p5t_*.v $(SCAN_CELLS)/empty.v; do \
+	    awk '/^module ICG/ { skip = 1 } !skip { print } /^endmodule/ { skip = 0 }' $$file | \
+	      sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" > $(1)/$${vt}_$$(basename $$file); \
+	  done; \
+	done
+endef
+
+# $(call scan_sim,BENCH,FILES,NETLISTS,FOLDER,REPORTS,CHAINS,PASSING)
+# shifts every chain. The run must end with exactly PASSING chains passed,
+# and the simulator must fail exactly when one of them did not.
+define scan_sim
+	@for file in $(3) $(5); do test -s $$file || { echo "$@: $$file is missing"; exit 1; }; done
+	$(call scan_cell_models,$(4)/cells)
+	@lengths=$$(tclsh scripts/scan_lengths.tcl $(5)); \
+	status=0; \
+	$(SIM_NETLIST) -f $(2) $(4)/cells/*.v $(3) --top $(1) --seed $(SCAN_SEED) $$lengths \
+	  > $(4)/sim.log 2>&1 || status=$$?; \
+	grep '^SCAN' $(4)/sim.log || true; \
+	passed=$$(grep -c '^SCAN PASS chain ' $(4)/sim.log || true); \
+	failed=$$(grep -c '^SCAN FAIL chain ' $(4)/sim.log || true); \
+	if [ $(7) -eq $(6) ]; then verdict="SCAN PASS: $(6) of $(6) chains"; else verdict="SCAN FAIL: $(7) of $(6) chains"; fi; \
+	if [ "$$passed" -ne $(7) ] || [ "$$failed" -ne $$(($(6) - $(7))) ] || ! grep -q "^$$verdict" $(4)/sim.log || \
+	   { [ $(7) -eq $(6) ] && [ $$status -ne 0 ]; } || { [ $(7) -ne $(6) ] && [ $$status -eq 0 ]; }; then \
+	  tail -n 20 $(4)/sim.log; \
+	  echo "$@: expected $(7) of $(6) chains to pass, $$passed passed and $$failed failed (exit $$status), see $(4)/sim.log"; \
+	  exit 1; \
+	fi
+endef
+
+scan-sim: scan-sim-bank scan-sim-top
+
+scan-sim-bank:
+	@mkdir -p $(BANK_OUT)/scan_sim
+	$(call scan_sim,l2c_bank_scan_tb,tb/scan/l2c_bank_scan.f,$(SCAN_BANK_NETLIST),$(BANK_OUT)/scan_sim,$(SCAN_BANK_REPORT),4,4)
+
+# The top runs with the partition's netlist in each of its four places.
+scan-sim-top:
+	@mkdir -p $(TOP_OUT)/scan_sim
+	$(call scan_sim,l2c_scan_tb,tb/scan/l2c_scan.f,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),$(TOP_OUT)/scan_sim,$(SCAN_TOP_REPORT) $(SCAN_BANK_REPORT),20,20)
+
+# A copy of the partition's netlist with the first scan input in the file
+# tied low must fail on exactly that input's chain.
+scan-sim-bad:
+	@mkdir -p $(BANK_OUT)/scan_sim_bad
+	@test -s $(SCAN_BANK_NETLIST) || { echo "$@: $(SCAN_BANK_NETLIST) is missing"; exit 1; }
+	sed "0,/\.SI([^)]*)/s//.SI(1'b0)/" $(SCAN_BANK_NETLIST) > $(BANK_OUT)/scan_sim_bad/broken.v
+	@test "$$(grep -c "\.SI(1'b0)" $(BANK_OUT)/scan_sim_bad/broken.v)" -eq 1 || \
+	  { echo "$@: the copy has no broken scan input"; exit 1; }
+	$(call scan_sim,l2c_bank_scan_tb,tb/scan/l2c_bank_scan.f,$(BANK_OUT)/scan_sim_bad/broken.v,$(BANK_OUT)/scan_sim_bad,$(SCAN_BANK_REPORT),4,3)
+	@echo "$@: failed as expected"
 
 # ===============================================================
 # Pictures

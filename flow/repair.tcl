@@ -3,7 +3,7 @@
 # ---------------------------------------------------------------
 
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/4_place.odb
+read_db $::env(RESULTS)/4_stitch.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/wires.tcl
 

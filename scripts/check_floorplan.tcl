@@ -215,6 +215,201 @@ proc check_scan {allowed_plain} {
     "[llength $foreign] scan flops whose SE is not scan_en [first_few $foreign]"
 }
 
+# Clock source of a flip-flop or latch: a clock gate's output or a port
+proc clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|INV|CKBUF|CKINV)} [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return [expr {$net eq "NULL" ? "none" : [$net getName]}]
+}
+
+# Chain pins on a net, through buffers and inverters: scan inputs of scan
+# flops, data inputs of lockup latches, partition scan inputs and scan
+# output ports
+proc chain_loads {net} {
+  set loads {}
+  set frontier [list $net]
+  set seen [dict create]
+  while {[llength $frontier] > 0} {
+    set frontier [lassign $frontier net]
+    if {[dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} {
+        lappend loads [list port $bterm]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin    [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} {
+        lappend loads [list flop $inst]
+      } elseif {[regexp {^D[HL]Lx} $master] && $pin eq "D"} {
+        lappend loads [list latch $inst]
+      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+        lappend loads [list partition $iterm]
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend frontier $out
+        }
+      }
+    }
+  }
+  return $loads
+}
+
+# Every chain runs from scan_in[n] to scan_out[n] and every scan flop is on
+# exactly one. A chain keeps to one clock domain, passes a lockup latch
+# wherever its clock source changes and before a partition, and never
+# ends on a synchronizer's first stage. The chains of a domain differ in
+# length by one flop at most.
+proc check_chains {} {
+  set faults  {}
+  set visited [dict create]
+  set lengths [dict create]
+  set first   [dict create]
+  set latches 0
+  set index 0
+  while {[set bterm [$::block findBTerm "scan_in\[$index\]"]] ne "NULL"} {
+    set net [$bterm getNet]
+    set count 0
+    set previous ""
+    set latched 0
+    set ended ""
+    while {$ended eq ""} {
+      set loads [expr {$net eq "NULL" ? {} : [chain_loads $net]}]
+      if {[llength $loads] != 1} {
+        lappend faults "chain $index has [llength $loads] successors after [expr {$previous eq {} ? [$bterm getName] : [$previous getName]}]"
+        set ended fault
+        break
+      }
+      lassign [lindex $loads 0] kind object
+      switch $kind {
+        port {
+          if {[$object getName] ne "scan_out\[$index\]"} {
+            lappend faults "chain $index ends on [$object getName]"
+          }
+          if {$previous ne "" && [regexp {sync\.stage1} [$previous getName]]} {
+            lappend faults "chain $index ends on the synchronizer stage [$previous getName]"
+          }
+          set ended port
+        }
+        latch {
+          if {[dict exists $visited $object]} {
+            lappend faults "chain $index meets [$object getName] a second time"
+            set ended fault
+            break
+          }
+          dict set visited $object $index
+          incr latched
+          incr latches
+          set net [[$object findITerm Q] getNet]
+        }
+        partition {
+          if {!$latched} {
+            lappend faults "chain $index enters [[$object getInst] getName] without a lockup latch"
+          }
+          set pin [string map {scan_in scan_out} [[$object getMTerm] getName]]
+          set net [[[$object getInst] findITerm $pin] getNet]
+          set previous ""
+          set latched 0
+        }
+        flop {
+          if {[dict exists $visited $object]} {
+            lappend faults "chain $index meets [$object getName] a second time"
+            set ended fault
+            break
+          }
+          dict set visited $object $index
+          set root [clock_root $object]
+          if {$previous ne "" && [clock_root $previous] ne $root} {
+            if {!$latched} {
+              lappend faults "chain $index passes from [$previous getName] to [$object getName] without a lockup latch"
+            }
+            if {[clock_domain $previous] ne [clock_domain $object]} {
+              lappend faults "chain $index passes from the [clock_domain $previous] domain to [clock_domain $object]"
+            }
+          }
+          if {$count == 0} {
+            dict set first $index $object
+          }
+          incr count
+          set previous $object
+          set latched 0
+          set net [[$object findITerm QN] getNet]
+        }
+      }
+    }
+    dict set lengths $index $count
+    incr index
+  }
+
+  set off 0
+  foreach inst [$::block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $visited $inst]} {
+      incr off
+    }
+  }
+  if {$off > 0} {
+    lappend faults "$off scan flops on no chain"
+  }
+  if {$index == 0} {
+    lappend faults "no scan_in ports"
+  }
+
+  # Chains of one domain, by the port that clocks their flops
+  set by_domain [dict create]
+  dict for {chain flop} $first {
+    dict lappend by_domain [clock_domain $flop] [dict get $lengths $chain]
+  }
+  dict for {domain counts} $by_domain {
+    if {[tcl::mathfunc::max {*}$counts] - [tcl::mathfunc::min {*}$counts] > 1} {
+      lappend faults "$domain chains of [join $counts /] flops"
+    }
+  }
+
+  set text [join [lmap {chain count} $lengths {expr {$count > 0 ? "$chain:$count" : [continue]}}] " "]
+  check "scan chains" [expr {[llength $faults] == 0}] \
+    "[dict size $lengths] chains ($text), $latches lockup latches, [llength $faults] faults [first_few $faults]"
+}
+
+# Clock port behind a flop, through clock gates
+proc clock_domain {inst} {
+  while 1 {
+    set root [clock_root $inst]
+    set net [$::block findNet $root]
+    set gate ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set gate [$iterm getInst]
+        }
+      }
+    }
+    if {$gate eq ""} {
+      return $root
+    }
+    set inst $gate
+  }
+}
+
 proc check_layers {signal_layer supply_layer} {
   set tech [ord::get_db_tech]
   set signal_level [[$tech findLayer $signal_layer] getRoutingLevel]
@@ -420,6 +615,7 @@ proc check_bank {} {
 
   check_pin_tracks
   check_scan {^$}
+  check_chains
   check_layers M6 M6
 }
 
@@ -544,6 +740,7 @@ proc check_top {} {
 
   check_pin_tracks
   check_scan {^DFFASRHQN}
+  check_chains
   check_layers M7 M9
 }
 
