@@ -108,10 +108,22 @@ set_input_delay {*}$core_clock 0 [get_ports rst_n]
 set_input_delay {*}$apb_clock  0 [get_ports presetn]
 
 # Both resets assert asynchronously through the synchronizers' clears, and
-# from there gate the ready outputs. Bound the assertion to one cycle of each
-# clock in place of recovery timing against an unrelated edge.
-set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 5000 -from [get_ports presetn]
+# from there gate the ready and valid outputs, which must fall within the
+# cycle so that no transfer completes on the first edge in reset. The timer
+# follows clear arcs only when told to, and without them these paths would
+# not be timed at all. Bound the assertion to one cycle of each clock in
+# place of recovery timing against an unrelated edge. The cycle of pclk is
+# 10 ns, because apb_pready keeps only what its 5 ns output delay leaves.
+set ::sta_preset_clear_arcs_enabled 1
+set_max_delay -ignore_clock_latency 1176  -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
+
+# The assertion of rst_n also reaches every synchronous reset and the
+# partitions' registered rst_n pins. These need not settle within the cycle,
+# because the synchronizer holds its output low until the second edge after
+# rst_n rises, so they take the reset on a later edge. The bound then covers
+# only the synchronizer's own clears and the gated outputs.
+set_false_path -setup -from [get_ports rst_n] -to [concat [all_registers -data_pins] [get_pins u_bank*/rst_n]]
 
 # Removal is not checked on an asynchronous assertion, which the
 # synchronizers release two edges later.

@@ -66,6 +66,30 @@ to the partition pin latency plus the partition's insertion delay, taken from
 the partition's timing view. Port registers of ``clk`` are balanced as one
 group, because the port budgets count from their mean arrival (section 6.1).
 
+The trunk leaves the ``clk`` pin at mid-height of the west edge, rises through
+the hub's channel east of the filter macros to the middle of the north strip
+and runs along that strip to the centre tap above the middle channel. Every
+``clk`` sink hangs from the centre tap, and the tree builder grows one tree
+from it, with a tree of its own behind each clock gate. The hub memories'
+clock pins are taken off the net while the tree is built and then join the
+register tree beside them, so that they are clocked with their own
+registers. ``pclk`` has a small tree of its own in the hub. The following
+table gives the settings of the top's tree.
+
+======================== ====================================================
+Item                     Value
+======================== ====================================================
+Trunk                    7 BUFx16f (LVT), about 140 um apart, double width
+                         and spacing
+Centre tap               x = 680.8 um, middle of the north strip
+Tree buffers             BUFx6f, BUFx8 and BUFx12f (LVT), no inverters
+Skew bound               30 ps, sink slew 70 ps
+Partition insertion      ``max_clock_tree_path`` of pin ``clk`` in the
+                         partition's slow Liberty view
+Port register spread     within sign-off's spread for ASAP7 (5% of the
+                         period or 30 ps) of their mean
+======================== ====================================================
+
 The only clock-domain crossing is the APB bridge. Its request and
 acknowledge are level signals of a 4-phase handshake, each through a two-flop
 synchronizer. The address, write data and read data are held stable by the
@@ -201,8 +225,11 @@ shared-line throughput (design review R4).
 
 The writeback buffer uses two ``fakeregfile_64x64`` (1R1W) macros as 16 lines
 of four 128-bit beats, one macro for each half beat, with four lines for each
-bank. A memory read of a line in the buffer is held until that write's B
-response.
+bank. A memory read of a line in the buffer is held until every write of that
+line has its B response, and a second write of a line waits for the first
+write's B response, because AXI does not order writes of different IDs
+(design review R17). All writes of a line come from its home bank, so each
+new line is compared only with that bank's four lines.
 
 5. Coherence and ordering
 =========================
@@ -329,20 +356,26 @@ Core-side pins are on the north edge, hub-side pins on the south edge, and
 7.2 Top
 -------
 
-The top is a 6.5:1 strip of 1,283.904 x 198 um (0.254 mm2). The table gives
+The top is a 5.9:1 strip of 1,283.904 x 216 um (0.277 mm2). The table gives
 the regions from west to east and south to north.
 
 ============== ========================= ==========================================
 Region         Size (um)                 Contents
 ============== ========================= ==========================================
-hub            77.76 x 198, west end     filter macros, writeback buffer, AXI, APB,
-                                         reset synchronizer of ``pclk``, clock entry
-south strip    1,206 x 30.24             broadcast buses, bank stations, relay at
-                                         about x = 620
+hub            77.76 x 216, west end     filter macros, writeback buffer, AXI, APB,
+                                         reset synchronizers, clock entry, and the
+                                         hub end of the south-strip buses in its
+                                         lowest 60 um
+south strip    1,206 x 30.24             broadcast buses, a station under the
+                                         middle of each partition's hub-side pins
+                                         (68 um boxes), relay at about x = 607
 bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 77.760, 381.888,
                                          686.016, 990.144, channels 10.368
-north strip    1,206 x 36                core-side switch centred on the bank row,
-                                         core port pins above it
+north strip    1,206 x 54                core-side switch, 235 um wide and centred
+                                         on the bank row, with the four response
+                                         buffers in its lower 40%, the outer
+                                         banks' up-link stages, core port pins
+                                         above the switch
 ============== ========================= ==========================================
 
 Partition origins and the channels are multiples of 1.728 um, a common
@@ -354,15 +387,34 @@ partitions use M1 to M6, the top M7, and M8 and M9 carry power.
 7.3 Strip wiring
 ----------------
 
-The strip heights follow from the wires that cross their busiest cut, at
-about 22 usable horizontal wires a micrometre on M2, M4 and M6. In the north
-strip, the cut beside the switch carries two banks' up and response links
-(164 and 141 wires each) and the snoop request bus, about 660 wires, which
-needs 30 um of the 36. In the south strip, the cut next to the hub carries
-the shared buses counted in the RTL: 360 broadcast wires (configuration 197,
-fill 136, filter results 19 and injection), 262 on the time-slotted chains
-(line writes 156, filter requests 45, memory reads 31, error reports 31),
-12 credit pulses and 16 status wires, 650 in all, which needs 30 um.
+The strip heights follow from the wires that cross their busiest cut. The
+global router gives M2, M4 and M6 together about 50 horizontal tracks a
+micrometre in a strip, after rails, straps and pin access (the median over the
+crowded gcells of the placed top), where the first plan assumed 22.
+
+The switch is a 4 x 4 crossbar laid out along the strip, so the cut through
+its centre carries its own bisection as well as the far banks' links (about
+660 wires). Each core's request and snoop-response heads (319 wires) cross it
+toward the up-link arbiters of the other half, and each bank's response head
+(140 wires) toward the cores of the other half, about 1,250 wires more, or
+about 1,900 in all. Run pnr-top-2 counted 1,817 nets at that cut, which fill
+the whole 36 um that the first plan gave the north strip, so the global route
+overflowed there and spilled over the partitions, and the switch's paths
+detoured up to 13 times their length. The north strip is therefore 54 um (200
+rows), which leaves the cut half its capacity again for local wiring and
+detours, and the die is 216 um tall. The switch is as wide as its registers
+at a quarter of the box make it, 235 um. At the old 352 um the north strip
+routed with little overflow, but the crossbar's one-cycle paths across the
+box missed by up to 1.1 ns. At 235 um the overflow that is left lies over
+the switch's east half and bank 2 (run pnr-top-3).
+
+In the south strip the cut next to the hub carries the shared buses counted in
+the RTL: 360 broadcast wires (configuration 197, fill 136, filter results 19
+and injection), 262 on the time-slotted chains (line writes 156, filter
+requests 45, memory reads 31, error reports 31), 12 credit pulses and 16 status
+wires, 650 in all, which need 13 um. The strip keeps its 30.24 um, because its
+busiest cuts lie at the stations, where each bank's 570 hub-side pins join the
+buses. The channels stay at 10.368 um.
 
 8. Power
 ========

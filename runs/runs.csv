@@ -14,3 +14,15 @@ pnr-top-1,35b867a,l2c,repair,-0.7849,-376.442,,20902,,170493,1283.904 x 198 um; 
 pnr-top-2,90ccf22,l2c,repair,-0.7068,-353.986,,11229,,170659,ready registers at the switch; APB capture; outer up-link stages; tightest spot 298%
 final-l2c,9ba5ebe,l2c,bench and mutants,,,,,,,12 runs pass; mutants 26 of 30 all and 17 of 20 control
 final-l2c_bank,9ba5ebe,l2c_bank,bench and mutants,,,,,,,12 runs pass; mutants 26 of 30 all and 19 of 20 control
+pnr-top-3r,7614c24 (scripts uncommitted),l2c,repair,-2.3701,-393.040,,11229,,170659,pnr-top-2 layout timed with the reset bound through the synchronizer clear
+pnr-top-3a,7614c24 (scripts uncommitted),l2c,repair,-3.3237,-6948.099,,,,172607,36 um north strip cut into port and response bands; stopped in setup repair
+pnr-top-3b,7614c24 (scripts uncommitted),l2c,repair,-0.8625,-200.619,,46478,,171991,north strip 54 um; switch 235 um; response buffers by bank; stations over the pin span; overflow from a separate global route
+pnr-top-3c,7614c24 (scripts uncommitted),l2c,repair,-1.5629,-919.588,,12098,,171415,switch 352 um; stations 68 um under the middle of the pins
+pnr-top-3d,7614c24 (scripts uncommitted),l2c,repair,-0.8232,-231.415,,32813,,171104,switch 235 um with the stations of 3c
+pnr-top-3e,7614c24 (scripts uncommitted),l2c,repair,-2.4140,-4696.698,,,,172651,3c with a band for each core's port stages; stopped in global route
+pnr-top-3f,7614c24 (scripts uncommitted),l2c,repair,-1.6078,-1292.699,,16145,,171662,3c with the reset synchronizer west of the switch
+pnr-top-3g,7614c24 (scripts uncommitted),l2c,repair,-1.1633,-869.869,,14021,,171420,3c with the reset fan-out by region
+pnr-top-3h,7614c24 (scripts uncommitted),l2c,repair,-1.5548,-841.886,,10552,,171657,3g with cells outside regions on their neighbours' reset buffer
+pnr-top-3i,7614c24 (scripts uncommitted),l2c,repair,-5.4445,-4561.856,,,,178186,3h with a 120 ps transition limit; stopped after electrical repair
+pnr-top-3j,7614c24 (scripts uncommitted),l2c,repair,-0.5800,-87.540,,13061,,170349,3h with the switch at 235 um; kept; 481 endpoints miss; TNS -87.2 ns with the 10 ns presetn bound
+pnr-top-3k,7614c24 (scripts uncommitted),l2c,repair,-0.5501,-358.389,,12805,,170282,3j with the hub box around the writeback macros; not kept

@@ -60,7 +60,11 @@ set x_grid       1.728
 set hub_width    [expr {45 * $x_grid}]
 set channel      [expr {6 * $x_grid}]
 set south_strip  30.24
-set north_strip  36.0
+
+# The north strip carries the switch's crossbar, whose cut at the centre
+# holds about 1,800 nets, so it is 54 um tall (200 rows) where the first
+# plan gave 36.
+set north_strip  54.0
 
 set banks [instances_of l2c_bank]
 if {[llength $banks] != 4} {
@@ -154,7 +158,9 @@ for {set index 0} {$index < 3} {incr index} {
 # The regions are inclusive, so repair buffers and the free pipelines
 # (status, credit and snoop stages) may still use them. The database
 # escapes the brackets of these names, and the patterns match them bare.
-proc region {name patterns x1 y1 x2 y2} {
+# A region may have several boxes (x1 y1 x2 y2 each), and no two regions
+# overlap, because the detailed placer gives each row to one region.
+proc region {name patterns args} {
   set members {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getGroup] ne "NULL"} {
@@ -173,7 +179,10 @@ proc region {name patterns x1 y1 x2 y2} {
   }
   set region [odb::dbRegion_create $::block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+  foreach {x1 y1 x2 y2} $args {
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    puts [format "floorplan: region %-10s box %7.1f..%7.1f x %6.1f..%6.1f um" $name $x1 $x2 $y1 $y2]
+  }
   set group [odb::dbGroup_create $region $name]
   set area 0.0
   foreach inst $members {
@@ -181,8 +190,7 @@ proc region {name patterns x1 y1 x2 y2} {
     set master [$inst getMaster]
     set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
-  puts [format "floorplan: region %-10s %6d cells %8.0f um2 in %7.1f..%7.1f x %6.1f..%6.1f um" \
-    $name [llength $members] $area $x1 $x2 $y1 $y2]
+  puts [format "floorplan: region %-10s %6d cells %8.0f um2" $name [llength $members] $area]
   return $area
 }
 
@@ -204,40 +212,85 @@ proc cell_area {patterns} {
 set partition_top [expr {$south_strip + $bank_height}]
 set strip_top     [expr {$south_strip - $halo_y}]
 
-# Hub: filter, writeback buffer, AXI, APB, configuration, reset
-# synchronizers, and the hub end of the south-strip chains
-region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
-            u_preset_sync.* u_south_strip.end_* u_south_strip.hub_phase*} \
-  0 0 [expr {$hub_width - $halo_x}] $height
+# The south strip enters the hub in its lowest 30 um, so the hub end of
+# its chains and buses stands there, east of the filter macros. Spread over
+# the whole hub, these registers pulled the strip's wires up the hub's east
+# edge, and the router spilled them over bank 0.
+set filter_east [expr {16.72 + $halo_x}]
+set hub_east    [expr {$hub_width - $halo_x}]
+region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
+  $filter_east 0 $hub_east [expr {2.0 * $south_strip}]
 
-# Each bank's station sits in the south strip under the west end of its
-# own partition, toward the hub end and the relay that its chains feed.
-# The bank's outputs keep most of the cycle outside, so the station's
-# inputs may come from anywhere along the south edge. The box is sized
-# for the station's registers at a quarter of its area.
-set index 0
-foreach bank $banks {
-  set box [[$block findInst $bank] getBBox]
-  set pattern "u_south_strip.g_station\\\[$index\\\].*"
-  set station_width [expr {max(30.0, [cell_area [list $pattern]] / 0.25 / $strip_top)}]
-  region station$index [list $pattern] \
-    [um [$box xMin]] 0 [expr {[um [$box xMin]] + $station_width}] $strip_top
-  incr index
-}
+# The clk reset synchronizer stands at the rst_n pin, in the hub's north
+# corner above the filter macros, where the north strip starts. Its output
+# gates the core ports' ready and valid outputs and the AXI valid and ready
+# outputs, which must all fall within the cycle of the assertion. At the
+# switch's west end the synchronizer was as far from the AXI gates, and its
+# synchronous fan-out was slower.
+set reset_y [expr {$height - 12.0}]
+region reset {u_reset_sync.*} 0 $reset_y $filter_east $height
+
+# Hub: filter, writeback buffer, AXI, APB, configuration and the pclk
+# reset synchronizer, around the two boxes above
+region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
+            u_preset_sync.*} \
+  0 0 $filter_east $reset_y \
+  $filter_east [expr {2.0 * $south_strip}] $hub_east $height
 
 # The relay stage of banks 2 and 3 stands halfway between the hub and the
 # centre of bank 3, so that its wires to the hub and to the far station
 # are about equal. The box is 80 um wide.
 set far_box  [[$block findInst [lindex $banks 3]] getBBox]
 set relay_x  [expr {($hub_width + ([um [$far_box xMin]] + [um [$far_box xMax]]) / 2.0) / 2.0}]
+set relay_x1 [expr {$relay_x - 40.0}]
+set relay_x2 [expr {$relay_x + 40.0}]
 region relay [list u_south_strip.relay_* {u_south_strip.g_direct\[[23]\].g_relayed.*}] \
-  [expr {$relay_x - 40.0}] 0 [expr {$relay_x + 40.0}] $strip_top
+  $relay_x1 0 $relay_x2 $strip_top
+
+# Each bank's station stands under the middle of the hub-side pins on its
+# partition's south edge, which its queues and slots face, in a box 68 um
+# wide. A 34 um box at the partition's west end put the broadcast buses,
+# the chains and the station's own wiring through one short cut of the
+# strip (298% at station 2), and a box over the whole pin span piled the
+# station's logic at its ends. A few single pins (scan, one filter flag)
+# stand apart at the partition's west end, so the span leaves out the
+# outer 2% of the pins.
+set south_pins {}
+foreach mterm [$bank_master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box yMin] == 0} {
+        lappend south_pins [um [$box xMin]]
+      }
+    }
+  }
+}
+set south_pins [lsort -real $south_pins]
+set outliers   [expr {int(0.02 * [llength $south_pins])}]
+set pins_x     [expr {([lindex $south_pins $outliers] + [lindex $south_pins end-$outliers]) / 2.0}]
+set station_width 68.0
+
+set index 0
+foreach bank $banks {
+  set box [[$block findInst $bank] getBBox]
+  set x1  [expr {[um [$box xMin]] + $pins_x - $station_width / 2.0}]
+  set x2  [expr {$x1 + $station_width}]
+  if {$x1 < $relay_x2 && $x2 > $relay_x1} {
+    set x2 $relay_x1
+  }
+  set pattern "u_south_strip.g_station\\\[$index\\\].*"
+  region station$index [list $pattern] $x1 0 $x2 $strip_top
+  incr index
+}
 
 # The switch is centred on the bank row in the north strip. Its width is
 # set from its registers' area at a quarter of the box, which leaves the
-# other quarter for its logic. Columns per core in this box made every
-# bank's responses cross it and took the miss to -3.3 ns, so the switch is one
-# region, and only the core ports are kept apart (see Pins).
+# other quarter for its logic, 235 um in the 54 um strip. Kept at the 352 um
+# of the 36 um strip, the box stretched each port's ready input and each
+# response head across the crossbar and took those paths to -1.1 ns.
+# Columns holding all of a core's logic made every bank's responses cross
+# the box and took the miss to -3.3 ns, and so did bands for each core's
+# port stages, so only the response buffers get boxes of their own.
 set switch_x     [expr {($hub_width + $width) / 2.0}]
 set north_y      [expr {$partition_top + $halo_y}]
 set north_height [expr {$height - $north_y}]
@@ -259,14 +312,21 @@ foreach index {0 3} {
     [expr {$stage_x - 20.0}] $north_y [expr {$stage_x + 20.0}] $height
 }
 
-region switch {u_switch.*} \
-  $switch_x1 $north_y [expr {$switch_x1 + $switch_width}] $height
+# Each bank's 8-beat response buffer stands in the switch's lower band,
+# next to the partitions' north edge, in bank order from west to east, so
+# that a bank's response data stops on the side of the switch that faces
+# the bank. Spread over the whole switch, bank 1's buffer entries took
+# their data 1,500 um round the crowded box. The port stages and arbiters
+# share the upper band under the core pins.
+set response_y [expr {$north_y + 0.4 * $north_height}]
+for {set index 0} {$index < 4} {incr index} {
+  set column_x1 [expr {$switch_x1 + $index * $column_width}]
+  region response$index [list "u_switch.g_dn\\\[$index\\\].*"] \
+    $column_x1 $north_y [expr {$column_x1 + $column_width}] $response_y
+}
 
-# The reset synchronizer stands at the centre of the switch, because every
-# core's ready output is gated by its output and has only the core port's
-# budget inside. Its paths to the hub's registers have a whole cycle.
-region reset {u_reset_sync.*} \
-  [expr {$switch_x - 10.0}] $north_y [expr {$switch_x + 10.0}] $height
+region switch {u_switch.*} \
+  $switch_x1 $response_y [expr {$switch_x1 + $switch_width}] $height
 
 # The snoop stage between the filter and the switch stands in the north
 # strip halfway between the hub and the switch's west edge, 80 um wide.
@@ -321,6 +381,113 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 
 # ===============================================================
+# Reset fan-out
+# ===============================================================
+
+# Synthesis builds the synchronous reset of the top (about 1,000 pins) as a
+# few inverters, each driving 200 to 300 pins spread over the whole die, and
+# repair chained those across the strips. The inverters are removed here, and
+# each region's pins of each polarity get one buffer in that region, so that
+# repair builds the long wires between a handful of buffers and the short
+# ones inside each region. A cell without a region counts with the region
+# of most of its neighbours, and one with none stays on the source nets.
+set reset_source [[$block findInst {u_reset_sync.stage2$_DFF_PN0_}] findITerm QN]
+if {$reset_source eq "NULL"} {
+  error "floorplan: no reset synchronizer output"
+}
+set low_net [$reset_source getNet]
+set pending [list [list $low_net 0]]
+set tree_cells {}
+set loads {}
+while {[llength $pending] > 0} {
+  lassign [lindex $pending 0] net inverted
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[string match INV* $master_name]} {
+      lappend tree_cells $inst
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {[string match BUF* $master_name]} {
+      lappend tree_cells $inst
+      lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+    } else {
+      lappend loads $iterm $inverted
+    }
+  }
+}
+
+# The region that most of a cell's neighbours belong to, or NULL
+proc neighbour_group {inst} {
+  set votes [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set group [[$other getInst] getGroup]
+      if {$group ne "NULL"} {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  if {[dict size $votes] == 0} {
+    return NULL
+  }
+  set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+  return [$::block findGroup $best]
+}
+
+# Source nets: the synchronizer's output and one inverter beside it
+set db          [ord::get_db]
+set inverter    [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] reset_fanout_inverter]
+set high_net    [odb::dbNet_create $block reset_fanout_high]
+[$inverter findITerm A] connect $low_net
+[$inverter findITerm Y] connect $high_net
+[$block findGroup reset] addInst $inverter
+
+set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
+set region_buffers [dict create]
+foreach {iterm inverted} $loads {
+  set group [[$iterm getInst] getGroup]
+  if {$group eq "NULL"} {
+    set group [neighbour_group [$iterm getInst]]
+  }
+  set source [expr {$inverted ? $high_net : $low_net}]
+  $iterm disconnect
+  if {$group eq "NULL"} {
+    $iterm connect $source
+    continue
+  }
+  set key "[$group getName]_[expr {$inverted ? "high" : "low"}]"
+  if {![dict exists $region_buffers $key]} {
+    set buffer [odb::dbInst_create $block $buffer_master reset_fanout_$key]
+    set net    [odb::dbNet_create $block reset_fanout_$key]
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    $group addInst $buffer
+    dict set region_buffers $key $net
+  }
+  $iterm connect [dict get $region_buffers $key]
+}
+set tree_nets [lmap inst $tree_cells {[$inst findITerm Y] getNet}]
+foreach inst $tree_cells {
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $tree_nets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters removed, %d region buffers" \
+  [expr {[llength $loads] / 2}] [llength $tree_cells] [dict size $region_buffers]]
+
+# ===============================================================
 # Pins
 # ===============================================================
 
@@ -339,13 +506,15 @@ foreach port [get_ports *] {
     lappend core_ports $name
   } elseif {[string match axi_* $name]} {
     lappend axi_ports $name
-  } elseif {$name ne "clk"} {
+  } elseif {$name ni {clk rst_n}} {
     lappend west_ports $name
   }
 }
 
 place_pin -pin_name clk -layer M6 -force_to_die_boundary \
   -location [list 0 [expr {$height / 2.0}]]
+place_pin -pin_name rst_n -layer M6 -force_to_die_boundary \
+  -location [list 0 [expr {($reset_y + $height) / 2.0}]]
 
 for {set index 0} {$index < 4} {incr index} {
   set column_x1 [expr {$switch_x1 + $index * $column_width}]

@@ -4,12 +4,12 @@
 
 # Counts the nets whose global-route guides cross a vertical cut of each
 # strip on a horizontal layer, every 10 um east of the hub, and sets the
-# busiest cut against the strip's height. M2, M4 and M6 together give about
-# 22 usable horizontal wires a micrometre.
+# busiest cut against the strip's height. The global router gives M2, M4
+# and M6 together about 50 horizontal tracks a micrometre in the strips.
 set block   [ord::get_db_block]
 set dbu     [$block getDefUnits]
 set die     [$block getDieArea]
-set density 22.0
+set density 50.0
 
 # The hub ends at the westmost partition
 set partition_box {}
@@ -21,8 +21,8 @@ foreach inst [$block getInsts] {
   }
 }
 set strips [list \
-  south 0 [$partition_box yMin] 620 \
-  north [$partition_box yMax] [$die yMax] 660]
+  south 0 [$partition_box yMin] 650 \
+  north [$partition_box yMax] [$die yMax] 1900]
 
 set horizontal {}
 foreach layer [[[ord::get_db] getTech] getLayers] {
