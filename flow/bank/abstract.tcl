@@ -5,7 +5,7 @@
 # One corner a session. With more loaded, every view takes the slow
 # clock-to-output and hides hold at the top.
 source $::env(FLOW_DIR)/libraries.tcl
-read_db $::env(RESULTS)/5_repair.odb
+read_db $::env(RESULTS)/final.odb
 
 set abstract $::env(RESULTS)/abstract
 file mkdir $abstract
@@ -67,9 +67,12 @@ while {[gets $source_sdc line] >= 0} {
 close $source_sdc
 close $model_sdc
 
+# The tree is built, so clocks are propagated and port delays count
+# from the mean arrival at the flops. Wires are those of the routed
+# partition, extracted by the final stage.
+set ::clock_tree_built 1
 read_sdc $abstract/l2c_bank_model.sdc
-source $::env(FLOW_DIR)/wires.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS)/final.spef
 
 # ===============================================================
 # Views

@@ -162,8 +162,11 @@ foreach entry $placement {
 }
 place_macro -macro_name [lindex $check 1] -orientation MY -exact \
   -location [list [snap $check_x 0.001] $row_bottom]
+# The two check-bit macros stand 0.192 um apart. Abutted, the lower one's
+# top M4 pin lies 0.048 um from the upper one's obstruction, under the
+# router's spacing rule.
 place_macro -macro_name [lindex $check 0] -orientation MY -exact \
-  -location [list [snap $check_x 0.001] [expr {$row_bottom + 42.0}]]
+  -location [list [snap $check_x 0.001] [expr {$row_bottom + 42.192}]]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -223,30 +226,10 @@ $blockage setMaxDensity 60
 # Pins
 # ===============================================================
 
-# Core-side links face the switch in the north strip, hub-side links face
-# the south strip. The clock enters at the centre of the north edge.
-set north_ports {}
-set south_ports {}
-foreach port [get_ports *] {
-  set name [get_property $port name]
-  if {$name eq "clk"} {
-    continue
-  }
-  if {[string match up_* $name] || [string match dn_* $name]} {
-    lappend north_ports $name
-  } else {
-    lappend south_ports $name
-  }
-}
-
-set pin_layer M5
-place_pin -pin_name clk -layer $pin_layer -force_to_die_boundary \
+# The clock enters at the centre of the north edge. The other pins are
+# placed with the power grid, clear of its M5 straps.
+place_pin -pin_name clk -layer M5 -force_to_die_boundary \
   -location [list [expr {$width / 2.0}] $height]
-
-set_io_pin_constraint -pin_names $north_ports -region top:*
-set_io_pin_constraint -pin_names $south_ports -region bottom:*
-place_pins -hor_layers M4 -ver_layers $pin_layer -corner_avoidance 2.0 \
-  -exclude left:* -exclude right:*
 
 # ===============================================================
 # Taps

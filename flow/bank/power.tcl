@@ -79,4 +79,46 @@ foreach net {VDD VSS} {
   }
 }
 
+# ===============================================================
+# Pins
+# ===============================================================
+
+# Core-side links face the switch in the north strip, hub-side links face
+# the south strip. Pins are kept 0.1 um clear of every M5 strap, because a
+# pin beside a strap leaves the router no access to it.
+set block [ord::get_db_block]
+set dbu   [expr {double([$block getDbUnitsPerMicron])}]
+set excludes {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M5"} {
+        continue
+      }
+      set x1 [format %.3f [expr {[$box xMin] / $dbu - 0.1}]]
+      set x2 [format %.3f [expr {[$box xMax] / $dbu + 0.1}]]
+      lappend excludes -exclude top:$x1-$x2 -exclude bottom:$x1-$x2
+    }
+  }
+}
+
+set north_ports {}
+set south_ports {}
+foreach port [get_ports *] {
+  set name [get_property $port name]
+  if {$name eq "clk"} {
+    continue
+  }
+  if {[string match up_* $name] || [string match dn_* $name]} {
+    lappend north_ports $name
+  } else {
+    lappend south_ports $name
+  }
+}
+
+set_io_pin_constraint -pin_names $north_ports -region top:*
+set_io_pin_constraint -pin_names $south_ports -region bottom:*
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
+  -exclude left:* -exclude right:* {*}$excludes
+
 write_db $::env(RESULTS)/2_power.odb

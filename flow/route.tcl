@@ -1,0 +1,188 @@
+# ---------------------------------------------------------------
+# route.tcl  Global and detailed routing with antenna checks
+# ---------------------------------------------------------------
+
+set_thread_count $::env(THREADS)
+set platform $::env(PLATFORM_DIR)
+set lib_dir  $platform/lib/NLDM
+
+# ===============================================================
+# Libraries of both corners
+# ===============================================================
+
+# Hold is repaired once more on the global routes, at FF in both modes,
+# so both corners are loaded as in the tree stage.
+foreach corner {SS FF} {
+  set libraries($corner) {}
+  foreach vt {LVT RVT} {
+    lappend libraries($corner) \
+      $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib \
+      $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    foreach group {AO OA SIMPLE} {
+      lappend libraries($corner) $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_211120.lib.gz
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x256 fakeregfile_64x64} {
+    lappend libraries($corner) $lib_dir/$macro.lib
+  }
+}
+
+if {$::env(LEVEL) eq "l2c"} {
+  lappend libraries(SS) $::env(BANK_LIB)
+  lappend libraries(FF) $::env(BANK_FAST_LIB)
+}
+
+foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
+  read_liberty $file
+}
+
+read_db $::env(RESULTS)/6_cts.odb
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+
+# ===============================================================
+# Modes
+# ===============================================================
+
+# The tree is built, so the constraints count port delays from the mean
+# arrival at the flops, as sign-off does.
+set ::clock_tree_built 1
+set ::env(SCAN_ENABLE) 0
+read_sdc -mode func $::env(SDC)
+unset ::env(SCAN_ENABLE)
+read_sdc -mode shift $::env(SHIFT_SDC)
+define_scene func_slow  -mode func  -liberty $libraries(SS)
+define_scene func_fast  -mode func  -liberty $libraries(FF)
+define_scene shift_slow -mode shift -liberty $libraries(SS)
+define_scene shift_fast -mode shift -liberty $libraries(FF)
+
+source $::env(FLOW_DIR)/wires.tcl
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+
+# ===============================================================
+# Pins against the grid
+# ===============================================================
+
+# A signal pin less than one track from a supply strap on its own layer
+# cannot be reached without a short, and the detailed router then loops
+# on it for hours. Such pins stop the stage here.
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set straps [dict create]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        dict lappend straps [[$box getTechLayer] getName] $box
+      }
+    }
+  }
+}
+
+set crowded {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set clearance [$layer getPitch]
+      if {![dict exists $straps [$layer getName]]} {
+        continue
+      }
+      foreach strap [dict get $straps [$layer getName]] {
+        if {[$box xMax] + $clearance > [$strap xMin] && [$box xMin] - $clearance < [$strap xMax] &&
+            [$box yMax] + $clearance > [$strap yMin] && [$box yMin] - $clearance < [$strap yMax]} {
+          lappend crowded [$bterm getName]
+          break
+        }
+      }
+    }
+  }
+}
+if {[llength $crowded] > 0} {
+  error "route: [llength $crowded] pins lie within one track of a supply strap,\
+    first [lrange [lsort -unique $crowded] 0 4]"
+}
+
+# ===============================================================
+# Global route
+# ===============================================================
+
+# A fifth of each layer is held back for the detailed router's vias and
+# the clock trunk's wide rule. M2 carries the cells' pin access and keeps
+# a little more.
+set_global_routing_layer_adjustment M2 0.30
+set_global_routing_layer_adjustment M3-$::env(MAX_LAYER) 0.20
+
+# Overflow stops the stage here, before the detailed router is started.
+global_route -congestion_iterations 50 -verbose \
+  -congestion_report_file $reports/congestion.rpt
+
+# ===============================================================
+# Repair on the global routes
+# ===============================================================
+
+# Placement estimates read short wires between neighbouring flops (scan
+# inputs, port registers) too fast, and extraction then took up to 15 ps
+# of hold from them at FF. Slew and hold are repaired again with the
+# routes' own wires, and the routes of the changed nets are updated.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 8
+detailed_placement
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ===============================================================
+# Antennas
+# ===============================================================
+
+set antenna_repairs [repair_antennas -ratio_margin 10]
+puts "route: antenna repair added $antenna_repairs cells"
+global_connect
+
+# ===============================================================
+# Detailed route
+# ===============================================================
+
+# A route still open after an hour is not converging, so it stops with
+# its markers left for the count below and for sign-off. The partition
+# routes in a few minutes.
+detailed_route -output_drc $reports/route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+  -droute_time_limit 3600 -verbose 1
+
+set antennas [check_antennas -report_file $reports/antenna.rpt]
+
+# Every marker in the router's report starts with its rule's name
+set violations 0
+if {[file exists $reports/route_drc.rpt]} {
+  set drc_file [open $reports/route_drc.rpt]
+  foreach line [split [read $drc_file] \n] {
+    if {[string match {violation type:*} [string trim $line]]} {
+      incr violations
+    }
+  }
+  close $drc_file
+}
+
+set count_file [open $reports/route_counts.rpt w]
+puts $count_file "router_violations $violations"
+puts $count_file "antenna_violations $antennas"
+close $count_file
+puts "route: $violations router violations, $antennas antenna violations"
+
+write_db $::env(RESULTS)/7_route.odb
