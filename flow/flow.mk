@@ -396,17 +396,18 @@ scan-sim-bad:
 
 .PHONY: picture
 
-BANK_PICTURE ?= doc/l2c_bank_place.png
-TOP_PICTURE  ?= doc/l2c_place.png
+BANK_PICTURE ?= doc/l2c_bank.png
+TOP_PICTURE  ?= doc/l2c.png
 
 picture: $(BANK_PICTURE) $(TOP_PICTURE)
 
-$(BANK_PICTURE): $(BANK_OUT)/5_repair.odb scripts/picture.py
-	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_OUT)/5_repair.def PIN_LAYERS=M5 \
+# Routed layouts, drawn without fill, decap and tap cells
+$(BANK_PICTURE): $(BANK_OUT)/final.def scripts/picture.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_OUT)/final.def PIN_LAYERS=M5 \
 	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(BANK_OUT)/logs/picture.log 2>&1
 
-$(TOP_PICTURE): $(TOP_OUT)/5_repair.odb scripts/picture.py
-	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_OUT)/5_repair.def PIN_LAYERS="M5 M6" \
+$(TOP_PICTURE): $(TOP_OUT)/final.def scripts/picture.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_OUT)/final.def PIN_LAYERS="M5 M6" \
 	  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef \
 	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(TOP_OUT)/logs/picture.log 2>&1
 

@@ -1,5 +1,5 @@
 # ---------------------------------------------------------------
-# picture.py  Placed layout picture of one level
+# picture.py  Layout picture of one level, placed or routed
 # ---------------------------------------------------------------
 
 import os
@@ -31,6 +31,11 @@ lefdef.macro_resolution_mode = 1
 for kind in ("routing", "special_routing", "obstructions", "via_geometry", "lef_pins", "labels"):
     setattr(lefdef, f"produce_{kind}", False)
 
+# A routed picture adds the signal wires of the layers in ROUTE_LAYERS.
+route_layers = os.environ.get("ROUTE_LAYERS", "").split()
+if route_layers:
+    lefdef.produce_routing = True
+
 placed = db.Layout()
 placed.read(os.environ["DEF"], options)
 top = placed.top_cell()
@@ -45,20 +50,32 @@ outline = placed.find_layer(db.LayerInfo("OUTLINE"))
 picture = db.Layout()
 picture.dbu = placed.dbu
 canvas = picture.create_cell("placed")
+kinds = ["die", "cells", "macros"] + route_layers + ["pins"]
 layers = {name: picture.layer(db.LayerInfo(number, 0, name)) for number, name in
-          enumerate(("die", "cells", "macros", "pins"), start=1)}
+          enumerate(kinds, start=1)}
 
 die = top.dbbox()
 canvas.shapes(layers["die"]).insert(die)
 
 # Vias of the supply grid are instances too, but have no cell outline.
 macro_area = 20.0
+# Fill, decap and tap cells would cover the free area, so they are left out.
 for instance in top.each_inst():
     if instance.cell.bbox_per_layer(outline).empty():
+        continue
+    if instance.cell.name.startswith(("FILLER", "DECAP", "TAPCELL")):
         continue
     box = instance.dbbox_per_layer(outline) if hasattr(instance, "dbbox_per_layer") else instance.dbbox()
     kind = "macros" if box.width() * box.height() > macro_area else "cells"
     canvas.shapes(layers[kind]).insert(box)
+
+# Signal wires, drawn over the cells
+for layer_index in placed.layer_indexes():
+    name = placed.get_info(layer_index).name
+    if name not in route_layers:
+        continue
+    for shape in top.shapes(layer_index).each():
+        canvas.shapes(layers[name]).insert(shape.dbbox())
 
 # Signal pins only, on the level's pin layers
 pin_layers = [layer + ".PIN" for layer in os.environ["PIN_LAYERS"].split()]
@@ -82,13 +99,20 @@ index = view.create_layout(True)
 view.cellview(index).layout().assign(picture)
 view.select_cell(view.cellview(index).layout().top_cell().cell_index(), index)
 
-colors = {"die": 0x404040, "cells": 0x4a7fb5, "macros": 0x9ccc65, "pins": 0xd32f2f}
+wire_colors = [0xffb300, 0x8e24aa, 0x00897b, 0x5d4037]
+colors = {"die": 0x404040, "cells": 0x4a7fb5, "macros": 0x9ccc65}
+for number, name in enumerate(route_layers):
+    colors[name] = wire_colors[number % len(wire_colors)]
+colors["pins"] = 0xd32f2f
 for name, color in colors.items():
     properties = lay.LayerPropertiesNode()
-    properties.source = f"{list(colors).index(name) + 1}/0@{index + 1}"
+    properties.source = f"{kinds.index(name) + 1}/0@{index + 1}"
     properties.fill_color = color
     properties.frame_color = color
     properties.dither_pattern = 1 if name == "die" else 0
+    # Wires are drawn unfilled, so the cells and macros show under them.
+    if name in route_layers:
+        properties.dither_pattern = 1
     view.insert_layer(view.end_layers(), properties)
 
 view.max_hier()
