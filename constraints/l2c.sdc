@@ -17,6 +17,19 @@ if {[info exists ::env(SCAN_ENABLE)]} {
     set_case_analysis $::env(SCAN_ENABLE) [get_ports scan_en]
 }
 
+# With scan_en low every scan flop takes its D input, so the scan inputs
+# and the lockup latches that the stitch stage adds between clock groups
+# carry no functional data. The kit's scan flops keep one setup arc on SI
+# that names no condition, beside the two that need SE high, so the case
+# analysis alone leaves the latch-to-SI paths timed at half a cycle. The
+# shift mode times them.
+if {[info exists ::env(SCAN_ENABLE)] && $::env(SCAN_ENABLE) == 0} {
+    set scan_data_pins [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+    if {[llength $scan_data_pins] > 0} {
+        set_false_path -to $scan_data_pins
+    }
+}
+
 # ----- variation -----------------------------------------------
 
 set_timing_derate -early 0.95 -cell_delay

@@ -106,6 +106,36 @@ output at a top port is the AND of its register and the synchronizer output,
 so it falls in the same cycle in which a reset is asserted, before any edge
 can take a transfer.
 
+The ``clk`` synchronizer stands fixed in the hub's north-west corner beside
+the ``rst_n`` pin, and one buffer next to it is the only load of its output.
+From that buffer the reset is laid out as fixed, repeated trunks, which
+repair leaves alone. The following table lists them.
+
+================== ============================= ==============================
+Trunk              Route                         Loads
+================== ============================= ==============================
+core gating        along the north strip,        the 16 gated core outputs,
+                   an inverter every 60 um       one leaf a core and polarity
+AXI gating         down the hub's channel east   the 5 gated AXI outputs
+                   of the filter macros
+north reset        along the north strip, an     the region buffers of the
+                   inverter every 60 um          switch, snoop and up-link
+                                                 stages and hub
+south reset        down the hub's channel, then  the region buffers of the
+                   along the south strip         stations, relay and hub end,
+                                                 and the banks' ``rst_n`` pins
+================== ============================= ==============================
+
+The assertion must reach the gated outputs within one cycle less the output
+delay, 646 ps for a core port and 706 ps for an AXI port, and the core ports
+lie up to 790 um from the ``rst_n`` pin. Each gate therefore stands at its
+port's pin, one drive size up, and its leaf inverter at the middle of its
+core's pins. The synchronous reset has a whole cycle from the synchronizer's
+clock edge to every region buffer and bank pin, up to 1,400 um away. Each
+region buffer stands fixed at the middle of its region and becomes an
+inverter where its trunk stop has the other polarity. A cell outside the
+regions takes the reset buffer of the register that it drives.
+
 2.3 Test
 --------
 
@@ -386,6 +416,14 @@ partitions use M1 to M6, the top M7, and M8 and M9 carry power.
 
 7.3 Strip wiring
 ----------------
+
+The chains are OR buses with two register stages, the relay and the hub
+end. Synthesis merges the relay's register with the payloads of stations 0
+and 1 in shared gates, which placement would put beside any one of their
+sources. A gate in the input cone of the hub end that draws on more than one
+station or stage is therefore placed with the source nearest the hub, where
+the bus passes it. Cells are not drawn into either stage by the loads that
+they drive. The top is placed at a density of 0.50 (run pnr-top-4).
 
 The strip heights follow from the wires that cross their busiest cut. The
 global router gives M2, M4 and M6 together about 50 horizontal tracks a

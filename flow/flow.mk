@@ -38,9 +38,11 @@ TOP_MAX_LAYER      := M7
 # floorplan: empty sizes the partition from its netlist at 52%
 BANK_WIDTH         ?=
 
-# global placement: untimed endpoints stop the partition, not the top
+# global placement: untimed endpoints stop the partition, not the top.
+# At 0.55 and 0.60 the top's setup repair ended worse than it began and
+# was taken back whole (runs pnr-top-4m and 4n), so the top spreads to 0.50.
 BANK_PLACE_DENSITY := 0.60
-TOP_PLACE_DENSITY  := 0.55
+TOP_PLACE_DENSITY  := 0.50
 BANK_STRICT        := 1
 TOP_STRICT         := 0
 
@@ -248,10 +250,21 @@ $(TOP_OUT)/6_cts.sum: $(TOP_OUT)/5_repair.odb $(ABSTRACT_OUT)/l2c_bank_fast.lib 
 $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(TOP_ENV) $(TOP_MODES))
 
+# The top's placement still overflows the global route by thousands of
+# tracks, and some of its pins stand within a track of the M5 and M6
+# straps. Its route accepts both with these reasons and stops after 30
+# minutes, and its router markers are then the result of the pass.
+TOP_ROUTE_CONGESTION  ?= the top placement is not yet free of global route overflow
+TOP_ROUTE_CROWDED     ?= the top pins are not yet placed clear of the straps
+TOP_ROUTE_TIME_LIMIT  ?= 1800
+TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_ALLOW_CROWDED_PINS="$(TOP_ROUTE_CROWDED)" \
+  ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
+
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
+	@$(STAMP) $@ flow/route.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
+	  "$(TOP_ROUTE_CONGESTION)" "$(TOP_ROUTE_CROWDED)" "$(TOP_ROUTE_TIME_LIMIT)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
-	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES))
+	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))
 
 $(TOP_OUT)/8_final.sum: $(TOP_OUT)/7_route.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"

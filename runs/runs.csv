@@ -26,3 +26,19 @@ pnr-top-3h,7614c24 (scripts uncommitted),l2c,repair,-1.5548,-841.886,,10552,,171
 pnr-top-3i,7614c24 (scripts uncommitted),l2c,repair,-5.4445,-4561.856,,,,178186,3h with a 120 ps transition limit; stopped after electrical repair
 pnr-top-3j,7614c24 (scripts uncommitted),l2c,repair,-0.5800,-87.540,,13061,,170349,3h with the switch at 235 um; kept; 481 endpoints miss; TNS -87.2 ns with the 10 ns presetn bound
 pnr-top-3k,7614c24 (scripts uncommitted),l2c,repair,-0.5501,-358.389,,12805,,170282,3j with the hub box around the writeback macros; not kept
+pnr-top-4a,ed18176 (scripts uncommitted),l2c,repair,-0.5706,-137.112,,15061,,171388,pnr-top-3j scripts on today's netlist; 885 endpoints miss
+pnr-top-4b,ed18176 (scripts uncommitted),l2c,repair,-0.6409,-167.646,,3056,,171991,buffer trunks to the gated outputs; reset polarity faults
+pnr-top-4c,ed18176 (scripts uncommitted),l2c,repair,-1.1330,-382.002,,6712,,170673,4b with synchronous reset trunks; repair taken back; reset polarity faults
+pnr-top-4d,ed18176 (scripts uncommitted),l2c,repair,-0.6718,-46.254,,4000,,170626,4c with merge gates in the stages' boxes and scan false paths; reset polarity faults
+pnr-top-4e,ed18176 (scripts uncommitted),l2c,repair,-0.9713,-405.264,,16459,,170771,4d with inverter gating trunks and gates at the pins; repair taken back; reset polarity faults
+pnr-top-4f,ed18176 (scripts uncommitted),l2c,repair,-1.2749,-102.009,,115092,,171622,4e with all merge gates in the stages' boxes and the relay at x = 980; reset polarity faults
+pnr-top-4g,ed18176 (scripts uncommitted),l2c,repair,-0.4178,-28.979,,175591,,172011,4f with the relay at x = 607; reset polarity faults
+pnr-top-4h,ed18176 (scripts uncommitted),l2c,repair,-0.5911,-44.374,,130548,,171623,4g with the relay west of station 2; reset polarity faults
+pnr-top-4i,ed18176 (scripts uncommitted),l2c,repair,-0.7430,-106.375,,5136,,171540,4g with merge gates at the source nearest the stage; reset polarity faults
+pnr-top-4j,ed18176 (scripts uncommitted),l2c,repair,-0.7600,-259.439,,1515,,170505,4i with stage loads followed; repair taken back; reset polarity faults
+pnr-top-4k,ed18176 (scripts uncommitted),l2c,repair,-0.5138,-21.674,,73886,,171291,4i with the relay's merges in its box; reset polarity faults
+pnr-top-4m,ed18176 (scripts uncommitted),l2c,repair,-0.8398,-215.088,,73358,,170635,4k with reset polarity fixed and inverter trunks; repair taken back
+pnr-top-4n,ed18176 (scripts uncommitted),l2c,repair,-0.8520,-235.555,,72433,,170669,4m at placement density 0.60; repair taken back
+pnr-top-4o,ed18176 (scripts uncommitted),l2c,repair,-0.5810,-62.182,,78046,,172439,4m at placement density 0.50
+pnr-top-4p,ed18176 (scripts uncommitted),l2c,repair,-0.4064,-59.498,,4727,,171090,4o with the relay's merges left to the neighbour passes; kept; 463 endpoints miss
+pnr-top-4q,ed18176 (scripts uncommitted),l2c,repair,-0.9031,-149.631,,5360,,170483,4o with the relay's merges at station 2

@@ -334,6 +334,11 @@ set snoop_x [expr {($hub_width + $switch_x - $switch_width / 2.0) / 2.0}]
 region snoop {u_snoop_pipe.* u_snoop_credit_pipe.*} \
   [expr {$snoop_x - 40.0}] $north_y [expr {$snoop_x + 40.0}] $height
 
+# The chain stages take only their own merge gates (below), so a cell is
+# not drawn to them by the loads it drives. A gate that fed a stage and
+# the configuration registers alike was pulled 560 um out of the hub.
+set stage_groups [list [$block findGroup relay] [$block findGroup hub_end]]
+
 # Synthesis names only registers and clock gates, and the global placer
 # places each region apart from the free cells. The logic between a
 # unit's registers was left outside its region, up to 150 um away across
@@ -363,9 +368,14 @@ for {set pass 0} {$pass < 4} {incr pass} {
       }
       foreach other [$net getITerms] {
         set other_name [[$other getInst] getName]
-        if {[dict exists $member $other_name]} {
-          lappend groups [dict get $member $other_name]
+        if {![dict exists $member $other_name]} {
+          continue
         }
+        set other_group [dict get $member $other_name]
+        if {[$iterm isOutputSignal] && $other_group in $stage_groups} {
+          continue
+        }
+        lappend groups $other_group
       }
     }
     set groups [lsort -unique $groups]
@@ -380,6 +390,118 @@ for {set pass 0} {$pass < 4} {incr pass} {
   puts "floorplan: pass [expr {$pass + 1}] joined [expr {[llength $joined] / 2}] cells to regions"
 }
 
+# The chains are OR buses, and synthesis merges the relay's register with
+# the payloads of stations 0 and 1 in gates of its own order. The passes
+# above put such a gate with any one of its sources: at the relay, it sent
+# station 0's payload 400 um east and back (-571 ps in run pnr-top-4a),
+# and in the stage's own box it tripled the bus across the south strip
+# (175,591 tracks of overflow in pnr-top-4g). So every gate in the input
+# cone of the hub end that draws on more than one station or stage goes to
+# the source nearest the hub, where the bus passes it on its way. The
+# relay's merges stay with the passes above: moved into its box or to
+# station 2, they overflowed by 73,886 tracks or missed by 903 ps (runs 4k
+# and 4q). A partition's outputs count with its station, and sources
+# outside the chains (resets, the hub's counters) do not count.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [$master getType] ne "CORE" ||
+                [regexp {^(SDF|DFF|DHL|DLL|ICG)} [$master getName]]}]
+}
+
+proc source_regions {inst} {
+  if {[dict exists $::sources $inst]} {
+    return [dict get $::sources $inst]
+  }
+  dict set ::sources $inst {}
+  set found {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] isBlock]} {
+        lappend found station[instance_index [$source getName]]
+      } elseif {[is_register $source]} {
+        set group [$source getGroup]
+        if {$group ne "NULL" && [regexp {^(station[0-9]|relay|hub_end)$} [$group getName]]} {
+          lappend found [$group getName]
+        }
+      } else {
+        lappend found {*}[source_regions $source]
+      }
+    }
+  }
+  set found [lsort -unique $found]
+  dict set ::sources $inst $found
+  return $found
+}
+
+# Middle of each chain region along the strip
+set chain_x [dict create]
+foreach group [$block getGroups] {
+  if {[regexp {^(station[0-9]|relay|hub_end)$} [$group getName]]} {
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    dict set chain_x [$group getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  }
+}
+
+set sources [dict create]
+set visited [dict create]
+set moved 0
+set group   [$block findGroup hub_end]
+set stage_x [dict get $chain_x hub_end]
+foreach member [$group getInsts] {
+  if {![is_register $member]} {
+    continue
+  }
+  foreach iterm [$member getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set pending {}
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && ![is_register [$driver getInst]]} {
+        lappend pending [$driver getInst]
+      }
+    }
+    while {[llength $pending] > 0} {
+      set pending [lassign $pending inst]
+      if {[dict exists $visited $inst] || [llength [source_regions $inst]] < 2} {
+        continue
+      }
+      dict set visited $inst 1
+      set nearest [lindex [lsort -real -index 1 [lmap source [source_regions $inst] {
+        list $source [expr {abs([dict get $chain_x $source] - $stage_x)}]}]] 0 0]
+      set target [$block findGroup $nearest]
+      if {[$inst getGroup] ne $target} {
+        if {[$inst getGroup] ne "NULL"} {
+          [$inst getGroup] removeInst $inst
+        }
+        $target addInst $inst
+        incr moved
+      }
+      foreach input [$inst getITerms] {
+        set input_net [$input getNet]
+        if {[$input isOutputSignal] || $input_net eq "NULL" || [$input_net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach driver [$input_net getITerms] {
+          if {[$driver isOutputSignal] && ![is_register [$driver getInst]]} {
+            lappend pending [$driver getInst]
+          }
+        }
+      }
+    }
+  }
+}
+puts "floorplan: $moved chain merge gates placed with their nearest source"
+
 # ===============================================================
 # Reset fan-out
 # ===============================================================
@@ -387,15 +509,29 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # Synthesis builds the synchronous reset of the top (about 1,000 pins) as a
 # few inverters, each driving 200 to 300 pins spread over the whole die, and
 # repair chained those across the strips. The inverters are removed here, and
-# each region's pins of each polarity get one buffer in that region, so that
-# repair builds the long wires between a handful of buffers and the short
-# ones inside each region. A cell without a region counts with the region
-# of most of its neighbours, and one with none stays on the source nets.
+# each region's pins of each polarity get one buffer in that region, fed
+# from the trunks below, so that repair builds only the short wires inside
+# each region. A cell without a region counts with the region
+# of the register that it drives, else with that of most of its neighbours,
+# and one with none stays on the source nets. By the vote alone the relay's
+# valid registers took their reset from station 3, 500 um away.
 set reset_source [[$block findInst {u_reset_sync.stage2$_DFF_PN0_}] findITerm QN]
 if {$reset_source eq "NULL"} {
   error "floorplan: no reset synchronizer output"
 }
 set low_net [$reset_source getNet]
+
+# The synchronizer's output gets a net of its own, which the trunks below
+# reach through one buffer beside it.
+set db          [ord::get_db]
+set sync_net    [odb::dbNet_create $block reset_sync_out]
+set tree_source [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] reset_fanout_source]
+$reset_source disconnect
+$reset_source connect $sync_net
+[$tree_source findITerm A] connect $sync_net
+[$tree_source findITerm Y] connect $low_net
+[$block findGroup reset] addInst $tree_source
+
 set pending [list [list $low_net 0]]
 set tree_cells {}
 set loads {}
@@ -420,8 +556,20 @@ while {[llength $pending] > 0} {
   }
 }
 
-# The region that most of a cell's neighbours belong to, or NULL
+# The region of the register that a cell drives, else the one that most
+# of its neighbours belong to, or NULL
 proc neighbour_group {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set group [[$other getInst] getGroup]
+      if {![$other isOutputSignal] && $group ne "NULL" && [is_register [$other getInst]]} {
+        return $group
+      }
+    }
+  }
   set votes [dict create]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -443,16 +591,52 @@ proc neighbour_group {inst} {
 }
 
 # Source nets: the synchronizer's output and one inverter beside it
-set db          [ord::get_db]
 set inverter    [odb::dbInst_create $block [$db findMaster INVx4_ASAP7_75t_L] reset_fanout_inverter]
 set high_net    [odb::dbNet_create $block reset_fanout_high]
 [$inverter findITerm A] connect $low_net
 [$inverter findITerm Y] connect $high_net
 [$block findGroup reset] addInst $inverter
 
+# Gates whose output is a top port, such as core0_req_ready
+proc output_port_of {inst} {
+  if {[[$inst getMaster] isBlock]} {
+    return ""
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        return [$bterm getName]
+      }
+    }
+  }
+  return ""
+}
+
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set region_buffers [dict create]
+set gated_loads {}
+set load_polarity [dict create]
 foreach {iterm inverted} $loads {
+  dict set load_polarity "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inverted
+}
+
+set pin_polarity [dict create]
+foreach {iterm inverted} $loads {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    dict set pin_polarity [[$iterm getInst] getName] $inverted
+    $iterm disconnect
+    $iterm connect [expr {$inverted ? $high_net : $low_net}]
+    continue
+  }
+  set port [output_port_of [$iterm getInst]]
+  if {$port ne ""} {
+    $iterm disconnect
+    lappend gated_loads $iterm $inverted $port
+    continue
+  }
   set group [[$iterm getInst] getGroup]
   if {$group eq "NULL"} {
     set group [neighbour_group [$iterm getInst]]
@@ -484,8 +668,8 @@ foreach net [lsort -unique $tree_nets] {
   }
 }
 global_connect
-puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters removed, %d region buffers" \
-  [expr {[llength $loads] / 2}] [llength $tree_cells] [dict size $region_buffers]]
+puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters removed, %d region buffers, %d gated outputs" \
+  [expr {[llength $loads] / 2}] [llength $tree_cells] [dict size $region_buffers] [expr {[llength $gated_loads] / 3}]]
 
 # ===============================================================
 # Pins
@@ -533,5 +717,365 @@ set tap_master TAPCELL_ASAP7_75t_R
 tapcell -distance 25.0 \
   -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width [expr {$channel + 1.0}]
+
+# ===============================================================
+# Reset gating trunks
+# ===============================================================
+
+# The gated ready and valid outputs must fall within the cycle in which
+# rst_n is asserted, and the core ports lie 550 to 800 um from the
+# synchronizer. Shared with the synchronous tree, their gates stood behind
+# chains of repair buffers with 200 um gaps (-541 ps in pnr-top-3j). They
+# now have trunks of their own, laid straight from the synchronizer and
+# fixed, which repair leaves alone.
+set invert_master      [$db findMaster INVx11_ASAP7_75t_L]
+set leaf_invert_master [$db findMaster INVx6_ASAP7_75t_L]
+set invert_pitch       60.0
+
+# Free sites of each row, after the taps
+set rows [dict create]
+foreach row [$block getRows] {
+  dict lappend rows [[$row getBBox] yMin] $row
+}
+set occupied [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {NONE UNPLACED} || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc place_fixed {inst x y} {
+  set master [$inst getMaster]
+  set site   [[$master getSite] getWidth]
+  set y_dbu  [dbu $y]
+  set x_dbu  [dbu $x]
+  set best {}
+  set best_cost 0
+  dict for {row_y segments} $::rows {
+    foreach row $segments {
+      set box  [$row getBBox]
+      set away [expr {max(0, [$box xMin] - $x_dbu, $x_dbu - [$box xMax] + [$master getWidth])}]
+      set cost [expr {abs($row_y - $y_dbu) + $away}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $row_y $row]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best row_y row
+  set box    [$row getBBox]
+  set origin [$box xMin]
+  set x_dbu  [expr {min(max($x_dbu, $origin), [$box xMax] - [$master getWidth])}]
+  set x_dbu  [expr {$origin + int(($x_dbu - $origin) / $site) * $site}]
+  set width  [$master getWidth]
+  set taken  [expr {[dict exists $::occupied $row_y] ? [dict get $::occupied $row_y] : {}}]
+  for {set step 0} {$step < 200} {incr step} {
+    set free 1
+    foreach span $taken {
+      if {$x_dbu < [lindex $span 1] && $x_dbu + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      break
+    }
+    set x_dbu [expr {$x_dbu + $site}]
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x_dbu $row_y
+  $inst setPlacementStatus FIRM
+  dict lappend ::occupied $row_y [list $x_dbu [expr {$x_dbu + $width}]]
+}
+
+# Points every pitch or less along a path of corners
+proc points_along {corners pitch} {
+  set length 0.0
+  set legs {}
+  for {set index 1} {$index < [llength $corners]} {incr index} {
+    lassign [lindex $corners [expr {$index - 1}]] x1 y1
+    lassign [lindex $corners $index] x2 y2
+    set leg [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend legs [list $x1 $y1 $x2 $y2 $leg]
+    set length [expr {$length + $leg}]
+  }
+  set count [expr {max(1, int(ceil($length / $pitch)))}]
+  set step  [expr {$length / $count}]
+  set points {}
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$index * $step}]
+    foreach leg $legs {
+      lassign $leg x1 y1 x2 y2 leg_length
+      if {$along <= $leg_length || $leg eq [lindex $legs end]} {
+        set fraction [expr {$leg_length > 0 ? min(1.0, $along / $leg_length) : 0.0}]
+        lappend points [list [expr {$x1 + $fraction * ($x2 - $x1)}] [expr {$y1 + $fraction * ($y2 - $y1)}]]
+        break
+      }
+      set along [expr {$along - $leg_length}]
+    }
+  }
+  return $points
+}
+
+proc new_stage {master name input} {
+  set inst [odb::dbInst_create $::block $master $name]
+  set net  [odb::dbNet_create $::block $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setDoNotTouch 1
+  return [list $inst $net]
+}
+
+# Synchronizer, fixed in its corner, and one buffer beside it that alone
+# loads its weak output
+set start_x [expr {$filter_east / 2.0}]
+set start_y [expr {$height - 6.0}]
+set stage1 [$block findInst {u_reset_sync.stage1$_DFF_PN0_}]
+set stage2 [$reset_source getInst]
+place_fixed $stage1 [expr {$start_x - 4.0}] $start_y
+place_fixed $stage2 $start_x $start_y
+lassign [new_stage [$db findMaster BUFx6f_ASAP7_75t_L] reset_sync_head $sync_net] head head_net
+place_fixed $head [expr {$start_x + 3.0}] $start_y
+[$tree_source findITerm A] disconnect
+[$tree_source findITerm A] connect $head_net
+$sync_net setDoNotTouch 1
+
+# Each gate stands at its port's pin, one size up, so that it neither
+# waits on a long output wire nor pulls the chain's end toward its
+# register.
+proc stronger {master} {
+  foreach size {x4 x3 x2} {
+    regsub {x[0-9]+(_ASAP7)} [$master getName] "${size}\\1" name
+    set candidate [$::db findMaster $name]
+    if {$candidate ne "NULL" && $name ne [$master getName]} {
+      return $candidate
+    }
+  }
+  return $master
+}
+
+# Leaves by chain, group of ports and polarity
+set chains [dict create]
+foreach {iterm inverted port} $gated_loads {
+  set inst [$iterm getInst]
+  set pin  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set x    [um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+  set y    [expr {[$pin yMin] > 0 ? $height - 1.0 : 1.0}]
+  set pin_name [[$iterm getMTerm] getName]
+  $inst swapMaster [stronger [$inst getMaster]]
+  set iterm [$inst findITerm $pin_name]
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  place_fixed $inst $x $y
+  if {[regexp {^core([0-9])} $port -> core]} {
+    set chain core
+    set leaf  core${core}_$inverted
+  } else {
+    set chain axi
+    set leaf  axi_$inverted
+  }
+  set members [expr {[dict exists $chains $chain $leaf] ? [dict get $chains $chain $leaf] : {}}]
+  dict set chains $chain $leaf [linsert $members end [list $iterm $x $y]]
+}
+
+# Trunks of inverters, which are faster than buffers over these lengths,
+# along the north strip to the farthest core port, and down the hub's
+# channel east of the filter macros to the AXI ports. Each leaf hangs
+# from the nearest trunk stop of its polarity.
+set channel_x [expr {($filter_east + 36.72 - $halo_x) / 2.0}]
+dict for {chain leaves} $chains {
+  set points [concat {*}[dict values $leaves]]
+  if {$chain eq "core"} {
+    set far_x [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+    set corners [list [list $start_x $start_y] [list $far_x $start_y]]
+  } else {
+    set low_y [tcl::mathfunc::min {*}[lmap point $points {lindex $point 2}]]
+    set corners [list [list $start_x $start_y] [list $channel_x $start_y] [list $channel_x [expr {$low_y + 4.0}]]]
+  }
+  set net $head_net
+  set index 0
+  set stops {}
+  set trunk_nets {}
+  foreach point [points_along $corners $invert_pitch] {
+    lassign [new_stage $invert_master reset_gate_${chain}_$index $net] inst net
+    place_fixed $inst {*}$point
+    lappend trunk_nets $net
+    lappend stops [list {*}$point $net [expr {$index % 2}]]
+    incr index
+  }
+
+  # The leaf inverter makes the parity of a stop's index that of its loads.
+  dict for {leaf members} $leaves {
+    set inverted [lindex [split $leaf _] end]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    set y [expr {$y > $height / 2.0 ? $y - 3.0 : $y + 3.0}]
+    set best {}
+    set best_distance 0
+    foreach stop $stops {
+      lassign $stop stop_x stop_y stop_net parity
+      set distance [expr {abs($stop_x - $x) + abs($stop_y - $y)}]
+      if {$parity == $inverted && ($best eq "" || $distance < $best_distance)} {
+        set best $stop_net
+        set best_distance $distance
+      }
+    }
+    lassign [new_stage $leaf_invert_master reset_leaf_$leaf $best] inst leaf_net
+    place_fixed $inst $x $y
+    foreach member $members {
+      [lindex $member 0] connect $leaf_net
+    }
+  }
+  foreach trunk_net $trunk_nets {
+    $trunk_net setDoNotTouch 1
+  }
+  puts [format "floorplan: reset gating trunk %-4s %2d inverters, %d leaves" $chain $index [dict size $leaves]]
+}
+$head_net setDoNotTouch 1
+
+# ===============================================================
+# Synchronous reset trunks
+# ===============================================================
+
+# The region buffers of the synchronous reset stand fixed at the middle of
+# their regions and hang from two trunks of inverters that leave the
+# synchronizer, one along the north strip and one down the hub's channel
+# and along the south strip. Left to repair, the buffers' inputs were
+# chained across the die and missed the cycle by up to 536 ps (station 3
+# and the relay at the far end), and a trunk of buffers took 1,070 ps to
+# reach bank 3. Each region buffer takes the nearest stop and becomes an
+# inverter where the stop's polarity is not its own. The partitions'
+# reset pins take the nearest stop of their own polarity.
+set trunk_y(north) [expr {$height - 9.0}]
+set trunk_y(south) [expr {$south_strip / 2.0}]
+set targets {}
+dict for {key net} $region_buffers {
+  set inst   [$block findInst reset_fanout_$key]
+  set region [[$block findGroup [join [lrange [split $key _] 0 end-1] _]] getRegion]
+  set best_area 0
+  foreach box [$region getBoundaries] {
+    set area [expr {double([$box dx]) * [$box dy]}]
+    if {$area > $best_area} {
+      set best_area $area
+      set centre [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+    }
+  }
+  place_fixed $inst {*}$centre
+  lappend targets [list $inst A {*}$centre [string match *_high $key]]
+}
+foreach bank $banks {
+  set inst  [$block findInst $bank]
+  set iterm [$inst findITerm rst_n]
+  set box   [$iterm getBBox]
+  lappend targets [list $inst rst_n [um [$box xMin]] $trunk_y(south) [dict get $pin_polarity $bank]]
+}
+
+# The reset region itself and the hub's west column stay on the source.
+set trunk_taps [dict create north {} south {}]
+foreach target $targets {
+  lassign $target inst pin x y inverted
+  if {$x < $filter_east + $halo_x && $y > $trunk_y(south) + 1.0} {
+    continue
+  }
+  [$inst findITerm $pin] disconnect
+  dict lappend trunk_taps [expr {$y > ($south_strip + $height) / 2.0 || $x < $hub_width && $y > 2.0 * $south_strip ? "north" : "south"}] $target
+}
+
+foreach side {north south} {
+  set taps [dict get $trunk_taps $side]
+  if {[llength $taps] == 0} {
+    continue
+  }
+  set east [tcl::mathfunc::max {*}[lmap tap $taps {lindex $tap 2}]]
+  if {$side eq "north"} {
+    set corners [list [list $start_x $trunk_y(north)] [list $east $trunk_y(north)]]
+  } else {
+    set corners [list [list $start_x $trunk_y(north)] [list $channel_x $trunk_y(north)] \
+      [list $channel_x $trunk_y(south)] [list $east $trunk_y(south)]]
+  }
+  set net $low_net
+  set index 0
+  set trunk_nets {}
+  set stops {}
+  foreach point [points_along $corners $invert_pitch] {
+    lassign [new_stage $invert_master reset_trunk_${side}_$index $net] inst net
+    place_fixed $inst {*}$point
+    lappend trunk_nets $net
+    lappend stops [list {*}$point $net [expr {($index + 1) % 2}]]
+    incr index
+  }
+  foreach tap $taps {
+    lassign $tap inst pin x y inverted
+    set block_pin [[$inst getMaster] isBlock]
+    set best {}
+    set best_distance 0
+    foreach stop $stops {
+      lassign $stop stop_x stop_y stop_net stop_inverted
+      set distance [expr {abs($stop_x - $x) + abs($stop_y - $y)}]
+      if {$block_pin && $stop_inverted != $inverted} {
+        continue
+      }
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $stop_net $stop_inverted]
+        set best_distance $distance
+      }
+    }
+    lassign $best stop_net stop_inverted
+    if {!$block_pin && $stop_inverted != $inverted} {
+      $inst swapMaster [$db findMaster INVx6_ASAP7_75t_L]
+    }
+    [$inst findITerm $pin] connect $stop_net
+  }
+  foreach trunk_net $trunk_nets {
+    $trunk_net setDoNotTouch 1
+  }
+  foreach tap $taps {
+    set inst [lindex $tap 0]
+    if {![[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+    }
+  }
+  puts [format "floorplan: reset trunk %-5s %2d inverters to x = %.1f um, %d taps" $side $index $east [llength $taps]]
+}
+
+# ===============================================================
+# Reset polarity
+# ===============================================================
+
+# Every load of the synchronizer must see the polarity that synthesis gave
+# it, counted in inverters from the synchronizer's output.
+set polarity [dict create]
+set pending  [list [list $sync_net 0]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending item]
+  lassign $item net inverted
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst   [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      lappend pending [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+    } elseif {[string match BUF* $master]} {
+      lappend pending [list [[$inst findITerm Y] getNet] $inverted]
+    } else {
+      dict set polarity "[$inst getName]/[[$iterm getMTerm] getName]" $inverted
+    }
+  }
+}
+set wrong {}
+foreach {name inverted} $load_polarity {
+  if {![dict exists $polarity $name] || [dict get $polarity $name] != $inverted} {
+    lappend wrong $name
+  }
+}
+if {[llength $wrong] > 0 || [dict size $polarity] != [dict size $load_polarity]} {
+  error "floorplan: [llength $wrong] reset loads lost their polarity or their reset, such as [lindex $wrong 0]"
+}
+puts "floorplan: [dict size $polarity] reset loads keep their polarity"
 
 write_db $::env(RESULTS)/1_floorplan.odb
