@@ -56,8 +56,10 @@ module l2c_tb;
 
   logic clk;
   logic pclk;
-  logic rst_n;
-  logic presetn;
+  // Both resets start high and fall after time zero, so that the
+  // asynchronous clears see an edge whatever state the flops start in.
+  logic rst_n   = 1'b1;
+  logic presetn = 1'b1;
   real  period_ns;
 
   initial begin
@@ -388,6 +390,7 @@ module l2c_tb;
   // ===========================================================
 
   bit     rst_n_seen;
+  bit     reset_applied;
   bit     presetn_seen;
   int     reset_edge_requests;
   int     presetn_edge_accesses;
@@ -421,8 +424,13 @@ module l2c_tb;
     end
     rst_n_seen = rst_n;
 
-    if (err_irq && !model::irq_allowed) begin
+    // err_irq is registered with a synchronous reset, so its power-up value
+    // stands until the first edge in reset has passed.
+    if (err_irq && !model::irq_allowed && reset_applied) begin
       model::fail("err_irq raised with no uncorrectable error caused by the test");
+    end
+    if (!rst_n) begin
+      reset_applied = 1'b1;
     end
   end
 
@@ -671,6 +679,7 @@ module l2c_tb;
   endtask
 
   task automatic initial_reset();
+    #(period_ns * 0.1);
     rst_n = 1'b0;
     presetn = 1'b0;
     tick(12);
