@@ -74,3 +74,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after place
 module = "l2c_bank_tracker"
 text   = ["end else if (written_notify == NOTE_FINAL) begin"]
 reason = "a write notice is raised only for an operation with a victim or final notice, so its path for neither is never taken"
+
+# ----- allowed structures --------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock groups of the scan chains, transparent while the clock is low"
+
+[[allow]]
+what   = "unread_input"
+names  = ["fltr_err"]
+reason = "the hub logs an uncorrectable filter entry itself, and its result already lists every core as a holder"
