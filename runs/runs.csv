@@ -42,3 +42,4 @@ pnr-top-4n,ed18176 (scripts uncommitted),l2c,repair,-0.8520,-235.555,,72433,,170
 pnr-top-4o,ed18176 (scripts uncommitted),l2c,repair,-0.5810,-62.182,,78046,,172439,4m at placement density 0.50
 pnr-top-4p,ed18176 (scripts uncommitted),l2c,repair,-0.4064,-59.498,,4727,,171090,4o with the relay's merges left to the neighbour passes; kept; 463 endpoints miss
 pnr-top-4q,ed18176 (scripts uncommitted),l2c,repair,-0.9031,-149.631,,5360,,170483,4o with the relay's merges at station 2
+route-bank-1,cb0a60d,l2c_bank,sign-off,0.0228,0,0.0024,0,0,38706,routed; 37297 cells; utilization 55.9%; IR 0.57%; gatesim and structure fail
