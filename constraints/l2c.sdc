@@ -28,6 +28,13 @@ if {[info exists ::env(SCAN_ENABLE)] && $::env(SCAN_ENABLE) == 0} {
     if {[llength $scan_data_pins] > 0} {
         set_false_path -to $scan_data_pins
     }
+
+    # The scan outputs are strobed by the tester only in shift, which the
+    # shift mode times at 100 MHz. Since the partitions' views carry arcs
+    # to their scan outputs, bank 3's chain ends reached the west edge
+    # through 1,100 um of strip in one functional cycle (-461 ps in run
+    # pnr-top-5b), a path that carries no functional data.
+    set_false_path -to [get_ports scan_out*]
 }
 
 # ----- variation -----------------------------------------------

@@ -386,22 +386,22 @@ Core-side pins are on the north edge, hub-side pins on the south edge, and
 7.2 Top
 -------
 
-The top is a 5.9:1 strip of 1,283.904 x 216 um (0.277 mm2). The table gives
-the regions from west to east and south to north.
+The top is a 5.6:1 strip of 1,283.904 x 227.88 um (0.293 mm2). The table
+gives the regions from west to east and south to north.
 
 ============== ========================= ==========================================
 Region         Size (um)                 Contents
 ============== ========================= ==========================================
-hub            77.76 x 216, west end     filter macros, writeback buffer, AXI, APB,
+hub            77.76 x 227.88, west end  filter macros, writeback buffer, AXI, APB,
                                          reset synchronizers, clock entry, and the
                                          hub end of the south-strip buses in its
-                                         lowest 60 um
-south strip    1,206 x 30.24             broadcast buses, a station under the
+                                         lowest 73 um
+south strip    1,206 x 36.72             broadcast buses, a station under the
                                          middle of each partition's hub-side pins
                                          (68 um boxes), relay at about x = 607
 bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 77.760, 381.888,
                                          686.016, 990.144, channels 10.368
-north strip    1,206 x 54                core-side switch, 235 um wide and centred
+north strip    1,206 x 59.4              core-side switch, 211 um wide and centred
                                          on the bank row, with the four response
                                          buffers in its lower 40%, the outer
                                          banks' up-link stages, core port pins
@@ -425,6 +425,14 @@ station or stage is therefore placed with the source nearest the hub, where
 the bus passes it. Cells are not drawn into either stage by the loads that
 they drive. The top is placed at a density of 0.50 (run pnr-top-4).
 
+The status pipes of banks 2 and 3 have two stages, the first in the bank's
+station and the second in the relay. The input cone of the configuration
+registers, which holds the legality check of an APB write, stays in the hub,
+because its registers also feed the relay and the check was otherwise drawn
+east. A reset gate stands with the registers that it leads to, and a gate
+that synthesis shared between two units is copied for each (run
+pnr-top-5).
+
 The strip heights follow from the wires that cross their busiest cut. The
 global router gives M2, M4 and M6 together about 50 horizontal tracks a
 micrometre in a strip, after rails, straps and pin access (the median over the
@@ -438,21 +446,31 @@ toward the up-link arbiters of the other half, and each bank's response head
 about 1,900 in all. Run pnr-top-2 counted 1,817 nets at that cut, which fill
 the whole 36 um that the first plan gave the north strip, so the global route
 overflowed there and spilled over the partitions, and the switch's paths
-detoured up to 13 times their length. The north strip is therefore 54 um (200
-rows), which leaves the cut half its capacity again for local wiring and
-detours, and the die is 216 um tall. The switch is as wide as its registers
-at a quarter of the box make it, 235 um. At the old 352 um the north strip
-routed with little overflow, but the crossbar's one-cycle paths across the
-box missed by up to 1.1 ns. At 235 um the overflow that is left lies over
-the switch's east half and bank 2 (run pnr-top-3).
+detoured up to 13 times their length. At 54 um the placed top still counted
+about 2,800 nets at that cut, which need 56 um, and the estimate led the
+switch's wires down over the partitions and through the south strip (run
+pnr-top-5). The north strip is therefore 59.4 um (220 rows), and the die is
+227.88 um tall. The switch is as wide as its registers at a quarter of the
+box make it, 211 um. At 352 um in the 36 um strip the north strip routed
+with little overflow, but the crossbar's one-cycle paths across the box
+missed by up to 1.1 ns (run pnr-top-3).
 
 In the south strip the cut next to the hub carries the shared buses counted in
 the RTL: 360 broadcast wires (configuration 197, fill 136, filter results 19
 and injection), 262 on the time-slotted chains (line writes 156, filter
 requests 45, memory reads 31, error reports 31), 12 credit pulses and 16 status
-wires, 650 in all, which need 13 um. The strip keeps its 30.24 um, because its
-busiest cuts lie at the stations, where each bank's 570 hub-side pins join the
-buses. The channels stay at 10.368 um.
+wires, 650 in all, which need 13 um. Its busiest cuts lie at the stations,
+where each bank's 570 hub-side pins join the buses, and the placed top counts
+about 1,600 nets at station 2, which need 32 um. At 30.24 um the estimate led
+the relay's wires to banks 2 and 3 through the north strip, so the south strip
+is 36.72 um (136 rows). The channels stay at 10.368 um.
+
+Placement is timed with the kit's average wire (32 ohm/um) on every net. The
+global router takes the long runs of the reset trunks to M6 and M7 (12 ohm/um)
+by itself, since no layer range can be set for a single signal net. With the
+parasitics of the global routes the gated outputs miss by 35 ps instead of
+93 ps, so the repair stage reports that timing beside the placement's (run
+pnr-top-5).
 
 8. Power
 ========

@@ -60,4 +60,12 @@ global_route -allow_congestion -congestion_iterations 8 -verbose
 
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/strips.tcl
+
+  # The placement estimate gives every net the kit's average wire (32 ohm/um),
+  # while the router takes the long reset trunks and strip buses to M6 and
+  # M7 (12 ohm/um). Timing from the global routes is reported beside it.
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1 >  $reports/timing_global_route.rpt
+  report_tns -digits 1              >> $reports/timing_global_route.rpt
+  puts [exec cat $reports/timing_global_route.rpt]
 }

@@ -59,12 +59,16 @@ proc instances_of {master_name} {
 set x_grid       1.728
 set hub_width    [expr {45 * $x_grid}]
 set channel      [expr {6 * $x_grid}]
-set south_strip  30.24
 
-# The north strip carries the switch's crossbar, whose cut at the centre
-# holds about 1,800 nets, so it is 54 um tall (200 rows) where the first
-# plan gave 36.
-set north_strip  54.0
+# The global route of the placed top counts about 2,800 nets at the
+# busiest cut of the north strip (the switch's centre) and 1,600 at that of
+# the south strip (station 2), where the router has about 50 horizontal
+# tracks a micrometre. At 54 and 30.24 um both overflowed, and the estimate
+# led the switch's and the relay's wires round them, over the partitions
+# and through the other strip (runs pnr-top-5c to 5e). So the strips are
+# 59.4 um (220 rows) and 36.72 um (136 rows).
+set south_strip  36.72
+set north_strip  59.4
 
 set banks [instances_of l2c_bank]
 if {[llength $banks] != 4} {
@@ -285,7 +289,7 @@ foreach bank $banks {
 
 # The switch is centred on the bank row in the north strip. Its width is
 # set from its registers' area at a quarter of the box, which leaves the
-# other quarter for its logic, 235 um in the 54 um strip. Kept at the 352 um
+# other quarter for its logic, 211 um in the 59.4 um strip. Kept at the 352 um
 # of the 36 um strip, the box stretched each port's ready input and each
 # response head across the crossbar and took those paths to -1.1 ns.
 # Columns holding all of a core's logic made every bank's responses cross
@@ -333,6 +337,36 @@ region switch {u_switch.*} \
 set snoop_x [expr {($hub_width + $switch_x - $switch_width / 2.0) / 2.0}]
 region snoop {u_snoop_pipe.* u_snoop_credit_pipe.*} \
   [expr {$snoop_x - 40.0}] $north_y [expr {$snoop_x + 40.0}] $height
+
+# The status pipes of banks 2 and 3 have two stages. The first stands in
+# the bank's station under its pins and the second in the relay. Left free,
+# bank 3's first stage was placed 700 um west of the bank (-231 ps in run
+# pnr-top-4p).
+set status_stages {}
+foreach inst [$block getInsts] {
+  set bare [string map {\\ ""} [$inst getName]]
+  if {[regexp {^u_south_strip\.g_direct\[([0-9])\]\.u_status_pipe\.control_stage\[([0-9])\]} $bare -> bank stage]} {
+    lappend status_stages [list $inst $bank $stage]
+  }
+}
+set relayed_banks {}
+foreach entry $status_stages {
+  if {[lindex $entry 2] > 0} {
+    lappend relayed_banks [lindex $entry 1]
+  }
+}
+set relayed_banks [lsort -unique $relayed_banks]
+foreach entry $status_stages {
+  lassign $entry inst bank stage
+  if {$bank ni $relayed_banks} {
+    continue
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  [$block findGroup [expr {$stage == 0 ? "station$bank" : "relay"}]] addInst $inst
+}
+puts "floorplan: status pipe stages of banks $relayed_banks in their stations and the relay"
 
 # The chain stages take only their own merge gates (below), so a cell is
 # not drawn to them by the loads it drives. A gate that fed a stage and
@@ -502,6 +536,50 @@ foreach member [$group getInsts] {
 }
 puts "floorplan: $moved chain merge gates placed with their nearest source"
 
+# Configuration write check
+#
+# The legality check of an APB write reads every way mask and range, whose
+# registers also feed the relay, and the passes above put some of its gates
+# in the relay's box. Repair then took the check 500 um east and back
+# (-288 ps in run pnr-top-4p). Every gate in the input cone of the
+# configuration registers is therefore held in the hub. Nets of more than
+# 32 pins, such as the reset, are not followed.
+set hub_group [$block findGroup hub]
+set pending {}
+foreach inst [$block getInsts] {
+  if {[string match {u_cfg_regs.*} [$inst getName]] && [is_register $inst]} {
+    lappend pending $inst
+  }
+}
+set visited [dict create]
+set moved 0
+while {[llength $pending] > 0} {
+  set pending [lassign $pending inst]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL" ||
+        [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      set source [$driver getInst]
+      if {![$driver isOutputSignal] || [is_register $source] || [dict exists $visited $source]} {
+        continue
+      }
+      dict set visited $source 1
+      if {[$source getGroup] ne $hub_group} {
+        if {[$source getGroup] ne "NULL"} {
+          [$source getGroup] removeInst $source
+        }
+        $hub_group addInst $source
+        incr moved
+      }
+      lappend pending $source
+    }
+  }
+}
+puts "floorplan: [dict size $visited] gates of the configuration registers' input cone in the hub, $moved moved"
+
 # ===============================================================
 # Reset fan-out
 # ===============================================================
@@ -615,9 +693,115 @@ proc output_port_of {inst} {
   return ""
 }
 
+# Reset gates shared by two units
+#
+# Each reset gate stands in the region of the registers that it leads to,
+# and a gate that leads to registers of several regions gets a copy for each
+# further region. Synthesis shared the gate of station 3's write credit with
+# the relay's valid register 490 um west, so the relay took its reset from
+# the far end of the south trunk (-347 ps in run pnr-top-4p).
+proc group_ahead {iterm depth} {
+  set inst [$iterm getInst]
+  if {[is_register $inst]} {
+    return [$inst getGroup]
+  }
+  if {$depth == 0} {
+    return NULL
+  }
+  foreach output [$inst getITerms] {
+    set net [$output getNet]
+    if {![$output isOutputSignal] || $net eq "NULL" || [llength [$net getITerms]] > 32} {
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set group [group_ahead $sink [expr {$depth - 1}]]
+      if {$group ne "NULL"} {
+        return $group
+      }
+    }
+  }
+  return NULL
+}
+
+proc move_to_group {inst group} {
+  if {$group eq "NULL" || [$inst getGroup] eq $group} {
+    return
+  }
+  if {[$inst getGroup] ne "NULL"} {
+    [$inst getGroup] removeInst $inst
+  }
+  $group addInst $inst
+}
+
+# A gate with two reset pins is split once, and each copy takes both.
+set reset_pins [dict create]
+foreach {iterm inverted} $loads {
+  dict lappend reset_pins [$iterm getInst] [list [[$iterm getMTerm] getName] $inverted]
+}
+set split_loads {}
+set split_done  [dict create]
+set copies 0
+foreach {iterm inverted} $loads {
+  lappend split_loads $iterm $inverted
+  set inst [$iterm getInst]
+  if {[dict exists $split_done $inst] || [is_register $inst] || [output_port_of $inst] ne ""} {
+    continue
+  }
+  dict set split_done $inst 1
+  set outputs {}
+  foreach pin [$inst getITerms] {
+    if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+      lappend outputs $pin
+    }
+  }
+  if {[llength $outputs] != 1} {
+    continue
+  }
+  set sinks_by_group [dict create]
+  foreach sink [[[lindex $outputs 0] getNet] getITerms] {
+    if {![$sink isOutputSignal]} {
+      dict lappend sinks_by_group [group_ahead $sink 3] $sink
+    }
+  }
+  set own  [$inst getGroup]
+  set keep [expr {[dict exists $sinks_by_group $own] ? $own : [lindex [dict keys $sinks_by_group] 0]}]
+  move_to_group $inst $keep
+  dict for {group sinks} $sinks_by_group {
+    if {$group eq $keep || $group eq "NULL"} {
+      continue
+    }
+    set name "[$inst getName]_[$group getName]"
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block $name]
+    foreach pin [$inst getITerms] {
+      set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+      if {[$pin isOutputSignal]} {
+        $copy_pin connect $copy_net
+      } elseif {[$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "SIGNAL"} {
+        $copy_pin connect [$pin getNet]
+      }
+    }
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $copy_net
+    }
+    $group addInst $copy
+    foreach pin [dict get $reset_pins $inst] {
+      lappend split_loads [$copy findITerm [lindex $pin 0]] [lindex $pin 1]
+    }
+    incr copies
+  }
+}
+set loads $split_loads
+puts "floorplan: reset gates stand with the registers they lead to, $copies copies for shared gates"
+
 set buffer_master [$db findMaster BUFx6f_ASAP7_75t_L]
 set region_buffers [dict create]
 set gated_loads {}
+
 set load_polarity [dict create]
 foreach {iterm inverted} $loads {
   dict set load_polarity "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $inverted
