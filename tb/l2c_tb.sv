@@ -389,11 +389,11 @@ module l2c_tb;
   // Port monitors
   // ===========================================================
 
-  bit     rst_n_seen;
-  bit     reset_applied;
-  bit     presetn_seen;
-  int     reset_edge_requests;
-  int     presetn_edge_accesses;
+  bit     rst_n_seen = '0;
+  bit     reset_applied = '0;
+  bit     presetn_seen = '0;
+  int     reset_edge_requests = '0;
+  int     presetn_edge_accesses = '0;
   longint watchdog_cycles = 400000;
 
   always @(posedge clk) begin
@@ -1470,7 +1470,7 @@ module l2c_tb;
   endtask
 
   // Each reset alone in mid-traffic, and review rows R8 and R9.
-  bit access_finished;
+  bit access_finished = '0;
 
   task automatic test_reset();
     logic [31:0] data;
@@ -2554,7 +2554,7 @@ module l2c_tb;
   // Each test runs in a process of its own: one process calling every test
   // would inline them all into one function that takes far too long to compile.
   string test_name;
-  bit    reset_done;
+  bit    reset_done = '0;
 
   task automatic finish_run();
     stop_traffic();
@@ -2593,9 +2593,9 @@ module l2c_tb;
   end
 
   // The latency, shared, walker, ecc, blocking and models runs are split over two or three processes for the same reason.
-  bit latency_first_done;
-  bit shared_first_done;
-  bit shared_second_done;
+  bit latency_first_done = '0;
+  bit shared_first_done = '0;
+  bit shared_second_done = '0;
 
   initial begin
     wait (reset_done);
@@ -2640,8 +2640,8 @@ module l2c_tb;
     end
   end
 
-  bit walker_first_done;
-  bit walker_second_done;
+  bit walker_first_done = '0;
+  bit walker_second_done = '0;
 
   initial begin
     wait (reset_done);
@@ -2669,8 +2669,8 @@ module l2c_tb;
     end
   end
 
-  bit ecc_first_done;
-  bit ecc_second_done;
+  bit ecc_first_done = '0;
+  bit ecc_second_done = '0;
 
   initial begin
     wait (reset_done);
@@ -2738,8 +2738,8 @@ module l2c_tb;
     end
   end
 
-  bit blocking_first_done;
-  bit blocking_second_done;
+  bit blocking_first_done = '0;
+  bit blocking_second_done = '0;
 
   initial begin
     wait (reset_done);
@@ -2767,8 +2767,8 @@ module l2c_tb;
     end
   end
 
-  bit models_first_done;
-  bit models_second_done;
+  bit models_first_done = '0;
+  bit models_second_done = '0;
 
   initial begin
     wait (reset_done);

@@ -25,16 +25,16 @@ module l2c_tb_apb_master (
   // The bus is driven from a clocked block, like the design, so that the
   // design and this driver sample each other on the same side of an edge.
   phase_t      phase;
-  bit          start;
-  bit          start_write;
+  bit          start = '0;
+  bit          start_write = '0;
   logic [11:0] start_address;
   logic [31:0] start_data;
-  int          finished;
+  int          finished = '0;
   logic [31:0] result_data;
-  bit          result_error;
-  bit          result_done;
-  int          wait_states;
-  int          cycles;
+  bit          result_error = '0;
+  bit          result_done = '0;
+  int          wait_states = '0;
+  int          cycles = '0;
 
   initial begin
     psel = 1'b0;

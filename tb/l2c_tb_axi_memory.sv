@@ -84,22 +84,22 @@ module l2c_tb_axi_memory
   burst_t responses [$];
   int     pending_writes [logic [25:0]];
   line_t  write_data;
-  int     write_beat;
-  longint cycle;
+  int     write_beat = '0;
+  longint cycle = '0;
 
-  bit     read_active;
+  bit     read_active = '0;
   burst_t read_burst;
-  int     read_beat;
-  bit     write_response_active;
-  int     response_index;
+  int     read_beat = '0;
+  bit     write_response_active = '0;
+  int     response_index = '0;
 
   // handshake checks
-  bit     ar_waiting;
-  logic [50:0] ar_payload;
-  bit     aw_waiting;
-  logic [50:0] aw_payload;
-  bit     w_waiting;
-  logic [144:0] w_payload;
+  bit     ar_waiting = '0;
+  logic [50:0] ar_payload = '0;
+  bit     aw_waiting = '0;
+  logic [50:0] aw_payload = '0;
+  bit     w_waiting = '0;
+  logic [144:0] w_payload = '0;
 
   function automatic int latency(logic [25:0] line);
     if (control::slow_line.exists(line)) return control::slow_latency;

@@ -22,39 +22,39 @@ package l2c_tb_control_pkg;
     static command_t    commands [4][$];
 
     // random traffic
-    static bit          random_on [4];
+    static bit          random_on [4] = '{default: '0};
     static logic [25:0] pool [4][$];
     static int          max_outstanding [4] = '{16, 16, 16, 16};
     static int          write_percent [4] = '{50, 50, 50, 50};
-    static bit          reserved_ops [4];
+    static bit          reserved_ops [4] = '{default: '0};
     // Reads the pool in turn, dropping or evicting each line before reading it again.
-    static bit          stream [4];
+    static bit          stream [4] = '{default: '0};
 
     // back-pressure: percent of ready cycles, and long stalls
     static int          rsp_ready_percent [4] = '{100, 100, 100, 100};
     static int          snp_ready_percent [4] = '{100, 100, 100, 100};
-    static int          rsp_stall_permille [4];
-    static int          snp_stall_permille [4];
+    static int          rsp_stall_permille [4] = '{default: '0};
+    static int          snp_stall_permille [4] = '{default: '0};
     static int          stall_cycles [4] = '{200, 200, 200, 200};
-    static logic [31:0] rsp_pattern [4];
-    static bit          rsp_hold [4];
-    static bit          snp_hold [4];
+    static logic [31:0] rsp_pattern [4] = '{default: '0};
+    static bit          rsp_hold [4] = '{default: '0};
+    static bit          snp_hold [4] = '{default: '0};
     static int          compack_delay [4] = '{4, 4, 4, 4};
     // CompAck exactly compack_delay cycles after the response, or held until released
-    static bit          compack_fixed [4];
-    static bit          compack_hold [4];
+    static bit          compack_fixed [4] = '{default: '0};
+    static bit          compack_hold [4] = '{default: '0};
 
     // counters kept by the cores
-    static int          outstanding [4];
-    static longint      read_beats [4];
-    static longint      completed [4];
-    static int          last_latency [4];
-    static int          max_latency [4];
-    static longint      snoops [4];
-    static bit          busy [4];
-    static bit          last_err [4];
+    static int          outstanding [4] = '{default: '0};
+    static longint      read_beats [4] = '{default: '0};
+    static longint      completed [4] = '{default: '0};
+    static int          last_latency [4] = '{default: '0};
+    static int          max_latency [4] = '{default: '0};
+    static longint      snoops [4] = '{default: '0};
+    static bit          busy [4] = '{default: '0};
+    static bit          last_err [4] = '{default: '0};
     // rsp_err seen on each beat of the last read response
-    static logic [3:0]  last_err_beats [4];
+    static logic [3:0]  last_err_beats [4] = '{default: '0};
     // lines whose next response must carry rsp_err on every beat
     static bit          err_expected [logic [25:0]];
 
@@ -94,12 +94,12 @@ package l2c_tb_control_pkg;
     static int          error_first_beat [logic [25:0]];
     // lines whose write must reach memory before any read of them
     static bit          write_first [logic [25:0]];
-    static longint      memory_reads;
-    static longint      memory_writes;
+    static longint      memory_reads = '0;
+    static longint      memory_writes = '0;
     static longint      reads_of [logic [25:0]];
     static longint      writes_of [logic [25:0]];
     // B responses in any order between IDs, each write applied at its B response
-    static bit          write_reorder;
+    static bit          write_reorder = '0;
     // the next write of each listed line gets its B response this late
     static bit          slow_write [logic [25:0]];
     static int          slow_write_latency = 300;

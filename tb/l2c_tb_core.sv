@@ -134,39 +134,39 @@ module l2c_tb_core
   } compack_t;
 
   transaction_t transactions [16];
-  int           stream_index;
+  int           stream_index = '0;
   flit_t        snoop_flits [$];
   compack_t     compacks [$];
-  longint       cycle;
+  longint       cycle = '0;
 
   // request link
-  bit           request_active;
-  int           request_beat;
-  logic [3:0]   request_slot;
+  bit           request_active = '0;
+  int           request_beat = '0;
+  logic [3:0]   request_slot = '0;
 
   // response link
-  bit           response_active;
-  logic [3:0]   response_slot;
-  int           response_beats;
+  bit           response_active = '0;
+  logic [3:0]   response_slot = '0;
+  int           response_beats = '0;
   line_t        response_data;
-  bit           response_err;
-  logic [3:0]   response_err_beats;
-  logic [2:0]   response_state;
-  bit           response_ack;
-  logic [127:0] first_data;
+  bit           response_err = '0;
+  logic [3:0]   response_err_beats = '0;
+  logic [2:0]   response_state = '0;
+  bit           response_ack = '0;
+  logic [127:0] first_data = '0;
 
   // snoop-response link
-  bit           snprsp_active;
+  bit           snprsp_active = '0;
 
   // back-pressure
-  int           rsp_stall_left;
-  int           snp_stall_left;
+  int           rsp_stall_left = '0;
+  int           snp_stall_left = '0;
 
   // handshake checks
-  bit           rsp_waiting;
-  logic [137:0] rsp_payload;
-  bit           snp_waiting;
-  logic [27:0]  snp_payload;
+  bit           rsp_waiting = '0;
+  logic [137:0] rsp_payload = '0;
+  bit           snp_waiting = '0;
+  logic [27:0]  snp_payload = '0;
 
   function automatic int free_slot();
     for (int slot = 0; slot < 16; slot++) begin

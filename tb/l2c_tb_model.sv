@@ -43,8 +43,8 @@ package l2c_tb_model_pkg;
     // Verdict
     // ===========================================================
 
-    static int          errors;
-    static longint      cycle;
+    static int          errors = '0;
+    static longint      cycle = '0;
     static string       test_name = "";
 
     static function void fail(string message);
@@ -195,9 +195,9 @@ package l2c_tb_model_pkg;
     // ===========================================================
 
     static logic [31:0] way_mask = WAY_MASK_RESET;
-    static logic [31:0] range_base [4];
-    static logic [31:0] range_limit [4];
-    static logic [7:0]  err_inject;
+    static logic [31:0] range_base [4] = '{default: '0};
+    static logic [31:0] range_limit [4] = '{default: '0};
+    static logic [7:0]  err_inject = '0;
 
     // Cleared while a line stored as shared may be private by the ranges, so
     // that its back-invalidation is not taken for a snoop of a private line.
@@ -313,18 +313,18 @@ package l2c_tb_model_pkg;
     // Error log
     // ===========================================================
 
-    static bit          status_uncorrectable;
-    static bit          status_corrected;
-    static logic [15:0] corrected_count;
-    static logic [15:0] uncorrectable_count;
-    static logic [31:0] err_info;
-    static logic [31:0] err_address;
+    static bit          status_uncorrectable = '0;
+    static bit          status_corrected = '0;
+    static logic [15:0] corrected_count = '0;
+    static logic [15:0] uncorrectable_count = '0;
+    static logic [31:0] err_info = '0;
+    static logic [31:0] err_address = '0;
     // bits of ERR_INFO and ERR_ADDR that the last logged error defines
     static logic [31:0] info_mask = '1;
     static logic [31:0] address_mask = '1;
-    static bit          irq;
+    static bit          irq = '0;
     // Set while the bench has caused an error that may raise err_irq.
-    static bit          irq_allowed;
+    static bit          irq_allowed = '0;
 
     static function void reset_errors();
       status_uncorrectable = 1'b0;
