@@ -40,6 +40,23 @@ foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
 
 read_db $::env(RESULTS)/5_repair.odb
 
+# The top's unit regions keep every cell that is not a member out, so the
+# trunk, the tree and the repair buffers of a unit were pushed to its
+# edge. The centre tap then stood 116 um east of the middle of the
+# switch, and the clk port registers spread over 328 ps. The placed cells
+# stay where they are, and the regions are released for the rest of the
+# flow.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
 # ===============================================================
@@ -67,7 +84,6 @@ source $::env(FLOW_DIR)/wires.tcl
 
 set reports $::env(RESULTS)/reports
 file mkdir $reports
-set block [ord::get_db_block]
 
 # ===============================================================
 # Port buffers
@@ -86,26 +102,31 @@ detailed_placement
 # The tree builder puts macros on a tree of their own, which reaches them
 # well ahead of the flops and costs hold buffers on every memory input.
 # Their clock pins are taken off the clock net here and joined to the
-# register tree once it is built.
-set memory_clocks {}
+# register tree once it is built. A register file has a read and a write
+# clock (rclk, wclk), and both stay on one buffer, so that the two ports
+# are clocked alike.
+set clock_port_net [[$block findBTerm clk] getNet]
+set memory_clocks  [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] || ![string match fake* [$master getName]]} {
     continue
   }
-  set clocked 0
   foreach iterm [$inst getITerms] {
-    if {[string match *clk [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
-      lappend memory_clocks $iterm
-      $iterm disconnect
-      incr clocked
+    if {![regexp {^[rw]?clk$} [[$iterm getMTerm] getName]]} {
+      continue
     }
+    if {[$iterm getNet] ne $clock_port_net} {
+      error "cts: [$inst getName]/[[$iterm getMTerm] getName] is not on the clk port's net"
+    }
+    dict lappend memory_clocks [$inst getName] $iterm
+    $iterm disconnect
   }
-  if {$clocked == 0} {
-    error "cts: memory [$inst getName] has no clock net"
+  if {![dict exists $memory_clocks [$inst getName]]} {
+    error "cts: memory [$inst getName] has no clock pin"
   }
 }
-puts "cts: [llength $memory_clocks] memory clock pins held off the tree"
+puts "cts: [dict size $memory_clocks] memories held off the tree"
 
 # ===============================================================
 # Tree
@@ -183,8 +204,8 @@ puts "cts: [llength $clock_nets] clock nets, [llength $leaves] leaves, [llength 
 # that the leaf serves.
 set memory_buffer BUFx6f_ASAP7_75t_L
 set dbu [$block getDefUnits]
-foreach iterm $memory_clocks {
-  set pin_box  [$iterm getBBox]
+dict for {name iterms} $memory_clocks {
+  set pin_box  [[lindex $iterms 0] getBBox]
   set nearest  NULL
   set distance 1e18
   foreach net $leaves {
@@ -202,17 +223,20 @@ foreach iterm $memory_clocks {
     }
   }
   if {$nearest eq "NULL"} {
-    error "cts: no leaf buffer for [[$iterm getInst] getName]"
+    error "cts: no leaf buffer for $name"
   }
 
   set parent [[$nearest findITerm A] getNet]
-  $iterm connect $parent
+  set load_pins {}
+  foreach iterm $iterms {
+    $iterm connect $parent
+    lappend load_pins [get_pins $name/[[$iterm getMTerm] getName]]
+  }
   lassign [$nearest getLocation] x y
-  insert_buffer -buffer_cell $memory_buffer \
-    -load_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] \
+  insert_buffer -buffer_cell $memory_buffer -load_pins $load_pins \
     -buffer_name clkbuf_memory -net_name clknet_memory \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  puts [format "cts: %s below %s, %.1f um away" [[$iterm getInst] getName] [$parent getName] \
+  puts [format "cts: %s below %s, %.1f um away" $name [$parent getName] \
     [expr {$distance / double($dbu)}]]
 }
 detailed_placement
@@ -249,9 +273,9 @@ estimate_parasitics -placement
 set clock_report [open $reports/clock.rpt w]
 close $clock_report
 foreach scene {func_slow func_fast} {
-  report_clock_latency -scenes $scene -digits 1 >> $reports/clock.rpt
-  report_clock_skew -setup -scenes $scene -digits 1 >> $reports/clock.rpt
-  report_clock_skew -hold -scenes $scene -digits 1 >> $reports/clock.rpt
+  report_clock_latency -scenes $scene -include_internal_latency -digits 1 >> $reports/clock.rpt
+  report_clock_skew -setup -scenes $scene -include_internal_latency -digits 1 >> $reports/clock.rpt
+  report_clock_skew -hold -scenes $scene -include_internal_latency -digits 1 >> $reports/clock.rpt
 }
 
 set timing_report [open $reports/cts_timing.rpt w]

@@ -102,19 +102,36 @@ puts "final: $filled_markers router markers after fill ($routed_markers before)"
 write_db  $::env(RESULTS)/final.odb
 write_def $::env(RESULTS)/final.def
 
-# The logical netlist leaves out taps and fill, and the physical one
-# keeps every cell with its supply pins.
-write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $::env(RESULTS)/final.v
+# The physical netlist keeps every cell with its supply pins. Taps and
+# fill have no Liberty view, so -remove_cells cannot name them, and the
+# partition's logical netlist held 92,824 fillers. They are taken out of
+# the session instead, once the database and the DEF are written.
 write_verilog -include_pwr_gnd $::env(RESULTS)/final_physical.v
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+write_verilog $::env(RESULTS)/final.v
 
 # ===============================================================
 # Parasitics
 # ===============================================================
 
 # The kit has one set of extraction rules, so both corners read the
-# same SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $::env(RESULTS)/final.spef
+# same SPEF. Extraction keeps no parasitics of a layout with shorts or
+# opens. Where the router left markers, such a layout is timed on
+# placement estimates instead and gets no SPEF, and on a clean route the
+# refusal stops the stage.
+file delete -force $::env(RESULTS)/final.spef
+set extracted [expr {![catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} refusal]}]
+if {$extracted} {
+  write_spef $::env(RESULTS)/final.spef
+} elseif {$filled_markers == 0} {
+  error "final: extraction failed on a clean route: $refusal"
+} else {
+  puts "final: no SPEF, extraction refused the layout with $filled_markers router markers ($refusal)"
+}
 
 # ===============================================================
 # Modes and corners
@@ -131,7 +148,15 @@ define_scene shift_slow -mode shift -liberty $libraries(SS)
 define_scene shift_fast -mode shift -liberty $libraries(FF)
 set scenes {func_slow func_fast shift_slow shift_fast}
 
-read_spef $::env(RESULTS)/final.spef
+if {$extracted} {
+  read_spef $::env(RESULTS)/final.spef
+} else {
+  source $::env(FLOW_DIR)/wires.tcl
+  estimate_parasitics -placement
+}
+set parasitics_file [open $reports/final_parasitics.rpt w]
+puts $parasitics_file [expr {$extracted ? "extracted final.spef" : "placement estimates, extraction refused"}]
+close $parasitics_file
 
 # ===============================================================
 # Reports
@@ -152,10 +177,12 @@ foreach side {max min} {
 
 set clock_report [open $reports/final_clock.rpt w]
 close $clock_report
+# At the top the partitions' own tree delay is counted in, as their
+# views give it.
 foreach scene {func_slow func_fast} {
-  report_clock_latency -scenes $scene -digits 1 >> $reports/final_clock.rpt
-  report_clock_skew -setup -scenes $scene -digits 1 >> $reports/final_clock.rpt
-  report_clock_skew -hold -scenes $scene -digits 1 >> $reports/final_clock.rpt
+  report_clock_latency -scenes $scene -include_internal_latency -digits 1 >> $reports/final_clock.rpt
+  report_clock_skew -setup -scenes $scene -include_internal_latency -digits 1 >> $reports/final_clock.rpt
+  report_clock_skew -hold -scenes $scene -include_internal_latency -digits 1 >> $reports/final_clock.rpt
 }
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt

@@ -274,12 +274,14 @@ $(TOP_OUT)/final.def $(TOP_OUT)/final.v $(TOP_OUT)/final.spef: $(TOP_OUT)/final.
 
 # The partitions' layout comes from their own GDS. The writeback buffer's
 # register files have no layout in the kit and stay empty cells.
+TOP_GDS_MERGE = $(GDS_MERGE) --lef $(ABSTRACT_OUT)/l2c_bank.lef --macro $(BANK_OUT)/final.gds \
+  --empty 'fakeram*' --empty 'fakeregfile*'
+
 $(TOP_OUT)/final_gds.sum: $(TOP_OUT)/final.odb $(BANK_OUT)/final.gds FORCE
 	@$(STAMP) $@ scripts/merge_gds.py $(TOP_OUT)/final.def $(BANK_OUT)/final.gds \
-	  $(ABSTRACT_OUT)/l2c_bank.lef -- "$(GDS_MERGE)"
+	  $(ABSTRACT_OUT)/l2c_bank.lef -- "$(TOP_GDS_MERGE)"
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
-	$(GDS_MERGE) --lef $(ABSTRACT_OUT)/l2c_bank.lef --gds $(BANK_OUT)/final.gds \
-	  --def $(TOP_OUT)/final.def --empty 'fakeram*' --empty 'fakeregfile*' --out $@ \
+	$(TOP_GDS_MERGE) --def $(TOP_OUT)/final.def --out $@ \
 	  > $(TOP_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_OUT)/logs/merge_gds.log; exit 1; }
 
 # ===============================================================

@@ -106,9 +106,20 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+set crowded [lsort -unique $crowded]
+set crowded_file [open $reports/crowded_pins.rpt w]
+puts $crowded_file [join $crowded \n]
+close $crowded_file
+
+# A level whose pins are not yet placed clear of its straps can give the
+# reason in ROUTE_ALLOW_CROWDED_PINS, and its route then runs under its
+# time limit with these pins listed in the report.
 if {[llength $crowded] > 0} {
-  error "route: [llength $crowded] pins lie within one track of a supply strap,\
-    first [lrange [lsort -unique $crowded] 0 4]"
+  set message "[llength $crowded] pins lie within one track of a supply strap, first [lrange $crowded 0 4]"
+  if {![info exists ::env(ROUTE_ALLOW_CROWDED_PINS)] || $::env(ROUTE_ALLOW_CROWDED_PINS) eq ""} {
+    error "route: $message"
+  }
+  puts "route: $message, accepted because $::env(ROUTE_ALLOW_CROWDED_PINS)"
 }
 
 # ===============================================================
@@ -121,8 +132,18 @@ if {[llength $crowded] > 0} {
 set_global_routing_layer_adjustment M2 0.30
 set_global_routing_layer_adjustment M3-$::env(MAX_LAYER) 0.20
 
-# Overflow stops the stage here, before the detailed router is started.
-global_route -congestion_iterations 50 -verbose \
+# Overflow stops the stage here, before the detailed router is started,
+# unless the level's settings give a reason to accept it in
+# ROUTE_ALLOW_CONGESTION. The route is then finished as far as the
+# router gets, and its markers are the result. Each round against
+# overflow took about a minute on the top and gained little, so such a
+# route gets eight.
+set congestion_options {-congestion_iterations 50}
+if {[info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) ne ""} {
+  puts "route: overflow accepted, because $::env(ROUTE_ALLOW_CONGESTION)"
+  set congestion_options {-congestion_iterations 8 -allow_congestion}
+}
+global_route {*}$congestion_options -verbose \
   -congestion_report_file $reports/congestion.rpt
 
 # ===============================================================
@@ -158,12 +179,17 @@ global_connect
 # Detailed route
 # ===============================================================
 
-# A route still open after an hour is not converging, so it stops with
-# its markers left for the count below and for sign-off. The partition
-# routes in a few minutes.
+# A route still open after its time limit (an hour unless the level sets
+# ROUTE_TIME_LIMIT) is not converging, so it stops with its markers left
+# for the count below and for sign-off. The partition routes in a few
+# minutes.
+set time_limit 3600
+if {[info exists ::env(ROUTE_TIME_LIMIT)] && $::env(ROUTE_TIME_LIMIT) ne ""} {
+  set time_limit $::env(ROUTE_TIME_LIMIT)
+}
 detailed_route -output_drc $reports/route_drc.rpt \
   -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
-  -droute_time_limit 3600 -verbose 1
+  -droute_time_limit $time_limit -verbose 1
 
 set antennas [check_antennas -report_file $reports/antenna.rpt]
 

@@ -43,3 +43,19 @@ pnr-top-4o,ed18176 (scripts uncommitted),l2c,repair,-0.5810,-62.182,,78046,,1724
 pnr-top-4p,ed18176 (scripts uncommitted),l2c,repair,-0.4064,-59.498,,4727,,171090,4o with the relay's merges left to the neighbour passes; kept; 463 endpoints miss
 pnr-top-4q,ed18176 (scripts uncommitted),l2c,repair,-0.9031,-149.631,,5360,,170483,4o with the relay's merges at station 2
 route-bank-1,cb0a60d,l2c_bank,sign-off,0.0228,0,0.0024,0,0,38706,routed; 37297 cells; utilization 55.9%; IR 0.57%; gatesim and structure fail
+route-top-1,dab1002 (scripts uncommitted),l2c,repair,-0.9450,-201.602,,15525,,171111,new synthesis of 45238 cells on the pnr-top-3j floorplan; overflow at full capacity after 8 rounds
+route-top-1,dab1002 (scripts uncommitted),l2c,cts,-1.1853,-57.546,0.0079,,,171113,regions released and skew bound 70 ps; clk port registers within -3.0 to +11.3 ps of their mean
+route-top-1,dab1002 (scripts uncommitted),l2c,route,-2.5533,-1254.176,-0.0123,123602,235168,,overflow and 111 crowded pins accepted; 31985 buffers from repair on the global routes; detailed route stopped at 30 min
+route-top-1,dab1002 (scripts uncommitted),l2c,final,-1.8479,-304.160,-0.0084,,235154,173859,extraction refused with 39784 faults so timing on placement estimates; GDS with the partition GDS as macro
+pnr-top-5a,65c876a (scripts uncommitted),l2c,repair,-0.5211,-33.335,,3753,,171056,pnr-top-4p settings on the routed partition's views; 344 endpoints miss
+pnr-top-5b,65c876a (scripts uncommitted),l2c,repair,-0.4609,-28.025,,436,,171080,5a with status pipe stages in station and relay; configuration input cone in the hub; shared reset gates copied
+pnr-top-5c,65c876a (scripts uncommitted),l2c,repair,-0.4546,-28.399,,2718,,171029,5b with scan outputs false in functional mode; global-route estimate -0.5233 and -93.7
+pnr-top-5d,65c876a (scripts uncommitted),l2c,repair,-0.4456,-32.335,,2987,,170992,5c at placement density 0.49
+pnr-top-5e,65c876a (scripts uncommitted),l2c,repair,-0.5564,-39.389,,1098,,170944,5c at placement density 0.51
+pnr-top-5f,65c876a (scripts uncommitted),l2c,repair,-0.3694,-24.149,,811,,171034,5c with a south strip of 36.72 um
+pnr-top-5g,65c876a (scripts uncommitted),l2c,repair,-0.1509,-4.575,,20,,171073,5f with a north strip of 59.4 um and a 211 um switch; die 1283.904 x 227.88 um; kept; 142 endpoints miss; global-route estimate -0.2104 and -5.8
+pnr-top-5h,65c876a (scripts uncommitted),l2c,repair,-0.1945,-8.314,,2,,170929,5g at placement density 0.49
+pnr-top-5i,65c876a (scripts uncommitted),l2c,repair,-0.2126,-11.679,,107,,170913,5g at placement density 0.51
+pnr-top-5j,65c876a (scripts uncommitted),l2c,repair,-0.4368,-15.647,,102,,170932,5g with a south strip of 41.04 um
+pnr-top-5k,65c876a (scripts uncommitted),l2c,floorplan,,,,,,,5g with a north strip of 64.8 um; stopped: the 195 um switch leaves too few core pin slots
+pnr-top-5m,65c876a (scripts uncommitted),l2c,repair,-0.7121,-64.704,,24,,171079,5g with the switch held at 235 um; 689 endpoints miss

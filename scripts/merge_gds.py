@@ -16,6 +16,8 @@ parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
 parser.add_argument("--layers", required=True, help="KLayout technology file whose LEF/DEF layer map is used")
 parser.add_argument("--lef", action="append", default=[], help="technology, cell and macro LEF, technology first")
 parser.add_argument("--gds", action="append", default=[], help="GDS with the layouts of cells and macros")
+parser.add_argument("--macro", action="append", default=[],
+                    help="GDS of a hardened block, whose top cell the DEF places as a macro")
 parser.add_argument("--empty", action="append", default=[], help="pattern of cells that have no layout")
 parser.add_argument("--out", required=True, help="GDS to write")
 arguments = parser.parse_args()
@@ -63,10 +65,42 @@ for path in arguments.gds:
 if arguments.gds and abs(library.dbu - DBU) > 1e-9:
     sys.exit(f"merge_gds: the cells' GDS has a unit of {library.dbu} um, the DEF is read at {DBU} um")
 
+# A hardened block's GDS is read after the kit's cells, so that its
+# standard cells are the kit's own. Its top cell must be a macro that the
+# DEF places, or the block would be left out without a word.
+macros = []
+for path in arguments.macro:
+    block = db.Layout()
+    block.read(path)
+    if abs(block.dbu - DBU) > 1e-9:
+        sys.exit(f"merge_gds: {path} has a unit of {block.dbu} um, the DEF is read at {DBU} um")
+    block_tops = block.top_cells()
+    if len(block_tops) != 1:
+        sys.exit(f"merge_gds: {path} has {len(block_tops)} top cells")
+    name = block_tops[0].name
+    placed = layout.cell(name)
+    if placed is None or not placed.is_ghost_cell():
+        sys.exit(f"merge_gds: the DEF places no macro {name} for {path}")
+    library.read(path, library_options)
+    macros.append(name)
+
 
 def target_layer(source_index):
     info = library.get_info(source_index)
     return layout.layer(db.LayerInfo(info.layer, info.datatype))
+
+
+def same_shapes(placed, child):
+    """Whether a cell of the layout holds exactly the shapes of a library cell."""
+    for index in library.layer_indexes():
+        ours = db.Region(placed.begin_shapes_rec(target_layer(index)))
+        theirs = db.Region(child.begin_shapes_rec(index))
+        if not (ours ^ theirs).is_empty():
+            return False
+    return True
+
+
+renamed = []
 
 
 def fill(target, source):
@@ -84,16 +118,32 @@ def fill(target, source):
         elif placed.is_ghost_cell():
             placed.ghost_cell = False
             fill(placed, child)
+        elif child.name not in filled and not same_shapes(placed, child):
+            # A via of a block's GDS can share its name with a different via
+            # that the DEF made, so the block keeps its own under a new name.
+            own_name = f"{source.name}_{child.name}"
+            placed = layout.cell(own_name)
+            if placed is None:
+                placed = layout.create_cell(own_name)
+                fill(placed, child)
+                renamed.append(child.name)
+        filled.add(placed.name)
         array = instance.cell_inst.dup()
         array.cell_index = placed.cell_index()
         target.insert(array)
 
 
+# A cell that a block's layout has filled already is skipped, or its
+# shapes would be drawn twice.
+filled = set()
 missing = []
 empty = []
 for cell in [cell for cell in layout.each_cell() if cell.is_ghost_cell()]:
+    if not cell.is_ghost_cell():
+        continue
     source = library.cell(cell.name)
     cell.ghost_cell = False
+    filled.add(cell.name)
     if source is not None:
         fill(cell, source)
     elif any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in arguments.empty):
@@ -134,5 +184,9 @@ layout.write(arguments.out, save)
 
 print(f"merge_gds: {top.name} with {layout.cells()} cells written to {arguments.out}")
 print(f"merge_gds: {pin_shapes} pin shapes drawn on metal")
+for name in macros:
+    print(f"merge_gds: macro {name} from its own GDS, {layout.cell(name).child_cells()} child cells")
+if renamed:
+    print(f"merge_gds: block cells renamed apart from the DEF's: {', '.join(sorted(renamed))}")
 if empty:
     print(f"merge_gds: left empty, no layout in the kit: {', '.join(sorted(empty))}")

@@ -21,6 +21,70 @@ vars = { SCAN_ENABLE = "0" }
 name = "shift"
 sdc  = ["constraints/l2c_shift.sdc"]
 
+# ----- power ---------------------------------------------------
+
+# The M9 straps stand for the bump array above the block, one bump of
+# each rail every 50 um in both directions, so each rail is fed at those
+# points of its straps alone. VSS straps lie at x = 10 + 50k um and VDD
+# straps 3.2 um east of them.
+[power]
+sources.VDD = [
+  ["M9",    13.2,  33.0], ["M9",    13.2,  83.0], ["M9",    13.2, 133.0], ["M9",    13.2, 183.0],
+  ["M9",    63.2,  33.0], ["M9",    63.2,  83.0], ["M9",    63.2, 133.0], ["M9",    63.2, 183.0],
+  ["M9",   113.2,  33.0], ["M9",   113.2,  83.0], ["M9",   113.2, 133.0], ["M9",   113.2, 183.0],
+  ["M9",   163.2,  33.0], ["M9",   163.2,  83.0], ["M9",   163.2, 133.0], ["M9",   163.2, 183.0],
+  ["M9",   213.2,  33.0], ["M9",   213.2,  83.0], ["M9",   213.2, 133.0], ["M9",   213.2, 183.0],
+  ["M9",   263.2,  33.0], ["M9",   263.2,  83.0], ["M9",   263.2, 133.0], ["M9",   263.2, 183.0],
+  ["M9",   313.2,  33.0], ["M9",   313.2,  83.0], ["M9",   313.2, 133.0], ["M9",   313.2, 183.0],
+  ["M9",   363.2,  33.0], ["M9",   363.2,  83.0], ["M9",   363.2, 133.0], ["M9",   363.2, 183.0],
+  ["M9",   413.2,  33.0], ["M9",   413.2,  83.0], ["M9",   413.2, 133.0], ["M9",   413.2, 183.0],
+  ["M9",   463.2,  33.0], ["M9",   463.2,  83.0], ["M9",   463.2, 133.0], ["M9",   463.2, 183.0],
+  ["M9",   513.2,  33.0], ["M9",   513.2,  83.0], ["M9",   513.2, 133.0], ["M9",   513.2, 183.0],
+  ["M9",   563.2,  33.0], ["M9",   563.2,  83.0], ["M9",   563.2, 133.0], ["M9",   563.2, 183.0],
+  ["M9",   613.2,  33.0], ["M9",   613.2,  83.0], ["M9",   613.2, 133.0], ["M9",   613.2, 183.0],
+  ["M9",   663.2,  33.0], ["M9",   663.2,  83.0], ["M9",   663.2, 133.0], ["M9",   663.2, 183.0],
+  ["M9",   713.2,  33.0], ["M9",   713.2,  83.0], ["M9",   713.2, 133.0], ["M9",   713.2, 183.0],
+  ["M9",   763.2,  33.0], ["M9",   763.2,  83.0], ["M9",   763.2, 133.0], ["M9",   763.2, 183.0],
+  ["M9",   813.2,  33.0], ["M9",   813.2,  83.0], ["M9",   813.2, 133.0], ["M9",   813.2, 183.0],
+  ["M9",   863.2,  33.0], ["M9",   863.2,  83.0], ["M9",   863.2, 133.0], ["M9",   863.2, 183.0],
+  ["M9",   913.2,  33.0], ["M9",   913.2,  83.0], ["M9",   913.2, 133.0], ["M9",   913.2, 183.0],
+  ["M9",   963.2,  33.0], ["M9",   963.2,  83.0], ["M9",   963.2, 133.0], ["M9",   963.2, 183.0],
+  ["M9",  1013.2,  33.0], ["M9",  1013.2,  83.0], ["M9",  1013.2, 133.0], ["M9",  1013.2, 183.0],
+  ["M9",  1063.2,  33.0], ["M9",  1063.2,  83.0], ["M9",  1063.2, 133.0], ["M9",  1063.2, 183.0],
+  ["M9",  1113.2,  33.0], ["M9",  1113.2,  83.0], ["M9",  1113.2, 133.0], ["M9",  1113.2, 183.0],
+  ["M9",  1163.2,  33.0], ["M9",  1163.2,  83.0], ["M9",  1163.2, 133.0], ["M9",  1163.2, 183.0],
+  ["M9",  1213.2,  33.0], ["M9",  1213.2,  83.0], ["M9",  1213.2, 133.0], ["M9",  1213.2, 183.0],
+  ["M9",  1263.2,  33.0], ["M9",  1263.2,  83.0], ["M9",  1263.2, 133.0], ["M9",  1263.2, 183.0],
+]
+sources.VSS = [
+  ["M9",    10.0,  33.0], ["M9",    10.0,  83.0], ["M9",    10.0, 133.0], ["M9",    10.0, 183.0],
+  ["M9",    60.0,  33.0], ["M9",    60.0,  83.0], ["M9",    60.0, 133.0], ["M9",    60.0, 183.0],
+  ["M9",   110.0,  33.0], ["M9",   110.0,  83.0], ["M9",   110.0, 133.0], ["M9",   110.0, 183.0],
+  ["M9",   160.0,  33.0], ["M9",   160.0,  83.0], ["M9",   160.0, 133.0], ["M9",   160.0, 183.0],
+  ["M9",   210.0,  33.0], ["M9",   210.0,  83.0], ["M9",   210.0, 133.0], ["M9",   210.0, 183.0],
+  ["M9",   260.0,  33.0], ["M9",   260.0,  83.0], ["M9",   260.0, 133.0], ["M9",   260.0, 183.0],
+  ["M9",   310.0,  33.0], ["M9",   310.0,  83.0], ["M9",   310.0, 133.0], ["M9",   310.0, 183.0],
+  ["M9",   360.0,  33.0], ["M9",   360.0,  83.0], ["M9",   360.0, 133.0], ["M9",   360.0, 183.0],
+  ["M9",   410.0,  33.0], ["M9",   410.0,  83.0], ["M9",   410.0, 133.0], ["M9",   410.0, 183.0],
+  ["M9",   460.0,  33.0], ["M9",   460.0,  83.0], ["M9",   460.0, 133.0], ["M9",   460.0, 183.0],
+  ["M9",   510.0,  33.0], ["M9",   510.0,  83.0], ["M9",   510.0, 133.0], ["M9",   510.0, 183.0],
+  ["M9",   560.0,  33.0], ["M9",   560.0,  83.0], ["M9",   560.0, 133.0], ["M9",   560.0, 183.0],
+  ["M9",   610.0,  33.0], ["M9",   610.0,  83.0], ["M9",   610.0, 133.0], ["M9",   610.0, 183.0],
+  ["M9",   660.0,  33.0], ["M9",   660.0,  83.0], ["M9",   660.0, 133.0], ["M9",   660.0, 183.0],
+  ["M9",   710.0,  33.0], ["M9",   710.0,  83.0], ["M9",   710.0, 133.0], ["M9",   710.0, 183.0],
+  ["M9",   760.0,  33.0], ["M9",   760.0,  83.0], ["M9",   760.0, 133.0], ["M9",   760.0, 183.0],
+  ["M9",   810.0,  33.0], ["M9",   810.0,  83.0], ["M9",   810.0, 133.0], ["M9",   810.0, 183.0],
+  ["M9",   860.0,  33.0], ["M9",   860.0,  83.0], ["M9",   860.0, 133.0], ["M9",   860.0, 183.0],
+  ["M9",   910.0,  33.0], ["M9",   910.0,  83.0], ["M9",   910.0, 133.0], ["M9",   910.0, 183.0],
+  ["M9",   960.0,  33.0], ["M9",   960.0,  83.0], ["M9",   960.0, 133.0], ["M9",   960.0, 183.0],
+  ["M9",  1010.0,  33.0], ["M9",  1010.0,  83.0], ["M9",  1010.0, 133.0], ["M9",  1010.0, 183.0],
+  ["M9",  1060.0,  33.0], ["M9",  1060.0,  83.0], ["M9",  1060.0, 133.0], ["M9",  1060.0, 183.0],
+  ["M9",  1110.0,  33.0], ["M9",  1110.0,  83.0], ["M9",  1110.0, 133.0], ["M9",  1110.0, 183.0],
+  ["M9",  1160.0,  33.0], ["M9",  1160.0,  83.0], ["M9",  1160.0, 133.0], ["M9",  1160.0, 183.0],
+  ["M9",  1210.0,  33.0], ["M9",  1210.0,  83.0], ["M9",  1210.0, 133.0], ["M9",  1210.0, 183.0],
+  ["M9",  1260.0,  33.0], ["M9",  1260.0,  83.0], ["M9",  1260.0, 133.0], ["M9",  1260.0, 183.0],
+]
+
 # ----- port budgets --------------------------------------------
 
 # Scan ports are test ports, driven and sampled by the scan controller.

@@ -68,7 +68,9 @@ foreach point $trunk_points {
   $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $driven_net
-  set driven_net [odb::dbNet_create $block clk_trunk_$index]
+  # Verilog readers keep cells and wires in one name space, so the net
+  # must not take the buffer's name.
+  set driven_net [odb::dbNet_create $block clk_trunk_net_$index]
   $driven_net setSigType CLOCK
   [$buffer findITerm Y] connect $driven_net
   lappend trunk_nets $driven_net
@@ -92,12 +94,11 @@ puts [format "clock: trunk of %d buffers to (%.1f, %.1f) um, %d sinks at the cen
   [llength $trunk_points] $centre_x $centre_y [llength $sinks]]
 
 # ===============================================================
-# Tree
+# Tree roots
 # ===============================================================
 
-# Each clock gate's output gets a tree of its own. The builder does not
-# balance these against the main tree, so the registers behind gates come
-# 200 to 400 ps late. pclk gets its own tree in the hub.
+# Each clock gate's output is a root of its own, or its registers would
+# stay on the gate's one output net. pclk gets its own tree in the hub.
 set tree_nets [list [$centre_net getName] [[[$block findBTerm pclk] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -108,16 +109,129 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ===============================================================
+# Partition insertion delay
+# ===============================================================
+
+# The routed partition's slow view gives the delay from its clk pin to
+# its registers as the max_clock_tree_path and min_clock_tree_path arcs
+# of pin clk, tables over the pin's slew. The builder balances the top's
+# registers to the partition pin latency plus the late value. Both are
+# read here at the slew of the pins after the tree and put in the report.
+proc clock_tree_path {file type slew} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set pin_start [string first {pin("clk")} $text]
+  set arc_start [string first "timing_type : $type;" $text $pin_start]
+  if {$pin_start < 0 || $arc_start < 0} {
+    error "clock: no $type arc on pin clk in $file"
+  }
+  regexp {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} [string range $text $arc_start end] \
+    -> template values
+  set template_start [string first "lu_table_template($template)" $text]
+  regexp {index_1\("([^"]*)"\)} [string range $text $template_start end] -> index
+  set index  [split $index ,]
+  set values [split $values ,]
+  for {set point 1} {$point < [llength $index] - 1 && $slew > [lindex $index $point]} {incr point} {}
+  set x1 [lindex $index [expr {$point - 1}]]
+  set x2 [lindex $index $point]
+  set y1 [lindex $values [expr {$point - 1}]]
+  set y2 [lindex $values $point]
+  return [expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}]
+}
+
+# ===============================================================
+# Tree
+# ===============================================================
+
 # The partitions' clock pins are sinks with an insertion delay, the
 # max_clock_tree_path arc of clk in the partition's slow timing view, and
 # the builder balances the top's registers to that pin latency plus the
-# delay. The skew bound of 30 ps stands for sign-off's spread of the port
-# registers around their mean.
+# delay. The builder holds back about 60 ps of the skew bound for cells,
+# legalizing and routing. At a bound of 30 ps that left nothing, and it
+# spent skew on timing instead. At 70 ps it builds a balanced tree, and
+# the port registers of clk came within 15 ps.
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 
 # Trunk buffers to legal sites
 detailed_placement
 
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell -buf_list $tree_buffers \
-  -no_inverters -max_skew 30 -max_sink_slew 70
+  -no_inverters -max_skew 70 -max_sink_slew 70
 
+# ===============================================================
+# Balance report
+# ===============================================================
+
+# Arrivals are the late ones at SS on placement estimates. The port
+# registers are those on the paths of each clock's data ports.
+estimate_parasitics -placement
+
+proc mean_and_spread {values} {
+  set sum 0.0
+  foreach value $values {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $values]}]
+  set low  [expr {[tcl::mathfunc::min {*}$values] - $mean}]
+  set high [expr {[tcl::mathfunc::max {*}$values] - $mean}]
+  return [list $mean $low $high]
+}
+
+# Flip-flops and latches only, without ports, memories and partitions
+proc clock_pins {cells} {
+  set pins {}
+  foreach cell $cells {
+    if {[get_full_name $cell] eq "" || [string match fake* [get_property $cell ref_name]] || [get_property $cell ref_name] eq "l2c_bank"} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+set balance [open $::env(RESULTS)/reports/clock_balance.rpt w]
+puts $balance [format "%-28s %10s %10s %12s %10s %12s" item pin_ps slew_ps tree_ps total_ps tree_ff_ps]
+set bank_totals {}
+foreach bank [get_cells -filter "ref_name==l2c_bank" *] {
+  set pin     [get_pins [get_full_name $bank]/clk]
+  set latency [get_property $pin arrival_max_rise]
+  set slew    [get_property $pin slew_max_rise]
+  set late    [clock_tree_path $::env(BANK_LIB) max_clock_tree_path $slew]
+  set early   [clock_tree_path $::env(BANK_LIB) min_clock_tree_path $slew]
+  set fast    [format "%.1f-%.1f" [clock_tree_path $::env(BANK_FAST_LIB) min_clock_tree_path $slew] \
+    [clock_tree_path $::env(BANK_FAST_LIB) max_clock_tree_path $slew]]
+  lappend bank_totals [expr {$latency + $late}]
+  puts $balance [format "%-28s %10.1f %10.1f %12s %10.1f %12s" [get_full_name $bank] $latency $slew \
+    [format "%.1f-%.1f" $early $late] [expr {$latency + $late}] $fast]
+}
+
+set register_latencies {}
+foreach pin [clock_pins [all_registers -cells -clock clk]] {
+  lappend register_latencies [get_property $pin arrival_max_rise]
+}
+lassign [mean_and_spread $register_latencies] mean low high
+puts $balance [format "%-28s %10.1f %10s %10s %10s  spread %.1f to +%.1f" "clk registers, mean" $mean "" "" "" $low $high]
+lassign [mean_and_spread $bank_totals] bank_mean
+puts $balance [format "%-28s %10.1f" "partition minus registers" [expr {$bank_mean - $mean}]]
+
+set port_groups [dict create clk {core* axi_* err_irq} pclk {apb_*}]
+dict for {clock patterns} $port_groups {
+  set cells [concat \
+    [get_fanout -from [get_ports -filter "direction==input" $patterns] -endpoints_only -only_cells] \
+    [get_fanin -to [get_ports -filter "direction==output" $patterns] -startpoints_only -only_cells]]
+  set latencies {}
+  foreach pin [clock_pins [lsort -unique $cells]] {
+    lappend latencies [get_property $pin arrival_max_rise]
+  }
+  lassign [mean_and_spread $latencies] mean low high
+  puts $balance [format "%-28s %10.1f %10s %10s %10s  spread %.1f to +%.1f, %d registers" \
+    "$clock port registers, mean" $mean "" "" "" $low $high [llength $latencies]]
+}
+close $balance
+puts [exec cat $::env(RESULTS)/reports/clock_balance.rpt]
