@@ -83,7 +83,8 @@ Trunk                    7 BUFx16f (LVT), about 140 um apart, double width
                          and spacing
 Centre tap               x = 680.8 um, middle of the north strip
 Tree buffers             BUFx6f, BUFx8 and BUFx12f (LVT), no inverters
-Skew bound               30 ps, sink slew 70 ps
+Skew bound               70 ps, sink slew 70 ps, with the unit regions of
+                         placement released before the tree
 Partition insertion      ``max_clock_tree_path`` of pin ``clk`` in the
                          partition's slow Liberty view
 Port register spread     within sign-off's spread for ASAP7 (5% of the
@@ -575,11 +576,15 @@ The ``signoff`` command is the sign-off at both levels, configured in
 The project's own check of the floorplan and scan rules
 (``scripts/check_floorplan.tcl``) holds the placed design of each level to
 the outline, utilization, macro orientation and keep-outs, pin sides, grid,
-scan flops and routing layers. The other checks that the command does not
-make (a scan shift through every chain, flat timing across the levels, the
-SLVT share, the levels' IR drops added per rail, the four-state reset
-simulation and the port-trace comparison against the first RTL that passed
-the full regression) are not written yet.
+scan flops, chains and routing layers. The other targets that the command
+does not judge have checks of their own, each seen to fail on a bad input:
+a scan shift simulation through every chain of both levels (``make
+scan-sim``), the partition's utilization at sizing, the channel widths, the
+SLVT share and the levels' IR drops added per rail (``make check-targets``),
+flat timing across the levels (``make flat-timing``), the four-state reset
+simulation (``make reset-sim``) and the comparison of every top port in every
+cycle of the full regression against the first RTL that passed it (``make
+port-trace``).
 
 12. Walker issue limit
 ======================
