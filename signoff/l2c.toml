@@ -189,3 +189,16 @@ reason = "the clk side holds the response while acknowledge is high, and the pcl
 module = "l2c_bank_tracker"
 text   = ["end else if (written_notify == NOTE_FINAL) begin"]
 reason = "a write notice is raised only for an operation with a victim or final notice, so its path for neither is never taken"
+
+# ----- frozen outline ------------------------------------------
+
+# The die that the strips and the partitions' 52% outline gave at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 1283.904
+max    = 1283.904
+
+[[goal]]
+figure = "die_height_um"
+min    = 227.88
+max    = 227.88

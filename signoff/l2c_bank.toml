@@ -86,3 +86,16 @@ reason = "lockup latches between clock groups of the scan chains, transparent wh
 what   = "unread_input"
 names  = ["fltr_err"]
 reason = "the hub logs an uncorrectable filter entry itself, and its result already lists every core as a holder"
+
+# ----- frozen outline ------------------------------------------
+
+# The outline that the 52% utilization gave at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 293.76
+max    = 293.76
+
+[[goal]]
+figure = "die_height_um"
+min    = 131.76
+max    = 131.76
