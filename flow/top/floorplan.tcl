@@ -775,7 +775,7 @@ foreach {iterm inverted} $loads {
     }
     set name "[$inst getName]_[$group getName]"
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set copy_net [odb::dbNet_create $block $name]
+    set copy_net [odb::dbNet_create $block ${name}_net]
     foreach pin [$inst getITerms] {
       set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
       if {[$pin isOutputSignal]} {
@@ -834,7 +834,7 @@ foreach {iterm inverted} $loads {
   set key "[$group getName]_[expr {$inverted ? "high" : "low"}]"
   if {![dict exists $region_buffers $key]} {
     set buffer [odb::dbInst_create $block $buffer_master reset_fanout_$key]
-    set net    [odb::dbNet_create $block reset_fanout_$key]
+    set net    [odb::dbNet_create $block reset_fanout_${key}_net]
     [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $net
     $group addInst $buffer
@@ -1005,7 +1005,7 @@ proc points_along {corners pitch} {
 
 proc new_stage {master name input} {
   set inst [odb::dbInst_create $::block $master $name]
-  set net  [odb::dbNet_create $::block $name]
+  set net  [odb::dbNet_create $::block ${name}_net]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
   $inst setDoNotTouch 1
