@@ -57,3 +57,11 @@ is traced in the RTL.
 
 The macros have typical-only views, so the timing, power and drop figures
 are estimates. Flat timing across the levels was not run on this database.
+
+4. Second run
+=============
+
+The partition was built again on eight threads after the bench's power-up
+fixes (run route-bank-2, commit 4315fc1) and gave the same figures. Its whole
+sign-off run ended ``SIGNOFF PASS l2c_bank: 27 passed``, with ``gatesim`` and
+``structure`` now passing.

@@ -59,3 +59,5 @@ pnr-top-5i,65c876a (scripts uncommitted),l2c,repair,-0.2126,-11.679,,107,,170913
 pnr-top-5j,65c876a (scripts uncommitted),l2c,repair,-0.4368,-15.647,,102,,170932,5g with a south strip of 41.04 um
 pnr-top-5k,65c876a (scripts uncommitted),l2c,floorplan,,,,,,,5g with a north strip of 64.8 um; stopped: the 195 um switch leaves too few core pin slots
 pnr-top-5m,65c876a (scripts uncommitted),l2c,repair,-0.7121,-64.704,,24,,171079,5g with the switch held at 235 um; 689 endpoints miss
+route-bank-2,4315fc1,l2c_bank,sign-off,0.0228,0,0.0024,0,0,38706,rebuilt on eight threads with the same figures; SIGNOFF PASS (27 checks)
+route-top-2,e22e825,l2c,final,-1.0632,-128.289,-0.0040,57852,125247,292576,pnr-top-5g floorplan on eight threads; placement estimates after route; repair stage read -0.361 ns
