@@ -13,7 +13,8 @@ The plan was reviewed by reading, against the requirements, for three kinds
 of failure: ordinary operation; limits, errors and mode changes; budgets.
 Every finding below has a concrete failing case. The two Murphi models added
 rows of their own (section 3). Each row names the testbench run or the flow
-run that covers it. Rows R14 to R19 come from a second reading of the plan.
+run that covers it. Rows R14 to R19 come from a second reading of the plan, and row R20 from
+reading the RTL of their fixes.
 Bench runs are named by their ``+test=`` argument and print ``COVER`` lines
 with the row's name.
 
@@ -89,6 +90,12 @@ R19   A double-bit error in a tag entry is       serious   The way is invalidate
       retried as it stands, for ever, and a                holders are back-invalidated with the
       dirty line's loss is not reported.                   filter's tag, and the request's
                                                            response carries ``rsp_err``.
+R20   A double-bit error hits the tag entry of   moderate  Open. The way must be rewritten from   none yet
+      a way whose tracker entry only waits for             the entry's line when the entry
+      CompAck. The way is rewritten fill-pending,          retires.
+      and nothing clears it when the entry
+      retires, so the way is never a victim
+      again and the walker can wait on it.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models
