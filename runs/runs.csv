@@ -61,3 +61,4 @@ pnr-top-5k,65c876a (scripts uncommitted),l2c,floorplan,,,,,,,5g with a north str
 pnr-top-5m,65c876a (scripts uncommitted),l2c,repair,-0.7121,-64.704,,24,,171079,5g with the switch held at 235 um; 689 endpoints miss
 route-bank-2,4315fc1,l2c_bank,sign-off,0.0228,0,0.0024,0,0,38706,rebuilt on eight threads with the same figures; SIGNOFF PASS (27 checks)
 route-top-2,e22e825,l2c,final,-1.0632,-128.289,-0.0040,57852,125247,292576,pnr-top-5g floorplan on eight threads; placement estimates after route; repair stage read -0.361 ns
+flat-1,e22e825,l2c and l2c_bank,flat timing,-0.9973,-280.238,-0.0242,,,,func and shift at SS and FF; parasitics of route-top-2 and route-bank-2
