@@ -66,5 +66,13 @@ strap and must be placed clear of the straps as the partition's are.
 4. Not checked
 ==============
 
-No extracted timing exists for the top, and the whole sign-off run of this
-layout is recorded in ``runs/signoff.csv`` and ``signoff/pending``.
+The flow's own extraction refused the layout. The sign-off command's
+extraction annotated all but 100 nets, and its run read -537.6 ps of setup at
+SS on the top's registers and -702.6 ps at the reset-gated outputs. That run
+was stopped after 76 minutes with the routing and design-rule checks
+unfinished, so it wrote no figures to ``runs/signoff.csv``. Its misses stand
+in ``signoff/pending``. Equivalence, structure, crossings, power and drop
+were not judged, because the netlist reader stopped on a cell and a net of
+one name. The floorplan script now names those nets apart (commit e22e825),
+and the top rebuilt with it reached ``final.gds``, but it was not signed off
+again.
