@@ -527,14 +527,17 @@ proc check_bank {} {
   check "macro order" [expr {[llength $order_misses] == 0}] \
     "D0 | D1 D2 | D3 C | issue | T D4 | D5 D6 | D7 [first_few $order_misses]"
 
-  # The row sits at mid-height between a 22 um north band and a 26 um south band
+  # The row sits at mid-height between a 22 um north band and a 26 um south band.
+  # The stacked check-bit macros stand 0.192 um apart for the router, so the
+  # upper one may reach that far above the row.
   set die [$::block getDieArea]
   set bottom [um [[[lindex $data 0] getBBox] yMin]]
   set top    [um [[[lindex $data 0] getBBox] yMax]]
   set level {}
   foreach inst [concat $data $check $tag] {
     set box [$inst getBBox]
-    if {[um [$box yMin]] < $bottom - 0.001 || [um [$box yMax]] > $top + 0.001} {
+    set reach [expr {$inst in $check ? 0.193 : 0.001}]
+    if {[um [$box yMin]] < $bottom - 0.001 || [um [$box yMax]] > $top + $reach} {
       lappend level [$inst getName]
     }
   }
