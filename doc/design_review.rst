@@ -2,9 +2,9 @@
 .. design_review.rst  Faults found in the plan and their cover
 .. ---------------------------------------------------------------
 
-=======================
+========================
 Sousse-L2C design review
-=======================
+========================
 
 1. Method
 =========
