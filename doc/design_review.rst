@@ -55,7 +55,8 @@ R7    A dirty line with a double-bit error is    serious   ``err_irq``; SEC-DED 
 R8    After ``rst_n`` alone a write waits; then  moderate  The ``clk`` side takes a request only  bench ``reset``
       ``presetn`` pulses and a new read takes              when it can complete it and drops it
       the old write's acknowledge.                         if it falls; after ``presetn`` the APB
-                                                           side waits for the acknowledge to fall.
+                                                           side waits for the acknowledge to
+                                                           fall.
 R9    A ready output from a flop with a          moderate  Ready outputs gated by the             bench ``reset`` (assertion in
       synchronous reset is high on the first               asynchronously asserted reset.         every run)
       edge of a reset.
@@ -92,10 +93,11 @@ R19   A double-bit error in a tag entry is       serious   The way is invalidate
                                                            response carries ``rsp_err``.
 R20   A double-bit error hits the tag entry of   moderate  Open. The way must be rewritten from   none yet
       a way whose tracker entry only waits for             the entry's line when the entry
-      CompAck. The way is rewritten fill-pending,          retires.
-      and nothing clears it when the entry
-      retires, so the way is never a victim
-      again and the walker can wait on it.
+      CompAck. The way is rewritten                        retires.
+      fill-pending, and nothing clears it when
+      the entry retires, so the way is never a
+      victim again and the walker can wait on
+      it.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models
