@@ -10,8 +10,11 @@ THREADS ?= 3
 #          [blackbox=MODULE] [blackbox_lib=FILE]
 # High effort also builds at medium effort and keeps the better netlist.
 # On an early partition RTL it cut the miss from 161 to 111 ps, in 80 s.
+# The thread count is fixed, so that a netlist does not change with the
+# THREADS of the make that builds it.
 SYNTH_EFFORT  ?= high
-SYNTH          = gatesyn tools/synth.tcl threads=$(THREADS) effort=$(SYNTH_EFFORT)
+SYNTH_THREADS ?= 8
+SYNTH          = gatesyn tools/synth.tcl threads=$(SYNTH_THREADS) effort=$(SYNTH_EFFORT)
 SYNTH_INPUTS   = tools/synth.tcl
 
 # A constraint that failed or matched nothing, flops that no clock reaches
