@@ -127,8 +127,13 @@ set_output_delay {*}$apb_clock  -min   0 [get_ports {scan_out[19]}]
 
 # ----- resets --------------------------------------------------
 
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports presetn]
+# The resets assert at any time, so their arrival counts from the clock's
+# edge at the port and not from the tree's mean arrival at the registers.
+# The bounds below ignore clock latency at both ends; with the mean arrival
+# added at the input alone, the bound of the gated outputs lost the whole
+# tree once it was built (-995 ps after the tree in run route-top-2).
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Both resets assert asynchronously through the synchronizers' clears, and
 # from there gate the ready and valid outputs, which must fall within the

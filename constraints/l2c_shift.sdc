@@ -104,8 +104,11 @@ set_output_delay {*}$apb_clock  -min   0 [get_ports {scan_out[19]}]
 
 # ----- resets --------------------------------------------------
 
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$apb_clock  0 [get_ports presetn]
+# The resets assert at any time, so their arrival counts from the clock's
+# edge at the port and not from the tree's mean arrival at the registers,
+# as in the functional mode.
+set_input_delay -clock clk  0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Both resets assert asynchronously through the synchronizers' clears, and
 # from there gate the ready and valid outputs, which must fall within the

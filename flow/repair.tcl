@@ -52,11 +52,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 report_design_area
 report_design_area > $reports/area.rpt
 
-# Congestion from a global route of the placed cells. The route itself is
+# Congestion from a global route of the placed cells, with the capacity
+# that the route stage leaves to the detailed router. The route itself is
 # not kept, and the per-layer table stands in the stage's log. On an
 # overfull top the rounds against overflow each took about a minute and
 # gained little, so they are cut to eight.
-global_route -allow_congestion -congestion_iterations 8 -verbose
+source $::env(FLOW_DIR)/layers.tcl
+global_route -allow_congestion -congestion_iterations 8 -verbose \
+  -congestion_report_file $reports/congestion_placed.rpt
 
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/strips.tcl

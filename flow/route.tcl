@@ -127,10 +127,9 @@ if {[llength $crowded] > 0} {
 # ===============================================================
 
 # A fifth of each layer is held back for the detailed router's vias and
-# the clock trunk's wide rule. M2 carries the cells' pin access and keeps
-# a little more.
-set_global_routing_layer_adjustment M2 0.30
-set_global_routing_layer_adjustment M3-$::env(MAX_LAYER) 0.20
+# the clock trunk's wide rule, and M2, which carries the cells' pin access,
+# keeps a little more, unless the level sets its own shares.
+source $::env(FLOW_DIR)/layers.tcl
 
 # Overflow stops the stage here, before the detailed router is started,
 # unless the level's settings give a reason to accept it in

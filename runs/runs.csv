@@ -62,3 +62,8 @@ pnr-top-5m,65c876a (scripts uncommitted),l2c,repair,-0.7121,-64.704,,24,,171079,
 route-bank-2,4315fc1,l2c_bank,sign-off,0.0228,0,0.0024,0,0,38706,rebuilt on eight threads with the same figures; SIGNOFF PASS (27 checks)
 route-top-2,e22e825,l2c,final,-1.0632,-128.289,-0.0040,57852,125247,292576,pnr-top-5g floorplan on eight threads; placement estimates after route; repair stage read -0.361 ns
 flat-1,e22e825,l2c and l2c_bank,flat timing,-0.9973,-280.238,-0.0242,,,,func and shift at SS and FF; parasitics of route-top-2 and route-bank-2
+pnr-top-6a,d38e24a (scripts uncommitted),l2c,repair,-0.1500,-7.898,,85022,,171060,rebuilt on four threads; pins clear of the straps; global route with the partition's shares (M2 0.30; M3 and up 0.20) held back; its estimate -0.4221 and -61.9
+pnr-top-6b,d38e24a (scripts uncommitted),l2c,repair,-0.1503,-4.247,,54897,,171089,6a with a north strip of 70.2 um (switch 178 um); global-route estimate -0.2001 and -11.1; kept
+pnr-top-6c,d38e24a (scripts uncommitted),l2c,repair,-0.1500,-7.898,,85022,,171060,6a on two threads; the same layout as 6a
+pnr-top-6d,d38e24a (scripts uncommitted),l2c,repair,-0.3077,-90.097,,219318,,171198,6a with each core's response stage in a 12 um band of its column under the pins; taken back
+pnr-top-6e,d38e24a (scripts uncommitted),l2c,repair,-0.1976,-9.719,,103042,,171057,6b with the same response bands; taken back

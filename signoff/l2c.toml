@@ -192,7 +192,10 @@ reason = "a write notice is raised only for an operation with a victim or final 
 
 # ----- frozen outline ------------------------------------------
 
-# The die that the strips and the partitions' 52% outline gave at RTL freeze
+# The die that the strips and the partitions' 52% outline gave at RTL
+# freeze, with the north strip raised from 59.4 to 70.2 um after freeze,
+# because the switch's global route overflowed the lower strip (run
+# pnr-top-6)
 [[goal]]
 figure = "die_width_um"
 min    = 1283.904
@@ -200,5 +203,5 @@ max    = 1283.904
 
 [[goal]]
 figure = "die_height_um"
-min    = 227.88
-max    = 227.88
+min    = 238.68
+max    = 238.68

@@ -65,10 +65,17 @@ set channel      [expr {6 * $x_grid}]
 # the south strip (station 2), where the router has about 50 horizontal
 # tracks a micrometre. At 54 and 30.24 um both overflowed, and the estimate
 # led the switch's and the relay's wires round them, over the partitions
-# and through the other strip (runs pnr-top-5c to 5e). So the strips are
-# 59.4 um (220 rows) and 36.72 um (136 rows).
+# and through the other strip (runs pnr-top-5c to 5e). At 59.4 um the
+# north strip's global route, with the share of each layer that the
+# detailed router needs held back, overflowed by 85,022 gcell tracks and
+# read -422 ps; at 70.2 um by 54,897 and -200 ps, with the same placed
+# slack (run pnr-top-6). So the strips are 70.2 um (260 rows) and 36.72 um
+# (136 rows).
 set south_strip  36.72
-set north_strip  59.4
+set north_strip  70.2
+if {[info exists ::env(NORTH_STRIP)] && $::env(NORTH_STRIP) ne ""} {
+  set north_strip $::env(NORTH_STRIP)
+}
 
 set banks [instances_of l2c_bank]
 if {[llength $banks] != 4} {
@@ -860,7 +867,7 @@ puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters remove
 # ===============================================================
 
 # Core ports stand above the core-side switch, each core's in its own
-# quarter of the switch's width, and AXI below the hub, so that every port
+# quarter of the switch's width, on M3 and M5, and AXI below the hub, so that every port
 # register is near its pin and no AXI wire enters the south strip. APB, clocks, resets, scan and the interrupt are on the west
 # edge, on M6 above the filter macros' M4.
 set axi_reach  [expr {$hub_width - $halo_x}]
@@ -891,7 +898,7 @@ for {set index 0} {$index < 4} {incr index} {
 }
 set_io_pin_constraint -pin_names $axi_ports -region bottom:0-$axi_reach
 set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2.0 -exclude right:*
+place_pins -hor_layers M6 -ver_layers {M3 M5} -corner_avoidance 2.0 -exclude right:*
 
 # ===============================================================
 # Taps
