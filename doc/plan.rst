@@ -387,13 +387,13 @@ Core-side pins are on the north edge, hub-side pins on the south edge, and
 7.2 Top
 -------
 
-The top is a 5.6:1 strip of 1,283.904 x 227.88 um (0.293 mm2). The table
+The top is a 5.4:1 strip of 1,283.904 x 238.68 um (0.306 mm2). The table
 gives the regions from west to east and south to north.
 
 ============== ========================= ==========================================
 Region         Size (um)                 Contents
 ============== ========================= ==========================================
-hub            77.76 x 227.88, west end  filter macros, writeback buffer, AXI, APB,
+hub            77.76 x 238.68, west end  filter macros, writeback buffer, AXI, APB,
                                          reset synchronizers, clock entry, and the
                                          hub end of the south-strip buses in its
                                          lowest 73 um
@@ -402,7 +402,7 @@ south strip    1,206 x 36.72             broadcast buses, a station under the
                                          (68 um boxes), relay at about x = 607
 bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 77.760, 381.888,
                                          686.016, 990.144, channels 10.368
-north strip    1,206 x 59.4              core-side switch, 211 um wide and centred
+north strip    1,206 x 70.2              core-side switch, 178 um wide and centred
                                          on the bank row, with the four response
                                          buffers in its lower 40%, the outer
                                          banks' up-link stages, core port pins
@@ -450,11 +450,20 @@ overflowed there and spilled over the partitions, and the switch's paths
 detoured up to 13 times their length. At 54 um the placed top still counted
 about 2,800 nets at that cut, which need 56 um, and the estimate led the
 switch's wires down over the partitions and through the south strip (run
-pnr-top-5). The north strip is therefore 59.4 um (220 rows), and the die is
-227.88 um tall. The switch is as wide as its registers at a quarter of the
-box make it, 211 um. At 352 um in the 36 um strip the north strip routed
-with little overflow, but the crossbar's one-cycle paths across the box
-missed by up to 1.1 ns (run pnr-top-3).
+pnr-top-5). At 59.4 um (220 rows) the strip passed a global route of full
+capacity, but with the share of each layer that the detailed router needs
+held back it overflowed by 85,022 gcell tracks, all of them in the
+switch's box, and the router left 125,247 markers (runs route-top-2 and
+pnr-top-6a). The north strip is therefore 70.2 um (260 rows), and the die
+is 238.68 um tall, 10.8 um more than the outline frozen with the RTL. The
+switch is as wide as its registers at a quarter of the box make it, 178 um,
+and the core pins use M3 as well as M5 to fit above it. At 352 um in the
+36 um strip the north strip routed with little overflow, but the crossbar's
+one-cycle paths across the box missed by up to 1.1 ns (run pnr-top-3). The
+busiest cut of the taller strip counts 3,227 nets, and its global route
+still overflows by 8,119 tracks with M2 0.20 and M3 to M7 0.05 held back,
+in the columns of cores 2 and 3, where the placer gathers all four
+response stages and the up-link arbiters (run pnr-top-6).
 
 In the south strip the cut next to the hub carries the shared buses counted in
 the RTL: 360 broadcast wires (configuration 197, fill 136, filter results 19

@@ -223,7 +223,7 @@ $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/1_floorplan.sum
 	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_ENV))
 
 $(TOP_OUT)/2_power.sum: $(TOP_OUT)/1_floorplan.odb FORCE
-	@$(STAMP) $@ flow/top/power.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(TOP_ENV)"
+	@$(STAMP) $@ flow/top/power.tcl flow/top/pins.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(TOP_ENV)"
 $(TOP_OUT)/2_power.odb: $(TOP_OUT)/2_power.sum
 	$(call pnr_stage,flow/top/power.tcl,$(TOP_ENV))
 
@@ -273,7 +273,7 @@ TOP_ROUTE_TIME_LIMIT  ?= 3600
 TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
 
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
+	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
 	  "$(TOP_ROUTE_CONGESTION)" "$(TOP_ROUTE_TIME_LIMIT)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))

@@ -68,6 +68,10 @@ file mkdir $reports
 # A signal pin less than one track from a supply strap on its own layer
 # cannot be reached without a short, and the detailed router then loops
 # on it for hours. Such pins stop the stage here.
+if {$::env(LEVEL) eq "l2c"} {
+  source $::env(FLOW_DIR)/top/pins.tcl
+}
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 set straps [dict create]

@@ -67,3 +67,4 @@ pnr-top-6b,d38e24a (scripts uncommitted),l2c,repair,-0.1503,-4.247,,54897,,17108
 pnr-top-6c,d38e24a (scripts uncommitted),l2c,repair,-0.1500,-7.898,,85022,,171060,6a on two threads; the same layout as 6a
 pnr-top-6d,d38e24a (scripts uncommitted),l2c,repair,-0.3077,-90.097,,219318,,171198,6a with each core's response stage in a 12 um band of its column under the pins; taken back
 pnr-top-6e,d38e24a (scripts uncommitted),l2c,repair,-0.1976,-9.719,,103042,,171057,6b with the same response bands; taken back
+route-top-3,568d06a,l2c,route,-0.3973,-113.028,0.0051,1186,13228,,pnr-top-6b floorplan through the tree and detailed route on eight threads; tree stage read -0.1720 and hold +0.0074; figures of the global-route estimate; 9900 markers at the partitions' edges

@@ -84,7 +84,49 @@ set view_name [dict get {SS l2c_bank TT l2c_bank_typical FF l2c_bank_fast} $corn
 write_timing_model -library_name $view_name -cell_name l2c_bank $abstract/$view_name.lib
 
 # Every layer that the partition uses is closed over its whole area, so
-# the top routes nothing below M7 across it.
+# the top routes nothing below M7 across it. The writer closes each layer
+# over the bounding box of all the partition's shapes, which the M1 and M2
+# rails on the outline take 23 nm past the north and south edges. On M3 to
+# M6 no shape leaves the outline, and there the margin covered the outer
+# end of every signal pin, so that the top could reach no pin without a
+# short: 9,900 of the 13,228 markers of run route-top-3 lay on M5, M6 and
+# V6 at the partitions' edges. The obstructions of M3 and up are clipped to
+# the outline; the rails' layers keep theirs.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $abstract/l2c_bank.lef
+  write_abstract_lef -bloat_occupied_layers $abstract/l2c_bank.tmp.lef
+  set channel [open $abstract/l2c_bank.tmp.lef]
+  set lines   [split [read $channel] \n]
+  close $channel
+  set width  ""
+  set height ""
+  set in_obs 0
+  set layer  ""
+  set clipped 0
+  set output {}
+  foreach line $lines {
+    if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+    } elseif {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+    } elseif {$in_obs && $layer ni {M1 M2} && [regexp {^M\d+$} $layer] &&
+              [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      if {$width eq ""} {
+        error "abstract: no SIZE before the obstructions"
+      }
+      set line [format "%sRECT  %s %s %s %s ;" $indent [expr {max($x1, 0)}] [expr {max($y1, 0)}] \
+        [expr {min($x2, $width)}] [expr {min($y2, $height)}]]
+      incr clipped
+    }
+    lappend output $line
+  }
+  if {$clipped == 0} {
+    error "abstract: no obstruction of M3 or above found to clip"
+  }
+  set channel [open $abstract/l2c_bank.lef w]
+  puts -nonewline $channel [join $output \n]
+  close $channel
+  file delete $abstract/l2c_bank.tmp.lef
+  puts "abstract: $clipped obstructions of M3 and above clipped to the outline $width x $height um"
 }
