@@ -112,6 +112,7 @@ $(TOP)/1_floorplan.sum: $(TOP)/synth.v
 # ----- sign-off checks -----------------------------------------
 
 SIGNOFF_RUN = signoff run -j $(THREADS)
+SIGNOFF_VERSION := $(shell signoff --version 2>/dev/null)
 
 # Each level keeps its own output folder, so that the runs never empty
 # each other's reports. Both levels run before the target fails.
@@ -164,7 +165,7 @@ ci:
 # Whole runs, outside CI. The partition passes first, because the top's
 # levels check reads its report.
 BANK_FINAL ?= $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth.v
-TOP_FINAL  ?= $(TOP)/final.def $(TOP)/final.gds $(TOP)/synth.v
+TOP_FINAL  ?= $(TOP)/eco/final.def $(TOP)/eco/final.gds $(TOP)/synth.v
 
 signoff: signoff-bank signoff-top
 

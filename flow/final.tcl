@@ -34,7 +34,12 @@ foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
   read_liberty $file
 }
 
-read_db $::env(RESULTS)/7_route.odb
+# The routed database, or the top's repaired one (FINAL_INPUT)
+if {[info exists ::env(FINAL_INPUT)] && $::env(FINAL_INPUT) ne ""} {
+  read_db $::env(FINAL_INPUT)
+} else {
+  read_db $::env(RESULTS)/7_route.odb
+}
 
 set reports $::env(RESULTS)/reports
 file mkdir $reports

@@ -9,7 +9,6 @@
 # The layout tool's command line comes from tools/tools.mk.
 PNR_RUN       ?= $(error PNR_RUN is not set: include tools/tools.mk first)
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
-PNR_THREADS   ?= $(or $(THREADS),3)
 PYTHON        ?= $(or $(PYTHON_EXE),python3)
 
 # ===============================================================
@@ -53,10 +52,11 @@ TOP_STRICT         := 0
 # and get their hold repair with the clock tree.
 FUNCTIONAL := SCAN_ENABLE=0
 
-# Placement and routing results depend on the thread count, so each level
-# runs at a fixed count: the partition's signed-off layout was made on
-# eight threads. THREADS sets the top's count.
+# Placement and routing results may depend on the thread count, so each
+# level runs at a fixed count, which the stages' stamps hold: both levels'
+# signed-off layouts were made on eight threads.
 BANK_THREADS ?= 8
+TOP_THREADS  ?= 8
 COMMON_ENV = FLOW_DIR=flow PLATFORM_DIR=$(PLATFORM_DIR)
 
 BANK_ENV = $(COMMON_ENV) THREADS=$(BANK_THREADS) LEVEL=l2c_bank RESULTS=$(BANK_OUT) \
@@ -75,7 +75,7 @@ TOP_NORTH_STRIP ?=
 # shares, and its detailed route takes the difference.
 TOP_ROUTE_ADJUSTMENTS ?= M2:0.20,M3-MAX:0.05
 
-TOP_ENV = $(COMMON_ENV) THREADS=$(PNR_THREADS) LEVEL=l2c RESULTS=$(TOP_OUT) NORTH_STRIP=$(TOP_NORTH_STRIP) ROUTE_ADJUSTMENTS=$(TOP_ROUTE_ADJUSTMENTS) \
+TOP_ENV = $(COMMON_ENV) THREADS=$(TOP_THREADS) LEVEL=l2c RESULTS=$(TOP_OUT) NORTH_STRIP=$(TOP_NORTH_STRIP) ROUTE_ADJUSTMENTS=$(TOP_ROUTE_ADJUSTMENTS) \
   NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) STRICT_CONSTRAINTS=$(TOP_STRICT) \
@@ -270,11 +270,11 @@ $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.sum
 # clear of the straps in the power stage.
 TOP_ROUTE_CONGESTION  ?= the top placement is not yet free of global route overflow
 TOP_ROUTE_TIME_LIMIT  ?= 3600
-TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT)
+TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_REPAIR_SETUP=1
 
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
 	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
-	  "$(TOP_ROUTE_CONGESTION)" "$(TOP_ROUTE_TIME_LIMIT)"
+	  "$(TOP_ROUTE)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))
 
@@ -295,6 +295,50 @@ $(TOP_OUT)/final_gds.sum: $(TOP_OUT)/final.odb $(BANK_OUT)/final.gds FORCE
 $(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
 	$(TOP_GDS_MERGE) --def $(TOP_OUT)/final.def --out $@ \
 	  > $(TOP_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_OUT)/logs/merge_gds.log; exit 1; }
+
+# ===============================================================
+# Top: repair on the routed layout
+# ===============================================================
+
+# The routed top is extracted by the sign-off command alone, the ECO stage
+# repairs setup and hold on those parasitics and routes again what it
+# changed, and the final stage writes the repaired views to
+# $(TOP_ECO_OUT), which sign-off reads (LAYOUT in signoff/l2c.toml).
+.PHONY: eco-top
+
+TOP_ECO_OUT     ?= $(TOP_OUT)/eco
+TOP_ECO_EXTRACT ?= $(TOP_OUT)/eco_extraction
+TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) RESULTS=$(TOP_ECO_OUT)
+
+eco-top: $(TOP_ECO_OUT)/final.gds
+
+$(TOP_ECO_EXTRACT).sum: $(TOP_OUT)/final.gds FORCE
+	@$(STAMP) $@ $(TOP_OUT)/final.def $(TOP_OUT)/final.gds signoff/l2c.toml -- "$(SIGNOFF_VERSION)"
+$(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
+	signoff run -j $(TOP_THREADS) signoff/l2c.toml -D LAYOUT=$(TOP_OUT) --only parasitics --out $(TOP_ECO_EXTRACT) \
+	  > $(TOP_OUT)/logs/eco_extraction.log 2>&1 || { tail -n 20 $(TOP_OUT)/logs/eco_extraction.log; exit 1; }
+	test -s $@
+
+$(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
+	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
+$(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
+	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \
+	  ECO_SPEF=$(TOP_ECO_EXTRACT)/parasitics/SS.spef)
+
+$(TOP_ECO_OUT)/8_final.sum: $(TOP_ECO_OUT)/7_eco.odb FORCE
+	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
+$(TOP_ECO_OUT)/final.odb: $(TOP_ECO_OUT)/8_final.sum
+	$(call pnr_stage,flow/final.tcl,$(TOP_ECO_ENV) FINAL_INPUT=$(TOP_ECO_OUT)/7_eco.odb)
+$(TOP_ECO_OUT)/final.def $(TOP_ECO_OUT)/final.v $(TOP_ECO_OUT)/final.spef: $(TOP_ECO_OUT)/final.odb ;
+
+$(TOP_ECO_OUT)/final_gds.sum: $(TOP_ECO_OUT)/final.odb $(BANK_OUT)/final.gds FORCE
+	@$(STAMP) $@ scripts/merge_gds.py $(TOP_ECO_OUT)/final.def $(BANK_OUT)/final.gds \
+	  $(ABSTRACT_OUT)/l2c_bank.lef -- "$(TOP_GDS_MERGE)"
+$(TOP_ECO_OUT)/final.gds: $(TOP_ECO_OUT)/final_gds.sum
+	$(TOP_GDS_MERGE) --def $(TOP_ECO_OUT)/final.def --out $@ \
+	  > $(TOP_ECO_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_ECO_OUT)/logs/merge_gds.log; exit 1; }
 
 # ===============================================================
 # Floorplan and scan checks
@@ -433,10 +477,10 @@ $(BANK_PICTURE): $(BANK_OUT)/final.def scripts/picture.py
 	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BANK_OUT)/final.def PIN_LAYERS=M5 \
 	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(BANK_OUT)/logs/picture.log 2>&1
 
-$(TOP_PICTURE): $(TOP_OUT)/final.def scripts/picture.py
-	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_OUT)/final.def PIN_LAYERS="M5 M6" \
+$(TOP_PICTURE): $(TOP_ECO_OUT)/final.def scripts/picture.py
+	env PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(TOP_ECO_OUT)/final.def PIN_LAYERS="M3 M5 M6" \
 	  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef \
-	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(TOP_OUT)/logs/picture.log 2>&1
+	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(TOP_ECO_OUT)/logs/picture.log 2>&1
 
 .PHONY: FORCE
 FORCE:

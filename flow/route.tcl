@@ -157,9 +157,18 @@ global_route {*}$congestion_options -verbose \
 # inputs, port registers) too fast, and extraction then took up to 15 ps
 # of hold from them at FF. Slew and hold are repaired again with the
 # routes' own wires, and the routes of the changed nets are updated.
+#
+# The top's tree stage repairs setup on placement estimates, and its
+# routed layout then read 180 ps worse at sign-off (-374.6 against
+# -196.8 ps in run route-top-4), while the estimate from the global routes
+# came within 35 ps of sign-off's extraction (-339.7 ps). A level that sets
+# ROUTE_REPAIR_SETUP repairs setup on the global routes before hold.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""} {
+  repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental

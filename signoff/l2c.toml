@@ -5,10 +5,21 @@
 include = "signoff/l2c.limits.toml"
 design  = "designs/l2c.json"
 
+# The constraint audit of the top had not ended after the default hour
+# (run route-top-4), since clk and pclk have no common period that the
+# timer can expand; every time-out is tripled.
+patience = 3
+
+# The layout signed off is the one repaired on the routed layout
+# (build/l2c/eco). The ECO stage reads the extraction of the routed layout
+# before repair, from a run with LAYOUT = "build/l2c".
+[vars]
+LAYOUT = "build/l2c/eco"
+
 [files]
 synth = "build/l2c/synth.v"
-def   = "build/l2c/final.def"
-gds   = "build/l2c/final.gds"
+def   = "$LAYOUT/final.def"
+gds   = "$LAYOUT/final.gds"
 
 # ----- modes ---------------------------------------------------
 
@@ -189,6 +200,44 @@ reason = "the clk side holds the response while acknowledge is high, and the pcl
 module = "l2c_bank_tracker"
 text   = ["end else if (written_notify == NOTE_FINAL) begin"]
 reason = "a write notice is raised only for an operation with a victim or final notice, so its path for neither is never taken"
+
+# ----- allowed structures --------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between clock groups of the scan chains, transparent while the clock is low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+          "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
+reason = "every burst carries one 64-byte line, so the six low address bits are zero (interface, section 2.4)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["axi_arlen", "axi_arsize", "axi_arburst", "axi_awlen", "axi_awsize", "axi_awburst", "axi_wstrb"]
+reason = "every burst is INCR of four 16-byte beats with all write strobes set (interface, section 2.4)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable"]
+reason = "the bridge starts on psel and answers only after crossing to clk and back, at least two pclk cycles later, so pready falls in the access phase without reading penable"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bid[4]", "axi_bid[5]"]
+reason = "a write response is matched to its writeback-buffer line by the ID's four low bits, which number the 16 lines"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_bresp", "axi_rlast"]
+reason = "write responses are not checked for errors, and the bank counts the four beats of a fill itself; the ignored write error is listed as open in the README"
 
 # ----- frozen outline ------------------------------------------
 
