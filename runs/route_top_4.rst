@@ -63,9 +63,31 @@ The incremental route of the 12,094 touched nets ended with 59 markers,
 and the flow's extraction refused the repaired layout. The stage now keeps
 no hold margin.
 
-5. Not checked
+5. Sign-off run
+===============
+
+The whole sign-off run of this layout (``make signoff-top`` on 12 cores)
+was killed by the machine when memory ran out, after 120 minutes, with 584
+of 620 design-rule windows checked and the routing, levels and goals checks
+not reported. Up to then lock, size, design, bench, placement, grid,
+coverage, gate simulation, macros, electrical, parasitics, corners,
+mutants, power, crossings and LVS passed (the last six with stale pending
+rows, now removed). The structure check failed on the lockup latches, the
+line-aligned AXI constants and eight unread inputs, which the configuration
+now lists with their reasons. Setup missed by 374.6 ps at SS (730 of 20,485
+endpoints), hold by 26.3 ps at FF. The constraint audit, which the sdc,
+exceptions, constrained and clocks checks share, had not ended after its
+hour; its log repeats that clk and pclk have no common period.
+
+Static drop read 4.07% on VDD (28.5 mV, in bank 2) and 10.47% on VSS
+(73.3 mV, at the writeback buffer's register file), against 2%. Binned by
+100 um of x, the VSS drop is 43 to 73 mV across the whole die where VDD's
+is 5 to 29 mV, so some layer of the VSS stack is joined more weakly than
+VDD's; which one was not found.
+
+6. Not checked
 ==============
 
 The flow's own extraction finds no rules file for the kit and reads the
-worst setup slack 50 ps better than sign-off's. The sign-off run of this
-layout is recorded in ``runs/signoff.csv`` and ``signoff/pending``.
+worst setup slack 50 ps better than sign-off's. The killed run wrote no
+figures to ``runs/signoff.csv``; its misses stand in ``signoff/pending``.

@@ -70,4 +70,4 @@ pnr-top-6e,d38e24a (scripts uncommitted),l2c,repair,-0.1976,-9.719,,103042,,1710
 route-top-3,568d06a,l2c,route,-0.3973,-113.028,0.0051,1186,13228,,pnr-top-6b floorplan through the tree and detailed route on eight threads; tree stage read -0.1720 and hold +0.0074; figures of the global-route estimate; 9900 markers at the partitions' edges
 route-top-4,2d2e60e,l2c,final,-0.3746,-50.41,-0.0263,506,12,172112,pnr-top-6b floorplan with the clipped partition abstract; sign-off extraction at SS and FF (flow extraction -0.3246 and hold -0.0076); 730 setup endpoints miss
 flat-2,2d2e60e,l2c and l2c_bank,flat timing,-0.3744,-47.765,-0.0476,,,,func and shift at SS and FF; parasitics of route-top-4 and route-bank-2 as sign-off wrote them
-route-top-5,this commit,l2c,eco,-0.0442,,0.0055,,45,173449,route-top-4 flow with setup repair on the global routes (sign-off extraction -0.1286 and hold -0.0009 before the ECO); ECO figures on that extraction; 45 markers after its route
+route-top-5,21ffbd0,l2c,eco,-0.0442,,0.0055,,45,173449,route-top-4 flow with setup repair on the global routes (sign-off extraction -0.1286 and hold -0.0009 before the ECO); ECO figures on that extraction; 45 markers after its route
