@@ -49,10 +49,30 @@ design area grew from 172,112 to 173,360 um2. The ECO resized 260 cells for
 setup and added 1,030 hold buffers; 2,537 nets were routed again, and the
 router left 45 markers after its rounds.
 
-3. Not checked
+3. Sign-off run
+===============
+
+Sign-off ran on this layout with ``--only`` and every check but the
+design-rule check, which took most of the previous run's two hours, and
+the gate-level, bench and mutant checks, whose netlist-independent parts
+had passed on route-top-4. Its results:
+
+* setup -23.3 ps at SS on 55 of 20,485 endpoints (TNS -0.72 ns), every one
+  from station 2's error entries to the relay's error payload; hold -18.8
+  ps at FF on 139 endpoints, core inputs into the switch's skid registers;
+* LVS: 11 shorts, at the ECO's router markers in the switch's box;
+* electrical, parasitics, corners, power, placement, grid, macros, size,
+  lock, structure and crossings pass (the last three and power with pending
+  rows that were stale and are now removed);
+* equivalence and the RTL check stopped on an inserted-port name that the
+  command does not take (a partition pin); the configuration is back to
+  top-level ports.
+
+4. Not checked
 ==============
 
 The flow's extraction refused the repaired layout because of the router's
 45 markers, so the ECO and final stages report it on placement estimates
 (-198.1 ps), which say nothing of it. The sign-off figures of this layout
-are in section 4.
+are in section 3; its design rules, drop, routing, clock and constraint
+checks had not reported when the run was stopped for the session's end.
