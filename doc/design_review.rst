@@ -13,8 +13,8 @@ The plan was reviewed by reading, against the requirements, for three kinds
 of failure: ordinary operation; limits, errors and mode changes; budgets.
 Every finding below has a concrete failing case. The two Murphi models added
 rows of their own (section 3). Each row names the testbench run or the flow
-run that covers it. Rows R14 to R19 come from a second reading of the plan, and row R20 from
-reading the RTL of their fixes.
+run that covers it. Rows R14 to R19 come from a second reading of the plan, row R20 from
+reading the RTL of their fixes, and row R21 from the top's unread inputs at sign-off.
 Bench runs are named by their ``+test=`` argument and print ``COVER`` lines
 with the row's name.
 
@@ -98,6 +98,11 @@ R20   A double-bit error hits the tag entry of   moderate  Open. The way must be
       the entry retires, so the way is never a
       victim again and the walker can wait on
       it.
+R21   Memory answers a writeback or a            moderate  Open. The interface specification is   none yet
+      non-allocating write with SLVERR or                  silent on write responses; an error
+      DECERR. ``axi_bresp`` is not read, so the            response should be logged as a data
+      line's loss is neither logged nor raised             error, as one on a read is.
+      on ``err_irq``.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models

@@ -2,9 +2,9 @@
 .. pnr_top_6.rst  Top placement judged at the router's capacity
 .. ---------------------------------------------------------------
 
-===================================================
+=======================================================
 Run pnr-top-6: top placement at the router's capacity
-===================================================
+=======================================================
 
 1. Changes since pnr-top-5
 ==========================

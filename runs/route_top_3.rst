@@ -21,14 +21,14 @@ obstructions, pins or supply wires and would not move.
 The following table gives the figures at SS (setup) and FF (hold), on
 placement estimates up to the tree and on the global routes after it.
 
-==================== ============ ============ ========== =================
-Stage                WNS          TNS          Hold (FF)  Overflow, markers
-==================== ============ ============ ========== =================
-repair (global route) -117.0 ps   -2.5 ns      --         8,344 tracks
-clock tree           -172.0 ps    -5.7 ns      +7.4 ps    --
-route, global         -397.3 ps   -113.0 ns    +5.1 ps    1,186 tracks
-route, detailed      --           --           --         13,228 markers
-==================== ============ ============ ========== =================
+===================== ============ ============ ========== =================
+Stage                 WNS          TNS          Hold (FF)  Overflow, markers
+===================== ============ ============ ========== =================
+repair (global route) -117.0 ps    -2.5 ns      --         8,344 tracks
+clock tree            -172.0 ps    -5.7 ns      +7.4 ps    --
+route, global         -397.3 ps    -113.0 ns    +5.1 ps    1,186 tracks
+route, detailed       --           --           --         13,228 markers
+===================== ============ ============ ========== =================
 
 The tree gives the partitions' pins 714 to 746 ps and the partitions add
 217 to 261 ps, so their registers stand 28 ps before the mean of the top's
