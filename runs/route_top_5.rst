@@ -61,6 +61,7 @@ had passed on route-top-4. Its results:
   from station 2's error entries to the relay's error payload; hold -18.8
   ps at FF on 139 endpoints, core inputs into the switch's skid registers;
 * LVS: 11 shorts, at the ECO's router markers in the switch's box;
+* static drop: VDD 4.07% and VSS 10.47%, as on route-top-4;
 * electrical, parasitics, corners, power, placement, grid, macros, size,
   lock, structure and crossings pass (the last three and power with pending
   rows that were stale and are now removed);
@@ -74,5 +75,8 @@ had passed on route-top-4. Its results:
 The flow's extraction refused the repaired layout because of the router's
 45 markers, so the ECO and final stages report it on placement estimates
 (-198.1 ps), which say nothing of it. The sign-off figures of this layout
-are in section 3; its design rules, drop, routing, clock and constraint
-checks had not reported when the run was stopped for the session's end.
+are in section 3. The run was stopped after 70 minutes for the session's
+end: its routing check had not reported by then (nor had route-top-4's in
+120 minutes), its clock and constraint checks wait on the constraint audit,
+which did not end within an hour on route-top-4, and its design rules were
+not checked.
