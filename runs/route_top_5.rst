@@ -75,8 +75,8 @@ had passed on route-top-4. Its results:
 The flow's extraction refused the repaired layout because of the router's
 45 markers, so the ECO and final stages report it on placement estimates
 (-198.1 ps), which say nothing of it. The sign-off figures of this layout
-are in section 3. The run was stopped after 70 minutes for the session's
-end: its routing check had not reported by then (nor had route-top-4's in
+are in section 3. The run was stopped after 70 minutes, for lack of
+time: its routing check had not reported by then (nor had route-top-4's in
 120 minutes), its clock and constraint checks wait on the constraint audit,
 which did not end within an hour on route-top-4, and its design rules were
 not checked.
