@@ -30,6 +30,9 @@ PNR            = laypnr
 PNR_RUN        = $(PNR) -no_init -exit
 PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
 
+# settings of the layout tool's own for the ECO stage on a routed layout
+PNR_ECO_SETTINGS = tools/eco_settings.tcl
+
 # ----- simulation ----------------------------------------------
 
 # $(SIM) -f FILES.f --top BENCH --seed N [+plusargs], four states
