@@ -36,64 +36,67 @@ sdc  = ["constraints/l2c_shift.sdc"]
 
 # The M9 straps stand for the bump array above the block, one bump of
 # each rail every 50 um in both directions, so each rail is fed at those
-# points of its straps alone. VSS straps lie at x = 10 + 50k um and VDD
-# straps 3.2 um east of them.
+# points of its straps alone. Each bump stands where an M9 strap of its
+# rail crosses an M8 strap of it: VSS at (10 + 50i, 30 + 50j) um and VDD
+# 3.2 um east and north of it. In run route-top-5 the VSS points stood
+# 3 um off their M8 straps, and every VSS node read at least 18 mV of
+# drop, against 0.8 mV on VDD.
 [power]
 sources.VDD = [
-  ["M9",    13.2,  33.0], ["M9",    13.2,  83.0], ["M9",    13.2, 133.0], ["M9",    13.2, 183.0],
-  ["M9",    63.2,  33.0], ["M9",    63.2,  83.0], ["M9",    63.2, 133.0], ["M9",    63.2, 183.0],
-  ["M9",   113.2,  33.0], ["M9",   113.2,  83.0], ["M9",   113.2, 133.0], ["M9",   113.2, 183.0],
-  ["M9",   163.2,  33.0], ["M9",   163.2,  83.0], ["M9",   163.2, 133.0], ["M9",   163.2, 183.0],
-  ["M9",   213.2,  33.0], ["M9",   213.2,  83.0], ["M9",   213.2, 133.0], ["M9",   213.2, 183.0],
-  ["M9",   263.2,  33.0], ["M9",   263.2,  83.0], ["M9",   263.2, 133.0], ["M9",   263.2, 183.0],
-  ["M9",   313.2,  33.0], ["M9",   313.2,  83.0], ["M9",   313.2, 133.0], ["M9",   313.2, 183.0],
-  ["M9",   363.2,  33.0], ["M9",   363.2,  83.0], ["M9",   363.2, 133.0], ["M9",   363.2, 183.0],
-  ["M9",   413.2,  33.0], ["M9",   413.2,  83.0], ["M9",   413.2, 133.0], ["M9",   413.2, 183.0],
-  ["M9",   463.2,  33.0], ["M9",   463.2,  83.0], ["M9",   463.2, 133.0], ["M9",   463.2, 183.0],
-  ["M9",   513.2,  33.0], ["M9",   513.2,  83.0], ["M9",   513.2, 133.0], ["M9",   513.2, 183.0],
-  ["M9",   563.2,  33.0], ["M9",   563.2,  83.0], ["M9",   563.2, 133.0], ["M9",   563.2, 183.0],
-  ["M9",   613.2,  33.0], ["M9",   613.2,  83.0], ["M9",   613.2, 133.0], ["M9",   613.2, 183.0],
-  ["M9",   663.2,  33.0], ["M9",   663.2,  83.0], ["M9",   663.2, 133.0], ["M9",   663.2, 183.0],
-  ["M9",   713.2,  33.0], ["M9",   713.2,  83.0], ["M9",   713.2, 133.0], ["M9",   713.2, 183.0],
-  ["M9",   763.2,  33.0], ["M9",   763.2,  83.0], ["M9",   763.2, 133.0], ["M9",   763.2, 183.0],
-  ["M9",   813.2,  33.0], ["M9",   813.2,  83.0], ["M9",   813.2, 133.0], ["M9",   813.2, 183.0],
-  ["M9",   863.2,  33.0], ["M9",   863.2,  83.0], ["M9",   863.2, 133.0], ["M9",   863.2, 183.0],
-  ["M9",   913.2,  33.0], ["M9",   913.2,  83.0], ["M9",   913.2, 133.0], ["M9",   913.2, 183.0],
-  ["M9",   963.2,  33.0], ["M9",   963.2,  83.0], ["M9",   963.2, 133.0], ["M9",   963.2, 183.0],
-  ["M9",  1013.2,  33.0], ["M9",  1013.2,  83.0], ["M9",  1013.2, 133.0], ["M9",  1013.2, 183.0],
-  ["M9",  1063.2,  33.0], ["M9",  1063.2,  83.0], ["M9",  1063.2, 133.0], ["M9",  1063.2, 183.0],
-  ["M9",  1113.2,  33.0], ["M9",  1113.2,  83.0], ["M9",  1113.2, 133.0], ["M9",  1113.2, 183.0],
-  ["M9",  1163.2,  33.0], ["M9",  1163.2,  83.0], ["M9",  1163.2, 133.0], ["M9",  1163.2, 183.0],
-  ["M9",  1213.2,  33.0], ["M9",  1213.2,  83.0], ["M9",  1213.2, 133.0], ["M9",  1213.2, 183.0],
-  ["M9",  1263.2,  33.0], ["M9",  1263.2,  83.0], ["M9",  1263.2, 133.0], ["M9",  1263.2, 183.0],
+  ["M9",    13.2,  33.2], ["M9",    13.2,  83.2], ["M9",    13.2, 133.2], ["M9",    13.2, 183.2],
+  ["M9",    63.2,  33.2], ["M9",    63.2,  83.2], ["M9",    63.2, 133.2], ["M9",    63.2, 183.2],
+  ["M9",   113.2,  33.2], ["M9",   113.2,  83.2], ["M9",   113.2, 133.2], ["M9",   113.2, 183.2],
+  ["M9",   163.2,  33.2], ["M9",   163.2,  83.2], ["M9",   163.2, 133.2], ["M9",   163.2, 183.2],
+  ["M9",   213.2,  33.2], ["M9",   213.2,  83.2], ["M9",   213.2, 133.2], ["M9",   213.2, 183.2],
+  ["M9",   263.2,  33.2], ["M9",   263.2,  83.2], ["M9",   263.2, 133.2], ["M9",   263.2, 183.2],
+  ["M9",   313.2,  33.2], ["M9",   313.2,  83.2], ["M9",   313.2, 133.2], ["M9",   313.2, 183.2],
+  ["M9",   363.2,  33.2], ["M9",   363.2,  83.2], ["M9",   363.2, 133.2], ["M9",   363.2, 183.2],
+  ["M9",   413.2,  33.2], ["M9",   413.2,  83.2], ["M9",   413.2, 133.2], ["M9",   413.2, 183.2],
+  ["M9",   463.2,  33.2], ["M9",   463.2,  83.2], ["M9",   463.2, 133.2], ["M9",   463.2, 183.2],
+  ["M9",   513.2,  33.2], ["M9",   513.2,  83.2], ["M9",   513.2, 133.2], ["M9",   513.2, 183.2],
+  ["M9",   563.2,  33.2], ["M9",   563.2,  83.2], ["M9",   563.2, 133.2], ["M9",   563.2, 183.2],
+  ["M9",   613.2,  33.2], ["M9",   613.2,  83.2], ["M9",   613.2, 133.2], ["M9",   613.2, 183.2],
+  ["M9",   663.2,  33.2], ["M9",   663.2,  83.2], ["M9",   663.2, 133.2], ["M9",   663.2, 183.2],
+  ["M9",   713.2,  33.2], ["M9",   713.2,  83.2], ["M9",   713.2, 133.2], ["M9",   713.2, 183.2],
+  ["M9",   763.2,  33.2], ["M9",   763.2,  83.2], ["M9",   763.2, 133.2], ["M9",   763.2, 183.2],
+  ["M9",   813.2,  33.2], ["M9",   813.2,  83.2], ["M9",   813.2, 133.2], ["M9",   813.2, 183.2],
+  ["M9",   863.2,  33.2], ["M9",   863.2,  83.2], ["M9",   863.2, 133.2], ["M9",   863.2, 183.2],
+  ["M9",   913.2,  33.2], ["M9",   913.2,  83.2], ["M9",   913.2, 133.2], ["M9",   913.2, 183.2],
+  ["M9",   963.2,  33.2], ["M9",   963.2,  83.2], ["M9",   963.2, 133.2], ["M9",   963.2, 183.2],
+  ["M9",  1013.2,  33.2], ["M9",  1013.2,  83.2], ["M9",  1013.2, 133.2], ["M9",  1013.2, 183.2],
+  ["M9",  1063.2,  33.2], ["M9",  1063.2,  83.2], ["M9",  1063.2, 133.2], ["M9",  1063.2, 183.2],
+  ["M9",  1113.2,  33.2], ["M9",  1113.2,  83.2], ["M9",  1113.2, 133.2], ["M9",  1113.2, 183.2],
+  ["M9",  1163.2,  33.2], ["M9",  1163.2,  83.2], ["M9",  1163.2, 133.2], ["M9",  1163.2, 183.2],
+  ["M9",  1213.2,  33.2], ["M9",  1213.2,  83.2], ["M9",  1213.2, 133.2], ["M9",  1213.2, 183.2],
+  ["M9",  1263.2,  33.2], ["M9",  1263.2,  83.2], ["M9",  1263.2, 133.2], ["M9",  1263.2, 183.2],
 ]
 sources.VSS = [
-  ["M9",    10.0,  33.0], ["M9",    10.0,  83.0], ["M9",    10.0, 133.0], ["M9",    10.0, 183.0],
-  ["M9",    60.0,  33.0], ["M9",    60.0,  83.0], ["M9",    60.0, 133.0], ["M9",    60.0, 183.0],
-  ["M9",   110.0,  33.0], ["M9",   110.0,  83.0], ["M9",   110.0, 133.0], ["M9",   110.0, 183.0],
-  ["M9",   160.0,  33.0], ["M9",   160.0,  83.0], ["M9",   160.0, 133.0], ["M9",   160.0, 183.0],
-  ["M9",   210.0,  33.0], ["M9",   210.0,  83.0], ["M9",   210.0, 133.0], ["M9",   210.0, 183.0],
-  ["M9",   260.0,  33.0], ["M9",   260.0,  83.0], ["M9",   260.0, 133.0], ["M9",   260.0, 183.0],
-  ["M9",   310.0,  33.0], ["M9",   310.0,  83.0], ["M9",   310.0, 133.0], ["M9",   310.0, 183.0],
-  ["M9",   360.0,  33.0], ["M9",   360.0,  83.0], ["M9",   360.0, 133.0], ["M9",   360.0, 183.0],
-  ["M9",   410.0,  33.0], ["M9",   410.0,  83.0], ["M9",   410.0, 133.0], ["M9",   410.0, 183.0],
-  ["M9",   460.0,  33.0], ["M9",   460.0,  83.0], ["M9",   460.0, 133.0], ["M9",   460.0, 183.0],
-  ["M9",   510.0,  33.0], ["M9",   510.0,  83.0], ["M9",   510.0, 133.0], ["M9",   510.0, 183.0],
-  ["M9",   560.0,  33.0], ["M9",   560.0,  83.0], ["M9",   560.0, 133.0], ["M9",   560.0, 183.0],
-  ["M9",   610.0,  33.0], ["M9",   610.0,  83.0], ["M9",   610.0, 133.0], ["M9",   610.0, 183.0],
-  ["M9",   660.0,  33.0], ["M9",   660.0,  83.0], ["M9",   660.0, 133.0], ["M9",   660.0, 183.0],
-  ["M9",   710.0,  33.0], ["M9",   710.0,  83.0], ["M9",   710.0, 133.0], ["M9",   710.0, 183.0],
-  ["M9",   760.0,  33.0], ["M9",   760.0,  83.0], ["M9",   760.0, 133.0], ["M9",   760.0, 183.0],
-  ["M9",   810.0,  33.0], ["M9",   810.0,  83.0], ["M9",   810.0, 133.0], ["M9",   810.0, 183.0],
-  ["M9",   860.0,  33.0], ["M9",   860.0,  83.0], ["M9",   860.0, 133.0], ["M9",   860.0, 183.0],
-  ["M9",   910.0,  33.0], ["M9",   910.0,  83.0], ["M9",   910.0, 133.0], ["M9",   910.0, 183.0],
-  ["M9",   960.0,  33.0], ["M9",   960.0,  83.0], ["M9",   960.0, 133.0], ["M9",   960.0, 183.0],
-  ["M9",  1010.0,  33.0], ["M9",  1010.0,  83.0], ["M9",  1010.0, 133.0], ["M9",  1010.0, 183.0],
-  ["M9",  1060.0,  33.0], ["M9",  1060.0,  83.0], ["M9",  1060.0, 133.0], ["M9",  1060.0, 183.0],
-  ["M9",  1110.0,  33.0], ["M9",  1110.0,  83.0], ["M9",  1110.0, 133.0], ["M9",  1110.0, 183.0],
-  ["M9",  1160.0,  33.0], ["M9",  1160.0,  83.0], ["M9",  1160.0, 133.0], ["M9",  1160.0, 183.0],
-  ["M9",  1210.0,  33.0], ["M9",  1210.0,  83.0], ["M9",  1210.0, 133.0], ["M9",  1210.0, 183.0],
-  ["M9",  1260.0,  33.0], ["M9",  1260.0,  83.0], ["M9",  1260.0, 133.0], ["M9",  1260.0, 183.0],
+  ["M9",    10.0,  30.0], ["M9",    10.0,  80.0], ["M9",    10.0, 130.0], ["M9",    10.0, 180.0],
+  ["M9",    60.0,  30.0], ["M9",    60.0,  80.0], ["M9",    60.0, 130.0], ["M9",    60.0, 180.0],
+  ["M9",   110.0,  30.0], ["M9",   110.0,  80.0], ["M9",   110.0, 130.0], ["M9",   110.0, 180.0],
+  ["M9",   160.0,  30.0], ["M9",   160.0,  80.0], ["M9",   160.0, 130.0], ["M9",   160.0, 180.0],
+  ["M9",   210.0,  30.0], ["M9",   210.0,  80.0], ["M9",   210.0, 130.0], ["M9",   210.0, 180.0],
+  ["M9",   260.0,  30.0], ["M9",   260.0,  80.0], ["M9",   260.0, 130.0], ["M9",   260.0, 180.0],
+  ["M9",   310.0,  30.0], ["M9",   310.0,  80.0], ["M9",   310.0, 130.0], ["M9",   310.0, 180.0],
+  ["M9",   360.0,  30.0], ["M9",   360.0,  80.0], ["M9",   360.0, 130.0], ["M9",   360.0, 180.0],
+  ["M9",   410.0,  30.0], ["M9",   410.0,  80.0], ["M9",   410.0, 130.0], ["M9",   410.0, 180.0],
+  ["M9",   460.0,  30.0], ["M9",   460.0,  80.0], ["M9",   460.0, 130.0], ["M9",   460.0, 180.0],
+  ["M9",   510.0,  30.0], ["M9",   510.0,  80.0], ["M9",   510.0, 130.0], ["M9",   510.0, 180.0],
+  ["M9",   560.0,  30.0], ["M9",   560.0,  80.0], ["M9",   560.0, 130.0], ["M9",   560.0, 180.0],
+  ["M9",   610.0,  30.0], ["M9",   610.0,  80.0], ["M9",   610.0, 130.0], ["M9",   610.0, 180.0],
+  ["M9",   660.0,  30.0], ["M9",   660.0,  80.0], ["M9",   660.0, 130.0], ["M9",   660.0, 180.0],
+  ["M9",   710.0,  30.0], ["M9",   710.0,  80.0], ["M9",   710.0, 130.0], ["M9",   710.0, 180.0],
+  ["M9",   760.0,  30.0], ["M9",   760.0,  80.0], ["M9",   760.0, 130.0], ["M9",   760.0, 180.0],
+  ["M9",   810.0,  30.0], ["M9",   810.0,  80.0], ["M9",   810.0, 130.0], ["M9",   810.0, 180.0],
+  ["M9",   860.0,  30.0], ["M9",   860.0,  80.0], ["M9",   860.0, 130.0], ["M9",   860.0, 180.0],
+  ["M9",   910.0,  30.0], ["M9",   910.0,  80.0], ["M9",   910.0, 130.0], ["M9",   910.0, 180.0],
+  ["M9",   960.0,  30.0], ["M9",   960.0,  80.0], ["M9",   960.0, 130.0], ["M9",   960.0, 180.0],
+  ["M9",  1010.0,  30.0], ["M9",  1010.0,  80.0], ["M9",  1010.0, 130.0], ["M9",  1010.0, 180.0],
+  ["M9",  1060.0,  30.0], ["M9",  1060.0,  80.0], ["M9",  1060.0, 130.0], ["M9",  1060.0, 180.0],
+  ["M9",  1110.0,  30.0], ["M9",  1110.0,  80.0], ["M9",  1110.0, 130.0], ["M9",  1110.0, 180.0],
+  ["M9",  1160.0,  30.0], ["M9",  1160.0,  80.0], ["M9",  1160.0, 130.0], ["M9",  1160.0, 180.0],
+  ["M9",  1210.0,  30.0], ["M9",  1210.0,  80.0], ["M9",  1210.0, 130.0], ["M9",  1210.0, 180.0],
+  ["M9",  1260.0,  30.0], ["M9",  1260.0,  80.0], ["M9",  1260.0, 130.0], ["M9",  1260.0, 180.0],
 ]
 
 # ----- port budgets --------------------------------------------

@@ -40,6 +40,17 @@ proc layer_straps {block layer_name} {
   return $boxes
 }
 
+# A pin keeps one track from a strap of its layer, and two from an M5
+# strap: the 120 nm M5 straps end at the die's edge, and a pin one track
+# beside such an end broke the spacing of wide metal at 11 of the 12
+# router markers of run route-top-4.
+proc strap_clearance {layer} {
+  if {[$layer getName] eq "M5"} {
+    return [expr {2 * [$layer getPitch]}]
+  }
+  return [$layer getPitch]
+}
+
 proc near_strap {straps clearance x1 y1 x2 y2} {
   foreach strap $straps {
     lassign $strap sx1 sy1 sx2 sy2
@@ -123,7 +134,7 @@ proc pin_box {die edge position half length} {
   }
 }
 
-# Each pin within one track of a strap of its layer moves to the nearest
+# Each pin within its clearance of a strap of its layer moves to the nearest
 # place on the same edge, on a layer that the edge allows, that is clear
 # of the straps and two tracks from every other pin of that layer.
 # place_pin snaps a pin to the track and manufacturing grid that it finds,
@@ -141,7 +152,7 @@ foreach bterm [$block getBTerms] {
   set box [lindex [[lindex $bpins 0] getBoxes] 0]
   set layer_name [[$box getTechLayer] getName]
   if {![dict exists $straps_of $layer_name] ||
-      ![near_strap [dict get $straps_of $layer_name] [[$box getTechLayer] getPitch] \
+      ![near_strap [dict get $straps_of $layer_name] [strap_clearance [$box getTechLayer]] \
           [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
     continue
   }
@@ -174,7 +185,7 @@ foreach bterm [$block getBTerms] {
       continue
     }
     if {[dict exists $straps_of $name] &&
-        [near_strap [dict get $straps_of $name] $pitch {*}[pin_box $die $edge $target $half $length]]} {
+        [near_strap [dict get $straps_of $name] [strap_clearance $layer] {*}[pin_box $die $edge $target $half $length]]} {
       continue
     }
     if {$edge eq "west"} {
@@ -187,7 +198,7 @@ foreach bterm [$block getBTerms] {
     set actual  [along $edge $new_box]
     if {![clear_of_taken $taken_here $pitch $actual] ||
         ([dict exists $straps_of $name] &&
-         [near_strap [dict get $straps_of $name] $pitch \
+         [near_strap [dict get $straps_of $name] [strap_clearance $layer] \
             [$new_box xMin] [$new_box yMin] [$new_box xMax] [$new_box yMax]])} {
       continue
     }
@@ -213,9 +224,9 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] {
       set layer_name [[$box getTechLayer] getName]
       if {[dict exists $straps_of $layer_name] &&
-          [near_strap [dict get $straps_of $layer_name] [[$box getTechLayer] getPitch] \
+          [near_strap [dict get $straps_of $layer_name] [strap_clearance [$box getTechLayer]] \
              [$box xMin] [$box yMin] [$box xMax] [$box yMax]]} {
-        error "pins: pin [$bterm getName] stays within one track of an $layer_name strap"
+        error "pins: pin [$bterm getName] stays within its clearance of an $layer_name strap"
       }
     }
   }

@@ -21,6 +21,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # M5 and M6 straps serve the strips and the hub and stop at the
 # partitions, whose abstracts close M1 to M6. M7 runs over the whole die,
 # and M8 and M9 stand for the bump array above the block.
+# M8 and M9 carry no signal, and each rail has a strap on them every
+# 12.5 um: with one every 25 um on M8 and every 50 um on M9, the
+# partitions' supply pins read 28.5 mV of static drop where the strip's
+# cells beside them read 3 to 5 mV (run route-top-5), most of it along
+# those two layers (0.4 ohm a square, 2 um at most wide). pdngen takes no
+# pitch under 6.4 um for this pair of straps, and 12.5 um is the least
+# above it that divides the bumps' 50 um, so every bump still lands on
+# its straps.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -28,8 +36,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.30
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.256 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 12.5 -offset 10.0
 
 # pdngen's default V6 and V8 arrays break the kit's cut spacing, so their
 # cut pitch is set by hand.
