@@ -67,7 +67,38 @@ foreach inst [$block getInsts] {
 # margin of 2 ps the hold repair added 7,682 buffers for 495 endpoints, so
 # it keeps none beyond the constraints' uncertainty.
 global_route -start_incremental
+if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
+  source $::env(ECO_TOOL_SETTINGS)
+}
 repair_timing -setup -setup_margin 0
+
+# Sign-off times each corner in a session of its own, so that its port
+# budgets at FF count from the register nearest the FF mean arrival. This
+# session read the constraints with another reference register, which
+# the FF clock reaches 41 ps later than sign-off's (569 against 528 ps
+# here; 532 ps at sign-off, run route-top-5): the core input paths into
+# the switch's skid registers met hold here (worst +4.9 ps after the
+# repair) and missed it by 18.8 ps at sign-off's FF corner (139
+# endpoints). A second minimum delay on the core and AXI inputs, 5 ps
+# before the register nearest the FF mean arrival, times them as sign-off
+# does with 5 ps to spare, in this session alone; it adds to the
+# constraints' own. On route-top-5's routed layout it found 337 endpoints
+# (worst -24.2 ps) and took 2,119 buffers.
+set_mode func
+set fast_latency [dict get [::clock_arrival::sinks clk] func_fast]
+set fast_mean    [::clock_arrival::mean $fast_latency]
+set reference    {}
+set nearest      {}
+dict for {pin latency} $fast_latency {
+  set gap [expr {abs($latency - $fast_mean)}]
+  if {$nearest eq {} || $gap < $nearest} {
+    set nearest   $gap
+    set reference $pin
+  }
+}
+puts "eco: port inputs held 5 ps early for hold, against [get_full_name $reference]"
+set_input_delay -clock clk -reference_pin $reference -min -5 -add_delay \
+  [get_ports -filter "direction == input" {core* axi_*}]
 repair_timing -hold -hold_margin 0
 
 foreach inst [$block getInsts] {
@@ -116,19 +147,61 @@ puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to 
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $reports/eco_drc.rpt \
-  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
-  -droute_time_limit 3600 -verbose 1
-
-set violations 0
-if {[file exists $reports/eco_drc.rpt]} {
-  set drc_file [open $reports/eco_drc.rpt]
+# The markers of the router's report, and the signal nets at each
+proc router_markers {report} {
+  set violations 0
+  set nets [dict create]
+  if {![file exists $report]} {
+    return [list 0 {}]
+  }
+  set drc_file [open $report]
   foreach line [split [read $drc_file] \n] {
-    if {[string match {violation type:*} [string trim $line]]} {
+    set line [string trim $line]
+    if {[string match {violation type:*} $line]} {
       incr violations
+    } elseif {[string match {srcs:*} $line]} {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
     }
   }
   close $drc_file
+  return [list $violations [dict keys $nets]]
+}
+
+detailed_route -output_drc $reports/eco_drc.rpt \
+  -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+  -droute_time_limit 3600 -verbose 1
+lassign [router_markers $reports/eco_drc.rpt] violations marker_nets
+
+# The incremental route of run route-top-5 left 45 markers, where the
+# router itself says that a further call goes on from its wires. Each
+# further round takes out the wires of the signal nets at the markers and
+# routes them again along their guides, up to three rounds.
+for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+  set ripped 0
+  foreach name $marker_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco: no net $name of the router's markers"
+    }
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr ripped
+    }
+  }
+  puts "eco: round $round, $violations markers, wires of $ripped nets taken out"
+  detailed_route -output_drc $reports/eco_drc.rpt \
+    -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+    -droute_time_limit 3600 -verbose 1
+  lassign [router_markers $reports/eco_drc.rpt] violations marker_nets
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"

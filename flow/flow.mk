@@ -308,7 +308,7 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
 
 TOP_ECO_OUT     ?= $(TOP_OUT)/eco
 TOP_ECO_EXTRACT ?= $(TOP_OUT)/eco_extraction
-TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) RESULTS=$(TOP_ECO_OUT)
+TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) RESULTS=$(TOP_ECO_OUT) ECO_TOOL_SETTINGS=$(PNR_ECO_SETTINGS)
 
 eco-top: $(TOP_ECO_OUT)/final.gds
 
@@ -321,7 +321,7 @@ $(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
 
 $(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
 $(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
 	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \
