@@ -487,9 +487,13 @@ pnr-top-5).
 
 Both levels have M1 and M2 rails and M5 and M6 straps, with M5 straps over
 the macros' M4 supply pins. The partition's M6 straps are its supply pins.
-The top adds M7 straps over the whole die and an M8 and M9 mesh, fed at
-points on M9 every 50 um for each rail, which stand for the bump array above
-the block. The specification's 3% static drop is shared as 1.0% for the
+The top adds M7 straps over the whole die (0.544 um every 10.8 um for each
+rail) and an M8 and M9 mesh (1.6 um straps every 12.5 um for each rail on
+both layers), fed at points on M9 every 50 um for each rail, which stand for
+the bump array above the block. Each rail's point lies where its own M8 and
+M9 straps cross. M8 and M9 carry no signal; their straps are two and four
+times as dense as in run route-top-5, where the partitions' supply pins read
+28.5 mV of static drop and the cells beside them 3 to 5 mV. The specification's 3% static drop is shared as 1.0% for the
 partition and 2.0% for the top, because the two levels' drops add. Macros
 count 5 mW for each 256x128 and 64x256 and 3 mW for each 256x64 and 64x64,
 which is 51 mW a bank and 16 mW in the hub.

@@ -72,33 +72,9 @@ if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
 }
 repair_timing -setup -setup_margin 0
 
-# Sign-off times each corner in a session of its own, so that its port
-# budgets at FF count from the register nearest the FF mean arrival. This
-# session read the constraints with another reference register, which
-# the FF clock reaches 41 ps later than sign-off's (569 against 528 ps
-# here; 532 ps at sign-off, run route-top-5): the core input paths into
-# the switch's skid registers met hold here (worst +4.9 ps after the
-# repair) and missed it by 18.8 ps at sign-off's FF corner (139
-# endpoints). A second minimum delay on the core and AXI inputs, 5 ps
-# before the register nearest the FF mean arrival, times them as sign-off
-# does with 5 ps to spare, in this session alone; it adds to the
-# constraints' own. On route-top-5's routed layout it found 337 endpoints
-# (worst -24.2 ps) and took 2,119 buffers.
-set_mode func
-set fast_latency [dict get [::clock_arrival::sinks clk] func_fast]
-set fast_mean    [::clock_arrival::mean $fast_latency]
-set reference    {}
-set nearest      {}
-dict for {pin latency} $fast_latency {
-  set gap [expr {abs($latency - $fast_mean)}]
-  if {$nearest eq {} || $gap < $nearest} {
-    set nearest   $gap
-    set reference $pin
-  }
-}
-puts "eco: port inputs held 5 ps early for hold, against [get_full_name $reference]"
-set_input_delay -clock clk -reference_pin $reference -min -5 -add_delay \
-  [get_ports -filter "direction == input" {core* axi_*}]
+# The port inputs' hold is timed against sign-off's FF reference register
+# (flow/top/port_hold.tcl).
+source $::env(FLOW_DIR)/top/port_hold.tcl
 repair_timing -hold -hold_margin 0
 
 foreach inst [$block getInsts] {

@@ -273,7 +273,7 @@ TOP_ROUTE_TIME_LIMIT  ?= 3600
 TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_REPAIR_SETUP=1
 
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
+	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
 	  "$(TOP_ROUTE)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))
@@ -321,7 +321,7 @@ $(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
 
 $(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
 $(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
 	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \

@@ -169,6 +169,9 @@ repair_design -slew_margin 10 -cap_margin 10
 if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""} {
   repair_timing -setup -setup_margin 0
 }
+if {$::env(LEVEL) eq "l2c"} {
+  source $::env(FLOW_DIR)/top/port_hold.tcl
+}
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental

@@ -867,7 +867,7 @@ puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters remove
 # ===============================================================
 
 # Core ports stand above the core-side switch, each core's in its own
-# quarter of the switch's width, on M3 and M5, and AXI below the hub, so that every port
+# quarter of a span centred on it, on M3 and M5, and AXI below the hub, so that every port
 # register is near its pin and no AXI wire enters the south strip. APB, clocks, resets, scan and the interrupt are on the west
 # edge, on M6 above the filter macros' M4.
 set axi_reach  [expr {$hub_width - $halo_x}]
@@ -891,10 +891,18 @@ place_pin -pin_name clk -layer M6 -force_to_die_boundary \
 place_pin -pin_name rst_n -layer M6 -force_to_die_boundary \
   -location [list 0 [expr {($reset_y + $height) / 2.0}]]
 
+# Each core's pins take a quarter of a span one and a half times the
+# switch's width, centred on the switch. Over the switch's width alone
+# the 2,000 core pins stood in 200 um, each 20 um of the north strip's top
+# 12.6 um held 1,500 to 1,800 cells, and the ECO's route left its last 46
+# markers there, with more nets than tracks (run route-top-6).
+set pin_span   [expr {1.5 * $switch_width}]
+set pin_x1     [expr {max($hub_width, $switch_x - $pin_span / 2.0)}]
+set pin_column [expr {$pin_span / 4.0}]
 for {set index 0} {$index < 4} {incr index} {
-  set column_x1 [expr {$switch_x1 + $index * $column_width}]
+  set column_x1 [expr {$pin_x1 + $index * $pin_column}]
   set_io_pin_constraint -pin_names [lsearch -all -inline $core_ports core${index}_*] \
-    -region top:[expr {$column_x1 + 1.0}]-[expr {$column_x1 + $column_width - 1.0}]
+    -region top:[expr {$column_x1 + 1.0}]-[expr {$column_x1 + $pin_column - 1.0}]
 }
 set_io_pin_constraint -pin_names $axi_ports -region bottom:0-$axi_reach
 set_io_pin_constraint -pin_names $west_ports -region left:*
