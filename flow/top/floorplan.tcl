@@ -891,11 +891,14 @@ place_pin -pin_name clk -layer M6 -force_to_die_boundary \
 place_pin -pin_name rst_n -layer M6 -force_to_die_boundary \
   -location [list 0 [expr {($reset_y + $height) / 2.0}]]
 
-# Each core's pins take a quarter of a span one and a half times the
-# switch's width, centred on the switch. Over the switch's width alone
-# the 2,000 core pins stood in 200 um, each 20 um of the north strip's top
-# 12.6 um held 1,500 to 1,800 cells, and the ECO's route left its last 46
-# markers there, with more nets than tracks (run route-top-6).
+# Each core's pins may take a quarter of a span one and a half times the
+# switch's width, centred on the switch. In run route-top-6 the 2,000 core
+# pins stood in 596 to 769 um, each 20 um of the north strip's top 12.6 um
+# held 1,500 to 1,800 cells, and the ECO's route left its last 46 markers
+# there. The wider span left them where they were (592 to 771 um in run
+# route-top-7), since the pin placer keeps each pin nearest its register;
+# with the hold buffers added ahead of the full detailed route, no marker
+# was left there.
 set pin_span   [expr {1.5 * $switch_width}]
 set pin_x1     [expr {max($hub_width, $switch_x - $pin_span / 2.0)}]
 set pin_column [expr {$pin_span / 4.0}]
