@@ -22,18 +22,31 @@
 # incremental route left 41 to 48 markers at the north edge over three
 # rounds ("more nets than tracks"). The route stage now holds them too,
 # so that the full detailed route places their wires.
-set_mode func
-set fast_latency [dict get [::clock_arrival::sinks clk] func_fast]
-set fast_mean    [::clock_arrival::mean $fast_latency]
-set reference    {}
-set nearest      {}
-dict for {pin latency} $fast_latency {
-  set gap [expr {abs($latency - $fast_mean)}]
-  if {$nearest eq {} || $gap < $nearest} {
-    set nearest   $gap
-    set reference $pin
+# In the shift mode the clk domain's scan inputs and scan_en take the same
+# budget, and three scan inputs into the lockup latches ahead of bank 0
+# missed hold by up to 4.9 ps at sign-off's FF corner (run route-top-7),
+# so they are held the same way.
+proc hold_inputs_at_fast_reference {mode inputs} {
+  set_mode $mode
+  set fast_latency [dict get [::clock_arrival::sinks clk] ${mode}_fast]
+  set fast_mean    [::clock_arrival::mean $fast_latency]
+  set reference    {}
+  set nearest      {}
+  dict for {pin latency} $fast_latency {
+    set gap [expr {abs($latency - $fast_mean)}]
+    if {$nearest eq {} || $gap < $nearest} {
+      set nearest   $gap
+      set reference $pin
+    }
   }
+  puts "port_hold: [llength $inputs] inputs of mode $mode held 5 ps before [get_full_name $reference] for hold"
+  set_input_delay -clock clk -reference_pin $reference -min -5 -add_delay $inputs
 }
-puts "port_hold: core and AXI inputs held 5 ps before [get_full_name $reference] for hold"
-set_input_delay -clock clk -reference_pin $reference -min -5 -add_delay \
-  [get_ports -filter "direction == input" {core* axi_*}]
+
+hold_inputs_at_fast_reference func [get_ports -filter "direction == input" {core* axi_*}]
+set clk_scan_inputs [get_ports scan_en]
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend clk_scan_inputs [get_ports "scan_in\[$chain\]"]
+}
+hold_inputs_at_fast_reference shift $clk_scan_inputs
+set_mode func
