@@ -71,3 +71,5 @@ route-top-3,568d06a,l2c,route,-0.3973,-113.028,0.0051,1186,13228,,pnr-top-6b flo
 route-top-4,2d2e60e,l2c,final,-0.3746,-50.41,-0.0263,506,12,172112,pnr-top-6b floorplan with the clipped partition abstract; sign-off extraction at SS and FF (flow extraction -0.3246 and hold -0.0076); 730 setup endpoints miss
 flat-2,2d2e60e,l2c and l2c_bank,flat timing,-0.3744,-47.765,-0.0476,,,,func and shift at SS and FF; parasitics of route-top-4 and route-bank-2 as sign-off wrote them
 route-top-5,21ffbd0,l2c,eco,-0.0442,,0.0055,,45,173449,route-top-4 flow with setup repair on the global routes (sign-off extraction -0.1286 and hold -0.0009 before the ECO); ECO figures on that extraction; 45 markers after its route
+route-top-6,6ba6abc,l2c,eco,-0.00005,-0.0000,0.00008,,16,173618,dense M8/M9 mesh and moved VSS feed points; sign-off extraction -0.0749 and hold -0.0063 before the ECO; ECO figures on that extraction; 4569 hold buffers at the core pins; 16 markers after three rip-up rounds
+route-top-7,997bcd5,l2c,eco,-0.0021,-0.0000,-0.0018,,1,174082,route-top-6 with the input ports' hold repaired in the route stage (3475 buffers); sign-off extraction +0.0048 and hold +0.0008 before the ECO; ECO figures on the flow's extraction; placed WNS -0.1435
