@@ -72,4 +72,6 @@ route-top-4,2d2e60e,l2c,final,-0.3746,-50.41,-0.0263,506,12,172112,pnr-top-6b fl
 flat-2,2d2e60e,l2c and l2c_bank,flat timing,-0.3744,-47.765,-0.0476,,,,func and shift at SS and FF; parasitics of route-top-4 and route-bank-2 as sign-off wrote them
 route-top-5,21ffbd0,l2c,eco,-0.0442,,0.0055,,45,173449,route-top-4 flow with setup repair on the global routes (sign-off extraction -0.1286 and hold -0.0009 before the ECO); ECO figures on that extraction; 45 markers after its route
 route-top-6,6ba6abc,l2c,eco,-0.00005,-0.0000,0.00008,,16,173618,dense M8/M9 mesh and moved VSS feed points; sign-off extraction -0.0749 and hold -0.0063 before the ECO; ECO figures on that extraction; 4569 hold buffers at the core pins; 16 markers after three rip-up rounds
-route-top-7,997bcd5,l2c,eco,-0.0021,-0.0000,-0.0018,,1,174082,route-top-6 with the input ports' hold repaired in the route stage (3475 buffers); sign-off extraction +0.0048 and hold +0.0008 before the ECO; ECO figures on the flow's extraction; placed WNS -0.1435
+route-top-7,997bcd5,l2c,signoff,0.0044,0.0000,-0.0049,,1,174082,whole sign-off run: setup met at every corner; hold met in func (+0.0115 at FF) and -0.0049 at FF in shift on 3 scan inputs; LVS and DRC clean; flow figures: sign-off extraction +0.0048 and hold +0.0008 before the ECO; route-stage port hold 3475 buffers; placed WNS -0.1435
+route-top-7b,791d5f9,l2c,eco,0.0050,0.0000,0.0063,,1,,ECO of 791d5f9 (shift-mode scan inputs held too) on route-top-7's routed database; sign-off --only slack: every item passes; LVS passes
+flat-3,997bcd5,l2c and l2c_bank,flat timing,-0.0222,-0.0222,-0.0244,,,,func SS setup -0.0222 and FF hold -0.0059; shift FF hold -0.0244; parasitics of route-top-7 and route-bank-2 as sign-off wrote them
