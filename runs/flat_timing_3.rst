@@ -1,0 +1,34 @@
+.. ---------------------------------------------------------------
+.. flat_timing_3.rst  Flat timing of the routed top of run route-top-7
+.. ---------------------------------------------------------------
+
+==========================================
+Run flat-3: timing across the hierarchy
+==========================================
+
+``make flat-timing`` read the top's netlist and parasitics of run
+route-top-7 and the partition's of run route-bank-2, as the sign-off
+command had written them in their whole runs, linked each ``u_bankN`` to
+the partition's netlist with its parasitics by path, and timed both modes
+at SS and FF, one corner a session. Every net with a load was annotated.
+
+====== ======= ============ =============== ===========
+Mode   Corner  Setup (ps)   Setup TNS (ns)  Hold (ps)
+====== ======= ============ =============== ===========
+func   SS      -22.2        -0.02           +20.4
+func   FF      --           --              -5.9
+shift  SS      +4.2         0.0             +5.4
+shift  FF      --           --              -24.4
+====== ======= ============ =============== ===========
+
+The top alone reads +4.4 ps of setup at SS, +11.5 ps of hold at FF in the
+functional mode and -4.9 ps in the shift mode (its whole sign-off run).
+
+The one setup miss was read with the script's own session and two added
+reports (``report_checks``), in the functional mode at SS: ``rst_n``
+through the clk reset synchronizer, its 13-stage gate chain and a hold
+buffer of the ECO (32 ps) to ``core3_rsp_valid``, 641.8 ps of data against
+a required time that counts from the flat design's mean clock arrival.
+The flat session's mean arrival includes the partitions' registers, so the
+output budgets count from another register than at the top alone. The hold
+misses were not read path by path.
