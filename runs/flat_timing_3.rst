@@ -30,5 +30,5 @@ through the clk reset synchronizer, its 13-stage gate chain and a hold
 buffer of the ECO (32 ps) to ``core3_rsp_valid``, 641.8 ps of data against
 a required time that counts from the flat design's mean clock arrival.
 The flat session's mean arrival includes the partitions' registers, so the
-output budgets count from another register than at the top alone. The hold
-misses were not read path by path.
+output budgets may count from another register than at the top alone;
+that was not checked. The hold misses were not read path by path.
