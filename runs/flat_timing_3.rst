@@ -31,4 +31,13 @@ buffer of the ECO (32 ps) to ``core3_rsp_valid``, 641.8 ps of data against
 a required time that counts from the flat design's mean clock arrival.
 The flat session's mean arrival includes the partitions' registers, so the
 output budgets may count from another register than at the top alone;
-that was not checked. The hold misses were not read path by path.
+that was not checked.
+
+The hold misses were read the same way, at FF. In the functional mode they
+are core inputs into the switch's port stages (``core`` requests and snoop
+responses into ``skid_data`` and ``main_data``, -5.9 to -4.2 ps); in the
+shift mode, the scan inputs into the four lockup latches ahead of bank 0
+(-24.4 to -15.2 ps), the paths that miss by 4.9 ps at the top alone, and a
+scan input of the writeback buffer (-13.0 ps). Both are port paths whose
+budgets count from the mean clock arrival, which the flat session takes
+over both levels' registers.
