@@ -37,7 +37,8 @@ The hold misses were read the same way, at FF. In the functional mode they
 are core inputs into the switch's port stages (``core`` requests and snoop
 responses into ``skid_data`` and ``main_data``, -5.9 to -4.2 ps); in the
 shift mode, the scan inputs into the four lockup latches ahead of bank 0
-(-24.4 to -15.2 ps), the paths that miss by 4.9 ps at the top alone, and a
-scan input of the writeback buffer (-13.0 ps). Both are port paths whose
-budgets count from the mean clock arrival, which the flat session takes
-over both levels' registers.
+(-24.4 to -15.2 ps), the paths that miss by 4.9 ps at the top alone, and
+the scan-in pin of a writeback buffer register (-13.0 ps), whose start was
+not read. The first two kinds are port input paths, whose budgets count
+from the mean clock arrival, which the flat session takes over both
+levels' registers.
