@@ -75,3 +75,4 @@ route-top-6,6ba6abc,l2c,eco,-0.00005,-0.0000,0.00008,,16,173618,dense M8/M9 mesh
 route-top-7,997bcd5,l2c,signoff,0.0044,0.0000,-0.0049,,1,174082,whole sign-off run: setup met at every corner; hold met in func (+0.0115 at FF) and -0.0049 at FF in shift on 3 scan inputs; LVS and DRC clean; flow figures: sign-off extraction +0.0048 and hold +0.0008 before the ECO; route-stage port hold 3475 buffers; placed WNS -0.1435
 route-top-7b,791d5f9,l2c,eco,0.0050,0.0000,0.0063,,1,,ECO of 791d5f9 (shift-mode scan inputs held too) on route-top-7's routed database; sign-off --only slack: every item passes; LVS passes
 flat-3,997bcd5,l2c and l2c_bank,flat timing,-0.0222,-0.0222,-0.0244,,,,func SS setup -0.0222 and FF hold -0.0059; shift FF hold -0.0244; parasitics of route-top-7 and route-bank-2 as sign-off wrote them
+route-top-8,38292c4,l2c,final,0.0105,0.0000,0.0013,,1,,committed flow rebuilt on eight threads; databases equal route-top-7's up to the tree stage; flow extraction; ECO and sign-off not run
