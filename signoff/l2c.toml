@@ -158,8 +158,12 @@ lib  = { slow = "build/l2c_bank/abstract/l2c_bank.lib", typical = "build/l2c_ban
 
 # ----- scan ----------------------------------------------------
 
+# The stitch joins the partitions' scan inputs, tied low in the RTL, to
+# the top's chains. With scan_en low a partition ignores them: its own
+# equivalence holds for every value of them with scan_en low, so they are
+# held low here as the RTL has them.
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_bank*/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
