@@ -241,11 +241,19 @@ region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
 set reset_y [expr {$height - 12.0}]
 region reset {u_reset_sync.*} 0 $reset_y $filter_east $height
 
+# The AXI write data registers stand under the filter macros, beside the
+# AXI pins. Spread over the hub's height, up to 138 um from axi_wready,
+# whose handshake loads all 128 of them, they missed by 112 ps in the
+# placement of run route-top-8.
+set axi_top [expr {15.12 - $halo_y}]
+region axi_write {u_wb_buffer.w_data* u_wb_buffer.w_last* u_wb_buffer.w_valid* u_wb_buffer.w_beat*} \
+  0 0 $filter_east $axi_top
+
 # Hub: filter, writeback buffer, AXI, APB, configuration and the pclk
-# reset synchronizer, around the two boxes above
+# reset synchronizer, around the boxes above
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
             u_preset_sync.*} \
-  0 0 $filter_east $reset_y \
+  0 $axi_top $filter_east $reset_y \
   $filter_east [expr {2.0 * $south_strip}] $hub_east $height
 
 # The relay stage of banks 2 and 3 stands halfway between the hub and the
@@ -1279,5 +1287,11 @@ if {[llength $wrong] > 0 || [dict size $polarity] != [dict size $load_polarity]}
   error "floorplan: [llength $wrong] reset loads lost their polarity or their reset, such as [lindex $wrong 0]"
 }
 puts "floorplan: [dict size $polarity] reset loads keep their polarity"
+
+# The layout tool's own settings for the trunks and the repairs, kept in
+# the database for the later stages
+if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+  source $::env(TOP_TOOL_SETTINGS)
+}
 
 write_db $::env(RESULTS)/1_floorplan.odb
