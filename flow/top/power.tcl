@@ -62,9 +62,16 @@ add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 # Hub memories
 # ===============================================================
 
+# The memories' M4 supply pins take their own M5 straps, one of each rail
+# every 2.16 um, joined to the core grid's M6 straps. Fed only by the core
+# grid's 120 nm M5 straps every 5.4 um, the writeback buffer's register
+# files read 24 mV of static drop, where the cells beside them read 12 to
+# 14 mV (run route-top-7).
 define_pdn_grid -name memories -voltage_domains CORE -macro \
   -cells {fakeram_256x128 fakeregfile_64x64} -halo {2.16 1.08 2.16 1.08}
+add_pdn_stripe -grid memories -layer M5 -width 0.216 -spacing 0.864 -pitch 2.16 -offset 0.36
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
