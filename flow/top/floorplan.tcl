@@ -121,8 +121,12 @@ if {[llength $filters] != 2 || [llength $writeback] != 2} {
     found [llength $filters] and [llength $writeback]"
 }
 
+# The filter macros stand one halo apart. Abutted, the upper one's lowest
+# pin (rd_out[0], 48 nm above the seam) could be reached on M4 only within
+# spacing of the lower one's obstruction: the one router marker left on
+# every top route from route-top-4 to route-top-9.
 place_macro -macro_name [lindex $filters 1] -orientation MY -exact -location {0 15.12}
-place_macro -macro_name [lindex $filters 0] -orientation MY -exact -location {0 99.12}
+place_macro -macro_name [lindex $filters 0] -orientation MY -exact -location {0 100.20}
 place_macro -macro_name [lindex $writeback 0] -orientation R0 -exact -location {36.72 30.24}
 place_macro -macro_name [lindex $writeback 1] -orientation R0 -exact -location {36.72 60.48}
 
@@ -166,9 +170,9 @@ for {set index 0} {$index < 3} {incr index} {
 
 # Synthesis keeps the hierarchical names of registers and clock gates, so
 # each unit's registers are held in its region and its logic follows them.
-# The regions are inclusive, so repair buffers and the free pipelines
-# (status, credit and snoop stages) may still use them. The database
-# escapes the brackets of these names, and the patterns match them bare.
+# The regions guide the global placement alone, and the repair stage
+# releases them. The database escapes the brackets of these names, and
+# the patterns match them bare.
 # A region may have several boxes (x1 y1 x2 y2 each), and no two regions
 # overlap, because the detailed placer gives each row to one region.
 proc region {name patterns args} {
@@ -426,6 +430,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
         lappend groups $other_group
       }
+    }
+    # A gate between the switch and the response stages under it joins
+    # the region of most of its neighbours. Left free, such gates were
+    # pushed out of the full north strip, one of them 140 um down into the
+    # south strip (-289.5 ps in run route-top-9).
+    set names [lmap group $groups {$group getName}]
+    if {[llength [lsort -unique $names]] > 1 &&
+        [llength [lsearch -all -inline -regexp -not $names {^(switch|response[0-9])$}]] == 0} {
+      set counts [dict create]
+      foreach name $names {
+        dict incr counts $name
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      set groups [list [$block findGroup $best]]
     }
     set groups [lsort -unique $groups]
     if {[llength $groups] == 1} {
