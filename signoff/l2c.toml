@@ -34,69 +34,221 @@ sdc  = ["constraints/l2c_shift.sdc"]
 
 # ----- power ---------------------------------------------------
 
-# The M9 straps stand for the bump array above the block, one bump of
-# each rail every 50 um in both directions, so each rail is fed at those
-# points of its straps alone. Each bump stands where an M9 strap of its
-# rail crosses an M8 strap of it: VSS at (10 + 50i, 30 + 50j) um and VDD
-# 3.2 um east and north of it. In run route-top-5 the VSS points stood
-# 3 um off their M8 straps, and every VSS node read at least 18 mV of
-# drop, against 0.8 mV on VDD.
+# The M9 straps stand for the bump array above the block: one bump of
+# each rail every 50 um in both directions, the two rails' arrays
+# staggered by 25 um, each bump on a crossing of an M9 and an M8 strap of
+# its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
+# apart. The lists below are written by scripts/bump_sources.py (--width
+# 1283.904 --height 238.680). Fed at one point a bump, 4.5 um from the
+# other rail's, the top read 3.47% of drop on VDD (run route-top-7).
 [power]
 sources.VDD = [
-  ["M9",    13.2,  33.2], ["M9",    13.2,  83.2], ["M9",    13.2, 133.2], ["M9",    13.2, 183.2],
-  ["M9",    63.2,  33.2], ["M9",    63.2,  83.2], ["M9",    63.2, 133.2], ["M9",    63.2, 183.2],
-  ["M9",   113.2,  33.2], ["M9",   113.2,  83.2], ["M9",   113.2, 133.2], ["M9",   113.2, 183.2],
-  ["M9",   163.2,  33.2], ["M9",   163.2,  83.2], ["M9",   163.2, 133.2], ["M9",   163.2, 183.2],
-  ["M9",   213.2,  33.2], ["M9",   213.2,  83.2], ["M9",   213.2, 133.2], ["M9",   213.2, 183.2],
-  ["M9",   263.2,  33.2], ["M9",   263.2,  83.2], ["M9",   263.2, 133.2], ["M9",   263.2, 183.2],
-  ["M9",   313.2,  33.2], ["M9",   313.2,  83.2], ["M9",   313.2, 133.2], ["M9",   313.2, 183.2],
-  ["M9",   363.2,  33.2], ["M9",   363.2,  83.2], ["M9",   363.2, 133.2], ["M9",   363.2, 183.2],
-  ["M9",   413.2,  33.2], ["M9",   413.2,  83.2], ["M9",   413.2, 133.2], ["M9",   413.2, 183.2],
-  ["M9",   463.2,  33.2], ["M9",   463.2,  83.2], ["M9",   463.2, 133.2], ["M9",   463.2, 183.2],
-  ["M9",   513.2,  33.2], ["M9",   513.2,  83.2], ["M9",   513.2, 133.2], ["M9",   513.2, 183.2],
-  ["M9",   563.2,  33.2], ["M9",   563.2,  83.2], ["M9",   563.2, 133.2], ["M9",   563.2, 183.2],
-  ["M9",   613.2,  33.2], ["M9",   613.2,  83.2], ["M9",   613.2, 133.2], ["M9",   613.2, 183.2],
-  ["M9",   663.2,  33.2], ["M9",   663.2,  83.2], ["M9",   663.2, 133.2], ["M9",   663.2, 183.2],
-  ["M9",   713.2,  33.2], ["M9",   713.2,  83.2], ["M9",   713.2, 133.2], ["M9",   713.2, 183.2],
-  ["M9",   763.2,  33.2], ["M9",   763.2,  83.2], ["M9",   763.2, 133.2], ["M9",   763.2, 183.2],
-  ["M9",   813.2,  33.2], ["M9",   813.2,  83.2], ["M9",   813.2, 133.2], ["M9",   813.2, 183.2],
-  ["M9",   863.2,  33.2], ["M9",   863.2,  83.2], ["M9",   863.2, 133.2], ["M9",   863.2, 183.2],
-  ["M9",   913.2,  33.2], ["M9",   913.2,  83.2], ["M9",   913.2, 133.2], ["M9",   913.2, 183.2],
-  ["M9",   963.2,  33.2], ["M9",   963.2,  83.2], ["M9",   963.2, 133.2], ["M9",   963.2, 183.2],
-  ["M9",  1013.2,  33.2], ["M9",  1013.2,  83.2], ["M9",  1013.2, 133.2], ["M9",  1013.2, 183.2],
-  ["M9",  1063.2,  33.2], ["M9",  1063.2,  83.2], ["M9",  1063.2, 133.2], ["M9",  1063.2, 183.2],
-  ["M9",  1113.2,  33.2], ["M9",  1113.2,  83.2], ["M9",  1113.2, 133.2], ["M9",  1113.2, 183.2],
-  ["M9",  1163.2,  33.2], ["M9",  1163.2,  83.2], ["M9",  1163.2, 133.2], ["M9",  1163.2, 183.2],
-  ["M9",  1213.2,  33.2], ["M9",  1213.2,  83.2], ["M9",  1213.2, 133.2], ["M9",  1213.2, 183.2],
-  ["M9",  1263.2,  33.2], ["M9",  1263.2,  83.2], ["M9",  1263.2, 133.2], ["M9",  1263.2, 183.2],
+  ["M9",    13.2,   26.8], ["M9",    13.2,   30.0], ["M9",    13.2,   33.2], ["M9",    13.2,   36.4], ["M9",    13.2,   39.6],
+  ["M9",    13.2,   76.8], ["M9",    13.2,   80.0], ["M9",    13.2,   83.2], ["M9",    13.2,   86.4], ["M9",    13.2,   89.6],
+  ["M9",    13.2,  126.8], ["M9",    13.2,  130.0], ["M9",    13.2,  133.2], ["M9",    13.2,  136.4], ["M9",    13.2,  139.6],
+  ["M9",    13.2,  176.8], ["M9",    13.2,  180.0], ["M9",    13.2,  183.2], ["M9",    13.2,  186.4], ["M9",    13.2,  189.6],
+  ["M9",    63.2,   26.8], ["M9",    63.2,   30.0], ["M9",    63.2,   33.2], ["M9",    63.2,   36.4], ["M9",    63.2,   39.6],
+  ["M9",    63.2,   76.8], ["M9",    63.2,   80.0], ["M9",    63.2,   83.2], ["M9",    63.2,   86.4], ["M9",    63.2,   89.6],
+  ["M9",    63.2,  126.8], ["M9",    63.2,  130.0], ["M9",    63.2,  133.2], ["M9",    63.2,  136.4], ["M9",    63.2,  139.6],
+  ["M9",    63.2,  176.8], ["M9",    63.2,  180.0], ["M9",    63.2,  183.2], ["M9",    63.2,  186.4], ["M9",    63.2,  189.6],
+  ["M9",   113.2,   26.8], ["M9",   113.2,   30.0], ["M9",   113.2,   33.2], ["M9",   113.2,   36.4], ["M9",   113.2,   39.6],
+  ["M9",   113.2,   76.8], ["M9",   113.2,   80.0], ["M9",   113.2,   83.2], ["M9",   113.2,   86.4], ["M9",   113.2,   89.6],
+  ["M9",   113.2,  126.8], ["M9",   113.2,  130.0], ["M9",   113.2,  133.2], ["M9",   113.2,  136.4], ["M9",   113.2,  139.6],
+  ["M9",   113.2,  176.8], ["M9",   113.2,  180.0], ["M9",   113.2,  183.2], ["M9",   113.2,  186.4], ["M9",   113.2,  189.6],
+  ["M9",   163.2,   26.8], ["M9",   163.2,   30.0], ["M9",   163.2,   33.2], ["M9",   163.2,   36.4], ["M9",   163.2,   39.6],
+  ["M9",   163.2,   76.8], ["M9",   163.2,   80.0], ["M9",   163.2,   83.2], ["M9",   163.2,   86.4], ["M9",   163.2,   89.6],
+  ["M9",   163.2,  126.8], ["M9",   163.2,  130.0], ["M9",   163.2,  133.2], ["M9",   163.2,  136.4], ["M9",   163.2,  139.6],
+  ["M9",   163.2,  176.8], ["M9",   163.2,  180.0], ["M9",   163.2,  183.2], ["M9",   163.2,  186.4], ["M9",   163.2,  189.6],
+  ["M9",   213.2,   26.8], ["M9",   213.2,   30.0], ["M9",   213.2,   33.2], ["M9",   213.2,   36.4], ["M9",   213.2,   39.6],
+  ["M9",   213.2,   76.8], ["M9",   213.2,   80.0], ["M9",   213.2,   83.2], ["M9",   213.2,   86.4], ["M9",   213.2,   89.6],
+  ["M9",   213.2,  126.8], ["M9",   213.2,  130.0], ["M9",   213.2,  133.2], ["M9",   213.2,  136.4], ["M9",   213.2,  139.6],
+  ["M9",   213.2,  176.8], ["M9",   213.2,  180.0], ["M9",   213.2,  183.2], ["M9",   213.2,  186.4], ["M9",   213.2,  189.6],
+  ["M9",   263.2,   26.8], ["M9",   263.2,   30.0], ["M9",   263.2,   33.2], ["M9",   263.2,   36.4], ["M9",   263.2,   39.6],
+  ["M9",   263.2,   76.8], ["M9",   263.2,   80.0], ["M9",   263.2,   83.2], ["M9",   263.2,   86.4], ["M9",   263.2,   89.6],
+  ["M9",   263.2,  126.8], ["M9",   263.2,  130.0], ["M9",   263.2,  133.2], ["M9",   263.2,  136.4], ["M9",   263.2,  139.6],
+  ["M9",   263.2,  176.8], ["M9",   263.2,  180.0], ["M9",   263.2,  183.2], ["M9",   263.2,  186.4], ["M9",   263.2,  189.6],
+  ["M9",   313.2,   26.8], ["M9",   313.2,   30.0], ["M9",   313.2,   33.2], ["M9",   313.2,   36.4], ["M9",   313.2,   39.6],
+  ["M9",   313.2,   76.8], ["M9",   313.2,   80.0], ["M9",   313.2,   83.2], ["M9",   313.2,   86.4], ["M9",   313.2,   89.6],
+  ["M9",   313.2,  126.8], ["M9",   313.2,  130.0], ["M9",   313.2,  133.2], ["M9",   313.2,  136.4], ["M9",   313.2,  139.6],
+  ["M9",   313.2,  176.8], ["M9",   313.2,  180.0], ["M9",   313.2,  183.2], ["M9",   313.2,  186.4], ["M9",   313.2,  189.6],
+  ["M9",   363.2,   26.8], ["M9",   363.2,   30.0], ["M9",   363.2,   33.2], ["M9",   363.2,   36.4], ["M9",   363.2,   39.6],
+  ["M9",   363.2,   76.8], ["M9",   363.2,   80.0], ["M9",   363.2,   83.2], ["M9",   363.2,   86.4], ["M9",   363.2,   89.6],
+  ["M9",   363.2,  126.8], ["M9",   363.2,  130.0], ["M9",   363.2,  133.2], ["M9",   363.2,  136.4], ["M9",   363.2,  139.6],
+  ["M9",   363.2,  176.8], ["M9",   363.2,  180.0], ["M9",   363.2,  183.2], ["M9",   363.2,  186.4], ["M9",   363.2,  189.6],
+  ["M9",   413.2,   26.8], ["M9",   413.2,   30.0], ["M9",   413.2,   33.2], ["M9",   413.2,   36.4], ["M9",   413.2,   39.6],
+  ["M9",   413.2,   76.8], ["M9",   413.2,   80.0], ["M9",   413.2,   83.2], ["M9",   413.2,   86.4], ["M9",   413.2,   89.6],
+  ["M9",   413.2,  126.8], ["M9",   413.2,  130.0], ["M9",   413.2,  133.2], ["M9",   413.2,  136.4], ["M9",   413.2,  139.6],
+  ["M9",   413.2,  176.8], ["M9",   413.2,  180.0], ["M9",   413.2,  183.2], ["M9",   413.2,  186.4], ["M9",   413.2,  189.6],
+  ["M9",   463.2,   26.8], ["M9",   463.2,   30.0], ["M9",   463.2,   33.2], ["M9",   463.2,   36.4], ["M9",   463.2,   39.6],
+  ["M9",   463.2,   76.8], ["M9",   463.2,   80.0], ["M9",   463.2,   83.2], ["M9",   463.2,   86.4], ["M9",   463.2,   89.6],
+  ["M9",   463.2,  126.8], ["M9",   463.2,  130.0], ["M9",   463.2,  133.2], ["M9",   463.2,  136.4], ["M9",   463.2,  139.6],
+  ["M9",   463.2,  176.8], ["M9",   463.2,  180.0], ["M9",   463.2,  183.2], ["M9",   463.2,  186.4], ["M9",   463.2,  189.6],
+  ["M9",   513.2,   26.8], ["M9",   513.2,   30.0], ["M9",   513.2,   33.2], ["M9",   513.2,   36.4], ["M9",   513.2,   39.6],
+  ["M9",   513.2,   76.8], ["M9",   513.2,   80.0], ["M9",   513.2,   83.2], ["M9",   513.2,   86.4], ["M9",   513.2,   89.6],
+  ["M9",   513.2,  126.8], ["M9",   513.2,  130.0], ["M9",   513.2,  133.2], ["M9",   513.2,  136.4], ["M9",   513.2,  139.6],
+  ["M9",   513.2,  176.8], ["M9",   513.2,  180.0], ["M9",   513.2,  183.2], ["M9",   513.2,  186.4], ["M9",   513.2,  189.6],
+  ["M9",   563.2,   26.8], ["M9",   563.2,   30.0], ["M9",   563.2,   33.2], ["M9",   563.2,   36.4], ["M9",   563.2,   39.6],
+  ["M9",   563.2,   76.8], ["M9",   563.2,   80.0], ["M9",   563.2,   83.2], ["M9",   563.2,   86.4], ["M9",   563.2,   89.6],
+  ["M9",   563.2,  126.8], ["M9",   563.2,  130.0], ["M9",   563.2,  133.2], ["M9",   563.2,  136.4], ["M9",   563.2,  139.6],
+  ["M9",   563.2,  176.8], ["M9",   563.2,  180.0], ["M9",   563.2,  183.2], ["M9",   563.2,  186.4], ["M9",   563.2,  189.6],
+  ["M9",   613.2,   26.8], ["M9",   613.2,   30.0], ["M9",   613.2,   33.2], ["M9",   613.2,   36.4], ["M9",   613.2,   39.6],
+  ["M9",   613.2,   76.8], ["M9",   613.2,   80.0], ["M9",   613.2,   83.2], ["M9",   613.2,   86.4], ["M9",   613.2,   89.6],
+  ["M9",   613.2,  126.8], ["M9",   613.2,  130.0], ["M9",   613.2,  133.2], ["M9",   613.2,  136.4], ["M9",   613.2,  139.6],
+  ["M9",   613.2,  176.8], ["M9",   613.2,  180.0], ["M9",   613.2,  183.2], ["M9",   613.2,  186.4], ["M9",   613.2,  189.6],
+  ["M9",   663.2,   26.8], ["M9",   663.2,   30.0], ["M9",   663.2,   33.2], ["M9",   663.2,   36.4], ["M9",   663.2,   39.6],
+  ["M9",   663.2,   76.8], ["M9",   663.2,   80.0], ["M9",   663.2,   83.2], ["M9",   663.2,   86.4], ["M9",   663.2,   89.6],
+  ["M9",   663.2,  126.8], ["M9",   663.2,  130.0], ["M9",   663.2,  133.2], ["M9",   663.2,  136.4], ["M9",   663.2,  139.6],
+  ["M9",   663.2,  176.8], ["M9",   663.2,  180.0], ["M9",   663.2,  183.2], ["M9",   663.2,  186.4], ["M9",   663.2,  189.6],
+  ["M9",   713.2,   26.8], ["M9",   713.2,   30.0], ["M9",   713.2,   33.2], ["M9",   713.2,   36.4], ["M9",   713.2,   39.6],
+  ["M9",   713.2,   76.8], ["M9",   713.2,   80.0], ["M9",   713.2,   83.2], ["M9",   713.2,   86.4], ["M9",   713.2,   89.6],
+  ["M9",   713.2,  126.8], ["M9",   713.2,  130.0], ["M9",   713.2,  133.2], ["M9",   713.2,  136.4], ["M9",   713.2,  139.6],
+  ["M9",   713.2,  176.8], ["M9",   713.2,  180.0], ["M9",   713.2,  183.2], ["M9",   713.2,  186.4], ["M9",   713.2,  189.6],
+  ["M9",   763.2,   26.8], ["M9",   763.2,   30.0], ["M9",   763.2,   33.2], ["M9",   763.2,   36.4], ["M9",   763.2,   39.6],
+  ["M9",   763.2,   76.8], ["M9",   763.2,   80.0], ["M9",   763.2,   83.2], ["M9",   763.2,   86.4], ["M9",   763.2,   89.6],
+  ["M9",   763.2,  126.8], ["M9",   763.2,  130.0], ["M9",   763.2,  133.2], ["M9",   763.2,  136.4], ["M9",   763.2,  139.6],
+  ["M9",   763.2,  176.8], ["M9",   763.2,  180.0], ["M9",   763.2,  183.2], ["M9",   763.2,  186.4], ["M9",   763.2,  189.6],
+  ["M9",   813.2,   26.8], ["M9",   813.2,   30.0], ["M9",   813.2,   33.2], ["M9",   813.2,   36.4], ["M9",   813.2,   39.6],
+  ["M9",   813.2,   76.8], ["M9",   813.2,   80.0], ["M9",   813.2,   83.2], ["M9",   813.2,   86.4], ["M9",   813.2,   89.6],
+  ["M9",   813.2,  126.8], ["M9",   813.2,  130.0], ["M9",   813.2,  133.2], ["M9",   813.2,  136.4], ["M9",   813.2,  139.6],
+  ["M9",   813.2,  176.8], ["M9",   813.2,  180.0], ["M9",   813.2,  183.2], ["M9",   813.2,  186.4], ["M9",   813.2,  189.6],
+  ["M9",   863.2,   26.8], ["M9",   863.2,   30.0], ["M9",   863.2,   33.2], ["M9",   863.2,   36.4], ["M9",   863.2,   39.6],
+  ["M9",   863.2,   76.8], ["M9",   863.2,   80.0], ["M9",   863.2,   83.2], ["M9",   863.2,   86.4], ["M9",   863.2,   89.6],
+  ["M9",   863.2,  126.8], ["M9",   863.2,  130.0], ["M9",   863.2,  133.2], ["M9",   863.2,  136.4], ["M9",   863.2,  139.6],
+  ["M9",   863.2,  176.8], ["M9",   863.2,  180.0], ["M9",   863.2,  183.2], ["M9",   863.2,  186.4], ["M9",   863.2,  189.6],
+  ["M9",   913.2,   26.8], ["M9",   913.2,   30.0], ["M9",   913.2,   33.2], ["M9",   913.2,   36.4], ["M9",   913.2,   39.6],
+  ["M9",   913.2,   76.8], ["M9",   913.2,   80.0], ["M9",   913.2,   83.2], ["M9",   913.2,   86.4], ["M9",   913.2,   89.6],
+  ["M9",   913.2,  126.8], ["M9",   913.2,  130.0], ["M9",   913.2,  133.2], ["M9",   913.2,  136.4], ["M9",   913.2,  139.6],
+  ["M9",   913.2,  176.8], ["M9",   913.2,  180.0], ["M9",   913.2,  183.2], ["M9",   913.2,  186.4], ["M9",   913.2,  189.6],
+  ["M9",   963.2,   26.8], ["M9",   963.2,   30.0], ["M9",   963.2,   33.2], ["M9",   963.2,   36.4], ["M9",   963.2,   39.6],
+  ["M9",   963.2,   76.8], ["M9",   963.2,   80.0], ["M9",   963.2,   83.2], ["M9",   963.2,   86.4], ["M9",   963.2,   89.6],
+  ["M9",   963.2,  126.8], ["M9",   963.2,  130.0], ["M9",   963.2,  133.2], ["M9",   963.2,  136.4], ["M9",   963.2,  139.6],
+  ["M9",   963.2,  176.8], ["M9",   963.2,  180.0], ["M9",   963.2,  183.2], ["M9",   963.2,  186.4], ["M9",   963.2,  189.6],
+  ["M9",  1013.2,   26.8], ["M9",  1013.2,   30.0], ["M9",  1013.2,   33.2], ["M9",  1013.2,   36.4], ["M9",  1013.2,   39.6],
+  ["M9",  1013.2,   76.8], ["M9",  1013.2,   80.0], ["M9",  1013.2,   83.2], ["M9",  1013.2,   86.4], ["M9",  1013.2,   89.6],
+  ["M9",  1013.2,  126.8], ["M9",  1013.2,  130.0], ["M9",  1013.2,  133.2], ["M9",  1013.2,  136.4], ["M9",  1013.2,  139.6],
+  ["M9",  1013.2,  176.8], ["M9",  1013.2,  180.0], ["M9",  1013.2,  183.2], ["M9",  1013.2,  186.4], ["M9",  1013.2,  189.6],
+  ["M9",  1063.2,   26.8], ["M9",  1063.2,   30.0], ["M9",  1063.2,   33.2], ["M9",  1063.2,   36.4], ["M9",  1063.2,   39.6],
+  ["M9",  1063.2,   76.8], ["M9",  1063.2,   80.0], ["M9",  1063.2,   83.2], ["M9",  1063.2,   86.4], ["M9",  1063.2,   89.6],
+  ["M9",  1063.2,  126.8], ["M9",  1063.2,  130.0], ["M9",  1063.2,  133.2], ["M9",  1063.2,  136.4], ["M9",  1063.2,  139.6],
+  ["M9",  1063.2,  176.8], ["M9",  1063.2,  180.0], ["M9",  1063.2,  183.2], ["M9",  1063.2,  186.4], ["M9",  1063.2,  189.6],
+  ["M9",  1113.2,   26.8], ["M9",  1113.2,   30.0], ["M9",  1113.2,   33.2], ["M9",  1113.2,   36.4], ["M9",  1113.2,   39.6],
+  ["M9",  1113.2,   76.8], ["M9",  1113.2,   80.0], ["M9",  1113.2,   83.2], ["M9",  1113.2,   86.4], ["M9",  1113.2,   89.6],
+  ["M9",  1113.2,  126.8], ["M9",  1113.2,  130.0], ["M9",  1113.2,  133.2], ["M9",  1113.2,  136.4], ["M9",  1113.2,  139.6],
+  ["M9",  1113.2,  176.8], ["M9",  1113.2,  180.0], ["M9",  1113.2,  183.2], ["M9",  1113.2,  186.4], ["M9",  1113.2,  189.6],
+  ["M9",  1163.2,   26.8], ["M9",  1163.2,   30.0], ["M9",  1163.2,   33.2], ["M9",  1163.2,   36.4], ["M9",  1163.2,   39.6],
+  ["M9",  1163.2,   76.8], ["M9",  1163.2,   80.0], ["M9",  1163.2,   83.2], ["M9",  1163.2,   86.4], ["M9",  1163.2,   89.6],
+  ["M9",  1163.2,  126.8], ["M9",  1163.2,  130.0], ["M9",  1163.2,  133.2], ["M9",  1163.2,  136.4], ["M9",  1163.2,  139.6],
+  ["M9",  1163.2,  176.8], ["M9",  1163.2,  180.0], ["M9",  1163.2,  183.2], ["M9",  1163.2,  186.4], ["M9",  1163.2,  189.6],
+  ["M9",  1213.2,   26.8], ["M9",  1213.2,   30.0], ["M9",  1213.2,   33.2], ["M9",  1213.2,   36.4], ["M9",  1213.2,   39.6],
+  ["M9",  1213.2,   76.8], ["M9",  1213.2,   80.0], ["M9",  1213.2,   83.2], ["M9",  1213.2,   86.4], ["M9",  1213.2,   89.6],
+  ["M9",  1213.2,  126.8], ["M9",  1213.2,  130.0], ["M9",  1213.2,  133.2], ["M9",  1213.2,  136.4], ["M9",  1213.2,  139.6],
+  ["M9",  1213.2,  176.8], ["M9",  1213.2,  180.0], ["M9",  1213.2,  183.2], ["M9",  1213.2,  186.4], ["M9",  1213.2,  189.6],
+  ["M9",  1263.2,   26.8], ["M9",  1263.2,   30.0], ["M9",  1263.2,   33.2], ["M9",  1263.2,   36.4], ["M9",  1263.2,   39.6],
+  ["M9",  1263.2,   76.8], ["M9",  1263.2,   80.0], ["M9",  1263.2,   83.2], ["M9",  1263.2,   86.4], ["M9",  1263.2,   89.6],
+  ["M9",  1263.2,  126.8], ["M9",  1263.2,  130.0], ["M9",  1263.2,  133.2], ["M9",  1263.2,  136.4], ["M9",  1263.2,  139.6],
+  ["M9",  1263.2,  176.8], ["M9",  1263.2,  180.0], ["M9",  1263.2,  183.2], ["M9",  1263.2,  186.4], ["M9",  1263.2,  189.6],
 ]
 sources.VSS = [
-  ["M9",    10.0,  30.0], ["M9",    10.0,  80.0], ["M9",    10.0, 130.0], ["M9",    10.0, 180.0],
-  ["M9",    60.0,  30.0], ["M9",    60.0,  80.0], ["M9",    60.0, 130.0], ["M9",    60.0, 180.0],
-  ["M9",   110.0,  30.0], ["M9",   110.0,  80.0], ["M9",   110.0, 130.0], ["M9",   110.0, 180.0],
-  ["M9",   160.0,  30.0], ["M9",   160.0,  80.0], ["M9",   160.0, 130.0], ["M9",   160.0, 180.0],
-  ["M9",   210.0,  30.0], ["M9",   210.0,  80.0], ["M9",   210.0, 130.0], ["M9",   210.0, 180.0],
-  ["M9",   260.0,  30.0], ["M9",   260.0,  80.0], ["M9",   260.0, 130.0], ["M9",   260.0, 180.0],
-  ["M9",   310.0,  30.0], ["M9",   310.0,  80.0], ["M9",   310.0, 130.0], ["M9",   310.0, 180.0],
-  ["M9",   360.0,  30.0], ["M9",   360.0,  80.0], ["M9",   360.0, 130.0], ["M9",   360.0, 180.0],
-  ["M9",   410.0,  30.0], ["M9",   410.0,  80.0], ["M9",   410.0, 130.0], ["M9",   410.0, 180.0],
-  ["M9",   460.0,  30.0], ["M9",   460.0,  80.0], ["M9",   460.0, 130.0], ["M9",   460.0, 180.0],
-  ["M9",   510.0,  30.0], ["M9",   510.0,  80.0], ["M9",   510.0, 130.0], ["M9",   510.0, 180.0],
-  ["M9",   560.0,  30.0], ["M9",   560.0,  80.0], ["M9",   560.0, 130.0], ["M9",   560.0, 180.0],
-  ["M9",   610.0,  30.0], ["M9",   610.0,  80.0], ["M9",   610.0, 130.0], ["M9",   610.0, 180.0],
-  ["M9",   660.0,  30.0], ["M9",   660.0,  80.0], ["M9",   660.0, 130.0], ["M9",   660.0, 180.0],
-  ["M9",   710.0,  30.0], ["M9",   710.0,  80.0], ["M9",   710.0, 130.0], ["M9",   710.0, 180.0],
-  ["M9",   760.0,  30.0], ["M9",   760.0,  80.0], ["M9",   760.0, 130.0], ["M9",   760.0, 180.0],
-  ["M9",   810.0,  30.0], ["M9",   810.0,  80.0], ["M9",   810.0, 130.0], ["M9",   810.0, 180.0],
-  ["M9",   860.0,  30.0], ["M9",   860.0,  80.0], ["M9",   860.0, 130.0], ["M9",   860.0, 180.0],
-  ["M9",   910.0,  30.0], ["M9",   910.0,  80.0], ["M9",   910.0, 130.0], ["M9",   910.0, 180.0],
-  ["M9",   960.0,  30.0], ["M9",   960.0,  80.0], ["M9",   960.0, 130.0], ["M9",   960.0, 180.0],
-  ["M9",  1010.0,  30.0], ["M9",  1010.0,  80.0], ["M9",  1010.0, 130.0], ["M9",  1010.0, 180.0],
-  ["M9",  1060.0,  30.0], ["M9",  1060.0,  80.0], ["M9",  1060.0, 130.0], ["M9",  1060.0, 180.0],
-  ["M9",  1110.0,  30.0], ["M9",  1110.0,  80.0], ["M9",  1110.0, 130.0], ["M9",  1110.0, 180.0],
-  ["M9",  1160.0,  30.0], ["M9",  1160.0,  80.0], ["M9",  1160.0, 130.0], ["M9",  1160.0, 180.0],
-  ["M9",  1210.0,  30.0], ["M9",  1210.0,  80.0], ["M9",  1210.0, 130.0], ["M9",  1210.0, 180.0],
-  ["M9",  1260.0,  30.0], ["M9",  1260.0,  80.0], ["M9",  1260.0, 130.0], ["M9",  1260.0, 180.0],
+  ["M9",    35.0,   48.6], ["M9",    35.0,   51.8], ["M9",    35.0,   55.0], ["M9",    35.0,   58.2], ["M9",    35.0,   61.4],
+  ["M9",    35.0,   98.6], ["M9",    35.0,  101.8], ["M9",    35.0,  105.0], ["M9",    35.0,  108.2], ["M9",    35.0,  111.4],
+  ["M9",    35.0,  148.6], ["M9",    35.0,  151.8], ["M9",    35.0,  155.0], ["M9",    35.0,  158.2], ["M9",    35.0,  161.4],
+  ["M9",    35.0,  198.6], ["M9",    35.0,  201.8], ["M9",    35.0,  205.0], ["M9",    35.0,  208.2], ["M9",    35.0,  211.4],
+  ["M9",    85.0,   48.6], ["M9",    85.0,   51.8], ["M9",    85.0,   55.0], ["M9",    85.0,   58.2], ["M9",    85.0,   61.4],
+  ["M9",    85.0,   98.6], ["M9",    85.0,  101.8], ["M9",    85.0,  105.0], ["M9",    85.0,  108.2], ["M9",    85.0,  111.4],
+  ["M9",    85.0,  148.6], ["M9",    85.0,  151.8], ["M9",    85.0,  155.0], ["M9",    85.0,  158.2], ["M9",    85.0,  161.4],
+  ["M9",    85.0,  198.6], ["M9",    85.0,  201.8], ["M9",    85.0,  205.0], ["M9",    85.0,  208.2], ["M9",    85.0,  211.4],
+  ["M9",   135.0,   48.6], ["M9",   135.0,   51.8], ["M9",   135.0,   55.0], ["M9",   135.0,   58.2], ["M9",   135.0,   61.4],
+  ["M9",   135.0,   98.6], ["M9",   135.0,  101.8], ["M9",   135.0,  105.0], ["M9",   135.0,  108.2], ["M9",   135.0,  111.4],
+  ["M9",   135.0,  148.6], ["M9",   135.0,  151.8], ["M9",   135.0,  155.0], ["M9",   135.0,  158.2], ["M9",   135.0,  161.4],
+  ["M9",   135.0,  198.6], ["M9",   135.0,  201.8], ["M9",   135.0,  205.0], ["M9",   135.0,  208.2], ["M9",   135.0,  211.4],
+  ["M9",   185.0,   48.6], ["M9",   185.0,   51.8], ["M9",   185.0,   55.0], ["M9",   185.0,   58.2], ["M9",   185.0,   61.4],
+  ["M9",   185.0,   98.6], ["M9",   185.0,  101.8], ["M9",   185.0,  105.0], ["M9",   185.0,  108.2], ["M9",   185.0,  111.4],
+  ["M9",   185.0,  148.6], ["M9",   185.0,  151.8], ["M9",   185.0,  155.0], ["M9",   185.0,  158.2], ["M9",   185.0,  161.4],
+  ["M9",   185.0,  198.6], ["M9",   185.0,  201.8], ["M9",   185.0,  205.0], ["M9",   185.0,  208.2], ["M9",   185.0,  211.4],
+  ["M9",   235.0,   48.6], ["M9",   235.0,   51.8], ["M9",   235.0,   55.0], ["M9",   235.0,   58.2], ["M9",   235.0,   61.4],
+  ["M9",   235.0,   98.6], ["M9",   235.0,  101.8], ["M9",   235.0,  105.0], ["M9",   235.0,  108.2], ["M9",   235.0,  111.4],
+  ["M9",   235.0,  148.6], ["M9",   235.0,  151.8], ["M9",   235.0,  155.0], ["M9",   235.0,  158.2], ["M9",   235.0,  161.4],
+  ["M9",   235.0,  198.6], ["M9",   235.0,  201.8], ["M9",   235.0,  205.0], ["M9",   235.0,  208.2], ["M9",   235.0,  211.4],
+  ["M9",   285.0,   48.6], ["M9",   285.0,   51.8], ["M9",   285.0,   55.0], ["M9",   285.0,   58.2], ["M9",   285.0,   61.4],
+  ["M9",   285.0,   98.6], ["M9",   285.0,  101.8], ["M9",   285.0,  105.0], ["M9",   285.0,  108.2], ["M9",   285.0,  111.4],
+  ["M9",   285.0,  148.6], ["M9",   285.0,  151.8], ["M9",   285.0,  155.0], ["M9",   285.0,  158.2], ["M9",   285.0,  161.4],
+  ["M9",   285.0,  198.6], ["M9",   285.0,  201.8], ["M9",   285.0,  205.0], ["M9",   285.0,  208.2], ["M9",   285.0,  211.4],
+  ["M9",   335.0,   48.6], ["M9",   335.0,   51.8], ["M9",   335.0,   55.0], ["M9",   335.0,   58.2], ["M9",   335.0,   61.4],
+  ["M9",   335.0,   98.6], ["M9",   335.0,  101.8], ["M9",   335.0,  105.0], ["M9",   335.0,  108.2], ["M9",   335.0,  111.4],
+  ["M9",   335.0,  148.6], ["M9",   335.0,  151.8], ["M9",   335.0,  155.0], ["M9",   335.0,  158.2], ["M9",   335.0,  161.4],
+  ["M9",   335.0,  198.6], ["M9",   335.0,  201.8], ["M9",   335.0,  205.0], ["M9",   335.0,  208.2], ["M9",   335.0,  211.4],
+  ["M9",   385.0,   48.6], ["M9",   385.0,   51.8], ["M9",   385.0,   55.0], ["M9",   385.0,   58.2], ["M9",   385.0,   61.4],
+  ["M9",   385.0,   98.6], ["M9",   385.0,  101.8], ["M9",   385.0,  105.0], ["M9",   385.0,  108.2], ["M9",   385.0,  111.4],
+  ["M9",   385.0,  148.6], ["M9",   385.0,  151.8], ["M9",   385.0,  155.0], ["M9",   385.0,  158.2], ["M9",   385.0,  161.4],
+  ["M9",   385.0,  198.6], ["M9",   385.0,  201.8], ["M9",   385.0,  205.0], ["M9",   385.0,  208.2], ["M9",   385.0,  211.4],
+  ["M9",   435.0,   48.6], ["M9",   435.0,   51.8], ["M9",   435.0,   55.0], ["M9",   435.0,   58.2], ["M9",   435.0,   61.4],
+  ["M9",   435.0,   98.6], ["M9",   435.0,  101.8], ["M9",   435.0,  105.0], ["M9",   435.0,  108.2], ["M9",   435.0,  111.4],
+  ["M9",   435.0,  148.6], ["M9",   435.0,  151.8], ["M9",   435.0,  155.0], ["M9",   435.0,  158.2], ["M9",   435.0,  161.4],
+  ["M9",   435.0,  198.6], ["M9",   435.0,  201.8], ["M9",   435.0,  205.0], ["M9",   435.0,  208.2], ["M9",   435.0,  211.4],
+  ["M9",   485.0,   48.6], ["M9",   485.0,   51.8], ["M9",   485.0,   55.0], ["M9",   485.0,   58.2], ["M9",   485.0,   61.4],
+  ["M9",   485.0,   98.6], ["M9",   485.0,  101.8], ["M9",   485.0,  105.0], ["M9",   485.0,  108.2], ["M9",   485.0,  111.4],
+  ["M9",   485.0,  148.6], ["M9",   485.0,  151.8], ["M9",   485.0,  155.0], ["M9",   485.0,  158.2], ["M9",   485.0,  161.4],
+  ["M9",   485.0,  198.6], ["M9",   485.0,  201.8], ["M9",   485.0,  205.0], ["M9",   485.0,  208.2], ["M9",   485.0,  211.4],
+  ["M9",   535.0,   48.6], ["M9",   535.0,   51.8], ["M9",   535.0,   55.0], ["M9",   535.0,   58.2], ["M9",   535.0,   61.4],
+  ["M9",   535.0,   98.6], ["M9",   535.0,  101.8], ["M9",   535.0,  105.0], ["M9",   535.0,  108.2], ["M9",   535.0,  111.4],
+  ["M9",   535.0,  148.6], ["M9",   535.0,  151.8], ["M9",   535.0,  155.0], ["M9",   535.0,  158.2], ["M9",   535.0,  161.4],
+  ["M9",   535.0,  198.6], ["M9",   535.0,  201.8], ["M9",   535.0,  205.0], ["M9",   535.0,  208.2], ["M9",   535.0,  211.4],
+  ["M9",   585.0,   48.6], ["M9",   585.0,   51.8], ["M9",   585.0,   55.0], ["M9",   585.0,   58.2], ["M9",   585.0,   61.4],
+  ["M9",   585.0,   98.6], ["M9",   585.0,  101.8], ["M9",   585.0,  105.0], ["M9",   585.0,  108.2], ["M9",   585.0,  111.4],
+  ["M9",   585.0,  148.6], ["M9",   585.0,  151.8], ["M9",   585.0,  155.0], ["M9",   585.0,  158.2], ["M9",   585.0,  161.4],
+  ["M9",   585.0,  198.6], ["M9",   585.0,  201.8], ["M9",   585.0,  205.0], ["M9",   585.0,  208.2], ["M9",   585.0,  211.4],
+  ["M9",   635.0,   48.6], ["M9",   635.0,   51.8], ["M9",   635.0,   55.0], ["M9",   635.0,   58.2], ["M9",   635.0,   61.4],
+  ["M9",   635.0,   98.6], ["M9",   635.0,  101.8], ["M9",   635.0,  105.0], ["M9",   635.0,  108.2], ["M9",   635.0,  111.4],
+  ["M9",   635.0,  148.6], ["M9",   635.0,  151.8], ["M9",   635.0,  155.0], ["M9",   635.0,  158.2], ["M9",   635.0,  161.4],
+  ["M9",   635.0,  198.6], ["M9",   635.0,  201.8], ["M9",   635.0,  205.0], ["M9",   635.0,  208.2], ["M9",   635.0,  211.4],
+  ["M9",   685.0,   48.6], ["M9",   685.0,   51.8], ["M9",   685.0,   55.0], ["M9",   685.0,   58.2], ["M9",   685.0,   61.4],
+  ["M9",   685.0,   98.6], ["M9",   685.0,  101.8], ["M9",   685.0,  105.0], ["M9",   685.0,  108.2], ["M9",   685.0,  111.4],
+  ["M9",   685.0,  148.6], ["M9",   685.0,  151.8], ["M9",   685.0,  155.0], ["M9",   685.0,  158.2], ["M9",   685.0,  161.4],
+  ["M9",   685.0,  198.6], ["M9",   685.0,  201.8], ["M9",   685.0,  205.0], ["M9",   685.0,  208.2], ["M9",   685.0,  211.4],
+  ["M9",   735.0,   48.6], ["M9",   735.0,   51.8], ["M9",   735.0,   55.0], ["M9",   735.0,   58.2], ["M9",   735.0,   61.4],
+  ["M9",   735.0,   98.6], ["M9",   735.0,  101.8], ["M9",   735.0,  105.0], ["M9",   735.0,  108.2], ["M9",   735.0,  111.4],
+  ["M9",   735.0,  148.6], ["M9",   735.0,  151.8], ["M9",   735.0,  155.0], ["M9",   735.0,  158.2], ["M9",   735.0,  161.4],
+  ["M9",   735.0,  198.6], ["M9",   735.0,  201.8], ["M9",   735.0,  205.0], ["M9",   735.0,  208.2], ["M9",   735.0,  211.4],
+  ["M9",   785.0,   48.6], ["M9",   785.0,   51.8], ["M9",   785.0,   55.0], ["M9",   785.0,   58.2], ["M9",   785.0,   61.4],
+  ["M9",   785.0,   98.6], ["M9",   785.0,  101.8], ["M9",   785.0,  105.0], ["M9",   785.0,  108.2], ["M9",   785.0,  111.4],
+  ["M9",   785.0,  148.6], ["M9",   785.0,  151.8], ["M9",   785.0,  155.0], ["M9",   785.0,  158.2], ["M9",   785.0,  161.4],
+  ["M9",   785.0,  198.6], ["M9",   785.0,  201.8], ["M9",   785.0,  205.0], ["M9",   785.0,  208.2], ["M9",   785.0,  211.4],
+  ["M9",   835.0,   48.6], ["M9",   835.0,   51.8], ["M9",   835.0,   55.0], ["M9",   835.0,   58.2], ["M9",   835.0,   61.4],
+  ["M9",   835.0,   98.6], ["M9",   835.0,  101.8], ["M9",   835.0,  105.0], ["M9",   835.0,  108.2], ["M9",   835.0,  111.4],
+  ["M9",   835.0,  148.6], ["M9",   835.0,  151.8], ["M9",   835.0,  155.0], ["M9",   835.0,  158.2], ["M9",   835.0,  161.4],
+  ["M9",   835.0,  198.6], ["M9",   835.0,  201.8], ["M9",   835.0,  205.0], ["M9",   835.0,  208.2], ["M9",   835.0,  211.4],
+  ["M9",   885.0,   48.6], ["M9",   885.0,   51.8], ["M9",   885.0,   55.0], ["M9",   885.0,   58.2], ["M9",   885.0,   61.4],
+  ["M9",   885.0,   98.6], ["M9",   885.0,  101.8], ["M9",   885.0,  105.0], ["M9",   885.0,  108.2], ["M9",   885.0,  111.4],
+  ["M9",   885.0,  148.6], ["M9",   885.0,  151.8], ["M9",   885.0,  155.0], ["M9",   885.0,  158.2], ["M9",   885.0,  161.4],
+  ["M9",   885.0,  198.6], ["M9",   885.0,  201.8], ["M9",   885.0,  205.0], ["M9",   885.0,  208.2], ["M9",   885.0,  211.4],
+  ["M9",   935.0,   48.6], ["M9",   935.0,   51.8], ["M9",   935.0,   55.0], ["M9",   935.0,   58.2], ["M9",   935.0,   61.4],
+  ["M9",   935.0,   98.6], ["M9",   935.0,  101.8], ["M9",   935.0,  105.0], ["M9",   935.0,  108.2], ["M9",   935.0,  111.4],
+  ["M9",   935.0,  148.6], ["M9",   935.0,  151.8], ["M9",   935.0,  155.0], ["M9",   935.0,  158.2], ["M9",   935.0,  161.4],
+  ["M9",   935.0,  198.6], ["M9",   935.0,  201.8], ["M9",   935.0,  205.0], ["M9",   935.0,  208.2], ["M9",   935.0,  211.4],
+  ["M9",   985.0,   48.6], ["M9",   985.0,   51.8], ["M9",   985.0,   55.0], ["M9",   985.0,   58.2], ["M9",   985.0,   61.4],
+  ["M9",   985.0,   98.6], ["M9",   985.0,  101.8], ["M9",   985.0,  105.0], ["M9",   985.0,  108.2], ["M9",   985.0,  111.4],
+  ["M9",   985.0,  148.6], ["M9",   985.0,  151.8], ["M9",   985.0,  155.0], ["M9",   985.0,  158.2], ["M9",   985.0,  161.4],
+  ["M9",   985.0,  198.6], ["M9",   985.0,  201.8], ["M9",   985.0,  205.0], ["M9",   985.0,  208.2], ["M9",   985.0,  211.4],
+  ["M9",  1035.0,   48.6], ["M9",  1035.0,   51.8], ["M9",  1035.0,   55.0], ["M9",  1035.0,   58.2], ["M9",  1035.0,   61.4],
+  ["M9",  1035.0,   98.6], ["M9",  1035.0,  101.8], ["M9",  1035.0,  105.0], ["M9",  1035.0,  108.2], ["M9",  1035.0,  111.4],
+  ["M9",  1035.0,  148.6], ["M9",  1035.0,  151.8], ["M9",  1035.0,  155.0], ["M9",  1035.0,  158.2], ["M9",  1035.0,  161.4],
+  ["M9",  1035.0,  198.6], ["M9",  1035.0,  201.8], ["M9",  1035.0,  205.0], ["M9",  1035.0,  208.2], ["M9",  1035.0,  211.4],
+  ["M9",  1085.0,   48.6], ["M9",  1085.0,   51.8], ["M9",  1085.0,   55.0], ["M9",  1085.0,   58.2], ["M9",  1085.0,   61.4],
+  ["M9",  1085.0,   98.6], ["M9",  1085.0,  101.8], ["M9",  1085.0,  105.0], ["M9",  1085.0,  108.2], ["M9",  1085.0,  111.4],
+  ["M9",  1085.0,  148.6], ["M9",  1085.0,  151.8], ["M9",  1085.0,  155.0], ["M9",  1085.0,  158.2], ["M9",  1085.0,  161.4],
+  ["M9",  1085.0,  198.6], ["M9",  1085.0,  201.8], ["M9",  1085.0,  205.0], ["M9",  1085.0,  208.2], ["M9",  1085.0,  211.4],
+  ["M9",  1135.0,   48.6], ["M9",  1135.0,   51.8], ["M9",  1135.0,   55.0], ["M9",  1135.0,   58.2], ["M9",  1135.0,   61.4],
+  ["M9",  1135.0,   98.6], ["M9",  1135.0,  101.8], ["M9",  1135.0,  105.0], ["M9",  1135.0,  108.2], ["M9",  1135.0,  111.4],
+  ["M9",  1135.0,  148.6], ["M9",  1135.0,  151.8], ["M9",  1135.0,  155.0], ["M9",  1135.0,  158.2], ["M9",  1135.0,  161.4],
+  ["M9",  1135.0,  198.6], ["M9",  1135.0,  201.8], ["M9",  1135.0,  205.0], ["M9",  1135.0,  208.2], ["M9",  1135.0,  211.4],
+  ["M9",  1185.0,   48.6], ["M9",  1185.0,   51.8], ["M9",  1185.0,   55.0], ["M9",  1185.0,   58.2], ["M9",  1185.0,   61.4],
+  ["M9",  1185.0,   98.6], ["M9",  1185.0,  101.8], ["M9",  1185.0,  105.0], ["M9",  1185.0,  108.2], ["M9",  1185.0,  111.4],
+  ["M9",  1185.0,  148.6], ["M9",  1185.0,  151.8], ["M9",  1185.0,  155.0], ["M9",  1185.0,  158.2], ["M9",  1185.0,  161.4],
+  ["M9",  1185.0,  198.6], ["M9",  1185.0,  201.8], ["M9",  1185.0,  205.0], ["M9",  1185.0,  208.2], ["M9",  1185.0,  211.4],
+  ["M9",  1235.0,   48.6], ["M9",  1235.0,   51.8], ["M9",  1235.0,   55.0], ["M9",  1235.0,   58.2], ["M9",  1235.0,   61.4],
+  ["M9",  1235.0,   98.6], ["M9",  1235.0,  101.8], ["M9",  1235.0,  105.0], ["M9",  1235.0,  108.2], ["M9",  1235.0,  111.4],
+  ["M9",  1235.0,  148.6], ["M9",  1235.0,  151.8], ["M9",  1235.0,  155.0], ["M9",  1235.0,  158.2], ["M9",  1235.0,  161.4],
+  ["M9",  1235.0,  198.6], ["M9",  1235.0,  201.8], ["M9",  1235.0,  205.0], ["M9",  1235.0,  208.2], ["M9",  1235.0,  211.4],
 ]
 
 # ----- port budgets --------------------------------------------
