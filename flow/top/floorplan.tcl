@@ -121,12 +121,13 @@ if {[llength $filters] != 2 || [llength $writeback] != 2} {
     found [llength $filters] and [llength $writeback]"
 }
 
-# The filter macros stand one halo apart. Abutted, the upper one's lowest
-# pin (rd_out[0], 48 nm above the seam) could be reached on M4 only within
-# spacing of the lower one's obstruction: the one router marker left on
-# every top route from route-top-4 to route-top-9.
+# The filter macros stand 1.104 um apart, 23 M4 tracks, so that the upper
+# one's pins stay on the tracks. Abutted, its lowest pin (rd_out[0], 48 nm
+# above the seam) could be reached on M4 only within spacing of the lower
+# one's obstruction: the one router marker left on every top route from
+# route-top-4 to route-top-9.
 place_macro -macro_name [lindex $filters 1] -orientation MY -exact -location {0 15.12}
-place_macro -macro_name [lindex $filters 0] -orientation MY -exact -location {0 100.20}
+place_macro -macro_name [lindex $filters 0] -orientation MY -exact -location {0 100.224}
 place_macro -macro_name [lindex $writeback 0] -orientation R0 -exact -location {36.72 30.24}
 place_macro -macro_name [lindex $writeback 1] -orientation R0 -exact -location {36.72 60.48}
 
