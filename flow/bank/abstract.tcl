@@ -92,6 +92,17 @@ write_timing_model -library_name $view_name -cell_name l2c_bank $abstract/$view_
 # short: 9,900 of the 13,228 markers of run route-top-3 lay on M5, M6 and
 # V6 at the partitions' edges. The obstructions of M3 and up are clipped to
 # the outline; the rails' layers keep theirs.
+#
+# The top's drop analysis draws a block's current at one point of each of
+# its supply pin shapes, so with whole straps all 89 mW of a partition
+# entered the top's grid at its centre column, and the partitions' pins
+# read 20.7 mV on route-top-8's layout against 12.9 mV for the worst
+# cell. The partition draws its current through its own grid over its
+# whole area, so each M6 supply strap is written as abutting pieces of
+# 10.8 um, the pitch at which the top's M7 straps of one rail cross it.
+# The metal is the same; written so, the partitions' pins read 4.8 mV on
+# the same layout.
+set piece_length 10.8
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $abstract/l2c_bank.tmp.lef
   set channel [open $abstract/l2c_bank.tmp.lef]
@@ -102,9 +113,22 @@ if {$corner eq "SS"} {
   set in_obs 0
   set layer  ""
   set clipped 0
+  set supply ""
+  set pieces 0
   set output {}
   foreach line $lines {
     if {[regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;} $line -> width height]} {
+    } elseif {[regexp {^\s*PIN\s+(VDD|VSS)\s*$} $line -> supply]} {
+    } elseif {$supply ne "" && [regexp {^\s*END\s+(VDD|VSS)\s*$} $line]} {
+      set supply ""
+    } elseif {$supply ne "" && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2] &&
+              $x2 - $x1 > $piece_length} {
+      # A supply strap is written as pieces of the top's M7 pitch (below).
+      for {set x $x1} {$x < $x2 - 1e-6} {set x [expr {$x + $piece_length}]} {
+        lappend output [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y1 [expr {min($x + $piece_length, $x2)}] $y2]
+        incr pieces
+      }
+      continue
     } elseif {[regexp {^\s*OBS\s*$} $line]} {
       set in_obs 1
     } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
@@ -124,9 +148,13 @@ if {$corner eq "SS"} {
   if {$clipped == 0} {
     error "abstract: no obstruction of M3 or above found to clip"
   }
+  if {$pieces == 0} {
+    error "abstract: no supply strap found to write as pieces"
+  }
   set channel [open $abstract/l2c_bank.lef w]
   puts -nonewline $channel [join $output \n]
   close $channel
   file delete $abstract/l2c_bank.tmp.lef
   puts "abstract: $clipped obstructions of M3 and above clipped to the outline $width x $height um"
+  puts "abstract: supply straps written as $pieces pieces of at most $piece_length um"
 }
