@@ -76,3 +76,12 @@ route-top-7,997bcd5,l2c,signoff,0.0044,0.0000,-0.0049,,1,174082,whole sign-off r
 route-top-7b,791d5f9,l2c,eco,0.0050,0.0000,0.0063,,1,,ECO of 791d5f9 (shift-mode scan inputs held too) on route-top-7's routed database; sign-off --only slack: every item passes; LVS passes
 flat-3,997bcd5,l2c and l2c_bank,flat timing,-0.0222,-0.0222,-0.0244,,,,func SS setup -0.0222 and FF hold -0.0059; shift FF hold -0.0244; parasitics of route-top-7 and route-bank-2 as sign-off wrote them
 route-top-8,38292c4,l2c,final,0.0105,0.0000,0.0013,,1,,committed flow rebuilt on eight threads; databases equal route-top-7's up to the tree stage; flow extraction; ECO and sign-off not run
+pnr-top-7a,4f1ac1e,l2c,repair,-0.1539,-5.051,,14901,,,route-top-8's stitched placement; reset trunks on M6-M7 and nets over 100 um on M4-M7 at the repair stage; global route -0.3764
+pnr-top-7b,4f1ac1e,l2c,repair,-0.1472,-7.369,,15437,,,trunks on M6-M7 and area priced at 20% for 1% of period at the repair stage; no reset path misses
+pnr-top-7d,4f1ac1e,l2c,repair,-0.2328,-7.298,,7488,,,7b with the AXI write data registers in a region under the filter macros; switch response path leads
+route-top-9,84ce586,l2c,repair,-0.2895,-24.797,,5412,,,7d settings at the floorplan and the memories' own M5 straps; stopped after the route stage when the cause below was found
+pnr-top-7e,84ce586,l2c,repair,-0.1636,-5.911,,1719,,,gates between the switch and its response stages joined to a region; global route -0.1402
+pnr-top-7f,84ce586,l2c,repair,-0.1379,-10.686,,1879,,,7e with partition nets over 200 um on M4-M7; global route -0.2242; dropped
+pnr-top-7g,84ce586,l2c,repair,-0.1600,-4.883,,2810,,,7e at the tool's high effort; dropped
+pnr-top-7h,84ce586,l2c,repair,-0.1725,-8.654,,2796,,,7e with wires of at most 100 um; 60 um read -0.4094; dropped
+pnr-top-7i,84ce586,l2c,repair,0.0651,0.000,,1320,,,7e with the regions released before repair; global route -0.0767
