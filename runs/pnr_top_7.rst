@@ -1,5 +1,5 @@
 .. ---------------------------------------------------------------
-.. pnr_top_7.rst  Top placement: regions released before repair
+.. pnr_top_7.rst  Top placement: the regions against the repair
 .. ---------------------------------------------------------------
 
 ==========================================================
@@ -71,12 +71,18 @@ r9 a gate between the switch's buffers and its response stages, which
 no region took, was pushed out of the full north strip and 140 um down
 into the south strip (-289.5 ps).
 
-The tree stage already released the regions. The repair stage now
-releases them instead, after the global placement that they steer, and
-gates between the switch and its response stages join the region of most
-of their neighbours (7e). On 7e's placement the repair then reached
+The tree stage already released the regions. Released instead at the
+repair stage, after the global placement that they steer, and with the
+gates between the switch and its response stages joined to the region of
+most of their neighbours (7e), the same placement was repaired to
 +65.1 ps with no failing endpoint (7i), inserting 3,010 buffers and
 removing 5,782.
+
+Built through to the route (runs route-top-10 to route-top-13), that
+flow lost the target again after the tree: its route stage added 9,271
+hold buffers against 3,478, and the layout missed by 114.7 ps on
+sign-off's extraction. The changes of this record were withdrawn, and the
+placed target stays open.
 
 4. What failed or was dropped
 =============================

@@ -79,9 +79,13 @@ route-top-8,38292c4,l2c,final,0.0105,0.0000,0.0013,,1,,committed flow rebuilt on
 pnr-top-7a,4f1ac1e,l2c,repair,-0.1539,-5.051,,14901,,,route-top-8's stitched placement; reset trunks on M6-M7 and nets over 100 um on M4-M7 at the repair stage; global route -0.3764
 pnr-top-7b,4f1ac1e,l2c,repair,-0.1472,-7.369,,15437,,,trunks on M6-M7 and area priced at 20% for 1% of period at the repair stage; no reset path misses
 pnr-top-7d,4f1ac1e,l2c,repair,-0.2328,-7.298,,7488,,,7b with the AXI write data registers in a region under the filter macros; switch response path leads
-route-top-9,84ce586,l2c,repair,-0.2895,-24.797,,5412,,,7d settings at the floorplan and the memories' own M5 straps; stopped after the route stage when the cause below was found
+route-top-9,84ce586,l2c,repair,-0.2895,-24.797,,5412,,,7d settings at the floorplan and the memories' own M5 straps; routed with the one filter-macro marker and stopped in its extraction
 pnr-top-7e,84ce586,l2c,repair,-0.1636,-5.911,,1719,,,gates between the switch and its response stages joined to a region; global route -0.1402
 pnr-top-7f,84ce586,l2c,repair,-0.1379,-10.686,,1879,,,7e with partition nets over 200 um on M4-M7; global route -0.2242; dropped
 pnr-top-7g,84ce586,l2c,repair,-0.1600,-4.883,,2810,,,7e at the tool's high effort; dropped
 pnr-top-7h,84ce586,l2c,repair,-0.1725,-8.654,,2796,,,7e with wires of at most 100 um; 60 um read -0.4094; dropped
 pnr-top-7i,84ce586,l2c,repair,0.0651,0.000,,1320,,,7e with the regions released before repair; global route -0.0767
+route-top-10,f1e5a52,l2c,repair,0.0775,0.000,,610,,,regions released before repair and the switch gate rule; the route stage found no access to 267 pins of the upper filter macro (1.08 um gap off the M4 tracks)
+route-top-11,f178120,l2c,final,-0.0948,-1.865,-0.0008,0,0,,placed +0.0559 (TNS 0); route stage on global routes -0.1343; 9271 route-stage hold buffers; sign-off extraction -0.1147 and hold -0.0023 before the ECO; ECO stopped at -0.1011
+route-top-12,a9ff2f6,l2c,final,,,,,1208,,route-top-11 with the partition's supply straps in pieces; 1208 router markers at the core pins after the route's hour; stopped
+route-top-13,a9ff2f6,l2c,route,-0.1091,,0.0079,,,,north strip's regions kept through repair (not committed); placed +0.0551; 10144 route-stage hold buffers; stopped
