@@ -217,10 +217,10 @@ stitch-top: $(TOP_OUT)/4_stitch.odb
 place-top: $(TOP_OUT)/5_repair.odb
 
 $(TOP_OUT)/1_floorplan.sum: $(ABSTRACT_OUT)/l2c_bank.lib FORCE
-	@$(STAMP) $@ flow/top/floorplan.tcl $(FLOW_COMMON) $(TOP_NETLIST) \
+	@$(STAMP) $@ flow/top/floorplan.tcl $(PNR_TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) \
 	  $(ABSTRACT_OUT)/l2c_bank.lef $(ABSTRACT_OUT)/l2c_bank.lib -- "$(PNR_VERSION)" "$(TOP_ENV)"
 $(TOP_OUT)/1_floorplan.odb: $(TOP_OUT)/1_floorplan.sum
-	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_ENV))
+	$(call pnr_stage,flow/top/floorplan.tcl,$(TOP_ENV) TOP_TOOL_SETTINGS=$(PNR_TOP_SETTINGS))
 
 $(TOP_OUT)/2_power.sum: $(TOP_OUT)/1_floorplan.odb FORCE
 	@$(STAMP) $@ flow/top/power.tcl flow/top/pins.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(TOP_ENV)"

@@ -7,6 +7,28 @@ read_db $::env(RESULTS)/4_stitch.odb
 read_sdc $::env(SDC)
 source $::env(FLOW_DIR)/wires.tcl
 
+# ===============================================================
+# Regions released
+# ===============================================================
+
+# The top's unit regions guide the global placement only. The detailed
+# placer keeps every cell that is not a member out of their boxes, so the
+# repair buffers of the strips' long nets stood only in the gaps between
+# them: relay to bank 3 ran through the north strip and back across two
+# partitions (-163.6 ps), and the tree's trunk and buffers were pushed to
+# the units' edges. Released here, the same placement was repaired to
+# +65.1 ps (run pnr-top-7i). The placed cells stay where they are.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set reports $::env(RESULTS)/reports
 file mkdir $reports
 

@@ -171,9 +171,9 @@ for {set index 0} {$index < 3} {incr index} {
 
 # Synthesis keeps the hierarchical names of registers and clock gates, so
 # each unit's registers are held in its region and its logic follows them.
-# The regions are inclusive, so repair buffers and the free pipelines
-# (status, credit and snoop stages) may still use them. The database
-# escapes the brackets of these names, and the patterns match them bare.
+# The regions guide the global placement alone, and the repair stage
+# releases them. The database escapes the brackets of these names, and
+# the patterns match them bare.
 # A region may have several boxes (x1 y1 x2 y2 each), and no two regions
 # overlap, because the detailed placer gives each row to one region.
 proc region {name patterns args} {
@@ -246,11 +246,19 @@ region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
 set reset_y [expr {$height - 12.0}]
 region reset {u_reset_sync.*} 0 $reset_y $filter_east $height
 
+# The AXI write data registers stand under the filter macros, beside the
+# AXI pins. Spread over the hub's height, up to 138 um from axi_wready,
+# whose handshake loads all 128 of them, they missed by 112 ps in the
+# placement of run route-top-8.
+set axi_top [expr {15.12 - $halo_y}]
+region axi_write {u_wb_buffer.w_data* u_wb_buffer.w_last* u_wb_buffer.w_valid* u_wb_buffer.w_beat*} \
+  0 0 $filter_east $axi_top
+
 # Hub: filter, writeback buffer, AXI, APB, configuration and the pclk
-# reset synchronizer, around the two boxes above
+# reset synchronizer, around the boxes above
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
             u_preset_sync.*} \
-  0 0 $filter_east $reset_y \
+  0 $axi_top $filter_east $reset_y \
   $filter_east [expr {2.0 * $south_strip}] $hub_east $height
 
 # The relay stage of banks 2 and 3 stands halfway between the hub and the
@@ -423,6 +431,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
         lappend groups $other_group
       }
+    }
+    # A gate between the switch and the response stages under it joins
+    # the region of most of its neighbours. Left free, such gates were
+    # pushed out of the full north strip, one of them 140 um down into the
+    # south strip (-289.5 ps in run route-top-9).
+    set names [lmap group $groups {$group getName}]
+    if {[llength [lsort -unique $names]] > 1 &&
+        [llength [lsearch -all -inline -regexp -not $names {^(switch|response[0-9])$}]] == 0} {
+      set counts [dict create]
+      foreach name $names {
+        dict incr counts $name
+      }
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+      set groups [list [$block findGroup $best]]
     }
     set groups [lsort -unique $groups]
     if {[llength $groups] == 1} {
@@ -1284,5 +1306,11 @@ if {[llength $wrong] > 0 || [dict size $polarity] != [dict size $load_polarity]}
   error "floorplan: [llength $wrong] reset loads lost their polarity or their reset, such as [lindex $wrong 0]"
 }
 puts "floorplan: [dict size $polarity] reset loads keep their polarity"
+
+# The layout tool's own settings for the trunks and the repairs, kept in
+# the database for the later stages
+if {[info exists ::env(TOP_TOOL_SETTINGS)]} {
+  source $::env(TOP_TOOL_SETTINGS)
+}
 
 write_db $::env(RESULTS)/1_floorplan.odb
