@@ -33,6 +33,9 @@ PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
 # settings of the layout tool's own for the ECO stage on a routed layout
 PNR_ECO_SETTINGS = tools/eco_settings.tcl
 
+# settings of the layout tool's own for the top, kept in its database
+PNR_TOP_SETTINGS = tools/top_settings.tcl
+
 # ----- simulation ----------------------------------------------
 
 # $(SIM) -f FILES.f --top BENCH --seed N [+plusargs], four states
