@@ -81,8 +81,9 @@ removing 5,782.
 Built through to the route (runs route-top-10 to route-top-13), that
 flow lost the target again after the tree: its route stage added 9,271
 hold buffers against 3,478, and the layout missed by 114.7 ps on
-sign-off's extraction. The changes of this record were withdrawn, and the
-placed target stays open.
+sign-off's extraction. The changes of this record were withdrawn, but the
+rebuild without them (route-top-14) lost as much after the tree, so they
+were restored (runs route-top-9 to route-top-14).
 
 4. What failed or was dropped
 =============================

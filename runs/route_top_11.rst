@@ -29,6 +29,9 @@ route-top-12  a9ff2f6  partition abstract with its supply straps in pieces;
                        1,208 markers after the route's hour, stopped
 route-top-13  a9ff2f6  north strip's regions kept through repair (not
                        committed); stopped after the route stage
+route-top-14  fb2f1b4  regions kept until the tree, without the AXI write
+                       region, the switch gate rule and the tool settings;
+                       routed and repaired by the ECO with no marker
 ============= ======== ========================================================
 
 2. Results
@@ -67,11 +70,27 @@ buffers against 9,004. Keeping the north strip's regions through repair
 (route-top-13) did not help either (10,144 hold buffers in its route
 stage, -109.1 ps on the global routes).
 
-3. Outcome
+3. Keeping the regions
+======================
+
+Route-top-14 returned to keeping the regions until the tree, with the
+memories' straps, the filter macros' gap and the pieced supply pins
+kept. It placed at -168.8 ps, and its route stage still met 3,637
+endpoints with hold violations (1,495 on route-top-8), of which 1,198
+fixes found their rows packed (RSZ-9481). It routed with no marker, and
+the ECO's 8,164 hold buffers routed clean too, but sign-off then read
+setup -82.7 ps over 627 endpoints at SS (``--only slack``, every hold item
+passing), against -79.0 ps over 29 endpoints on route-top-11 before its
+ECO. Keeping the regions therefore restored neither route-top-8's hold
+buffering nor its sign-off timing, and the flow releases them again
+(commit 7231a74). What drives the hold buffering up against route-top-8
+was not found; the changes common to both flows are the memories' M5
+straps, the filter macros' gap and, from route-top-12 on, the pieced
+supply pins.
+
+4. Outcome
 ==========
 
-The flow returns to keeping the regions until the tree stage, and the
-placed target stays open. The filter macros' gap, the memories' M5
-straps and the partition's supply pieces stay. Route-top-11 had a whole
-sign-off run (runs/signoff.csv), and the committed flow was rebuilt as
-route-top-14.
+The committed flow is route-top-12's. Route-top-11 had a whole sign-off
+run (runs/signoff.csv); route-top-12, its rebuild with the pieced supply
+pins, left 1,208 router markers in the core pins' band, which stays open.
