@@ -90,3 +90,4 @@ route-top-11,f178120,l2c,final,-0.0948,-1.865,-0.0008,0,0,,placed +0.0559 (TNS 0
 route-top-12,a9ff2f6,l2c,final,,,,,1208,,route-top-11 with the partition's supply straps in pieces; 1208 router markers at the core pins after the route's hour; stopped
 route-top-13,a9ff2f6,l2c,route,-0.1091,,0.0079,,,,north strip's regions kept through repair (not committed); placed +0.0551; 10144 route-stage hold buffers; stopped
 route-top-14,fb2f1b4,l2c,eco,-0.0827,-18.0,,,0,,regions kept until the tree; placed -0.1688 (TNS -13.6); 3637 route-stage hold endpoints; ECO added 8164 hold buffers and routed clean; sign-off --only slack: setup -0.0827 over 627 endpoints at SS, every hold item passing
+flat-4,f178120,l2c and l2c_bank,flat timing,-0.0365,-0.1257,-0.0258,,,,func SS setup -0.0365 and FF hold -0.0258; shift SS +0.0324 and FF hold -0.0258; parasitics of route-top-11 (before its ECO) and route-bank-2 as sign-off wrote them
