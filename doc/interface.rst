@@ -178,7 +178,10 @@ signals are the standard ones: ``axi_awvalid``, ``axi_awready``, ``axi_awid``,
 Reads may complete out of order between IDs. Write data follows its address
 in order. A read response with SLVERR or DECERR fills the line and marks it
 with an uncorrectable error: the requester's response has ``rsp_err`` set and
-the error is logged as a data error.
+the error is logged as a data error. A write response with SLVERR or DECERR,
+to a writeback or to a non-allocating write, is logged as an uncorrectable
+data error that no core request received (section 6.5). The write is not
+retried, and its writeback buffer line is freed as after OKAY.
 
 2.5 APB slave
 -------------
@@ -357,7 +360,8 @@ Offset  Name           Access Reset        Fields
 0x040   WALK_STATUS    RO     0x00000000   [0] busy, [7:4] busy per bank
 0x050   ERR_STATUS     W1C    0x00000000   [0] uncorrectable, [1] corrected
 0x054   ERR_COUNT      RO     0x00000000   [15:0] corrected, [31:16] uncorrectable
-0x058   ERR_INFO       RO     0x00000000   [2:0] source, [5:4] bank, [8] no requester
+0x058   ERR_INFO       RO     0x00000000   [2:0] source, [5:4] bank, [8] no requester,
+                                           [9] write response
 0x05C   ERR_ADDR       RO     0x00000000   [31:6] line address
 0x060   ERR_INJECT     RW     0x00000000   [1:0] data, [3:2] tag, [5:4] filter,
                                            [7:6] bank
@@ -409,6 +413,12 @@ no core request received the data (an eviction or a walker writeback). Such
 data is still written to memory. A core that reads a line with an
 uncorrectable data error gets ``rsp_err`` from the failing beat to the last.
 
+A write that memory answers with SLVERR or DECERR is logged as a data error
+in the same way. ERR_INFO[2:0] is 1, ERR_INFO[5:4] gives the line's bank,
+ERR_INFO[8] and ERR_INFO[9] are set and ERR_ADDR[31:6] gives the line address
+of the write. ERR_INFO[9] marks a write response, and every other
+uncorrectable error clears it.
+
 A tag entry with an uncorrectable error is never retried as it stands. The way
 is rewritten as invalid, and if the snoop filter lists holders for that set and
 way, they are sent SnpUnique for the line whose tag the filter entry holds;
@@ -418,12 +428,25 @@ dirty copy of its line may have been lost with the entry. ERR_ADDR then gives
 the bank and set of the entry. Requests to that set wait until the recall of
 the lost line has ended. A fill or snoop completion that finds a lost entry in
 another way of its row completes as usual, and the next core or walker lookup
-of the set recalls the entry and receives ``rsp_err``. A
-filter entry with an uncorrectable error is taken as held by every core with
+of the set recalls the entry and receives ``rsp_err``.
+
+A way whose line a tracker entry holds is rewritten from the entry instead,
+with no recall. Until the entry completes, at the end of its fill or of its
+snoops, the way is rewritten fill-pending under the entry's line, and the
+completion then writes it as usual. Once the entry has completed and waits
+only for CompAck or for its data transfers, the way is rewritten as the
+completion wrote it: invalid after an eviction, else valid with the entry's
+line and the state that the completion gave it. When the entry retires, the
+way can therefore be chosen as a victim again, and the walker does not wait
+for it. The error is logged, and a core request that found it gets
+``rsp_err``, as above.
+
+A filter entry with an uncorrectable error is taken as held by every core with
 no owner, so that every core but the requester is snooped, and is rewritten
 that way, so that the error is logged once. Counters saturate. Writing 1 to
 ERR_STATUS[0] clears it and ``err_irq``. The log registers keep the last
-uncorrectable error.
+uncorrectable error. Errors reported in the same cycle are all counted, and
+the log keeps one of them. Which one it keeps is free.
 
 ERR_INJECT arms one error of each kind: 1 a single-bit error, 2 a double-bit
 error, 0 none, 3 reserved. The data field applies to the next line written

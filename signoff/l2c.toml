@@ -395,8 +395,8 @@ reason = "a write response is matched to its writeback-buffer line by the ID's f
 
 [[allow]]
 what   = "unread_input"
-names  = ["axi_bresp", "axi_rlast"]
-reason = "write responses are not checked for errors, and the bank counts the four beats of a fill itself; the ignored write error is listed as open in the README"
+names  = ["axi_rlast"]
+reason = "every burst has four beats, and the bank counts the beats of a fill itself"
 
 # ----- frozen outline ------------------------------------------
 

@@ -117,9 +117,13 @@ module l2c_bank_decision
     end
     for (int index = 0; index < TRACKER_ENTRIES; index++) begin
       if ((entries[index].state != TS_IDLE) && entries[index].holds_way && (entries[index].line[13:8] == set)) begin
+        // An entry in TS_RETIRE has written its way and will not write it
+        // again, so the way gets back the state written then and is not left
+        // fill-pending. way_state is ST_I before completion and after an eviction.
         held_ways[entries[index].way] = 1'b1;
-        held_entries[entries[index].way] = '{fill_pending: 1'b1, owner: entries[index].core, shared: entries[index].shared,
-                                             state: ST_I, tag: entries[index].line[31:14]};
+        held_entries[entries[index].way] = '{fill_pending: (entries[index].state != TS_RETIRE), owner: entries[index].core,
+                                             shared: entries[index].shared, state: entries[index].way_state,
+                                             tag: entries[index].line[31:14]};
       end
     end
   end
@@ -344,8 +348,9 @@ module l2c_bank_decision
       error_valid = (|single_error) || lost_held || recall;
       error_kind  = (lost_held || recall) ? ERR_TAG_UNCORR : ERR_TAG_CORR;
       walk_retry  = 1'b1;
-      // A way that a tracker entry holds stays fill-pending under the entry's
-      // tag, so that it is not chosen as a victim before the entry rewrites it.
+      // A way that a tracker entry holds is rewritten from the entry. Until
+      // the entry completes it stays fill-pending under the entry's tag, so
+      // that it is not chosen as a victim before the completion rewrites it.
       for (int way = 0; way < 8; way++) begin
         if (double_error[way] && held_ways[way]) begin
           tag_write_entries[way] = held_entries[way];
@@ -631,6 +636,7 @@ module l2c_bank_decision
             end
 
             entry_value.ack_needed     = op.ack;
+            entry_value.way_state      = new_state;
             filter_request.presence    = new_presence;
             filter_request.owner_valid = new_owner_valid;
             if ((new_state != current_way.state) || current_way.fill_pending) begin
@@ -684,6 +690,7 @@ module l2c_bank_decision
           entry_value            = current;
           entry_value.state      = TS_RETIRE;
           entry_value.ack_needed = current.shared;
+          entry_value.way_state  = granted;
         end
 
         // ---------------------------------------------------------

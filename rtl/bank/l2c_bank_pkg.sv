@@ -105,6 +105,7 @@ package l2c_bank_pkg;
     logic        block_victim;
     logic        holds_way;
     logic [2:0]  way;
+    logic [2:0]  way_state;
     logic        shared;
     logic        victim_shared;
     logic        victim_dirty;

@@ -581,6 +581,8 @@ module l2c (
   logic              b_ready;
   logic              ar_valid;
   logic              r_ready;
+  logic              write_err_valid;
+  logic [31:6]       write_err_addr;
   logic              unused_rlast;
 
   l2c_wb_buffer u_wb_buffer (
@@ -604,7 +606,10 @@ module l2c (
     .w_last       (axi_wlast),
     .axi_bvalid   (axi_bvalid),
     .axi_bid      (axi_bid),
-    .b_ready      (b_ready)
+    .axi_bresp    (axi_bresp),
+    .b_ready      (b_ready),
+    .error_valid  (write_err_valid),
+    .error_addr   (write_err_addr)
   );
 
   l2c_axi_read u_axi_read (
@@ -632,8 +637,8 @@ module l2c (
     .fill_err     (hub_fill_err)
   );
 
-  // Write responses carry no error report, and the bank counts fill beats itself.
-  assign unused_rlast = axi_rlast ^ axi_bresp[0] ^ axi_bresp[1];
+  // The bank counts fill beats itself.
+  assign unused_rlast = axi_rlast;
 
   // every burst is INCR, four beats of 16 bytes, all strobes
   assign axi_awvalid = aw_valid && rst_sync_n;
@@ -713,6 +718,8 @@ module l2c (
     .filter_err_uncorrectable (filter_err_uncorrectable),
     .filter_err_bank          (filter_err_bank),
     .filter_err_addr          (filter_err_addr),
+    .write_err_valid          (write_err_valid),
+    .write_err_addr           (write_err_addr),
     .err_irq                  (err_irq)
   );
 

@@ -35,7 +35,7 @@ module l2c_cfg_regs
   input  logic [3:0]          inject_tag_done,
   input  logic                inject_filter_done,
 
-  // error reports of the banks and the filter
+  // error reports of the banks, the filter and the write responses
   input  logic [3:0]          bank_err_valid,
   input  logic [3:0][2:0]     bank_err_kind,
   input  logic [3:0]          bank_err_no_requester,
@@ -44,6 +44,8 @@ module l2c_cfg_regs
   input  logic                filter_err_uncorrectable,
   input  logic [1:0]          filter_err_bank,
   input  logic [31:6]         filter_err_addr,
+  input  logic                write_err_valid,
+  input  logic [31:6]         write_err_addr,
 
   output logic                err_irq
 );
@@ -81,6 +83,7 @@ module l2c_cfg_regs
   logic [2:0]       err_info_source;
   logic [1:0]       err_info_bank;
   logic             err_info_no_requester;
+  logic             err_info_write;
   logic [31:6]      err_addr;
   logic [7:0]       err_inject;
   logic [4:0]       walk_settle;
@@ -237,7 +240,7 @@ module l2c_cfg_regs
       ADDR_WALK_STATUS: read_value = {24'd0, walk_status_bank, 3'd0, (walk_status_bank != 4'd0)};
       ADDR_ERR_STATUS:  read_value = {30'd0, err_status};
       ADDR_ERR_COUNT:   read_value = {err_count_uncorrectable, err_count_corrected};
-      ADDR_ERR_INFO:    read_value = {23'd0, err_info_no_requester, 2'd0, err_info_bank, 1'b0, err_info_source};
+      ADDR_ERR_INFO:    read_value = {22'd0, err_info_write, err_info_no_requester, 2'd0, err_info_bank, 1'b0, err_info_source};
       ADDR_ERR_ADDR:    read_value = {err_addr, 6'd0};
       ADDR_ERR_INJECT:  read_value = {24'd0, err_inject};
       default:          read_value = read_value;
@@ -290,12 +293,13 @@ module l2c_cfg_regs
   // ---------------------------------------------------------------
 
   logic [4:0]  source_corrected;
-  logic [4:0]  source_uncorrectable;
+  logic [5:0]  source_uncorrectable;
   logic [2:0]  count_corrected;
   logic [2:0]  count_uncorrectable;
   logic [2:0]  pick_source;
   logic [1:0]  pick_bank;
   logic        pick_no_requester;
+  logic        pick_write;
   logic [31:6] pick_addr;
 
   always_comb begin
@@ -305,28 +309,41 @@ module l2c_cfg_regs
     end
     source_corrected[4]     = filter_err_valid && !filter_err_uncorrectable;
     source_uncorrectable[4] = filter_err_valid && filter_err_uncorrectable;
+    source_uncorrectable[5] = write_err_valid;
   end
 
-  // The lowest bank wins when several uncorrectable errors come in one cycle.
   always_comb begin
     count_corrected     = 3'd0;
     count_uncorrectable = 3'd0;
     for (int source = 0; source < 5; source++) begin
-      count_corrected     = count_corrected + 3'(source_corrected[source]);
+      count_corrected = count_corrected + 3'(source_corrected[source]);
+    end
+    for (int source = 0; source < 6; source++) begin
       count_uncorrectable = count_uncorrectable + 3'(source_uncorrectable[source]);
     end
   end
 
+  // When several uncorrectable errors come in one cycle, the lowest bank
+  // wins, then the write response, then the filter.
   always_comb begin
     pick_source       = ERR_FLT_UNCORR;
     pick_bank         = filter_err_bank;
     pick_no_requester = 1'b0;
+    pick_write        = 1'b0;
     pick_addr         = filter_err_addr;
+    if (write_err_valid) begin
+      pick_source       = ERR_DATA_UNCORR;
+      pick_bank         = write_err_addr[7:6];
+      pick_no_requester = 1'b1;
+      pick_write        = 1'b1;
+      pick_addr         = write_err_addr;
+    end
     for (int bank = 3; bank >= 0; bank--) begin
       if (source_uncorrectable[bank]) begin
         pick_source       = bank_err_kind[bank];
         pick_bank         = 2'(bank);
         pick_no_requester = bank_err_no_requester[bank];
+        pick_write        = 1'b0;
         pick_addr         = bank_err_addr[bank];
       end
     end
@@ -337,6 +354,7 @@ module l2c_cfg_regs
   logic [2:0]  log_source;
   logic [1:0]  log_bank;
   logic        log_no_requester;
+  logic        log_write;
   logic [31:6] log_addr;
 
   always_ff @(posedge clk) begin
@@ -353,6 +371,7 @@ module l2c_cfg_regs
     log_source       <= pick_source;
     log_bank         <= pick_bank;
     log_no_requester <= pick_no_requester;
+    log_write        <= pick_write;
     log_addr         <= pick_addr;
   end
 
@@ -370,6 +389,7 @@ module l2c_cfg_regs
       err_info_source         <= 3'd0;
       err_info_bank           <= 2'd0;
       err_info_no_requester   <= 1'b0;
+      err_info_write          <= 1'b0;
       err_addr                <= '0;
       err_irq                 <= 1'b0;
     end else begin
@@ -382,6 +402,7 @@ module l2c_cfg_regs
         err_info_source       <= log_source;
         err_info_bank         <= log_bank;
         err_info_no_requester <= log_no_requester;
+        err_info_write        <= log_write;
         err_addr              <= log_addr;
       end
     end

@@ -31,7 +31,12 @@ module l2c_wb_buffer (
   // AXI write response, pins registered here
   input  logic               axi_bvalid,
   input  logic [5:0]         axi_bid,
-  output logic               b_ready
+  input  logic [1:0]         axi_bresp,
+  output logic               b_ready,
+
+  // line of a write that memory answered with an error
+  output logic               error_valid,
+  output logic [31:6]        error_addr
 );
 
   // ---------------------------------------------------------------
@@ -48,6 +53,7 @@ module l2c_wb_buffer (
   logic [15:0]       line_clear;
   logic              b_valid_pin;
   logic [3:0]        b_line_pin;
+  logic              b_error_pin;
   logic [3:0][1:0]   bank_beat;
   logic [3:0][1:0]   bank_line;
   logic [3:0]        share_valid;
@@ -454,10 +460,26 @@ module l2c_wb_buffer (
   end
 
   always_ff @(posedge clk) begin
-    b_line_pin <= axi_bid[3:0];
+    b_line_pin  <= axi_bid[3:0];
+    b_error_pin <= (axi_bresp != 2'b00);
   end
 
   assign unused_bid = axi_bid[5:4];
+
+  // SLVERR or DECERR, logged with the line's address and not retried
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_valid <= 1'b0;
+    end else begin
+      error_valid <= b_valid_pin && b_error_pin;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (b_valid_pin && b_error_pin) begin
+      error_addr <= line_addr[b_line_pin];
+    end
+  end
 
   always_comb begin
     line_clear = 16'd0;
