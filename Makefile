@@ -148,7 +148,8 @@ model:
 # ----- continuous integration ----------------------------------
 
 # The partition's flow runs through global placement, and its floorplan
-# and scan rules are checked on that database.
+# and scan rules are checked on that database. The top's floorplan, made
+# from it, is held to the outline and pin rules.
 ci:
 	$(MAKE) bench
 	$(MAKE) reset-sim
@@ -157,6 +158,9 @@ ci:
 	$(MAKE) mutants
 	$(MAKE) place-bank-global
 	$(MAKE) check-floorplan-bank BANK_CHECK_DB=$(BANK_PLACED).odb
+	$(MAKE) synth-top
+	$(MAKE) check-outline-top
+	$(MAKE) check-outline-bad-top
 	$(MAKE) equiv-bank
 	$(MAKE) early
 

@@ -387,27 +387,43 @@ Core-side pins are on the north edge, hub-side pins on the south edge, and
 7.2 Top
 -------
 
-The top is a 5.4:1 strip of 1,283.904 x 238.68 um (0.306 mm2). The table
-gives the regions from west to east and south to north.
+The top is the specification's 6:1 strip, 1,432.512 x 238.68 um (0.342
+mm2, 6.002:1). Its height is the sum of the two strips that the wire counts
+of section 7.3 give and the partition row. The width that the four
+partitions and three channels leave is the hub's, 226.368 um, rounded up to
+the 1.728 um grid. The hub takes all of it, because its units gain from the
+room and an empty end gains nothing: the writeback buffer's two register
+files stand side by side with their own supply straps instead of stacked in
+one column, where they read the top's worst static drop (section 8), and the
+filter, the AXI master and the hub end of the south-strip buses get space
+beside their pins. The relay, the switch and the north-strip stages keep
+their positions relative to the partitions. The table gives the regions from
+west to east and south to north.
 
 ============== ========================= ==========================================
 Region         Size (um)                 Contents
 ============== ========================= ==========================================
-hub            77.76 x 238.68, west end  filter macros, writeback buffer, AXI, APB,
-                                         reset synchronizers, clock entry, and the
-                                         hub end of the south-strip buses in its
-                                         lowest 73 um
+hub            226.368 x 238.68, west    filter macros at the west edge, writeback
+               end                       register files side by side at x = 36.72
+                                         and 73.44, AXI, APB, reset synchronizers,
+                                         clock entry, and the hub end of the
+                                         south-strip buses in a 56.72 um box at
+                                         the hub's east edge, in its lowest 73 um
 south strip    1,206 x 36.72             broadcast buses, a station under the
                                          middle of each partition's hub-side pins
-                                         (68 um boxes), relay at about x = 607
-bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 77.760, 381.888,
-                                         686.016, 990.144, channels 10.368
+                                         (68 um boxes), relay halfway between the
+                                         hub and bank 3's centre (x = 756)
+bank row       4 x 293.76 x 131.76       ``l2c_bank`` at R0, x = 226.368, 530.496,
+                                         834.624, 1,138.752, channels 10.368
 north strip    1,206 x 70.2              core-side switch, 178 um wide and centred
                                          on the bank row, with the four response
                                          buffers in its lower 40%, the outer
                                          banks' up-link stages, core port pins
                                          above the switch
 ============== ========================= ==========================================
+
+Up to run route-top-14 the die was 1,283.904 um wide (5.38:1), the hub
+77.76 um.
 
 Partition origins and the channels are multiples of 1.728 um, a common
 multiple of the M3, M5, M7 and site pitches, so one layout's pins are on the

@@ -21,6 +21,16 @@ proc move_pin_south {name} {
   puts "bad_floorplan: $name moved to the south edge"
 }
 
+# The top's floorplan alone: the die cut back to route-top-11's
+# 1,283.904 um, a 5.38:1 outline that leaves bank 3 outside it
+if {[info exists ::env(CHECK_SCOPE)] && $::env(CHECK_SCOPE) eq "outline"} {
+  set die [$block getDieArea]
+  $block setDieArea [odb::Rect [$die xMin] [$die yMin] [expr {round(1283.904 * [$block getDefUnits])}] [$die yMax]]
+  puts "bad_floorplan: die cut to 1283.904 um wide"
+  write_db $::env(BAD_DB)
+  exit
+}
+
 if {$::env(LEVEL) eq "l2c_bank"} {
   # One mirrored data macro turned back to R0, pins away from its channel
   foreach inst [$block getInsts] {

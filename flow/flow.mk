@@ -392,6 +392,48 @@ check-floorplan-bad-top: $(TOP_CHECK_DB)
 	$(call bad_floorplan,$(TOP_ENV),$(TOP_CHECK_DB),$(TOP_OUT)/bad,unit_placement pin_side scan_flops scan_chains)
 
 # ===============================================================
+# Outline check
+# ===============================================================
+
+# CI holds the top's floorplan and pins to the outline rules: the die's
+# aspect and area against the locked goals, the partitions' origins and
+# channels, the strips, the hub macros and the pin sides. The floorplan is
+# made from the synthesized top and the placed partition's LEF, whose
+# outline and pins are those of the routed one. A copy cut back to
+# route-top-11's 5.38:1 outline must fail on its aspect and on the
+# partition left outside it.
+OUTLINE_OUT ?= build/outline
+OUTLINE_ENV = $(COMMON_ENV) THREADS=$(TOP_THREADS) LEVEL=l2c RESULTS=$(OUTLINE_OUT) \
+  NORTH_STRIP=$(TOP_NORTH_STRIP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  STRICT_CONSTRAINTS=$(TOP_STRICT) BANK_LEF=$(OUTLINE_OUT)/l2c_bank.lef
+
+.PHONY: check-outline-top check-outline-bad-top
+
+check-outline-top: $(OUTLINE_OUT)/2_power.odb
+	env $(OUTLINE_ENV) CHECK_DB=$< CHECK_SCOPE=outline $(PNR_RUN) scripts/check_floorplan.tcl
+
+check-outline-bad-top: $(OUTLINE_OUT)/2_power.odb
+	$(call bad_floorplan,$(OUTLINE_ENV) CHECK_SCOPE=outline,$<,$(OUTLINE_OUT)/bad,die_aspect partitions)
+
+$(OUTLINE_OUT)/l2c_bank.sum: $(BANK_OUT)/4_stitch.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/bank/outline_lef.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(BANK_ENV)"
+$(OUTLINE_OUT)/l2c_bank.lef: $(OUTLINE_OUT)/l2c_bank.sum
+	$(call pnr_stage,flow/bank/outline_lef.tcl,$(BANK_ENV) RESULTS=$(OUTLINE_OUT) CHECK_DB=$(BANK_OUT)/4_stitch.odb)
+
+$(OUTLINE_OUT)/1_floorplan.sum: $(OUTLINE_OUT)/l2c_bank.lef FORCE
+	@$(STAMP) $@ flow/top/floorplan.tcl $(PNR_TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) $< \
+	  -- "$(PNR_VERSION)" "$(OUTLINE_ENV)"
+$(OUTLINE_OUT)/1_floorplan.odb: $(OUTLINE_OUT)/1_floorplan.sum
+	$(call pnr_stage,flow/top/floorplan.tcl,$(OUTLINE_ENV) TOP_TOOL_SETTINGS=$(PNR_TOP_SETTINGS))
+
+$(OUTLINE_OUT)/2_power.sum: $(OUTLINE_OUT)/1_floorplan.odb FORCE
+	@$(STAMP) $@ flow/top/power.tcl flow/top/pins.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(OUTLINE_ENV)"
+$(OUTLINE_OUT)/2_power.odb: $(OUTLINE_OUT)/2_power.sum
+	$(call pnr_stage,flow/top/power.tcl,$(OUTLINE_ENV))
+
+# ===============================================================
 # Scan shift simulation
 # ===============================================================
 

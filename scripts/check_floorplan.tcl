@@ -105,6 +105,40 @@ proc check_outline {} {
     "die [box_text $die], width on 1.728 um"
 }
 
+# A goal's bound from the level's locked limits
+proc goal_limit {figure bound} {
+  set path signoff/$::env(LEVEL).limits.toml
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  foreach entry [lrange [regexp -all -inline -indices {\[\[goal\]\]} $text] 0 end] {
+    set body [string range $text [lindex $entry 1] end]
+    regexp {^(.*?)(\[\[|\Z)} $body -> body
+    if {[regexp "figure\\s*=\\s*\"$figure\"" $body] &&
+        [regexp "(?n)^\\s*$bound\\s*=\\s*(\\S+)" $body -> value]} {
+      return $value
+    }
+  }
+  error "no $bound of goal $figure in $path"
+}
+
+proc check_die_area {} {
+  set die  [$::block getDieArea]
+  set area [expr {[um [$die dx]] * [um [$die dy]]}]
+  set most [goal_limit die_area_um2 max]
+  check "die area" [expr {$area <= $most}] \
+    [format "%.1f um2, at most %s" $area $most]
+}
+
+proc check_die_aspect {} {
+  set die    [$::block getDieArea]
+  set aspect [expr {double([$die dx]) / [$die dy]}]
+  set least  [goal_limit die_aspect min]
+  set most   [goal_limit die_aspect max]
+  check "die aspect" [expr {$aspect >= $least && $aspect <= $most}] \
+    [format "%.3f x %.3f um, %.4f:1, allowed %s to %s" [um [$die dx]] [um [$die dy]] $aspect $least $most]
+}
+
 proc check_utilization {low high} {
   set core [$::block getCoreArea]
   set area 0.0
@@ -485,6 +519,7 @@ proc check_pin_tracks {} {
 
 proc check_bank {} {
   check_outline
+  check_die_area
   check_utilization 51.0 58.0
   check_unplaced
 
@@ -626,9 +661,12 @@ proc check_bank {} {
 # Top
 # ===============================================================
 
-proc check_top {} {
+# Outline, partitions, channels, strips, hub macros and pin sides, which
+# the floorplan alone fixes
+proc check_top_outline {} {
   check_outline
-  check_unplaced
+  check_die_aspect
+  check_die_area
 
   set die   [$::block getDieArea]
   set banks [instances_of l2c_bank]
@@ -637,7 +675,8 @@ proc check_top {} {
   set previous ""
   foreach bank $banks {
     set box [$bank getBBox]
-    if {[$bank getOrient] ne "R0" || ![on_grid [$box xMin] 1.728] || ![on_grid [$box yMin] 0.27]} {
+    if {[$bank getOrient] ne "R0" || ![on_grid [$box xMin] 1.728] || ![on_grid [$box yMin] 0.27] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
       lappend misses "[$bank getName] at [box_text $box] [$bank getOrient]"
     }
     if {$previous ne ""} {
@@ -646,7 +685,7 @@ proc check_top {} {
     set previous $bank
   }
   check "partitions" [expr {[llength $banks] == 4 && [llength $misses] == 0}] \
-    "[llength $banks] l2c_bank at R0, origins on 1.728 um in x and on rows in y [first_few $misses]"
+    "[llength $banks] l2c_bank at R0 inside the die, origins on 1.728 um in x and on rows in y [first_few $misses]"
 
   set wide [lmap channel $channels {expr {$channel > 12.0 || $channel < 0.0 ? $channel : [continue]}}]
   check "channels" [expr {[llength $channels] == 3 && [llength $wide] == 0}] \
@@ -673,6 +712,22 @@ proc check_top {} {
       [llength [instances_of fakeregfile_64x64]] == 2 && [llength $outside] == 0}] \
     "2 filter and 2 writeback macros west of [um [$hub_edge xMin]] um [first_few $outside]"
 
+  set west {apb_* clk pclk rst_n presetn scan_* err_irq}
+  set misses [concat [misplaced_pins core* north] [misplaced_pins axi_* south] [misplaced_pins $west west]]
+  check "pin side" [expr {[llength $misses] == 0}] \
+    "core ports north, AXI south, APB, clocks, resets, scan and err_irq west:\
+     [llength $misses] misplaced [first_few $misses]"
+}
+
+proc check_top {} {
+  check_top_outline
+  check_unplaced
+
+  set die      [$::block getDieArea]
+  set banks    [instances_of l2c_bank]
+  set hub_edge [[lindex $banks 0] getBBox]
+  set partition_box $hub_edge
+
   # Nothing is placed in the channels between partitions
   set in_channels {}
   foreach inst [$::block getInsts] {
@@ -696,9 +751,12 @@ proc check_top {} {
 
   # Registers of each unit in their planned area: the hub's units and the
   # chains' hub end west of the partitions, each station in the south strip
-  # under its own bank, the relay in the south strip within 60 um of
-  # x = 620 um, and the switch in the north strip.
+  # under its own bank, the relay in the south strip within 60 um of the
+  # point halfway between the hub's edge and bank 3's centre, and the
+  # switch in the north strip.
   set hub_x   [um [$hub_edge xMin]]
+  set far_box [[lindex $banks 3] getBBox]
+  set relay_x [expr {($hub_x + [um [expr {([$far_box xMin] + [$far_box xMax]) / 2}]]) / 2.0}]
   set south_y [um [$partition_box yMin]]
   set north_y [um [$partition_box yMax]]
   set unit_misses {}
@@ -714,7 +772,7 @@ proc check_top {} {
       set inside [expr {$y < $south_y && $x >= [um [$bank_box xMin]] && $x <= [um [$bank_box xMax]]}]
     } elseif {[string match u_south_strip.relay_* $name]} {
       set unit relay
-      set inside [expr {$y < $south_y && abs($x - 620.0) <= 60.0}]
+      set inside [expr {$y < $south_y && abs($x - $relay_x) <= 60.0}]
     } elseif {[regexp {^(u_snoop_filter|u_wb_buffer|u_axi_read|u_apb_bridge|u_cfg_regs|u_preset_sync|u_south_strip\.end_)} $name]} {
       set unit hub
       set inside [expr {$x < $hub_x}]
@@ -735,12 +793,6 @@ proc check_top {} {
   check "unit placement" [expr {[dict size $unit_counts] == 4 && [llength $unit_misses] == 0}] \
     "$counts registers, [llength $unit_misses] outside their area [first_few $unit_misses]"
 
-  set west {apb_* clk pclk rst_n presetn scan_* err_irq}
-  set misses [concat [misplaced_pins core* north] [misplaced_pins axi_* south] [misplaced_pins $west west]]
-  check "pin side" [expr {[llength $misses] == 0}] \
-    "core ports north, AXI south, APB, clocks, resets, scan and err_irq west:\
-     [llength $misses] misplaced [first_few $misses]"
-
   check_pin_tracks
   check_scan {^DFFASRHQN}
   check_chains
@@ -756,10 +808,13 @@ if {[catch {
   set block [ord::get_db_block]
   set dbu   [$block getDefUnits]
   puts "check_floorplan: $::env(LEVEL) from $::env(CHECK_DB)"
-  switch $::env(LEVEL) {
-    l2c_bank { check_bank }
-    l2c      { check_top }
-    default  { error "unknown level $::env(LEVEL)" }
+  set scope [expr {[info exists ::env(CHECK_SCOPE)] ? $::env(CHECK_SCOPE) : "placed"}]
+  puts "check_floorplan: scope $scope"
+  switch $::env(LEVEL),$scope {
+    l2c_bank,placed { check_bank }
+    l2c,placed      { check_top }
+    l2c,outline     { check_top_outline }
+    default         { error "unknown level and scope $::env(LEVEL), $scope" }
   }
 } message]} {
   puts "FAIL  check_floorplan could not run: $message"

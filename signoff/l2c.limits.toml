@@ -79,3 +79,16 @@ min    = 3.8
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max    = 11
+
+# outline: a 6:1 strip between the core cluster and the NoC, its area set
+# at RTL freeze by the partitions at 52% utilization, the channels and the
+# strips' routing
+[[goal]]
+figure = "die_aspect"
+value  = "die_width_um / die_height_um"
+min    = 5.94
+max    = 6.06
+
+[[goal]]
+figure = "die_area_um2"
+max    = 342000

@@ -39,7 +39,7 @@ sdc  = ["constraints/l2c_shift.sdc"]
 # staggered by 25 um, each bump on a crossing of an M9 and an M8 strap of
 # its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
 # apart. The lists below are written by scripts/bump_sources.py (--width
-# 1283.904 --height 238.680). Fed at one point a bump, 4.5 um from the
+# 1432.512 --height 238.680). Fed at one point a bump, 4.5 um from the
 # other rail's, the top read 3.47% of drop on VDD (run route-top-7).
 [power]
 sources.VDD = [
@@ -147,6 +147,18 @@ sources.VDD = [
   ["M9",  1263.2,   76.8], ["M9",  1263.2,   80.0], ["M9",  1263.2,   83.2], ["M9",  1263.2,   86.4], ["M9",  1263.2,   89.6],
   ["M9",  1263.2,  126.8], ["M9",  1263.2,  130.0], ["M9",  1263.2,  133.2], ["M9",  1263.2,  136.4], ["M9",  1263.2,  139.6],
   ["M9",  1263.2,  176.8], ["M9",  1263.2,  180.0], ["M9",  1263.2,  183.2], ["M9",  1263.2,  186.4], ["M9",  1263.2,  189.6],
+  ["M9",  1313.2,   26.8], ["M9",  1313.2,   30.0], ["M9",  1313.2,   33.2], ["M9",  1313.2,   36.4], ["M9",  1313.2,   39.6],
+  ["M9",  1313.2,   76.8], ["M9",  1313.2,   80.0], ["M9",  1313.2,   83.2], ["M9",  1313.2,   86.4], ["M9",  1313.2,   89.6],
+  ["M9",  1313.2,  126.8], ["M9",  1313.2,  130.0], ["M9",  1313.2,  133.2], ["M9",  1313.2,  136.4], ["M9",  1313.2,  139.6],
+  ["M9",  1313.2,  176.8], ["M9",  1313.2,  180.0], ["M9",  1313.2,  183.2], ["M9",  1313.2,  186.4], ["M9",  1313.2,  189.6],
+  ["M9",  1363.2,   26.8], ["M9",  1363.2,   30.0], ["M9",  1363.2,   33.2], ["M9",  1363.2,   36.4], ["M9",  1363.2,   39.6],
+  ["M9",  1363.2,   76.8], ["M9",  1363.2,   80.0], ["M9",  1363.2,   83.2], ["M9",  1363.2,   86.4], ["M9",  1363.2,   89.6],
+  ["M9",  1363.2,  126.8], ["M9",  1363.2,  130.0], ["M9",  1363.2,  133.2], ["M9",  1363.2,  136.4], ["M9",  1363.2,  139.6],
+  ["M9",  1363.2,  176.8], ["M9",  1363.2,  180.0], ["M9",  1363.2,  183.2], ["M9",  1363.2,  186.4], ["M9",  1363.2,  189.6],
+  ["M9",  1413.2,   26.8], ["M9",  1413.2,   30.0], ["M9",  1413.2,   33.2], ["M9",  1413.2,   36.4], ["M9",  1413.2,   39.6],
+  ["M9",  1413.2,   76.8], ["M9",  1413.2,   80.0], ["M9",  1413.2,   83.2], ["M9",  1413.2,   86.4], ["M9",  1413.2,   89.6],
+  ["M9",  1413.2,  126.8], ["M9",  1413.2,  130.0], ["M9",  1413.2,  133.2], ["M9",  1413.2,  136.4], ["M9",  1413.2,  139.6],
+  ["M9",  1413.2,  176.8], ["M9",  1413.2,  180.0], ["M9",  1413.2,  183.2], ["M9",  1413.2,  186.4], ["M9",  1413.2,  189.6],
 ]
 sources.VSS = [
   ["M9",    35.0,   48.6], ["M9",    35.0,   51.8], ["M9",    35.0,   55.0], ["M9",    35.0,   58.2], ["M9",    35.0,   61.4],
@@ -249,6 +261,18 @@ sources.VSS = [
   ["M9",  1235.0,   98.6], ["M9",  1235.0,  101.8], ["M9",  1235.0,  105.0], ["M9",  1235.0,  108.2], ["M9",  1235.0,  111.4],
   ["M9",  1235.0,  148.6], ["M9",  1235.0,  151.8], ["M9",  1235.0,  155.0], ["M9",  1235.0,  158.2], ["M9",  1235.0,  161.4],
   ["M9",  1235.0,  198.6], ["M9",  1235.0,  201.8], ["M9",  1235.0,  205.0], ["M9",  1235.0,  208.2], ["M9",  1235.0,  211.4],
+  ["M9",  1285.0,   48.6], ["M9",  1285.0,   51.8], ["M9",  1285.0,   55.0], ["M9",  1285.0,   58.2], ["M9",  1285.0,   61.4],
+  ["M9",  1285.0,   98.6], ["M9",  1285.0,  101.8], ["M9",  1285.0,  105.0], ["M9",  1285.0,  108.2], ["M9",  1285.0,  111.4],
+  ["M9",  1285.0,  148.6], ["M9",  1285.0,  151.8], ["M9",  1285.0,  155.0], ["M9",  1285.0,  158.2], ["M9",  1285.0,  161.4],
+  ["M9",  1285.0,  198.6], ["M9",  1285.0,  201.8], ["M9",  1285.0,  205.0], ["M9",  1285.0,  208.2], ["M9",  1285.0,  211.4],
+  ["M9",  1335.0,   48.6], ["M9",  1335.0,   51.8], ["M9",  1335.0,   55.0], ["M9",  1335.0,   58.2], ["M9",  1335.0,   61.4],
+  ["M9",  1335.0,   98.6], ["M9",  1335.0,  101.8], ["M9",  1335.0,  105.0], ["M9",  1335.0,  108.2], ["M9",  1335.0,  111.4],
+  ["M9",  1335.0,  148.6], ["M9",  1335.0,  151.8], ["M9",  1335.0,  155.0], ["M9",  1335.0,  158.2], ["M9",  1335.0,  161.4],
+  ["M9",  1335.0,  198.6], ["M9",  1335.0,  201.8], ["M9",  1335.0,  205.0], ["M9",  1335.0,  208.2], ["M9",  1335.0,  211.4],
+  ["M9",  1385.0,   48.6], ["M9",  1385.0,   51.8], ["M9",  1385.0,   55.0], ["M9",  1385.0,   58.2], ["M9",  1385.0,   61.4],
+  ["M9",  1385.0,   98.6], ["M9",  1385.0,  101.8], ["M9",  1385.0,  105.0], ["M9",  1385.0,  108.2], ["M9",  1385.0,  111.4],
+  ["M9",  1385.0,  148.6], ["M9",  1385.0,  151.8], ["M9",  1385.0,  155.0], ["M9",  1385.0,  158.2], ["M9",  1385.0,  161.4],
+  ["M9",  1385.0,  198.6], ["M9",  1385.0,  201.8], ["M9",  1385.0,  205.0], ["M9",  1385.0,  208.2], ["M9",  1385.0,  211.4],
 ]
 
 # ----- port budgets --------------------------------------------
@@ -400,14 +424,16 @@ reason = "write responses are not checked for errors, and the bank counts the fo
 
 # ----- frozen outline ------------------------------------------
 
-# The die that the strips and the partitions' 52% outline gave at RTL
-# freeze, with the north strip raised from 59.4 to 70.2 um after freeze,
-# because the switch's global route overflowed the lower strip (run
-# pnr-top-6)
+# The specification's 6:1 strip at the height of the strips and the
+# partitions' 52% outline: the north strip was raised from 59.4 to 70.2 um
+# after RTL freeze, because the switch's global route overflowed the lower
+# strip (run pnr-top-6), and the die was widened from 1,283.904 um to six
+# times that height, rounded up to the partitions' 1.728 um grid, the
+# width going to the hub
 [[goal]]
 figure = "die_width_um"
-min    = 1283.904
-max    = 1283.904
+min    = 1432.512
+max    = 1432.512
 
 [[goal]]
 figure = "die_height_um"

@@ -31,3 +31,8 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# outline at 52% utilization, frozen with the RTL
+[[goal]]
+figure = "die_area_um2"
+max    = 38706

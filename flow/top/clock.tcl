@@ -36,8 +36,7 @@ set centre_y [expr {($bank_y2 + [$die yMax]) / 2.0 / $dbu}]
 set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set pin_y   [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
 
-# West end of the hub's channel between the filter macros and the
-# writeback buffer
+# Just east of the filter macros
 set hub_x 20.0
 
 set trunk_step 140.0

@@ -57,7 +57,6 @@ proc instances_of {master_name} {
 # Partition origins and the channels between them are multiples of
 # 1.728 um, so every copy's pins land on the top's M3, M5 and M7 tracks.
 set x_grid       1.728
-set hub_width    [expr {45 * $x_grid}]
 set channel      [expr {6 * $x_grid}]
 
 # The global route of the placed top counts about 2,800 nets at the
@@ -85,16 +84,25 @@ set bank_master [[$block findInst [lindex $banks 0]] getMaster]
 set bank_width  [um [$bank_master getWidth]]
 set bank_height [um [$bank_master getHeight]]
 
-set width  [expr {$hub_width + 4 * $bank_width + 3 * $channel}]
 set height [expr {$south_strip + $bank_height + $north_strip}]
+
+# The die is the specification's 6:1 strip at the strips' height. The hub
+# takes the width that the partitions and channels leave, rounded up to
+# the 1.728 um grid: 226.368 um, where 77.76 um held the same units. The
+# room goes to the writeback buffer's register files, set side by side
+# with their own straps, and to the hub logic between the filter macros
+# and the first partition.
+set aspect    6.0
+set hub_width [expr {ceil(($aspect * $height - 4 * $bank_width - 3 * $channel) / $x_grid - 1e-6) * $x_grid}]
+set width     [expr {$hub_width + 4 * $bank_width + 3 * $channel}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $width $height] \
   -core_area [list 0 0 $width $height]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: die %.3f x %.3f um, partitions %.3f x %.3f um, channels %.3f um" \
-  $width $height $bank_width $bank_height $channel]
+puts [format "floorplan: die %.3f x %.3f um (%.4f:1), hub %.3f um, partitions %.3f x %.3f um, channels %.3f um" \
+  $width $height [expr {$width / $height}] $hub_width $bank_width $bank_height $channel]
 
 # ===============================================================
 # Partitions
@@ -112,8 +120,14 @@ foreach bank $banks {
 # ===============================================================
 
 # The filter macros stand at the west edge, pins turned east (MY) toward
-# the hub logic. The writeback buffer faces them across a 20 um channel,
-# low in the hub next to the AXI pins.
+# the filter's logic. The writeback buffer's register files stand in one
+# column low in the hub, 18.6 um west of the box of the south strip's hub
+# end, from which their lines arrive, with their pins facing west toward
+# the AXI write registers, which stand under them beside the AXI pins.
+# With the second register file 28 um east of the first and the buffer's
+# logic free to spread over the widened hub, the write data's select
+# between them missed by 41.6 and 120.4 ps after placement (runs
+# route-top-15 and route-top-16).
 set filters   [instances_of fakeram_256x128]
 set writeback [instances_of fakeregfile_64x64]
 if {[llength $filters] != 2 || [llength $writeback] != 2} {
@@ -126,10 +140,11 @@ if {[llength $filters] != 2 || [llength $writeback] != 2} {
 # above the seam) could be reached on M4 only within spacing of the lower
 # one's obstruction: the one router marker left on every top route from
 # route-top-4 to route-top-9.
+set writeback_x [expr {$hub_width - 86.4}]
 place_macro -macro_name [lindex $filters 1] -orientation MY -exact -location {0 15.12}
 place_macro -macro_name [lindex $filters 0] -orientation MY -exact -location {0 100.224}
-place_macro -macro_name [lindex $writeback 0] -orientation R0 -exact -location {36.72 30.24}
-place_macro -macro_name [lindex $writeback 1] -orientation R0 -exact -location {36.72 60.48}
+place_macro -macro_name [lindex $writeback 0] -orientation R0 -exact -location [list $writeback_x 30.24]
+place_macro -macro_name [lindex $writeback 1] -orientation R0 -exact -location [list $writeback_x 60.48]
 
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -229,13 +244,15 @@ set partition_top [expr {$south_strip + $bank_height}]
 set strip_top     [expr {$south_strip - $halo_y}]
 
 # The south strip enters the hub in its lowest 30 um, so the hub end of
-# its chains and buses stands there, east of the filter macros. Spread over
-# the whole hub, these registers pulled the strip's wires up the hub's east
-# edge, and the router spilled them over bank 0.
+# its chains and buses stands there, in a box 56.72 um wide at the hub's
+# east edge. Spread over the whole hub, these registers pulled the strip's
+# wires up the hub's east edge, and the router spilled them over bank 0.
 set filter_east [expr {16.72 + $halo_x}]
 set hub_east    [expr {$hub_width - $halo_x}]
+set end_west    [expr {$hub_east - 56.72}]
+set end_top     [expr {2.0 * $south_strip}]
 region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
-  $filter_east 0 $hub_east [expr {2.0 * $south_strip}]
+  $end_west 0 $hub_east $end_top
 
 # The clk reset synchronizer stands at the rst_n pin, in the hub's north
 # corner above the filter macros, where the north strip starts. Its output
@@ -246,20 +263,31 @@ region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
 set reset_y [expr {$height - 12.0}]
 region reset {u_reset_sync.*} 0 $reset_y $filter_east $height
 
-# The AXI write data registers stand under the filter macros, beside the
+# The AXI write data registers stand under the register files, beside the
 # AXI pins. Spread over the hub's height, up to 138 um from axi_wready,
 # whose handshake loads all 128 of them, they missed by 112 ps in the
-# placement of run route-top-8.
-set axi_top [expr {15.12 - $halo_y}]
+# placement of run route-top-8. The rest of the writeback buffer and the
+# AXI read side keep to a box between the register files' pins and the
+# hub end, and the filter, APB, configuration and the pclk reset
+# synchronizer take the rest of the hub.
+set axi_west       [expr {$writeback_x - 36.0}]
+set axi_top        [expr {30.24 - $halo_y}]
+set writeback_west [expr {$writeback_x - 60.0}]
+set writeback_top  120.0
 region axi_write {u_wb_buffer.w_data* u_wb_buffer.w_last* u_wb_buffer.w_valid* u_wb_buffer.w_beat*} \
-  0 0 $filter_east $axi_top
+  $axi_west 0 $end_west $axi_top
+region writeback {u_wb_buffer.* u_axi_read.*} \
+  $writeback_west 0 $axi_west $axi_top \
+  $writeback_west $axi_top $end_west $writeback_top
 
-# Hub: filter, writeback buffer, AXI, APB, configuration and the pclk
-# reset synchronizer, around the boxes above
+# Hub: filter, APB, configuration and the pclk reset synchronizer, around
+# the boxes above
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
             u_preset_sync.*} \
-  0 $axi_top $filter_east $reset_y \
-  $filter_east [expr {2.0 * $south_strip}] $hub_east $height
+  0 0 $filter_east $reset_y \
+  $filter_east 0 $writeback_west $height \
+  $writeback_west $writeback_top $end_west $height \
+  $end_west $end_top $hub_east $height
 
 # The relay stage of banks 2 and 3 stands halfway between the hub and the
 # centre of bank 3, so that its wires to the hub and to the far station
@@ -1112,7 +1140,8 @@ foreach {iterm inverted port} $gated_loads {
 
 # Trunks of inverters, which are faster than buffers over these lengths,
 # along the north strip to the farthest core port, and down the hub's
-# channel east of the filter macros to the AXI ports. Each leaf hangs
+# channel east of the filter macros and along the south edge to the AXI
+# ports. Each leaf hangs
 # from the nearest trunk stop of its polarity.
 set channel_x [expr {($filter_east + 36.72 - $halo_x) / 2.0}]
 dict for {chain leaves} $chains {
@@ -1122,7 +1151,9 @@ dict for {chain leaves} $chains {
     set corners [list [list $start_x $start_y] [list $far_x $start_y]]
   } else {
     set low_y [tcl::mathfunc::min {*}[lmap point $points {lindex $point 2}]]
-    set corners [list [list $start_x $start_y] [list $channel_x $start_y] [list $channel_x [expr {$low_y + 4.0}]]]
+    set axi_x [tcl::mathfunc::max {*}[lmap point $points {lindex $point 1}]]
+    set corners [list [list $start_x $start_y] [list $channel_x $start_y] [list $channel_x [expr {$low_y + 4.0}]] \
+      [list $axi_x [expr {$low_y + 4.0}]]]
   }
   set net $head_net
   set index 0
