@@ -36,6 +36,9 @@ PNR_ECO_SETTINGS = tools/eco_settings.tcl
 # settings of the layout tool's own for the top, kept in its database
 PNR_TOP_SETTINGS = tools/top_settings.tcl
 
+# options of the layout tool's own for the top's hold repair
+PNR_HOLD_SETTINGS = tools/hold_settings.tcl
+
 # ----- simulation ----------------------------------------------
 
 # $(SIM) -f FILES.f --top BENCH --seed N [+plusargs], four states
