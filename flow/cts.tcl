@@ -39,6 +39,7 @@ foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
 }
 
 read_db $::env(RESULTS)/5_repair.odb
+source $::env(FLOW_DIR)/hold.tcl
 
 # The top's unit regions keep every cell that is not a member out, so the
 # trunk, the tree and the repair buffers of a unit were pushed to its
@@ -256,8 +257,17 @@ detailed_placement
 # Hold inside the partition reads 4 to 6 ps worse in flat timing at the
 # top, so every scene keeps 8 ps in hand. The route stage repairs hold
 # again on the global routes.
+#
+# The top's port inputs are held against sign-off's FF reference here
+# already, so that their delay cells are placed before the global route.
+# Held from the route stage alone, 1,373 to 2,470 endpoints took 8,000 to
+# 10,000 cells there, in the band under the core pins (runs route-top-17
+# and route-top-18).
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 8
+if {$::env(LEVEL) eq "l2c"} {
+  source $::env(FLOW_DIR)/top/port_hold.tcl
+}
+repair_hold 8
 detailed_placement
 optimize_mirroring
 check_placement -verbose

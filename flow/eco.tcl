@@ -13,6 +13,7 @@
 set_thread_count $::env(THREADS)
 source $::env(FLOW_DIR)/corners.tcl
 read_db $::env(ECO_INPUT)
+source $::env(FLOW_DIR)/hold.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
@@ -75,7 +76,7 @@ repair_timing -setup -setup_margin 0
 # The port inputs' hold is timed against sign-off's FF reference register
 # (flow/top/port_hold.tcl).
 source $::env(FLOW_DIR)/top/port_hold.tcl
-repair_timing -hold -hold_margin 0
+repair_hold 0
 
 foreach inst [$block getInsts] {
   if {[dict exists $masters [$inst getName]] &&

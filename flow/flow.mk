@@ -79,7 +79,8 @@ TOP_ENV = $(COMMON_ENV) THREADS=$(TOP_THREADS) LEVEL=l2c RESULTS=$(TOP_OUT) NORT
   NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) STRICT_CONSTRAINTS=$(TOP_STRICT) \
-  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef BANK_LIB=$(ABSTRACT_OUT)/l2c_bank.lib
+  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef BANK_LIB=$(ABSTRACT_OUT)/l2c_bank.lib \
+  HOLD_TOOL_SETTINGS=$(PNR_HOLD_SETTINGS)
 
 # ===============================================================
 # Stage runner
@@ -158,12 +159,12 @@ BANK_SHIFT_SDC ?= constraints/l2c_bank_shift.sdc
 BANK_MODES      = SHIFT_SDC=$(BANK_SHIFT_SDC)
 
 $(BANK_OUT)/6_cts.sum: $(BANK_OUT)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/cts.tcl flow/hold.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
 $(BANK_OUT)/6_cts.odb: $(BANK_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(BANK_ENV) $(BANK_MODES))
 
 $(BANK_OUT)/7_route.sum: $(BANK_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
 $(BANK_OUT)/7_route.odb: $(BANK_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES))
 
@@ -259,7 +260,7 @@ TOP_SHIFT_SDC ?= constraints/l2c_shift.sdc
 TOP_MODES      = SHIFT_SDC=$(TOP_SHIFT_SDC) BANK_FAST_LIB=$(ABSTRACT_OUT)/l2c_bank_fast.lib
 
 $(TOP_OUT)/6_cts.sum: $(TOP_OUT)/5_repair.odb $(ABSTRACT_OUT)/l2c_bank_fast.lib FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/top/clock.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	@$(STAMP) $@ flow/cts.tcl flow/hold.tcl flow/top/clock.tcl $(PNR_HOLD_SETTINGS) flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  $(ABSTRACT_OUT)/l2c_bank.lib $(ABSTRACT_OUT)/l2c_bank_fast.lib -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
 $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(TOP_ENV) $(TOP_MODES))
@@ -273,7 +274,7 @@ TOP_ROUTE_TIME_LIMIT  ?= 3600
 TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_REPAIR_SETUP=1
 
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl flow/top/pins.tcl $(PNR_HOLD_SETTINGS) flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
 	  "$(TOP_ROUTE)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))
@@ -321,7 +322,7 @@ $(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
 
 $(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/hold.tcl $(PNR_HOLD_SETTINGS) flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
 $(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
 	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \

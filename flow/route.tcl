@@ -37,6 +37,7 @@ foreach file [lsort -unique [concat $libraries(SS) $libraries(FF)]] {
 }
 
 read_db $::env(RESULTS)/6_cts.odb
+source $::env(FLOW_DIR)/hold.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 
@@ -172,7 +173,7 @@ if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""}
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/port_hold.tcl
 }
-repair_timing -hold -hold_margin 8
+repair_hold 8
 detailed_placement
 global_route -end_incremental
 

@@ -2,8 +2,8 @@
 # port_hold.tcl  Hold of the top's input ports against sign-off's reference
 # ---------------------------------------------------------------
 
-# Sourced by the route and ECO stages of the top, after the constraints
-# and the corners, ahead of hold repair.
+# Sourced by the tree, route and ECO stages of the top, after the
+# constraints and the corners, ahead of hold repair.
 #
 # Sign-off times each corner in a session of its own, so that its port
 # budgets at FF count from the register nearest the FF mean arrival. The

@@ -1,0 +1,29 @@
+# ---------------------------------------------------------------
+# hold.tcl  Hold repair of the top with the kit's delay cells
+# ---------------------------------------------------------------
+
+# The top's hold repair takes the kit's HB delay cells, which are barred
+# with the kit's other small cells elsewhere, and the layout tool's hold
+# options (HOLD_TOOL_SETTINGS). By default the repair also pads ends that
+# already meet the margin: replayed on the route stage of run
+# route-top-11, it added 9,384 buffers where 4,059 reached TNS 0, and
+# 929 with both changes. The partition, signed off with buffers and the
+# default repair, keeps them.
+set hold_options {}
+if {$::env(LEVEL) eq "l2c" && [info exists ::env(HOLD_TOOL_SETTINGS)] && $::env(HOLD_TOOL_SETTINGS) ne ""} {
+  source $::env(HOLD_TOOL_SETTINGS)
+}
+
+proc repair_hold {margin} {
+  if {$::env(LEVEL) ne "l2c"} {
+    repair_timing -hold -hold_margin $margin
+    return
+  }
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  if {[llength $delay_cells] == 0} {
+    error "hold: no HB delay cells in the libraries"
+  }
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $margin {*}$::hold_options
+  set_dont_use $delay_cells
+}
