@@ -79,7 +79,8 @@ TOP_ENV = $(COMMON_ENV) THREADS=$(TOP_THREADS) LEVEL=l2c RESULTS=$(TOP_OUT) NORT
   NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
   MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) \
   PLACE_DENSITY=$(TOP_PLACE_DENSITY) STRICT_CONSTRAINTS=$(TOP_STRICT) \
-  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef BANK_LIB=$(ABSTRACT_OUT)/l2c_bank.lib
+  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef BANK_LIB=$(ABSTRACT_OUT)/l2c_bank.lib \
+  HOLD_TOOL_SETTINGS=$(PNR_HOLD_SETTINGS)
 
 # ===============================================================
 # Stage runner
@@ -158,12 +159,12 @@ BANK_SHIFT_SDC ?= constraints/l2c_bank_shift.sdc
 BANK_MODES      = SHIFT_SDC=$(BANK_SHIFT_SDC)
 
 $(BANK_OUT)/6_cts.sum: $(BANK_OUT)/5_repair.odb FORCE
-	@$(STAMP) $@ flow/cts.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/cts.tcl flow/hold.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
 $(BANK_OUT)/6_cts.odb: $(BANK_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(BANK_ENV) $(BANK_MODES))
 
 $(BANK_OUT)/7_route.sum: $(BANK_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
 $(BANK_OUT)/7_route.odb: $(BANK_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES))
 
@@ -259,7 +260,7 @@ TOP_SHIFT_SDC ?= constraints/l2c_shift.sdc
 TOP_MODES      = SHIFT_SDC=$(TOP_SHIFT_SDC) BANK_FAST_LIB=$(ABSTRACT_OUT)/l2c_bank_fast.lib
 
 $(TOP_OUT)/6_cts.sum: $(TOP_OUT)/5_repair.odb $(ABSTRACT_OUT)/l2c_bank_fast.lib FORCE
-	@$(STAMP) $@ flow/cts.tcl flow/top/clock.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) \
+	@$(STAMP) $@ flow/cts.tcl flow/hold.tcl flow/top/clock.tcl $(PNR_HOLD_SETTINGS) flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) \
 	  $(ABSTRACT_OUT)/l2c_bank.lib $(ABSTRACT_OUT)/l2c_bank_fast.lib -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)"
 $(TOP_OUT)/6_cts.odb: $(TOP_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(TOP_ENV) $(TOP_MODES))
@@ -273,7 +274,7 @@ TOP_ROUTE_TIME_LIMIT  ?= 3600
 TOP_ROUTE = ROUTE_ALLOW_CONGESTION="$(TOP_ROUTE_CONGESTION)" ROUTE_TIME_LIMIT=$(TOP_ROUTE_TIME_LIMIT) ROUTE_REPAIR_SETUP=1
 
 $(TOP_OUT)/7_route.sum: $(TOP_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/layers.tcl flow/top/pins.tcl flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl flow/top/pins.tcl $(PNR_HOLD_SETTINGS) flow/top/port_hold.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ENV) $(TOP_MODES)" \
 	  "$(TOP_ROUTE)"
 $(TOP_OUT)/7_route.odb: $(TOP_OUT)/7_route.sum
 	$(call pnr_stage,flow/route.tcl,$(TOP_ENV) $(TOP_MODES) $(TOP_ROUTE))
@@ -321,7 +322,7 @@ $(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
 
 $(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
 	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco.tcl flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
+	@$(STAMP) $@ flow/eco.tcl flow/hold.tcl $(PNR_HOLD_SETTINGS) flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
 	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
 $(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
 	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \
@@ -390,6 +391,48 @@ check-floorplan-bad-bank: $(BANK_CHECK_DB)
 
 check-floorplan-bad-top: $(TOP_CHECK_DB)
 	$(call bad_floorplan,$(TOP_ENV),$(TOP_CHECK_DB),$(TOP_OUT)/bad,unit_placement pin_side scan_flops scan_chains)
+
+# ===============================================================
+# Outline check
+# ===============================================================
+
+# CI holds the top's floorplan and pins to the outline rules: the die's
+# aspect and area against the locked goals, the partitions' origins and
+# channels, the strips, the hub macros and the pin sides. The floorplan is
+# made from the synthesized top and the placed partition's LEF, whose
+# outline and pins are those of the routed one. A copy cut back to
+# route-top-11's 5.38:1 outline must fail on its aspect and on the
+# partition left outside it.
+OUTLINE_OUT ?= build/outline
+OUTLINE_ENV = $(COMMON_ENV) THREADS=$(TOP_THREADS) LEVEL=l2c RESULTS=$(OUTLINE_OUT) \
+  NORTH_STRIP=$(TOP_NORTH_STRIP) NETLIST=$(TOP_NETLIST) SDC=$(TOP_SDC) \
+  MIN_LAYER=$(TOP_MIN_LAYER) MAX_LAYER=$(TOP_MAX_LAYER) PLACE_DENSITY=$(TOP_PLACE_DENSITY) \
+  STRICT_CONSTRAINTS=$(TOP_STRICT) BANK_LEF=$(OUTLINE_OUT)/l2c_bank.lef
+
+.PHONY: check-outline-top check-outline-bad-top
+
+check-outline-top: $(OUTLINE_OUT)/2_power.odb
+	env $(OUTLINE_ENV) CHECK_DB=$< CHECK_SCOPE=outline $(PNR_RUN) scripts/check_floorplan.tcl
+
+check-outline-bad-top: $(OUTLINE_OUT)/2_power.odb
+	$(call bad_floorplan,$(OUTLINE_ENV) CHECK_SCOPE=outline,$<,$(OUTLINE_OUT)/bad,die_aspect partitions)
+
+$(OUTLINE_OUT)/l2c_bank.sum: $(BANK_OUT)/4_stitch.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/bank/outline_lef.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(BANK_ENV)"
+$(OUTLINE_OUT)/l2c_bank.lef: $(OUTLINE_OUT)/l2c_bank.sum
+	$(call pnr_stage,flow/bank/outline_lef.tcl,$(BANK_ENV) RESULTS=$(OUTLINE_OUT) CHECK_DB=$(BANK_OUT)/4_stitch.odb)
+
+$(OUTLINE_OUT)/1_floorplan.sum: $(OUTLINE_OUT)/l2c_bank.lef FORCE
+	@$(STAMP) $@ flow/top/floorplan.tcl $(PNR_TOP_SETTINGS) $(FLOW_COMMON) $(TOP_NETLIST) $< \
+	  -- "$(PNR_VERSION)" "$(OUTLINE_ENV)"
+$(OUTLINE_OUT)/1_floorplan.odb: $(OUTLINE_OUT)/1_floorplan.sum
+	$(call pnr_stage,flow/top/floorplan.tcl,$(OUTLINE_ENV) TOP_TOOL_SETTINGS=$(PNR_TOP_SETTINGS))
+
+$(OUTLINE_OUT)/2_power.sum: $(OUTLINE_OUT)/1_floorplan.odb FORCE
+	@$(STAMP) $@ flow/top/power.tcl flow/top/pins.tcl $(FLOW_COMMON) $< -- "$(PNR_VERSION)" "$(OUTLINE_ENV)"
+$(OUTLINE_OUT)/2_power.odb: $(OUTLINE_OUT)/2_power.sum
+	$(call pnr_stage,flow/top/power.tcl,$(OUTLINE_ENV))
 
 # ===============================================================
 # Scan shift simulation
