@@ -20,9 +20,10 @@ set effort   [expr {[info exists option(effort)] ? $option(effort) : "medium"}]
 set blackbox [expr {[info exists option(blackbox)] ? $option(blackbox) : ""}]
 set box_lib  [expr {[info exists option(blackbox_lib)] ? $option(blackbox_lib) : ""}]
 set resets   [expr {[info exists option(resets)] ? [split $option(resets) ,] : ""}]
+set like     [expr {[info exists option(like)] ? $option(like) : ""}]
 
 file mkdir $out
-foreach report {synth.v counts.txt results.txt cells.txt area.txt paths.txt estimate.txt registers.tsv} {
+foreach report {synth.v counts.txt results.txt cells.txt area.txt paths.txt estimate.txt registers.tsv choices.txt} {
     file delete -force $out/$report
 }
 set_thread_count $threads
@@ -98,13 +99,21 @@ set_clock_latency 0 [all_clocks]
 
 # ----- synthesis -----------------------------------------------
 
+# A later revision of the RTL is built as the base run built its
+# operators (like=its choices.txt), so that its netlist stays close to
+# the one that the base layout holds.
 file delete -force $out/stages
-synthesize -effort $effort -stages $out/stages
+if {$like ne ""} {
+    synthesize -effort $effort -stages $out/stages -like $like
+} else {
+    synthesize -effort $effort -stages $out/stages
+}
 
 # ----- results -------------------------------------------------
 
 write_netlist $out/synth.v
 write_register_record $out/registers.tsv
+report_choices          > $out/choices.txt
 report_results          > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_design_area      > $out/area.txt
