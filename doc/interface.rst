@@ -303,7 +303,9 @@ Miss against writeback buffer   A memory read of a line held in the writeback
                                 their IDs.
 Walker against live traffic     The walker's lookups and evictions are granted
                                 by the issue loop like any request and wait for
-                                a tracker entry that holds the line.
+                                a tracker entry that holds the line. In the ECO
+                                revision the walker's share of the loop is
+                                limited (section 6.4.1).
 Mask or range write in a walk   The walk restarts at set 0 under the new
                                 configuration. The busy bit stays set until a
                                 whole pass ends with no further write.
@@ -393,6 +395,73 @@ line's owner is the core that allocated it, and its allowed ways are that
 core's mask. A shared line's allowed ways are the shared ways. A shared line
 is back-invalidated in the cores before it is removed. WALK_STATUS[0] is the
 OR of the per-bank busy bits.
+
+6.4.1 Walker issue limit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision limits the walker's share of a bank's issue loop while a
+core request waits there. The base revision has no such limit, and the rules
+of this section hold in the ECO revision alone.
+
+An issue slot is one cycle of the issue loop. The walker holds a slot when the
+loop grants it a lookup (a scan or an eviction), when the loop grants the
+completion of a tracker entry that the walker owns, or when the tag array
+writes the row of one of these grants. Lookups and row writes count alike
+(design review R10). A core request waits in a slot when the head of a core
+queue is valid and eligible in that slot: it is not waiting for a way to free,
+a tracker entry is available to its core, its set is free of the lookups in
+flight and of a held walker row write, and no tracker entry holds its line.
+
+In a slot in which a core request waits, the walker holds the slot only if it
+held none of the three slots before. Hence no four consecutive slots in which
+a core request waits hold more than one walker slot. The walker's row write
+lands in the fourth slot after its grant, and the slot after the grant grants
+nothing. From the grant until the row write, every other lookup to the
+walker's set is refused (design review R15). Row writes of other lookups are
+not ordered against the walker's. The following table gives the slots around
+a walker grant in slot t.
+
+========== ========================================= ========================
+Slot       Issue loop                                Walker's set
+========== ========================================= ========================
+t          walker granted                            granted to the walker
+t+1        nothing granted                           refused
+t+2        any request but the walker                refused
+t+3        any request but the walker, while the     refused
+           walker's row write is held
+t+4        walker's row write, no lookup             written
+t+5        any request, the walker only while no     free
+           core request waits
+t+6, t+7   as t+5                                    free
+========== ========================================= ========================
+
+A grant that writes no row leaves slot t+4 free. With a core request waiting
+in every slot, a walker eviction therefore gives the slots in the order
+walker, empty, core, core, walker, core, core, core.
+
+The rule is observed inside the bank's issue loop (``l2c_bank_issue``). The
+following table lists the signals there.
+
+===================== =========================================================
+Signal                Meaning in the slot
+===================== =========================================================
+``grant``             lookup granted (``valid``, ``kind``, ``entry``, ``line``)
+``entries[n].walker`` tracker entry n is owned by the walker
+``core_ready[n]``     the head of core queue n waits
+``core_waiting``      OR of ``core_ready``
+``tag_write_pending`` a row write is pending
+``tag_write_hold``    the pending row write is the walker's and is held, so
+                      the tag array is not written
+``tag_write_row``     set of the pending row write
+``walker_grant``      the grant is the walker's
+``walker_write``      the tag array writes the row of a walker grant
+===================== =========================================================
+
+A grant is the walker's when its kind is ``LK_WALK_SCAN`` or
+``LK_WALK_EVICT``, or ``LK_SNOOP`` or ``LK_FILL`` for an entry whose walker
+bit is set. The tag array writes a row in every slot in which
+``tag_write_pending`` is set and ``tag_write_hold`` is clear, and that row is
+a walker grant's when the grant three or four slots before was the walker's.
 
 6.5 Errors and injection
 ------------------------

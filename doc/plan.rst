@@ -618,17 +618,66 @@ port-trace``).
 12. Walker issue limit
 ======================
 
-A later revision limits the walker to one issue slot in four while a core
-request waits in the bank. Both the walker's lookups and its tag writes count
-as its grants (design review R10). The base revision writes a row two slots
-after its lookup, so only the next slot needs a set check. Under the limit a
-walker tag write can be held longer, and a core lookup to the same set granted
-in between would read the old row, after which both would write back whole
-rows from stale copies. The revision therefore refuses every other lookup to
-the walker's set from the walker's lookup until its tag write, and lets other
-tag writes pass the held one (design review R15).
+The ECO revision limits the walker to one issue slot in four while a core
+request waits in the bank, by the rule of the interface datasheet (section
+6.4.1). The base revision ships without it, and both revisions are delivered.
+``rtl/`` holds the base revision and stays frozen, so that make still rebuilds
+its database. The ECO revision's RTL is a copy of it with the patches in
+``eco/`` applied (``make eco-rtl`` writes it to ``build/eco/rtl``), and
+``signoff/l2c_bank_eco.toml`` and ``signoff/l2c_eco.toml`` sign it off under
+the base revision's limits.
+
+Every slot that the issue loop gives the walker counts: its lookups, the
+completions of its tracker entries and the row writes of both (design review
+R10). A core request waits when the head of a core queue is eligible in the
+slot, so the walker still takes slots that no core could use. The limit is
+kept as a count of the slots since the walker's last one, saturating at three.
+In a slot in which a core request waits, the walker is granted only when that
+count is three. The arbiter can decide this in the slot itself, and it gives
+the property that the bench asserts: no four consecutive slots in which a core
+request waits hold more than one walker slot.
+
+A lookup writes its row three slots after its grant, so a walker grant and its
+row write would always fall within four slots. The revision holds the
+walker's row write for one slot, to the fourth slot after the grant, and the
+other requesters may take the held slot. The tag pipeline has one row-write
+register, and a second row buffer would take about 210 flip-flops, more than
+the 150 cells that the ECO may add. The slot after every walker grant
+therefore grants nothing, so no other row write reaches the register while
+the walker's is held. Against the walker alone, a core request that waits in
+every slot gets at least two of any four consecutive slots. An eviction costs
+the cores three slots (the grant, the empty slot and the row write) and a scan
+two.
+
+Between the walker's grant and its row write, a core lookup to the same set
+would read the old row, after which both would write back whole rows from
+stale copies. The revision therefore refuses every other lookup to the
+walker's set from the walker's grant until its row write (design review R15).
+The base revision's set spacing refuses it in the two slots after the grant.
+In the held slot the decision stage is empty, because nothing was granted in
+the slot after the walker's, and the held write's set takes its place in the
+spacing compare. Row writes of other lookups are not ordered against the held
+one, but none is pending while it is held.
+
+The following table lists the state that the patch adds to each bank, all in
+the issue loop.
+
+===================== ===== ===================================================
+Register              Bits  Use
+===================== ===== ===================================================
+``walker_history``    4     walker grants of the last four slots, which mark
+                            the empty slot, the held write and the write slot
+``walker_idle_slots`` 2     slots since the walker's last slot, up to three
+===================== ===== ===================================================
+
+Synthesized by the base revision's script, the ECO revision's partition has
+37,399 cells, 9,922 of them flip-flops, against the base revision's 37,308 and
+9,916: 91 cells, six flip-flops and 18 um2 more. Its estimated setup slack
+before layout is 4 ps, against 2 ps for the base revision.
 
 That revision's bench adds a directed test in which a core miss to the
-walker's set arrives in the slot where the walker's tag write is held, and
+walker's set arrives in the slot where the walker's row write is held, and
 checks both the walker's invalidation and the miss's new tag and fill-pending
-flag.
+flag. Its runs pass ``+walker_limit``, which turns on the checks of
+``tb/l2c_tb_eco.sv``: the rule and the set refusal in every slot of every
+bank, that directed test, and a walk that ends under load from every core.
