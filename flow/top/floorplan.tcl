@@ -925,7 +925,10 @@ puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters remove
 # quarter of a span centred on it, on M3 and M5, and AXI below the hub, so that every port
 # register is near its pin and no AXI wire enters the south strip. APB, clocks, resets, scan and the interrupt are on the west
 # edge, on M6 above the filter macros' M4.
-set axi_reach  [expr {$hub_width - $halo_x}]
+# The AXI pins keep west of the south strip's hub end: run route-top-20
+# left 311 router markers where the pins up to x = 224 um met the strip's
+# buses at the hub's south-east corner.
+set axi_reach  $end_west
 
 set core_ports {}
 set axi_ports  {}
