@@ -163,10 +163,16 @@ $(BANK_OUT)/6_cts.sum: $(BANK_OUT)/5_repair.odb FORCE
 $(BANK_OUT)/6_cts.odb: $(BANK_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(BANK_ENV) $(BANK_MODES))
 
+# The route stage repairs setup on the global routes before hold. The
+# partition rebuilt with review rows R20 and R21 read -38.0 ps there and
+# -0.9 ps at sign-off (one tracker register into the tag macro's address)
+# without it, where route-bank-2 had met by 22.8 ps.
+BANK_ROUTE = ROUTE_REPAIR_SETUP=1
+
 $(BANK_OUT)/7_route.sum: $(BANK_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES) $(BANK_ROUTE)"
 $(BANK_OUT)/7_route.odb: $(BANK_OUT)/7_route.sum
-	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES))
+	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES) $(BANK_ROUTE))
 
 $(BANK_OUT)/8_final.sum: $(BANK_OUT)/7_route.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
