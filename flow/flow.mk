@@ -34,8 +34,10 @@ BANK_MAX_LAYER     := M6
 TOP_MIN_LAYER      := M2
 TOP_MAX_LAYER      := M7
 
-# floorplan: empty sizes the partition from its netlist at 52%
-BANK_WIDTH         ?=
+# floorplan: the partition's outline, frozen with the RTL at cb0a60d from
+# its netlist at 52%; empty sizes it again. Sized again from the netlist
+# of review rows R20 and R21 (+380 cells), it came out 295.488 um wide.
+BANK_WIDTH         ?= 293.760
 
 # global placement: untimed endpoints stop the partition, not the top.
 # At 0.55 and 0.60 the top's setup repair ended worse than it began and
