@@ -264,10 +264,13 @@ detailed_placement
 # 10,000 cells there, in the band under the core pins (runs route-top-17
 # and route-top-18).
 estimate_parasitics -placement
+# On placement estimates the top's setup read 150 to 200 ps better than
+# on its global routes (+7.6 against -193.5 ps in run route-top-22), so
+# its hold cells keep off paths with less setup slack than 150 ps.
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/port_hold.tcl
 }
-repair_hold 8
+repair_hold 8 150
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -14,7 +14,12 @@ if {$::env(LEVEL) eq "l2c" && [info exists ::env(HOLD_TOOL_SETTINGS)] && $::env(
   source $::env(HOLD_TOOL_SETTINGS)
 }
 
-proc repair_hold {margin} {
+# The top's hold cells keep clear of paths with less setup slack than
+# setup_margin, which allows for the wires still to come. On route-top-22
+# five cells on core3_rsp_ready's shared net, put there at the tree stage
+# for a neighbour's hold, took 145 ps from the 138 response registers
+# that the ready input enables (-125.7 ps after routing).
+proc repair_hold {margin {setup_margin 0}} {
   if {$::env(LEVEL) ne "l2c"} {
     repair_timing -hold -hold_margin $margin
     return
@@ -24,6 +29,6 @@ proc repair_hold {margin} {
     error "hold: no HB delay cells in the libraries"
   }
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $margin {*}$::hold_options
+  repair_timing -hold -hold_margin $margin -setup_margin $setup_margin {*}$::hold_options
   set_dont_use $delay_cells
 }

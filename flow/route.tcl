@@ -173,7 +173,7 @@ if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""}
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/port_hold.tcl
 }
-repair_hold 8
+repair_hold 8 20
 detailed_placement
 global_route -end_incremental
 
