@@ -34,8 +34,10 @@ BANK_MAX_LAYER     := M6
 TOP_MIN_LAYER      := M2
 TOP_MAX_LAYER      := M7
 
-# floorplan: empty sizes the partition from its netlist at 52%
-BANK_WIDTH         ?=
+# floorplan: the partition's outline, frozen with the RTL at cb0a60d from
+# its netlist at 52%; empty sizes it again. Sized again from the netlist
+# of review rows R20 and R21 (+380 cells), it came out 295.488 um wide.
+BANK_WIDTH         ?= 293.760
 
 # global placement: untimed endpoints stop the partition, not the top.
 # At 0.55 and 0.60 the top's setup repair ended worse than it began and
@@ -163,10 +165,16 @@ $(BANK_OUT)/6_cts.sum: $(BANK_OUT)/5_repair.odb FORCE
 $(BANK_OUT)/6_cts.odb: $(BANK_OUT)/6_cts.sum
 	$(call pnr_stage,flow/cts.tcl,$(BANK_ENV) $(BANK_MODES))
 
+# The route stage repairs setup on the global routes before hold. The
+# partition rebuilt with review rows R20 and R21 read -38.0 ps there and
+# -0.9 ps at sign-off (one tracker register into the tag macro's address)
+# without it, where route-bank-2 had met by 22.8 ps.
+BANK_ROUTE = ROUTE_REPAIR_SETUP=1
+
 $(BANK_OUT)/7_route.sum: $(BANK_OUT)/6_cts.odb FORCE
-	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
+	@$(STAMP) $@ flow/route.tcl flow/hold.tcl flow/layers.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES) $(BANK_ROUTE)"
 $(BANK_OUT)/7_route.odb: $(BANK_OUT)/7_route.sum
-	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES))
+	$(call pnr_stage,flow/route.tcl,$(BANK_ENV) $(BANK_MODES) $(BANK_ROUTE))
 
 $(BANK_OUT)/8_final.sum: $(BANK_OUT)/7_route.odb FORCE
 	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(BANK_SDC) $(BANK_SHIFT_SDC) -- "$(PNR_VERSION)" "$(BANK_ENV) $(BANK_MODES)"
