@@ -91,16 +91,16 @@ R19   A double-bit error in a tag entry is       serious   The way is invalidate
       retried as it stands, for ever, and a                holders are back-invalidated with the
       dirty line's loss is not reported.                   filter's tag, and the request's
                                                            response carries ``rsp_err``.
-R20   A double-bit error hits the tag entry of   moderate  The entry keeps the state that its     none yet
-      a way whose tracker entry only waits for             completion wrote. A way held by a
-      CompAck. The way is rewritten                        completed entry is rewritten from the
+R20   A double-bit error hits the tag entry of   moderate  The entry keeps the state that its     bench ``compack``
+      a way whose tracker entry only waits for             completion wrote. A way held by a      (``compack_tag_error``
+      CompAck. The way is rewritten                        completed entry is rewritten from the  alone)
       fill-pending, and nothing clears it when             entry as the completion left it, valid
       the entry retires, so the way is never a             with the entry's line, or invalid
       victim again and the walker can wait on              after an eviction.
       it.
-R21   Memory answers a writeback or a            moderate  An error response is logged as an      none yet
-      non-allocating write with SLVERR or                  uncorrectable data error with no
-      DECERR. ``axi_bresp`` is not read, so the            requester and ERR_INFO[9] set, the
+R21   Memory answers a writeback or a            moderate  An error response is logged as an      bench ``ecc``
+      non-allocating write with SLVERR or                  uncorrectable data error with no       (``write_error``
+      DECERR. ``axi_bresp`` is not read, so the            requester and ERR_INFO[9] set, the     alone)
       line's loss is neither logged nor raised             line address in ERR_ADDR, and raises
       on ``err_irq``.                                      ``err_irq``. The write is not retried.
 ===== ========================================== ========= ====================================== ==============================

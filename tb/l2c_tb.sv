@@ -2,7 +2,8 @@
 // l2c_tb.sv  Self-checking top-level testbench of Sousse-L2C
 // ---------------------------------------------------------------
 
-// Review rows R10 and R15 belong to the ECO revision and are not in this revision's bench.
+// Review rows R10 and R15 are asserted in the ECO revision's RTL. Its bench defines WALKER_LIMIT and adds the
+// cases of l2c_tb_eco.sv, which +walker_limit turns on.
 
 module l2c_tb;
 
@@ -385,12 +386,21 @@ module l2c_tb;
     .pslverr (apb_pslverr)
   );
 
+`ifdef WALKER_LIMIT
+  l2c_tb_eco_cases eco_cases (
+    .clk      (clk),
+    .pclk     (pclk),
+    .apb_psel (apb_psel)
+  );
+`endif
+
   // ===========================================================
   // Port monitors
   // ===========================================================
 
   bit     rst_n_seen = '0;
   bit     reset_applied = '0;
+  int     release_edges = 8;
   bit     presetn_seen = '0;
   int     reset_edge_requests = '0;
   int     presetn_edge_accesses = '0;
@@ -423,6 +433,20 @@ module l2c_tb;
       end
     end
     rst_n_seen = rst_n;
+
+    // The synchronizer lifts the gate of the core outputs on the second
+    // edge after rst_n rises, and the constraints give that rise a second
+    // cycle to reach the ports. The outputs' own terms must therefore still
+    // be low in the cycles around it.
+    release_edges = !rst_n ? 0 : release_edges + (release_edges < 8);
+    if (reset_applied && rst_n && release_edges <= 4) begin
+      for (int c = 0; c < 4; c++) begin
+        if (req_ready[c] || snprsp_ready[c] || rsp_valid[c] || snp_valid[c]) begin
+          model::fail($sformatf("core %0d output high %0d edges after rst_n rose (req_ready %0d snprsp_ready %0d rsp_valid %0d snp_valid %0d)",
+                                c, release_edges, req_ready[c], snprsp_ready[c], rsp_valid[c], snp_valid[c]));
+        end
+      end
+    end
 
     // err_irq is registered with a synchronous reset, so its power-up value
     // stands until the first edge in reset has passed.
@@ -1086,15 +1110,15 @@ module l2c_tb;
 
   // Tracker entries are taken lowest first, and a core that holds none keeps
   // one in reserve. Three reads from core 0, then one each from cores 1 and 3,
-  // all with CompAck held, leave only the last entry of bank 0 to core 2.
-  task automatic hold_five_entries(int round, ref logic [25:0] held [$]);
+  // all with CompAck held, leave only the last entry of the bank to core 2.
+  task automatic hold_five_entries(int round, ref logic [25:0] held [$], input int bank = 0);
     int cores [5] = '{0, 0, 0, 1, 3};
     control::compack_hold[0] = 1'b1;
     control::compack_hold[1] = 1'b1;
     control::compack_hold[3] = 1'b1;
     for (int i = 0; i < 5; i++) begin
       logic [25:0] line;
-      line = line_at(SHARED_TAG + 'hA0 + round * 8 + i, 48 + i, 0);
+      line = line_at(SHARED_TAG + 'hA0 + round * 8 + i, 48 + i, bank);
       forget_cycles(cores[i], line);
       control::push(cores[i], OP_READ_SHARED, line);
       wait_response(cores[i], line, 2000);
@@ -1129,6 +1153,7 @@ module l2c_tb;
     logic [25:0] below [4];
     logic [25:0] above;
     logic [25:0] middle;
+    logic [25:0] kept;
     longint      reads [4];
     longint      reads_above;
 
@@ -1149,9 +1174,11 @@ module l2c_tb;
     end
     above = line_at(SHARED_TAG + 'hFC, 35, 0);
     middle = line_at(SHARED_TAG + 'hA0, 36, 0);
+    kept = line_at(SHARED_TAG + 'h10, 37, 0);
     request(2, OP_READ_UNIQUE, above);
     core_store(2, above);
     request(3, OP_READ_SHARED, middle);
+    request(3, OP_READ_SHARED, kept);
 
     // the walker snoops lines that are now private by address
     model::class_exact = 1'b0;
@@ -1174,6 +1201,9 @@ module l2c_tb;
     if (core_state(3, middle) != model::ST_S) begin
       model::fail($sformatf("core 3 lost line %h, still inside range 2, in the walk", middle));
     end
+    if (core_state(3, kept) != model::ST_S) begin
+      model::fail($sformatf("core 3 lost line %h, still inside range 0, in the walk", kept));
+    end
 
     // every line now misses, allocates as private and returns the dirty data
     for (int n = 0; n < 4; n++) reads[n] = reads_of(below[n]);
@@ -1194,6 +1224,7 @@ module l2c_tb;
     end
     core_drop(1, above);
     request(3, OP_EVICT, middle);
+    request(3, OP_EVICT, kept);
     $display("COVER range bases moved up and a limit moved down over held lines, each range in one walk");
   endtask
 
@@ -1201,9 +1232,12 @@ module l2c_tb;
   task automatic walker_held_lines();
     logic [25:0] entries [$];
     logic [25:0] held;
+    logic [25:0] hit;
     logic [25:0] filling;
+    logic [25:0] early;
     logic [31:0] status;
     longint      reads;
+    int          worst;
     reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
     reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
     for (int n = 1; n < 4; n++) reg_write(12'(REG_RANGE0_BASE + n * 8), 32'h0);
@@ -1249,24 +1283,72 @@ module l2c_tb;
     core_drop(1, held);
     $display("COVER walker reaches a shared line in the last tracker entry whose CompAck is held, and waits for it");
 
-    // private line whose fill is slow while the owner's way is taken away
+    // The same early in the walk. A walker that waits takes no lookups, so
+    // core 0's private hits in the set keep the uncontended latency.
+    hit = line_at(PRIVATE_TAG + 'h2C, 1, 0);
+    request(0, OP_READ_SHARED, hit);
+    core_drop(0, hit);
+    hold_five_entries(1, entries);
+    held = line_at(SHARED_TAG + 'h28, 1, 0);
+    forget_cycles(2, held);
+    control::compack_hold[2] = 1'b1;
+    control::push(2, OP_READ_SHARED, held);
+    wait_response(2, held, 2000);
+    release_five_entries(entries);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG + 'h30) | 32'h1);
+    worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      tick(i % 5);
+      control::push(0, OP_READ_SHARED, hit);
+      wait_core(0);
+      core_drop(0, hit);
+      if (control::last_latency[0] > worst) worst = control::last_latency[0];
+    end
+    reg_read(REG_WALK_STATUS, status);
+    if (status[0] != 1'b1) begin
+      model::fail($sformatf("walk ended while core 2 still held the CompAck of line %h in set 1", held));
+    end
+    if (worst > HIT_LATENCY_LIMIT) begin
+      model::fail($sformatf("hit latency %0d above %0d cycles while the walker waits for line %h", worst,
+                            HIT_LATENCY_LIMIT, held));
+    end
+    control::compack_hold[2] = 1'b0;
+    wait_walk();
+    wait_idle();
+    model::class_exact = 1'b1;
+    evict_five_entries(entries);
+    if (core_state(2, held) != model::ST_I) begin
+      model::fail($sformatf("core 2 still holds line %h after the walk", held));
+    end
+    $display("COVER walker waits in set 1 for the last tracker entry, private hits in the set take %0d cycles", worst);
+
+    // Private lines whose fill is slow while the owner's way is taken away.
+    // Bank 1's walker rescans set 2 until its fill ends, and bank 0's set 34.
     filling = line_at(PRIVATE_TAG + 'h28, 34, 0);
+    early = line_at(PRIVATE_TAG + 'h28, 2, 1);
     control::slow_latency = 400;
     control::slow_line[filling] = 1'b1;
+    control::slow_line[early] = 1'b1;
     control::push(2, OP_READ_SHARED, filling);
+    control::push(2, OP_READ_SHARED, early);
     tick(60);
     reg_write(REG_WAY_MASK, MASKS_SHARED & 32'hFF00_FFFF | 32'h0010_0000);
     wait_idle();
     wait_walk();
-    control::slow_line.delete(filling);
-    core_drop(2, filling);
-    reads = reads_of(filling);
-    request(2, OP_READ_SHARED, filling);
-    if (reads_of(filling) - reads != 1) begin
-      model::fail($sformatf("line %h filled into a way taken from its owner during the fill: read %0d times after the walk, expected once",
-                            filling, reads_of(filling) - reads));
+    for (int i = 0; i < 2; i++) begin
+      logic [25:0] line;
+      line = i == 0 ? filling : early;
+      control::slow_line.delete(line);
+      core_drop(2, line);
+      reads = reads_of(line);
+      request(2, OP_READ_SHARED, line);
+      if (reads_of(line) - reads != 1) begin
+        model::fail($sformatf("line %h filled into a way taken from its owner during the fill: read %0d times after the walk, expected once",
+                              line, reads_of(line) - reads));
+      end
+      core_drop(2, line);
     end
-    core_drop(2, filling);
     reg_write(REG_WAY_MASK, MASKS_SHARED);
     wait_walk();
     $display("COVER walker reaches a private line whose fill is outstanding in a way taken from its owner");
@@ -2194,8 +2276,13 @@ module l2c_tb;
   localparam logic [31:0] MASKS_CORE2_WAY4  = 32'h0810_0201;
   // way 0 alone is shared
   localparam logic [31:0] MASKS_WAY0_SHARED = 32'hC030_0C02;
+  // way 3 moved from core 3 to core 2, ways 2, 5, 6 and 7 shared
+  localparam logic [31:0] MASKS_CORE2_WAY3  = 32'h1008_0201;
 
   localparam logic [1:0] SNOOP_UNIQUE = 2'd1;
+
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+  localparam logic [1:0] RESP_DECERR = 2'b11;
 
   function automatic longint writes_of(logic [25:0] line);
     if (control::writes_of.exists(line)) return control::writes_of[line];
@@ -2389,6 +2476,51 @@ module l2c_tb;
     $display("COVER R16 narrow: modified shared line read as private after its range was disabled, before the walker");
   endtask
 
+  // Bank 2's walker must evict core 3's line from way 3 of set 0, which the
+  // new masks give to core 2, and waits for a tracker entry. Core 2's miss in
+  // the set takes way 3 meanwhile, so the eviction, granted once the entries
+  // free, finds the way held and must scan the set again. The masks then take
+  // way 3 back from core 2 while its fill is slow, so the walk restarts at
+  // set 0 and must wait for the fill and evict the line.
+  task automatic walker_evict_held_way();
+    int          cores [5] = '{0, 0, 0, 1, 3};
+    logic [25:0] entries [$];
+    logic [25:0] taken;
+    logic [25:0] filling;
+    longint      reads;
+    configure_shared();
+    taken = line_at(PRIVATE_TAG + 'h34, 0, 2);
+    filling = line_at(PRIVATE_TAG + 'h35, 0, 2);
+    request(3, OP_READ_SHARED, taken);
+    core_drop(3, taken);
+
+    // core 2 takes way 3 while the walker waits for an entry
+    hold_five_entries(2, entries, 2);
+    reg_write(REG_WAY_MASK, MASKS_CORE2_WAY3);
+    tick(40);
+    control::slow_latency = 600;
+    control::slow_line[filling] = 1'b1;
+    control::push(2, OP_READ_SHARED, filling);
+    tick(40);
+    release_five_entries(entries);
+    tick(40);
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    wait_idle();
+    wait_walk();
+
+    control::slow_line.delete(filling);
+    core_drop(2, filling);
+    reads = reads_of(filling);
+    request(2, OP_READ_SHARED, filling);
+    if (reads_of(filling) - reads != 1) begin
+      model::fail($sformatf("line %h filled into way 3 after the walk took it from core 2: read %0d times after the walk, expected once",
+                            filling, reads_of(filling) - reads));
+    end
+    core_drop(2, filling);
+    foreach (entries[i]) release_line(cores[i], entries[i]);
+    $display("COVER walker eviction in bank 2 finds its way held by a later miss, then waits for that fill");
+  endtask
+
   // R17: core 0 owns way 0 alone. X, dirty in the L2, is evicted by a miss,
   // and core 0's WriteBack of newer X data follows before the first write's
   // B response. Memory returns B responses out of order and applies each
@@ -2547,6 +2679,319 @@ module l2c_tb;
              control::last_err_beats[0]);
   endtask
 
+  // Polls WALK_STATUS at most the given number of times.
+  task automatic walk_within(int polls, output bit ended);
+    logic [31:0] status;
+    ended = 1'b0;
+    for (int poll = 0; poll < polls; poll++) begin
+      reg_read(REG_WALK_STATUS, status);
+      if (status[0] == 1'b0) begin
+        ended = 1'b1;
+        return;
+      end
+    end
+  endtask
+
+  // Core 0's WriteBack hit rewrites the row of its private line with a
+  // double-bit error in way 0's entry, while a tracker entry holds way 0.
+  // Core 0's next read finds the error and gets rsp_err on every beat.
+  task automatic lose_held_entry(logic [25:0] line);
+    model::expect_tag_uncorrectable(line[1:0], line[7:2]);
+    reg_write(REG_ERR_INJECT, {24'h0, line[1:0], 6'h08});
+    control::push(0, OP_WRITE_BACK, line);
+    wait_core(0);
+    model::inject_used();
+
+    // A lookup that retries the lost entry never completes, so the run stops here.
+    control::err_expected[line] = 1'b1;
+    forget_cycles(0, line);
+    control::push(0, OP_READ_SHARED, line);
+    wait_response(0, line, 3000);
+    if (!control::response_cycle.exists(key(0, line))) begin
+      model::finish();
+    end
+    wait_core(0);
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+    core_drop(0, line);
+  endtask
+
+  // R20: the tag entry of way 0, the only shared way, is lost while core 1's
+  // entry for the way's line waits only for its CompAck. Once the CompAck is
+  // in, the way must hold its line again and not stay fill-pending. In bank 3
+  // a shared hit holds the way and the walker must then evict its line; in
+  // bank 1 a shared fill holds it and a miss must then take it as victim.
+  task automatic compack_lost_tag_entry();
+    logic [25:0] line;
+    logic [25:0] held;
+    logic [25:0] miss;
+    longint      reads;
+    bit          ended;
+    reg_write(REG_WAY_MASK, MASKS_WAY0_SHARED);
+    reg_write(REG_RANGE0_LIMIT, page_limit(SHARED_LAST));
+    reg_write(REG_RANGE0_BASE, page_base(SHARED_TAG) | 32'h1);
+    wait_walk();
+    for (int c = 0; c < 4; c++) begin
+      control::compack_delay[c] = 4;
+    end
+
+    // shared hit, then the walker
+    line = line_at(PRIVATE_TAG + 'h60, 30, 3);
+    held = line_at(SHARED_TAG + 'h90, 30, 3);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    request(3, OP_READ_SHARED, held);
+    reads = reads_of(held);
+    forget_cycles(1, held);
+    forget_cycles(3, held);
+    control::compack_hold[1] = 1'b1;
+    control::push(1, OP_READ_SHARED, held);
+    wait_response(1, held, 2000);
+    if (reads_of(held) != reads) begin
+      model::fail($sformatf("core 1's ReadShared of line %h missed, so no hit held way 0", held));
+    end
+    lose_held_entry(line);
+    control::compack_hold[1] = 1'b0;
+    wait_idle();
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    walk_within(60, ended);
+    if (!ended) begin
+      model::fail($sformatf("walker still busy: way 0 of line %h stays fill-pending after the CompAck of its entry",
+                            held));
+    end else begin
+      for (int c = 1; c < 4; c += 2) begin
+        if (!snooped_unique(c, held) || core_state(c, held) != model::ST_I) begin
+          model::fail($sformatf("core %0d not back-invalidated on line %h, which left its way in the walk (state %0d)",
+                                c, held, core_state(c, held)));
+        end
+      end
+    end
+
+    // Shared fill, then a miss in the set. The walk is not checked here, so
+    // that a walker still waiting in bank 3 does not hide this case.
+    reg_write(REG_WAY_MASK, MASKS_WAY0_SHARED);
+    walk_within(60, ended);
+    line = line_at(PRIVATE_TAG + 'h60, 29, 1);
+    held = line_at(SHARED_TAG + 'h91, 29, 1);
+    miss = line_at(SHARED_TAG + 'h92, 29, 1);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    forget_cycles(1, held);
+    forget_cycles(2, miss);
+    control::compack_hold[1] = 1'b1;
+    control::push(1, OP_READ_SHARED, held);
+    wait_response(1, held, 2000);
+    lose_held_entry(line);
+    control::compack_hold[1] = 1'b0;
+    wait_core(1);
+    control::push(2, OP_READ_SHARED, miss);
+    wait_response(2, miss, 2000);
+    if (!control::response_cycle.exists(key(2, miss))) begin
+      model::fail($sformatf("no victim for line %h: way 0 stays fill-pending after the CompAck of line %h", miss,
+                            held));
+      model::finish();
+    end
+    wait_idle();
+    if (!snooped_unique(1, held) || core_state(1, held) != model::ST_I) begin
+      model::fail($sformatf("core 1 not back-invalidated on line %h, the victim of line %h (state %0d)", held, miss,
+                            core_state(1, held)));
+    end
+
+    release_line(2, miss);
+    request(3, OP_READ_SHARED, held);
+    release_line(3, held);
+    $display("COVER R20 double-bit error in the tag entry of a way held only for CompAck, by a shared hit and by a shared fill");
+  endtask
+
+  // R21: memory answers a dirty victim's write and a WriteBack that misses,
+  // each with SLVERR and with DECERR, one bank each. The memory model has the
+  // reference model expect a data error with no requester at the B response.
+  // The write is not repeated, and a read then returns memory's old line.
+  task automatic ecc_write_responses();
+    logic [1:0] codes [4] = '{RESP_SLVERR, RESP_DECERR, RESP_SLVERR, RESP_DECERR};
+    for (int round = 0; round < 4; round++) begin
+      logic [25:0] line;
+      logic [25:0] lines [$];
+      longint      writes;
+      longint      errors;
+      longint      reads;
+      line = line_at(PRIVATE_TAG + 'h60 + round, 52 + round, round);
+      lines.push_back(line);
+      if (round < 2) begin
+        preload(0, lines);
+      end else begin
+        request(0, OP_READ_UNIQUE, line);
+        core_store(0, line);
+      end
+
+      // two more lines in core 0's two ways evict it, written back only when dirty
+      writes = writes_of(line);
+      errors = control::write_errors;
+      control::write_response[line] = codes[round];
+      for (int i = 1; i <= 2; i++) begin
+        request(0, OP_READ_SHARED, line_at(PRIVATE_TAG + 'h60 + round + 4 * i, 52 + round, round));
+        core_drop(0, line_at(PRIVATE_TAG + 'h60 + round + 4 * i, 52 + round, round));
+      end
+      if (round >= 2) begin
+        if (writes_of(line) != writes) begin
+          model::fail($sformatf("clean line %h written to memory when evicted", line));
+        end
+        request(0, OP_WRITE_BACK, line);
+      end
+      for (int i = 0; i < 200 && control::write_errors == errors; i++) begin
+        tick(1);
+      end
+      tick(100);
+      if (control::write_errors != errors + 1 || writes_of(line) != writes + 1) begin
+        model::fail($sformatf("line %h: %0d writes and %0d error responses, expected one each", line,
+                              writes_of(line) - writes, control::write_errors - errors));
+      end
+      check_error_registers();
+      check_irq();
+      reg_write(REG_ERR_STATUS, 32'h1);
+      check_irq();
+
+      reads = reads_of(line);
+      request(1, OP_READ_SHARED, line);
+      if (reads_of(line) != reads + 1) begin
+        model::fail($sformatf("line %h read %0d times after its failed write, expected once", line,
+                              reads_of(line) - reads));
+      end
+      core_drop(1, line);
+    end
+    $display("COVER R21 SLVERR and DECERR on a dirty victim's write and on a WriteBack that misses, in every bank");
+  endtask
+
+  // Core 2's ReadShared of a line that core 3 holds modified takes bank 0's
+  // last tracker entry, and waits for core 3's SnpRespData.
+  task automatic compack_last_entry_snoop();
+    logic [25:0] entries [$];
+    logic [25:0] line;
+    line = line_at(SHARED_TAG + 'hB0, 20, 0);
+    request(3, OP_READ_UNIQUE, line);
+    core_store(3, line);
+    hold_five_entries(2, entries);
+    forget_cycles(2, line);
+    control::push(2, OP_READ_SHARED, line);
+    wait_response(2, line, 2000);
+    release_five_entries(entries);
+    wait_idle();
+    evict_five_entries(entries);
+    if (control::snoop_op.exists(key(3, line)) && control::snoop_cycle[key(3, line)] > control::response_cycle[key(2, line)]) begin
+      model::fail($sformatf("core 2 got line %h before core 3, its owner, was snooped", line));
+    end
+    release_line(2, line);
+    release_line(3, line);
+    $display("COVER SnpShared to core 3 for a ReadShared in the last tracker entry of bank 0");
+  endtask
+
+  // Six entries of bank 1 wait for CompAck when the walker scans a set whose
+  // way 0 entry is lost. With no free entry the recall must wait, and so must
+  // core 3's ReadUnique of the line of entry 0, whose CompAck is held.
+  task automatic ecc_recall_without_entry();
+    int          cores [6] = '{0, 0, 0, 1, 3, 2};
+    logic [25:0] held [6];
+    logic [25:0] line;
+    configure_shared();
+    line = line_at(PRIVATE_TAG + 'h70, 3, 1);
+    request(0, OP_READ_UNIQUE, line);
+    core_store(0, line);
+    reg_write(REG_ERR_INJECT, 32'h48);
+    request(0, OP_WRITE_BACK, line);
+    model::inject_used();
+    model::set_unknown(line, 1'b1);
+
+    for (int c = 0; c < 4; c++) begin
+      control::compack_hold[c] = 1'b1;
+    end
+    for (int i = 0; i < 6; i++) begin
+      held[i] = line_at(SHARED_TAG + 'hC0 + i, 40 + i, 1);
+      forget_cycles(cores[i], held[i]);
+      control::push(cores[i], OP_READ_SHARED, held[i]);
+      wait_response(cores[i], held[i], 2000);
+    end
+    model::expect_tag_uncorrectable(2'd1, 6'd3);
+    reg_write(REG_RANGE3_LIMIT, 32'h0);
+    tick(100);
+    forget_cycles(0, held[0]);
+    forget_cycles(3, held[0]);
+    control::push(3, OP_READ_UNIQUE, held[0]);
+    tick(300);
+    if (control::snoop_cycle.exists(key(0, held[0])) || control::response_cycle.exists(key(3, held[0]))) begin
+      model::fail($sformatf("line %h served to core 3 while core 0 held its CompAck and bank 1 had no free entry",
+                            held[0]));
+    end
+    for (int c = 0; c < 4; c++) begin
+      control::compack_hold[c] = 1'b0;
+    end
+    wait_idle();
+    wait_walk();
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+    for (int i = 0; i < 6; i++) begin
+      release_line(cores[i], held[i]);
+    end
+    release_line(3, held[0]);
+    $display("COVER lost tag entry met by the walker while every tracker entry of bank 1 waits for CompAck");
+  endtask
+
+  // R17 again in bank 1 under core 1's stream of dirty evictions there, so
+  // that B responses of other lines of the bank come in while the second
+  // write's beats enter the writeback buffer.
+  task automatic blocking_write_order_stream();
+    control::write_reorder = 1'b1;
+    control::write_percent[1] = 90;
+    control::pool[1].delete();
+    for (int i = 0; i < 16; i++) begin
+      control::pool[1].push_back(line_at(PRIVATE_TAG + 'hA0 + i / 4, 12 + i % 4, 1));
+    end
+    control::random_on[1] = 1'b1;
+    for (int round = 0; round < 6; round++) begin
+      logic [25:0] line;
+      longint      writes;
+      line = line_at(PRIVATE_TAG + 'h98, 36 + round, 1);
+      control::push(0, OP_READ_UNIQUE, line);
+      wait_core(0);
+      core_store(0, line);
+      control::push(0, OP_WRITE_BACK, line);
+      control::push(0, OP_READ_UNIQUE, line);
+      wait_core(0);
+      core_store(0, line);
+
+      writes = writes_of(line);
+      control::slow_write[line] = 1'b1;
+      for (int i = 1; i <= 2; i++) begin
+        control::push(0, OP_READ_SHARED, line_at(PRIVATE_TAG + 'h98 + i, 36 + round, 1));
+      end
+      for (int cycles = 0; writes_of(line) == writes && cycles < 2000; cycles++) begin
+        @(posedge clk);
+      end
+      control::push(0, OP_WRITE_BACK, line);
+      wait_core(0);
+      for (int cycles = 0; writes_of(line) - writes != 2 || memory.pending_writes.exists(line); cycles++) begin
+        if (cycles == 2000) begin
+          model::fail($sformatf("line %h written %0d times to memory, expected 2 (victim, then WriteBack)", line,
+                                writes_of(line) - writes));
+          break;
+        end
+        @(posedge clk);
+      end
+      check_memory_line(line, "victim write and later WriteBack under a stream of writes");
+      for (int i = 1; i <= 2; i++) begin
+        core_drop(0, line_at(PRIVATE_TAG + 'h98 + i, 36 + round, 1));
+      end
+    end
+    control::random_on[1] = 1'b0;
+    wait_idle();
+    control::write_percent[1] = 50;
+    control::write_reorder = 1'b0;
+    $display("COVER R17 in bank 1, six rounds under a stream of dirty evictions of the bank");
+  endtask
+
   // ===========================================================
   // Run
   // ===========================================================
@@ -2558,6 +3003,9 @@ module l2c_tb;
 
   task automatic finish_run();
     stop_traffic();
+    // cases that other bench files add to the end of this run
+    control::extra_cases_due = 1'b1;
+    while (control::extra_cases != 0) @(posedge clk);
     check_registers();
     check_irq();
     model::finish();
@@ -2579,8 +3027,12 @@ module l2c_tb;
 
   initial begin
     wait (reset_done);
-    if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models"})) begin
+    if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
+                          "compack_tag_error", "write_error"})) begin
       model::fail($sformatf("unknown test %s", test_name));
+    end
+    if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin
+      model::fail("+walker_limit given to a bench without the walker limit checks");
     end
   end
 
@@ -2665,6 +3117,7 @@ module l2c_tb;
     if (test_name == "walker") begin
       wait (walker_second_done);
       walker_mismatch();
+      walker_evict_held_way();
       finish_run();
     end
   end
@@ -2694,6 +3147,8 @@ module l2c_tb;
     if (test_name == "ecc") begin
       wait (ecc_second_done);
       ecc_queue_flood();
+      ecc_recall_without_entry();
+      ecc_write_responses();
       finish_run();
     end
   end
@@ -2722,10 +3177,39 @@ module l2c_tb;
     end
   end
 
+  bit compack_first_done = '0;
+
   initial begin
     wait (reset_done);
     if (test_name == "compack") begin
       test_compack();
+      compack_first_done = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "compack") begin
+      wait (compack_first_done);
+      compack_last_entry_snoop();
+      compack_lost_tag_entry();
+      finish_run();
+    end
+  end
+
+  // R20 and R21 alone, as in the compack and ecc runs
+  initial begin
+    wait (reset_done);
+    if (test_name == "compack_tag_error") begin
+      compack_lost_tag_entry();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "write_error") begin
+      ecc_write_responses();
       finish_run();
     end
   end
@@ -2763,6 +3247,7 @@ module l2c_tb;
     if (test_name == "blocking") begin
       wait (blocking_second_done);
       blocking_write_order();
+      blocking_write_order_stream();
       finish_run();
     end
   end

@@ -77,6 +77,7 @@ module l2c_tb_axi_memory
     logic [25:0] line;
     longint      due;
     line_t       data;
+    logic [1:0]  response;
   } burst_t;
 
   burst_t reads [$];
@@ -272,7 +273,12 @@ module l2c_tb_axi_memory
             burst_t burst;
             burst = writes.pop_front();
             burst.data = write_data;
-            if (!control::write_reorder) begin
+            burst.response = RESP_OKAY;
+            if (control::write_response.exists(burst.line)) begin
+              burst.response = control::write_response[burst.line];
+              control::write_response.delete(burst.line);
+            end
+            if (!control::write_reorder && burst.response == RESP_OKAY) begin
               contents[burst.line] = write_data;
             end
             burst.due = cycle + $urandom_range(control::memory_latency_max / 2, 1);
@@ -292,7 +298,10 @@ module l2c_tb_axi_memory
         burst_t burst;
         burst = responses[response_index];
         responses.delete(response_index);
-        if (control::write_reorder) begin
+        if (burst.response != RESP_OKAY) begin
+          model::expect_write_error(burst.line, read_line(burst.line));
+          control::write_errors++;
+        end else if (control::write_reorder) begin
           contents[burst.line] = burst.data;
         end
         pending_writes[burst.line]--;
@@ -309,7 +318,7 @@ module l2c_tb_axi_memory
         if (response_index >= 0) begin
           write_response_active = 1'b1;
           bid <= responses[response_index].id;
-          bresp <= RESP_OKAY;
+          bresp <= responses[response_index].response;
         end
       end
       bvalid <= write_response_active;

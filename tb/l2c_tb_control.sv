@@ -81,6 +81,16 @@ package l2c_tb_control_pkg;
     endfunction
 
     // ===========================================================
+    // Run
+    // ===========================================================
+
+    // cases that other bench files add to the end of a run, and their turn
+    static int          extra_cases = '0;
+    static bit          extra_cases_due = '0;
+    // set when the bench holds the walker limit checks
+    static bit          walker_limit_checks = '0;
+
+    // ===========================================================
     // Memory model
     // ===========================================================
 
@@ -103,6 +113,9 @@ package l2c_tb_control_pkg;
     // the next write of each listed line gets its B response this late
     static bit          slow_write [logic [25:0]];
     static int          slow_write_latency = 300;
+    // the next write of each listed line gets this B response, and memory keeps its old line
+    static logic [1:0]  write_response [logic [25:0]];
+    static longint      write_errors = '0;
 
     // ===========================================================
     // Addresses

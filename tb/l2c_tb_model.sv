@@ -378,6 +378,15 @@ package l2c_tb_model_pkg;
       address_mask = 32'h0000_3FC0;
     endfunction
 
+    // A write that memory answers with SLVERR or DECERR is a data error with
+    // no requester and bit 9 set. Memory keeps the line that it held.
+    static function void expect_write_error(logic [25:0] line, line_t kept);
+      expect_uncorrectable(3'd1, line[1:0], line, 1'b1, 1'b1, 1'b1);
+      err_info[9] = 1'b1;
+      golden[line] = kept;
+      set_unknown(line, 1'b0);
+    endfunction
+
     // The kind fields return to zero once used. Whether the bank field is kept
     // is not stated, so it is not compared after use.
     static logic [31:0] inject_mask = '1;

@@ -6,16 +6,26 @@
 set -u
 cd "$(dirname "$0")/.."
 
+# The regression's runs by default. TESTS may also name compack_tag_error
+# and write_error, the R20 and R21 cases of the compack and ecc runs alone.
 build=${BUILD_DIR:-build/tb}
-tests="workload latency shared walker ecc reset backpressure config compack hits blocking models"
+rtl=${RTL_DIR:-rtl}
+tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}
 
 # packages ahead of the modules that import them
 ordered() {
   ls "$@" | grep '_pkg\.sv$'
   ls "$@" | grep -v '_pkg\.sv$'
 }
-files="rtl/l2c_pkg.sv $(ordered rtl/lib/*.sv) $(ordered rtl/bank/*.sv) $(ordered rtl/top/*.sv)"
+files="$rtl/l2c_pkg.sv $(ordered $rtl/lib/*.sv) $(ordered $rtl/bank/*.sv) $(ordered $rtl/top/*.sv)"
 files="$files tb/macros/*.sv tb/cells/*.sv $(cat tb/l2c_tb.f)"
+
+# WALKER_LIMIT=1 adds the ECO revision's cases, for RTL_DIR=build/eco/rtl, whose RTL holds its checks
+plusargs=""
+if [ "${WALKER_LIMIT:-0}" = 1 ]; then
+  files="$files +define+WALKER_LIMIT tb/l2c_tb_eco.sv"
+  plusargs="+walker_limit"
+fi
 
 # build
 mkdir -p "$build"
@@ -30,7 +40,7 @@ fi
 # runs
 status=0
 for test in $tests; do
-  timeout 300 "$build/obj/l2c_tb" +test=$test +period_ns=1.176 > "$build/$test.log" 2>&1
+  timeout 300 "$build/obj/l2c_tb" +test=$test $plusargs +period_ns=1.176 > "$build/$test.log" 2>&1
   code=$?
   last=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1)
   grep -E '^FIGURE' "$build/$test.log" | sed "s/^/$test: /"
