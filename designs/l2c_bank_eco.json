@@ -13,6 +13,7 @@
               "tb/l2c_tb.sv", "tb/l2c_tb_eco.sv"],
     "instance": "dut.u_bank0",
     "inc": [],
+    "defines": ["WALKER_LIMIT"],
     "seconds": 40,
     "plusargs": ["+test=workload +walker_limit", "+test=latency +walker_limit", "+test=shared +walker_limit",
                  "+test=walker +walker_limit", "+test=ecc +walker_limit", "+test=reset +walker_limit",

@@ -14,6 +14,7 @@
     "files": ["tb/cells/*.sv", "tb/l2c_tb_model.sv", "tb/l2c_tb_control.sv", "tb/l2c_tb_core.sv",
               "tb/l2c_tb_axi_memory.sv", "tb/l2c_tb_apb_master.sv", "tb/l2c_tb.sv", "tb/l2c_tb_eco.sv"],
     "inc": [],
+    "defines": ["WALKER_LIMIT"],
     "seconds": 40,
     "plusargs": ["+test=workload +walker_limit", "+test=latency +walker_limit", "+test=shared +walker_limit",
                  "+test=walker +walker_limit", "+test=ecc +walker_limit", "+test=reset +walker_limit",

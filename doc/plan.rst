@@ -634,8 +634,8 @@ slot, so the walker still takes slots that no core could use. The limit is
 kept as a count of the slots since the walker's last one, saturating at three.
 In a slot in which a core request waits, the walker is granted only when that
 count is three. The arbiter can decide this in the slot itself, and it gives
-the property that the bench asserts: no four consecutive slots in which a core
-request waits hold more than one walker slot.
+the property that the revision asserts: no four consecutive slots in which a
+core request waits hold more than one walker slot.
 
 A lookup writes its row three slots after its grant, so a walker grant and its
 row write would always fall within four slots. The revision holds the
@@ -675,9 +675,13 @@ Synthesized by the base revision's script, the ECO revision's partition has
 9,916: 91 cells, six flip-flops and 18 um2 more. Its estimated setup slack
 before layout is 4 ps, against 2 ps for the base revision.
 
-That revision's bench adds a directed test in which a core miss to the
-walker's set arrives in the slot where the walker's row write is held, and
-checks both the walker's invalidation and the miss's new tag and fill-pending
-flag. Its runs pass ``+walker_limit``, which turns on the checks of
-``tb/l2c_tb_eco.sv``: the rule and the set refusal in every slot of every
-bank, that directed test, and a walk that ends under load from every core.
+The rule and the set refusal are assertions in the patched issue loop, so
+they are checked in every slot of every bank in every run on that RTL. They
+take the walker's slots from the grant and the tag array's write enable, not
+from the limit's own registers. That revision's bench defines
+``WALKER_LIMIT`` and passes ``+walker_limit``, which adds the cases of
+``tb/l2c_tb_eco.sv``. In the first, core 1's miss to set 5 of bank 0
+reaches its queue head in slots 0 to 4 after the walker's eviction of that
+set, in five attempts. Each attempt checks at the ports that the evicted
+line was written back once and misses afterwards, and that the miss's line
+hits afterwards. The second is a walk that ends under load from every core.

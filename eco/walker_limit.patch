@@ -243,7 +243,7 @@
        end else if (core_found) begin
          grant.valid = 1'b1;
          grant.kind  = LK_CORE;
-@@ -325,4 +388,10 @@
+@@ -325,4 +388,50 @@
    set_spacing_write : assert property (@(posedge clk) disable iff (!rst_n)
      (grant.valid && decide_stage_valid) |-> (grant.line[13:8] != decide_stage_set));
  
@@ -252,6 +252,46 @@
 +
 +  held_write_alone : assert property (@(posedge clk) disable iff (!rst_n)
 +    tag_write_hold |-> !decide_stage_valid);
++
++  // Walker slots for the checks below, taken from the grant and the tag
++  // array's write enable rather than from the limit's own registers, so
++  // that a slot that the limit fails to count still shows.
++  logic walker_lookup;
++  logic row_write;
++
++  assign walker_lookup = grant.valid && ((grant.kind == LK_WALK_SCAN) || (grant.kind == LK_WALK_EVICT)
++                                         || (((grant.kind == LK_SNOOP) || (grant.kind == LK_FILL))
++                                             && entries[grant.entry].walker));
++  assign row_write     = tag_write_pending && !tag_write_hold;
++
++  // walker row write in slot 4 alone
++  walker_slot_empty : assert property (@(posedge clk) disable iff (!rst_n)
++    $past(walker_lookup) |-> !grant.valid);
++
++  walker_write_held : assert property (@(posedge clk) disable iff (!rst_n)
++    ($past(walker_lookup, 3) && tag_write_pending) |-> tag_write_hold);
++
++  held_write_owner : assert property (@(posedge clk) disable iff (!rst_n)
++    tag_write_hold |-> $past(walker_lookup, 3));
++
++  held_write_lands : assert property (@(posedge clk) disable iff (!rst_n)
++    $past(tag_write_hold) |-> (row_write && !grant.valid && (tag_write_row == $past(grant.line[13:8], 4))));
++
++  // Design review R15: no lookup of the walker's set until its row write.
++  walker_set_decide : assert property (@(posedge clk) disable iff (!rst_n)
++    ($past(walker_lookup, 2) && grant.valid) |-> (grant.line[13:8] != $past(grant.line[13:8], 2)));
++
++  walker_set_held : assert property (@(posedge clk) disable iff (!rst_n)
++    ($past(walker_lookup, 3) && tag_write_pending && grant.valid) |-> (grant.line[13:8] != $past(grant.line[13:8], 3)));
++
++  // Design review R10: in a slot where a core request waits, a walker slot
++  // only with none in the three slots before. A walker row write is a row
++  // write four slots after a walker lookup, which the checks above pin.
++  walker_limit : assert property (@(posedge clk) disable iff (!rst_n)
++    ((walker_lookup || (row_write && $past(walker_lookup, 4))) && core_waiting)
++    |-> !($past(walker_lookup, 1) || ($past(row_write, 1) && $past(walker_lookup, 5))
++          || $past(walker_lookup, 2) || ($past(row_write, 2) && $past(walker_lookup, 6))
++          || $past(walker_lookup, 3) || ($past(row_write, 3) && $past(walker_lookup, 7))));
 +
  endmodule
 --- a/rtl/bank/l2c_bank_tag_pipe.sv
