@@ -157,6 +157,19 @@ set_false_path -setup -from [get_ports rst_n] -to [concat [all_registers -data_p
 # synchronizers release two edges later.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
+# The clk synchronizer's output rises on a clock edge only at the end of a
+# reset, and in the cycle after that edge the other term of every gated
+# core output is still low: the ready terms wait for the tag and filter
+# initialization, and the valid terms are registers that the same reset
+# cleared. The rising gate therefore reaches no core port before the next
+# edge, and its path gets a second cycle; hold stays on the launching
+# edge. The gate falls through the clear arcs, bounded above. The
+# testbench asserts the low terms in the first cycles after every reset.
+# The AXI outputs keep one cycle, since their ready terms may be high.
+set gated_core_outputs [get_ports {core*_req_ready core*_snprsp_ready core*_rsp_valid core*_snp_valid}]
+set_multicycle_path 2 -setup -from [get_cells {u_reset_sync.stage2*}] -to $gated_core_outputs
+set_multicycle_path 1 -hold  -from [get_cells {u_reset_sync.stage2*}] -to $gated_core_outputs
+
 # ----- APB crossing --------------------------------------------
 
 # The bridge's 4-phase handshake passes through two-flop synchronizers and

@@ -107,35 +107,41 @@ output at a top port is the AND of its register and the synchronizer output,
 so it falls in the same cycle in which a reset is asserted, before any edge
 can take a transfer.
 
-The ``clk`` synchronizer stands fixed in the hub's north-west corner beside
-the ``rst_n`` pin, and one buffer next to it is the only load of its output.
-From that buffer the reset is laid out as fixed, repeated trunks, which
-repair leaves alone. The following table lists them.
+The ``clk`` synchronizer stands fixed in the hub's north-east corner, below
+the ``rst_n`` pin on the north edge, and one buffer next to it is the only
+load of its output. From that buffer the reset is laid out as fixed,
+repeated trunks, which repair leaves alone. The following table lists them.
 
 ================== ============================= ==============================
 Trunk              Route                         Loads
 ================== ============================= ==============================
 core gating        along the north strip,        the 16 gated core outputs,
-                   an inverter every 60 um       one leaf a core and polarity
+                   a buffer every 120 um         one leaf a core and polarity
 AXI gating         down the hub's channel east   the 5 gated AXI outputs
                    of the filter macros
 north reset        along the north strip, an     the region buffers of the
                    inverter every 60 um          switch, snoop and up-link
                                                  stages and hub
-south reset        down the hub's channel, then  the region buffers of the
-                   along the south strip         stations, relay and hub end,
+south reset        down the hub's east side,     the region buffers of the
+                   then along the south strip    stations, relay and hub end,
                                                  and the banks' ``rst_n`` pins
 ================== ============================= ==============================
 
 The assertion must reach the gated outputs within one cycle less the output
-delay, 646 ps for a core port and 706 ps for an AXI port, and the core ports
-lie up to 790 um from the ``rst_n`` pin. Each gate therefore stands at its
-port's pin, one drive size up, and its leaf inverter at the middle of its
-core's pins. The synchronous reset has a whole cycle from the synchronizer's
-clock edge to every region buffer and bank pin, up to 1,400 um away. Each
-region buffer stands fixed at the middle of its region and becomes an
-inverter where its trunk stop has the other polarity. A cell outside the
-regions takes the reset buffer of the register that it drives.
+delay, 646 ps for a core port and 706 ps for an AXI port. On the 6:1 outline
+the farthest core port lies about 700 um from the ``rst_n`` pin, which is
+why the pin and the synchronizer stand at the hub's east end rather than at
+its west edge, 210 um further away. Each gate stands at its port's pin, one
+drive size up, and its leaf stands at the middle of its core's pins. The
+release of the synchronizer reaches the gated core outputs in a cycle in
+which their own terms are still low (the ready terms wait for
+initialization, the valid terms for registers that the same reset cleared),
+so that path is given two cycles; the testbench asserts the low terms. The
+synchronous reset has a whole cycle from the synchronizer's clock edge to
+every region buffer and bank pin, up to 1,300 um away. Each region buffer
+stands fixed at the middle of its region and becomes an inverter where its
+trunk stop has the other polarity. A cell outside the regions takes the
+reset buffer of the register that it drives.
 
 2.3 Test
 --------
@@ -392,11 +398,15 @@ mm2, 6.002:1). Its height is the sum of the two strips that the wire counts
 of section 7.3 give and the partition row. The width that the four
 partitions and three channels leave is the hub's, 226.368 um, rounded up to
 the 1.728 um grid. The hub takes all of it, because its units gain from the
-room and an empty end gains nothing: the writeback buffer's two register
-files stand side by side with their own supply straps instead of stacked in
-one column, where they read the top's worst static drop (section 8), and the
-filter, the AXI master and the hub end of the south-strip buses get space
-beside their pins. The relay, the switch and the north-strip stages keep
+room and an empty end gains nothing: the filter, the AXI master and the hub
+end of the south-strip buses get space beside their pins, and the writeback
+buffer sits next to the hub end, where all traffic from the partitions
+enters the hub. Its two register files stand in one column 18.6 um west of
+the hub end's box, pins facing west, with the AXI write registers under
+them (run route-top-17). Side by side further west, the select between the
+register files and the spill entries stood 50 to 100 um from the AXI write
+registers that it feeds, and ``axi_wready`` missed by up to 120 ps after
+placement (route-top-15 and route-top-16). The relay, the switch and the north-strip stages keep
 their positions relative to the partitions. The table gives the regions from
 west to east and south to north.
 
@@ -404,11 +414,13 @@ west to east and south to north.
 Region         Size (um)                 Contents
 ============== ========================= ==========================================
 hub            226.368 x 238.68, west    filter macros at the west edge, writeback
-               end                       register files side by side at x = 36.72
-                                         and 73.44, AXI, APB, reset synchronizers,
-                                         clock entry, and the hub end of the
-                                         south-strip buses in a 56.72 um box at
-                                         the hub's east edge, in its lowest 73 um
+               end                       register files in one column at x =
+                                         139.968 (y = 30.24 and 60.48), AXI, APB,
+                                         the ``clk`` reset synchronizer in the
+                                         north-east corner, clock entry, and the
+                                         hub end of the south-strip buses in a
+                                         56.72 um box at the hub's east edge, in
+                                         its lowest 73 um
 south strip    1,206 x 36.72             broadcast buses, a station under the
                                          middle of each partition's hub-side pins
                                          (68 um boxes), relay halfway between the

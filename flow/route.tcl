@@ -168,7 +168,25 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""} {
+  # The top's tree stage puts delay cells on its port inputs for hold, and
+  # this repair sized and removed them: it reached -152.8 ps and was then
+  # taken back whole for the hold that it cost, leaving -346.7 ps (run
+  # route-top-26). Held through the repair, on the same layout, they let
+  # it reach -111.5 ps and stand.
+  set held_cells {}
+  if {$::env(LEVEL) eq "l2c"} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[string match hold* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+      }
+    }
+    puts "route: [llength $held_cells] hold cells of the tree stage held through setup repair"
+  }
   repair_timing -setup -setup_margin 0
+  foreach inst $held_cells {
+    $inst setDoNotTouch 0
+  }
 }
 if {$::env(LEVEL) eq "l2c"} {
   source $::env(FLOW_DIR)/top/port_hold.tcl

@@ -91,3 +91,16 @@ route-top-12,a9ff2f6,l2c,final,,,,,1208,,route-top-11 with the partition's suppl
 route-top-13,a9ff2f6,l2c,route,-0.1091,,0.0079,,,,north strip's regions kept through repair (not committed); placed +0.0551; 10144 route-stage hold buffers; stopped
 route-top-14,fb2f1b4,l2c,eco,-0.0827,-18.0,,,0,,regions kept until the tree; placed -0.1688 (TNS -13.6); 3637 route-stage hold endpoints; ECO added 8164 hold buffers and routed clean; sign-off --only slack: setup -0.0827 over 627 endpoints at SS, every hold item passing
 flat-4,f178120,l2c and l2c_bank,flat timing,-0.0365,-0.1257,-0.0258,,,,func SS setup -0.0365 and FF hold -0.0258; shift SS +0.0324 and FF hold -0.0258; parasitics of route-top-11 (before its ECO) and route-bank-2 as sign-off wrote them
+route-top-15,ed282e3 (floorplan trial),l2c,place,-0.0416,-0.19,,,,,6:1 outline; second writeback register file 28 um east of the first; hub logic free in the whole hub; stopped
+route-top-16,ed282e3 (floorplan trial),l2c,place,-0.1204,-3.43,,,,,6:1 outline; register files stacked as before; axi_wready into the AXI write registers; stopped
+route-top-17,ed282e3,l2c,route,-0.1362,,,,,,placed +0.0346 (TNS 0) with the register files in one column beside the hub end; 8341 tree-stage and 8121 route-stage hold buffers; stopped
+route-top-18,3241f55 (trial),l2c,route,,,,,,,kit's HB delay cells with the default padding: 4532 tree-stage and 10050 route-stage hold cells; stopped
+route-top-20,8ea89ce,l2c,route,-0.1614,,0.0057,,352,,HB cells on misses only and port inputs held from the tree stage: 3791 and 2356 hold cells; 352 markers after 15 minutes (311 at the hub's south-east corner); stopped
+route-top-22,1c64747,l2c,eco,-0.1257,,-0.0243,,,,partition view at 295.488 um (not the frozen outline); core3_rsp_ready into the response stage behind five hold cells on its shared net; flow extraction; superseded
+route-top-25,5534a7a,l2c,route,-0.1864,-41.13,,,6403,,committed flow on route-bank-3; placed +0.0261; route-stage repair from -0.3723; 6357 of 6403 markers in the core pins' band after nine minutes; stopped
+route-top-26,5534a7a (trial),l2c,route,-0.3467,-164.43,,,11106,,gated trees first and rst_n over the hub's east end; placed +0.0422; route-stage setup repair taken back for hold (RSZ-9930); stopped
+trial-A,5534a7a (trial),l2c,repair,0.0425,0,,177,,,route-top-26 with buffer gating trunks and the south trunk down the hub's east side; global route -0.0565 (TNS -0.64)
+trial-B,5534a7a (trial),l2c,repair,0.0527,0,,1104,,,trial A with the core pins spread over 534 um in eight groups a core; global route -0.1016 (TNS -1.32); dropped
+route-bank-3,5534a7a,l2c_bank,sign-off,0.0651,0,0.0060,0,0,38706,R20 RTL at the frozen 293.760 um outline with setup repair on the global routes; 37677 cells; IR 0.33% VDD and 0.43% VSS; SIGNOFF PASS (28 checks); netlist freeze of the base revision
+route-top-28,fp (uncommitted),l2c,route,-0.1659,-20.16,0.0037,1455,20909,,balanced tree; rst_n and synchronizer over the hub's east end; buffer gating trunks; synchronizer's release with two cycles; tree-stage hold cells held through setup repair (-0.0835 after it); stopped in the third routing iteration
+route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup margin on the tree stage's hold cells: 5926 hold cells against 5744; stopped

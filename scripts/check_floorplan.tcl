@@ -712,11 +712,15 @@ proc check_top_outline {} {
       [llength [instances_of fakeregfile_64x64]] == 2 && [llength $outside] == 0}] \
     "2 filter and 2 writeback macros west of [um [$hub_edge xMin]] um [first_few $outside]"
 
-  set west {apb_* clk pclk rst_n presetn scan_* err_irq}
-  set misses [concat [misplaced_pins core* north] [misplaced_pins axi_* south] [misplaced_pins $west west]]
+  set west {apb_* clk pclk presetn scan_* err_irq}
+  set misses [concat [misplaced_pins {core* rst_n} north] [misplaced_pins axi_* south] [misplaced_pins $west west]]
+  set reset_pin [[lindex [[$::block findBTerm rst_n] getBPins] 0] getBBox]
+  if {[$reset_pin xMax] > [$hub_edge xMin]} {
+    lappend misses "rst_n (east of the hub)"
+  }
   check "pin side" [expr {[llength $misses] == 0}] \
-    "core ports north, AXI south, APB, clocks, resets, scan and err_irq west:\
-     [llength $misses] misplaced [first_few $misses]"
+    "core ports and rst_n north, rst_n over the hub, AXI south, APB, clocks,\
+     presetn, scan and err_irq west: [llength $misses] misplaced [first_few $misses]"
 }
 
 proc check_top {} {

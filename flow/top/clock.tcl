@@ -156,7 +156,14 @@ set tree_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
 # Trunk buffers to legal sites
 detailed_placement
 
-clock_tree_synthesis -clk_nets $tree_nets -root_buf $trunk_cell -buf_list $tree_buffers \
+# The gated trees are built first, so that the main tree balances each
+# gate's clock pin against the time behind it. Built together, the gated
+# registers came 105 ps after the free ones (1,030 against 920 ps at SS),
+# and port registers of either kind stood 55 ps from the mean of all
+# (run route-top-25); built first, the registers spread -27 to +40 ps.
+clock_tree_synthesis -clk_nets [lrange $tree_nets 2 end] -root_buf $trunk_cell -buf_list $tree_buffers \
+  -no_inverters -max_skew 70 -max_sink_slew 70
+clock_tree_synthesis -clk_nets [lrange $tree_nets 0 1] -root_buf $trunk_cell -buf_list $tree_buffers \
   -no_inverters -max_skew 70 -max_sink_slew 70
 
 # ===============================================================

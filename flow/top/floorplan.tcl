@@ -254,14 +254,17 @@ set end_top     [expr {2.0 * $south_strip}]
 region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
   $end_west 0 $hub_east $end_top
 
-# The clk reset synchronizer stands at the rst_n pin, in the hub's north
-# corner above the filter macros, where the north strip starts. Its output
-# gates the core ports' ready and valid outputs and the AXI valid and ready
-# outputs, which must all fall within the cycle of the assertion. At the
-# switch's west end the synchronizer was as far from the AXI gates, and its
-# synchronous fan-out was slower.
-set reset_y [expr {$height - 12.0}]
-region reset {u_reset_sync.*} 0 $reset_y $filter_east $height
+# The clk reset synchronizer stands at the rst_n pin, in the hub's
+# north-east corner, where the north strip starts. Its output gates the
+# core ports' ready and valid outputs and the AXI valid and ready outputs,
+# which must all fall within the cycle of the assertion. In the hub's
+# north-west corner, 150 um further from the core ports on the 6:1
+# outline, the assertion reached core 3's ready 180 ps late on the global
+# routes (run route-top-25), while the AXI gates, which have 60 ps more,
+# can take the longer way down the hub.
+set reset_y  [expr {$height - 12.0}]
+set reset_x1 [expr {$hub_east - $filter_east}]
+region reset {u_reset_sync.*} $reset_x1 $reset_y $hub_east $height
 
 # The AXI write data registers stand under the register files, beside the
 # AXI pins. Spread over the hub's height, up to 138 um from axi_wready,
@@ -284,10 +287,11 @@ region writeback {u_wb_buffer.* u_axi_read.*} \
 # the boxes above
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
             u_preset_sync.*} \
-  0 0 $filter_east $reset_y \
+  0 0 $filter_east $height \
   $filter_east 0 $writeback_west $height \
   $writeback_west $writeback_top $end_west $height \
-  $end_west $end_top $hub_east $height
+  $end_west $end_top $hub_east $reset_y \
+  $end_west $reset_y $reset_x1 $height
 
 # The relay stage of banks 2 and 3 stands halfway between the hub and the
 # centre of bank 3, so that its wires to the hub and to the far station
@@ -923,8 +927,8 @@ puts [format "floorplan: reset fan-out of %d pins, %d synthesis inverters remove
 
 # Core ports stand above the core-side switch, each core's in its own
 # quarter of a span centred on it, on M3 and M5, and AXI below the hub, so that every port
-# register is near its pin and no AXI wire enters the south strip. APB, clocks, resets, scan and the interrupt are on the west
-# edge, on M6 above the filter macros' M4.
+# register is near its pin and no AXI wire enters the south strip. APB, clocks, presetn, scan and the interrupt are on the west
+# edge, on M6 above the filter macros' M4, and rst_n on the north edge above its synchronizer.
 # The AXI pins keep west of the south strip's hub end: run route-top-20
 # left 311 router markers where the pins up to x = 224 um met the strip's
 # buses at the hub's south-east corner.
@@ -946,8 +950,8 @@ foreach port [get_ports *] {
 
 place_pin -pin_name clk -layer M6 -force_to_die_boundary \
   -location [list 0 [expr {$height / 2.0}]]
-place_pin -pin_name rst_n -layer M6 -force_to_die_boundary \
-  -location [list 0 [expr {($reset_y + $height) / 2.0}]]
+place_pin -pin_name rst_n -layer M5 -force_to_die_boundary \
+  -location [list [expr {($reset_x1 + $hub_east) / 2.0}] $height]
 
 # Each core's pins may take a quarter of a span one and a half times the
 # switch's width, centred on the switch. In run route-top-6 the 2,000 core
@@ -1090,7 +1094,7 @@ proc new_stage {master name input} {
 
 # Synchronizer, fixed in its corner, and one buffer beside it that alone
 # loads its weak output
-set start_x [expr {$filter_east / 2.0}]
+set start_x [expr {($reset_x1 + $hub_east) / 2.0}]
 set start_y [expr {$height - 6.0}]
 set stage1 [$block findInst {u_reset_sync.stage1$_DFF_PN0_}]
 set stage2 [$reset_source getInst]
@@ -1141,11 +1145,16 @@ foreach {iterm inverted port} $gated_loads {
   dict set chains $chain $leaf [linsert $members end [list $iterm $x $y]]
 }
 
-# Trunks of inverters, which are faster than buffers over these lengths,
-# along the north strip to the farthest core port, and down the hub's
-# channel east of the filter macros and along the south edge to the AXI
-# ports. Each leaf hangs
-# from the nearest trunk stop of its polarity.
+# Trunks of strong buffers every 120 um, along the north strip to the
+# farthest core port, and down the hub's channel east of the filter
+# macros and along the south edge to the AXI ports. Each leaf hangs from
+# the nearest stop, through an inverter or a buffer by its polarity. On
+# the global routes the assertion crossed the core trunk in 446 ps over
+# inverters of 11 every 60 um, whose input pins were half of each stage's
+# load (run route-top-26), and in 340 ps over these buffers.
+set gate_trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set gate_leaf_buffer  [$db findMaster BUFx6f_ASAP7_75t_L]
+set gate_pitch        120.0
 set channel_x [expr {($filter_east + 36.72 - $halo_x) / 2.0}]
 dict for {chain leaves} $chains {
   set points [concat {*}[dict values $leaves]]
@@ -1162,15 +1171,14 @@ dict for {chain leaves} $chains {
   set index 0
   set stops {}
   set trunk_nets {}
-  foreach point [points_along $corners $invert_pitch] {
-    lassign [new_stage $invert_master reset_gate_${chain}_$index $net] inst net
+  foreach point [points_along $corners $gate_pitch] {
+    lassign [new_stage $gate_trunk_master reset_gate_${chain}_$index $net] inst net
     place_fixed $inst {*}$point
     lappend trunk_nets $net
-    lappend stops [list {*}$point $net [expr {$index % 2}]]
+    lappend stops [list {*}$point $net]
     incr index
   }
 
-  # The leaf inverter makes the parity of a stop's index that of its loads.
   dict for {leaf members} $leaves {
     set inverted [lindex [split $leaf _] end]
     set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
@@ -1179,14 +1187,15 @@ dict for {chain leaves} $chains {
     set best {}
     set best_distance 0
     foreach stop $stops {
-      lassign $stop stop_x stop_y stop_net parity
+      lassign $stop stop_x stop_y stop_net
       set distance [expr {abs($stop_x - $x) + abs($stop_y - $y)}]
-      if {$parity == $inverted && ($best eq "" || $distance < $best_distance)} {
+      if {$best eq "" || $distance < $best_distance} {
         set best $stop_net
         set best_distance $distance
       }
     }
-    lassign [new_stage $leaf_invert_master reset_leaf_$leaf $best] inst leaf_net
+    set leaf_master [expr {$inverted ? $leaf_invert_master : $gate_leaf_buffer}]
+    lassign [new_stage $leaf_master reset_leaf_$leaf $best] inst leaf_net
     place_fixed $inst $x $y
     foreach member $members {
       [lindex $member 0] connect $leaf_net
@@ -1205,8 +1214,8 @@ $head_net setDoNotTouch 1
 
 # The region buffers of the synchronous reset stand fixed at the middle of
 # their regions and hang from two trunks of inverters that leave the
-# synchronizer, one along the north strip and one down the hub's channel
-# and along the south strip. Left to repair, the buffers' inputs were
+# synchronizer, one along the north strip and one down the hub's east
+# side and along the south strip. Left to repair, the buffers' inputs were
 # chained across the die and missed the cycle by up to 536 ps (station 3
 # and the relay at the far end), and a trunk of buffers took 1,070 ps to
 # reach bank 3. Each region buffer takes the nearest stop and becomes an
@@ -1256,8 +1265,9 @@ foreach side {north south} {
   if {$side eq "north"} {
     set corners [list [list $start_x $trunk_y(north)] [list $east $trunk_y(north)]]
   } else {
-    set corners [list [list $start_x $trunk_y(north)] [list $channel_x $trunk_y(north)] \
-      [list $channel_x $trunk_y(south)] [list $east $trunk_y(south)]]
+    # Straight down the hub's east side, where the synchronizer stands
+    set corners [list [list $start_x $trunk_y(north)] [list $start_x $trunk_y(south)] \
+      [list $east $trunk_y(south)]]
   }
   set net $low_net
   set index 0
