@@ -102,5 +102,5 @@ route-top-26,5534a7a (trial),l2c,route,-0.3467,-164.43,,,11106,,gated trees firs
 trial-A,5534a7a (trial),l2c,repair,0.0425,0,,177,,,route-top-26 with buffer gating trunks and the south trunk down the hub's east side; global route -0.0565 (TNS -0.64)
 trial-B,5534a7a (trial),l2c,repair,0.0527,0,,1104,,,trial A with the core pins spread over 534 um in eight groups a core; global route -0.1016 (TNS -1.32); dropped
 route-bank-3,5534a7a,l2c_bank,sign-off,0.0651,0,0.0060,0,0,38706,R20 RTL at the frozen 293.760 um outline with setup repair on the global routes; 37677 cells; IR 0.33% VDD and 0.43% VSS; SIGNOFF PASS (28 checks); netlist freeze of the base revision
-route-top-28,fp (uncommitted),l2c,route,-0.1659,-20.16,0.0037,1455,20909,,balanced tree; rst_n and synchronizer over the hub's east end; buffer gating trunks; synchronizer's release with two cycles; tree-stage hold cells held through setup repair (-0.0835 after it); stopped in the third routing iteration
+route-top-28,11c8100,l2c,route,-0.1659,-20.16,0.0037,1455,20909,,balanced tree; rst_n and synchronizer over the hub's east end; buffer gating trunks; synchronizer's release with two cycles; tree-stage hold cells held through setup repair (-0.0835 after it); stopped in the third routing iteration
 route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup margin on the tree stage's hold cells: 5926 hold cells against 5744; stopped
