@@ -152,14 +152,19 @@ core's pins stand in their own quarter of a 267 um span, but its port
 stages are drawn to the middle of the switch by the bank arbiters that
 they feed, so pin wires of cores 0 and 3 cross the band lengthwise.
 
-Three changes were tried against it. Spreading the pins over twice the
+Four changes were tried against it. Spreading the pins over twice the
 span (trial B) raised overflow sixfold. Holding the hold cells off paths
 with less than 150 ps of setup slack did not drive their number:
 route-top-29, the same layout with no such margin at the tree stage, took
 5,926 hold cells against 5,744 and ended the stage at +2.2 ps of setup
-instead of +63.9 ps, and was stopped. The top's floorplan script records
-that a band of its own for each core's port stages, on an earlier
-floorplan, took the miss to -3.3 ns. The band remains open: the route stage's repair
+instead of +63.9 ps, and was stopped. Trial C gave each core's port
+stages a region in the top 11.6 um of the strip under its own quarter of
+the pins: it placed at -32.4 ps, read -421.6 ps (TNS -200.9 ns) on the
+placement's global routes, since each stage feeds all four bank arbiters
+at the middle of the switch, and ended its route stage at -1,159 ps, as a
+band of its own for each core's port stages had done on an earlier
+floorplan (-3.3 ns, recorded in the top's floorplan script). The band
+remains open: the route stage's repair
 must not add cells there, and the port stages need room near their pins.
 
 7. What failed or was left

@@ -104,3 +104,4 @@ trial-B,5534a7a (trial),l2c,repair,0.0527,0,,1104,,,trial A with the core pins s
 route-bank-3,5534a7a,l2c_bank,sign-off,0.0651,0,0.0060,0,0,38706,R20 RTL at the frozen 293.760 um outline with setup repair on the global routes; 37677 cells; IR 0.33% VDD and 0.43% VSS; SIGNOFF PASS (28 checks); netlist freeze of the base revision
 route-top-28,11c8100,l2c,route,-0.1659,-20.16,0.0037,1455,20909,,balanced tree; rst_n and synchronizer over the hub's east end; buffer gating trunks; synchronizer's release with two cycles; tree-stage hold cells held through setup repair (-0.0835 after it); stopped in the third routing iteration
 route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup margin on the tree stage's hold cells: 5926 hold cells against 5744; stopped
+trial-C,11c8100 (trial),l2c,route,-1.1590,-1133.75,-0.0098,,1179362,,route-top-28 with each core's port stages in a region under its own pins; placed -0.0324 and -0.4216 on the placement's global routes; dropped
