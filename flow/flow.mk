@@ -533,5 +533,11 @@ $(TOP_PICTURE): $(TOP_ECO_OUT)/final.def scripts/picture.py
 	  BANK_LEF=$(ABSTRACT_OUT)/l2c_bank.lef \
 	  PICTURE=$@ $(PYTHON) scripts/picture.py > $(TOP_ECO_OUT)/logs/picture.log 2>&1
 
+# ===============================================================
+# Bank partition: functional change
+# ===============================================================
+
+include flow/bank/eco.mk
+
 .PHONY: FORCE
 FORCE:

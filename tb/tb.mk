@@ -114,6 +114,19 @@ port-trace-bad: $(TRACE_DIR)/reference/runs.done $(TRACE_DIR)/bad/runs.done
 	cat $(TRACE_DIR)/bad/compare.log
 	grep -q ' DIFFERS: ' $(TRACE_DIR)/bad/compare.log
 
+# The ECO revision's RTL against the base revision's, on the same bench and
+# runs, so that only the walker limit can move a port. The runs that it
+# changes are listed with their reason in eco/changed_runs.txt.
+ECO_TRACE_TABLE := eco/changed_runs.txt
+
+$(TRACE_DIR)/eco/obj/l2c_tb: $(TRACE_BENCH) $(ECO_TREE)/rtl.done
+	rm -rf $(TRACE_DIR)/eco
+	mkdir -p $(TRACE_DIR)/eco
+	$(call trace_build,$(TRACE_DIR)/eco,$(ECO_TREE))
+
+port-trace-eco: $(TRACE_DIR)/current/runs.done $(TRACE_DIR)/eco/runs.done
+	$(TRACE_RUN) compare $(TRACE_DIR)/current/runs $(TRACE_DIR)/eco/runs $(ECO_TRACE_TABLE)
+
 # ----- coverage ------------------------------------------------
 
 COVERAGE_DIR := $(BUILD)/coverage
@@ -144,4 +157,4 @@ coverage-bad:
 	    short = [item["text"] for item in check["items"] if item["name"] in ("lines", "branches") and item["status"] == "fail"]; \
 	    print("\n".join(short)); sys.exit(0 if check["status"] == "fail" and short else 1)' $(COVERAGE_BAD)/out/report.json
 
-.PHONY: reset-sim reset-sim-netlist reset-sim-bad port-trace port-trace-bad coverage coverage-bad
+.PHONY: reset-sim reset-sim-netlist reset-sim-bad port-trace port-trace-bad port-trace-eco coverage coverage-bad
