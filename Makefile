@@ -171,13 +171,26 @@ ci:
 BANK_FINAL ?= $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth.v
 TOP_FINAL  ?= $(TOP)/eco/final.def $(TOP)/eco/final.gds $(TOP)/synth.v
 
-signoff: signoff-bank signoff-top
+signoff: signoff-bank signoff-top signoff-bank-eco signoff-top-eco
+	$(MAKE) scan-sim check-targets flat-timing check-ir
 
 signoff-bank: $(BANK_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c_bank.toml
 
 signoff-top: signoff-bank $(TOP_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c.toml
+
+# The ECO revision: its partition from the base's routed database, and the
+# base top with that partition's views and GDS
+signoff-bank-eco: signoff-bank eco-bank
+	$(MAKE) scan-sim-bank-eco check-eco-bank
+	$(SIGNOFF_RUN) signoff/l2c_bank_eco.toml
+
+signoff-top-eco: signoff-top signoff-bank-eco eco-top-gds
+	$(SIGNOFF_RUN) signoff/l2c_eco.toml
+
+# Views of both revisions and both levels
+handoff: handoff-bank eco-top handoff-bank-eco
 
 # ----- housekeeping --------------------------------------------
 
@@ -187,4 +200,4 @@ clean:
 FORCE:
 
 .PHONY: all synth-bank synth-top equiv-bank-synth equiv-bank bench mutants early early-bank early-top \
-        model ci signoff signoff-bank signoff-top clean FORCE
+        model ci signoff signoff-bank signoff-top signoff-bank-eco signoff-top-eco handoff clean FORCE

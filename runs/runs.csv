@@ -105,3 +105,4 @@ route-bank-3,5534a7a,l2c_bank,sign-off,0.0651,0,0.0060,0,0,38706,R20 RTL at the 
 route-top-28,11c8100,l2c,route,-0.1659,-20.16,0.0037,1455,20909,,balanced tree; rst_n and synchronizer over the hub's east end; buffer gating trunks; synchronizer's release with two cycles; tree-stage hold cells held through setup repair (-0.0835 after it); stopped in the third routing iteration
 route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup margin on the tree stage's hold cells: 5926 hold cells against 5744; stopped
 trial-C,11c8100 (trial),l2c,route,-1.1590,-1133.75,-0.0098,,1179362,,route-top-28 with each core's port stages in a region under its own pins; placed -0.0324 and -0.4216 on the placement's global routes; dropped
+eco-bank-1,5534a7a (start) and 34fb425,l2c_bank,eco,-2.8002,-142.7,0.0013,0,0,38706,walker limit patched into route-bank-3: 481 cells added (goal 150) and 1 moved (goal 400); 306 slew violations; equivalence and RTL check pass; every chain shifts
