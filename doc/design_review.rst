@@ -14,7 +14,8 @@ of failure: ordinary operation; limits, errors and mode changes; budgets.
 Every finding below has a concrete failing case. The two Murphi models added
 rows of their own (section 3). Each row names the testbench run or the flow
 run that covers it. Rows R14 to R19 come from a second reading of the plan, row R20 from
-reading the RTL of their fixes, and row R21 from the top's unread inputs at sign-off.
+reading the RTL of their fixes, row R21 from the top's unread inputs at sign-off, and
+row R22 from the reset paths of the 6:1 outline.
 Bench runs are named by their ``+test=`` argument and print ``COVER`` lines
 with the row's name.
 
@@ -103,6 +104,15 @@ R21   Memory answers a writeback or a            moderate  An error response is 
       DECERR. ``axi_bresp`` is not read, so the            requester and ERR_INFO[9] set, the     alone)
       line's loss is neither logged nor raised             line address in ERR_ADDR, and raises
       on ``err_irq``.                                      ``err_irq``. The write is not retried.
+R22   On the 6:1 outline the farthest core port  serious   ``rst_n`` and its synchronizer move to bench ``reset`` (terms low
+      lies about 920 um from the ``rst_n`` pin             the north edge over the hub's east     after release); runs
+      at the hub's west edge. The assertion                end, 210 um nearer, and the gating     route-top-26 to
+      reaches core 3's gated ready 180 ps after            trunk takes strong buffers. The        route-top-28
+      the 646 ps that the output budget leaves,            synchronizer's release reaches the
+      and the synchronizer's own clocked path              gated core outputs while their own
+      into the same outputs misses by 157 ps               terms are low, so that path has two
+      once the tree balances it to the mean.               cycles, and the bench asserts the low
+                                                           terms.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models
