@@ -150,7 +150,11 @@ stages of all four cores (919 flip-flops), 489 input buffers, 1,506 hold
 cells and 270 output buffers, filling 64% of the box, under 788 pins. Each
 core's pins stand in their own quarter of a 267 um span, but its port
 stages are drawn to the middle of the switch by the bank arbiters that
-they feed, so pin wires of cores 0 and 3 cross the band lengthwise.
+they feed, so pin wires of cores 0 and 3 cross the band lengthwise. Of
+the 848 gcells that the route stage's global route left over capacity,
+846 lie in the band, 575 of them in a horizontal direction and most in its
+top 6 um, where 2,439 of their net crossings are the ports' own nets and
+21,692 are the nets between the cells below them.
 
 Four changes were tried against it. Spreading the pins over twice the
 span (trial B) raised overflow sixfold. Holding the hold cells off paths
