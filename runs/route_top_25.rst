@@ -152,9 +152,10 @@ core's pins stand in their own quarter of a 267 um span, but its port
 stages are drawn to the middle of the switch by the bank arbiters that
 they feed, so pin wires of cores 0 and 3 cross the band lengthwise. Of
 the 848 gcells that the route stage's global route left over capacity,
-846 lie in the band, 575 of them in a horizontal direction and most in its
-top 6 um, where 2,439 of their net crossings are the ports' own nets and
-21,692 are the nets between the cells below them.
+846 lie in the band (y = 219 to 238.68 um), 575 of them in a horizontal
+direction and 415 in its top 6 um. Of the net crossings that they list,
+2,439 are the ports' own nets and 21,692 the nets between the cells below
+them.
 
 Four changes were tried against it. Spreading the pins over twice the
 span (trial B) raised overflow sixfold. Holding the hold cells off paths
