@@ -6,7 +6,8 @@
 """Writes the [power] sources of signoff/l2c.toml.
 
 Each rail has a bump every 50 um in both directions, and the two rails'
-arrays are staggered by 25 um so that 16 um pads fit between them. A bump
+arrays are staggered by 21.8 um in each direction, where each rail's own
+straps cross, so that 16 um pads fit between them. A bump
 stands where an M9 strap of its rail crosses an M8 strap of it, and feeds
 that M9 strap at five points under its pad.
 """

@@ -36,8 +36,8 @@ sdc  = ["constraints/l2c_shift.sdc"]
 
 # The M9 straps stand for the bump array above the block: one bump of
 # each rail every 50 um in both directions, the two rails' arrays
-# staggered by 25 um, each bump on a crossing of an M9 and an M8 strap of
-# its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
+# staggered by 21.8 um in each direction, each bump on a crossing of an
+# M9 and an M8 strap of its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
 # apart. The lists below are written by scripts/bump_sources.py (--width
 # 1432.512 --height 238.680). Fed at one point a bump, 4.5 um from the
 # other rail's, the top read 3.47% of drop on VDD (run route-top-7).

@@ -12,7 +12,7 @@ design  = "designs/l2c_eco.json"
 # timer can expand; every time-out is tripled.
 patience = 3
 
-# The top is not rebuilt: the base revision's signed-off top (LAYOUT, as
+# The top is not rebuilt: the base revision's top (LAYOUT, as
 # in signoff/l2c.toml) holds the changed partition, whose GDS and views
 # the partition's ECO stage writes (ECO, its BANK_ECO_OUT). make
 # eco-top-gds merges that GDS into the top's and copies the top's DEF
@@ -30,8 +30,8 @@ gds   = "$ECO/top/final.gds"
 
 # The M9 straps stand for the bump array above the block: one bump of
 # each rail every 50 um in both directions, the two rails' arrays
-# staggered by 25 um, each bump on a crossing of an M9 and an M8 strap of
-# its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
+# staggered by 21.8 um in each direction, each bump on a crossing of an
+# M9 and an M8 strap of its rail. A bump's 16 um pad feeds its M9 strap at five points 3.2 um
 # apart. The lists below are written by scripts/bump_sources.py (--width
 # 1432.512 --height 238.680). Fed at one point a bump, 4.5 um from the
 # other rail's, the top read 3.47% of drop on VDD (run route-top-7).
@@ -431,7 +431,7 @@ reason = "every burst has four beats, and the bank counts the beats of a fill it
 # ----- frozen layout -------------------------------------------
 
 # Nothing of the top changes: its cells, wires and fill are those of the
-# base revision's signed-off top.
+# base revision's top.
 [frozen]
 start  = "$LAYOUT/final.def"
 keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
