@@ -384,6 +384,18 @@ for {set index 0} {$index < 4} {incr index} {
 region switch {u_switch.*} \
   $switch_x1 $response_y [expr {$switch_x1 + $switch_width}] $height
 
+# The top 20 um under the core pins are placed at a third of their room, so
+# that the tree stage's hold cells on the port inputs find space there.
+# Placed to the strip's density, the port stages of all four cores, their
+# input buffers and 1,506 hold cells filled 64% of that band, 846 of the
+# route stage's 848 overflowing gcells lay in it, and the detailed route
+# held 20,909 markers there (run route-top-28). With the band held to 35%
+# the route stage ended at -3.5 ps and its route fell to 227 markers, none
+# of them in the band (run route-top-31).
+set band_x1 [expr {max($hub_width, $switch_x - 0.75 * $switch_width)}]
+set band_x2 [expr {$switch_x + 0.75 * $switch_width}]
+create_blockage -region [list $band_x1 [expr {$height - 20.0}] $band_x2 $height] -max_density 35
+
 # The snoop stage between the filter and the switch stands in the north
 # strip halfway between the hub and the switch's west edge, 80 um wide.
 set snoop_x [expr {($hub_width + $switch_x - $switch_width / 2.0) / 2.0}]
