@@ -172,7 +172,40 @@ floorplan (-3.3 ns, recorded in the top's floorplan script). The band
 remains open: the route stage's repair
 must not add cells there, and the port stages need room near their pins.
 
-7. What failed or was left
+7. Route-top-31: the band held to 35%
+=====================================
+
+The census pointed at density, not at the pins: the band is placed to the
+strip's 50% and the tree stage then adds about 1,500 hold cells there. A
+placement blockage of 35% over the top 20 um under the core pins (x =
+695.7 to 963.2 um) leaves that room. Route-top-31 is route-top-28's
+netlist and flow with that blockage alone. The following table compares
+the two.
+
+=================================== ================== ==================
+Figure                              route-top-28       route-top-31
+=================================== ================== ==================
+Placed, SS                          +42.5 ps           +28.8 ps
+Placement's global routes           -56.5 ps, 177      -58.9 ps, 1,131
+                                    edges over         edges over
+After the tree stage (setup, hold)  +63.9, +2.8 ps     +9.6, +1.6 ps
+Route stage, after setup repair     -83.5 ps (270)     -24.3 ps (168)
+After hold repair and rerouting     -165.9 ps          -3.5 ps
+                                    (TNS -20.2 ns)     (TNS -4.9 ps),
+                                                       hold +7.0 ps
+Tightest gcell of the route stage   122%, core pins'   137%, the hub's
+                                    band               south-east corner
+Router markers                      20,909 (third      227 (fifth), 177
+                                    iteration)         before the sixth
+=================================== ================== ==================
+
+Of the 227 markers after the fifth iteration, 223 lie at the hub's
+south-east corner (x = 200 to 250 um, y = 0 to 40 um), where the south
+strip's buses enter the hub end, and three in the band. The trial's
+route stage ran with a 15-minute limit and was stopped in its sixth
+iteration; the committed flow keeps the hour.
+
+8. What failed or was left
 ==========================
 
 * No top layout of this session reached the end of its route stage, so no
