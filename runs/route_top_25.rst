@@ -205,11 +205,23 @@ strip's buses enter the hub end, and three in the band. The trial's
 route stage ran with a 15-minute limit and was stopped in its sixth
 iteration; the committed flow keeps the hour.
 
-8. What failed or was left
+8. Route-top-32: the committed flow
+===================================
+
+Route-top-32 is ``make synth-top eco-top`` at commit 1a3b28a. Synthesis
+with the constraints' two-cycle path gave the same netlist as before, and
+every stage up to the detailed route gave route-top-31's figures. The
+detailed route ran its hour and ended with 25 markers, all at the hub's
+south-east corner (x = 200 to 250 um, y = 20 to 40 um), having reached 21
+on the way. The final stage read, on the flow's own extraction, setup
+-43.7 ps (TNS -131.6 ps) at SS and hold -2.5 ps (TNS -4.0 ps) at FF, where
+route-top-22 had read -125.7 ps and -24.3 ps.
+
+9. What failed or was left
 ==========================
 
-* No top layout of this session reached the end of its route stage, so no
-  sign-off check was run on the top; the figures above are the flow's.
+* Up to route-top-31 no top layout of the 6:1 outline reached the end of
+  its route stage; the figures of sections 1 to 7 are the flow's.
 * The top's netlist of route-top-26 to route-top-29 was synthesized before
   the constraints gave the synchronizer's path two cycles; the layout
   stages read the new constraints.

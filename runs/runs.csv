@@ -107,3 +107,4 @@ route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup ma
 trial-C,11c8100 (trial),l2c,route,-1.1590,-1133.75,-0.0098,,1179362,,route-top-28 with each core's port stages in a region under its own pins; placed -0.0324 and -0.4216 on the placement's global routes; dropped
 eco-bank-1,5534a7a (start) and 34fb425,l2c_bank,eco,-2.8002,-142.7,0.0013,0,0,38706,walker limit patched into route-bank-3: 481 cells added (goal 150) and 1 moved (goal 400); 306 slew violations; equivalence and RTL check pass; every chain shifts
 route-top-31,1a3b28a (trial on route-top-28's netlist),l2c,route,-0.0035,-0.0049,0.0070,946,227,,the top 20 um under the core pins placed at 35%; route stage -0.0243 after setup repair; 227 markers after the fifth routing iteration (223 at the hub's south-east corner); stopped at its 15-minute limit
+route-top-32,1a3b28a,l2c,final,-0.0437,-0.1316,-0.0025,946,25,172779,committed flow with the band at 35%; route stage -0.0035 on global routes; 25 router markers after the hour, all at the hub's south-east corner; flow extraction
