@@ -2,9 +2,9 @@
 .. route_top_15.rst  Top on the 6:1 outline, and its hold repair
 .. ---------------------------------------------------------------
 
-================================================================
+=================================================================
 Runs route-top-15 to route-top-22: the 6:1 outline and hold cells
-================================================================
+=================================================================
 
 1. Outline
 ==========

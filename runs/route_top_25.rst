@@ -49,17 +49,17 @@ Built first, the gated trees are timed when the main tree is built, and the
 main tree balances each gate's clock pin against the time behind it. The
 following table gives the tree stage's balance report for each build.
 
-============ ================================ ============= ============= ============
-Run          Tree                             All registers Port registers Partitions
-                                              spread (ps)   spread (ps)   less mean
-============ ================================ ============= ============= ============
-route-top-25 one call                         -81.4/+107.4  -4.8/+7.2     -51.7
-                                                            (mean -54.1)
-route-top-26 gated trees first                -25.4/+31.7   -7.5/+28.2    +20.3
-                                                            (mean -5.6)
-route-top-28 gated trees first                -25.2/+36.0   -14.0/+23.8   +32.9
-                                                            (mean -2.6)
-============ ================================ ============= ============= ============
+============ ================== ============== ============== ===========
+Run          Tree               All registers  Port registers Partitions
+                                spread (ps)    spread (ps)    less mean
+============ ================== ============== ============== ===========
+route-top-25 one call           -81.4/+107.4   -4.8/+7.2      -51.7
+                                               (mean -54.1)
+route-top-26 gated trees first  -25.4/+31.7    -7.5/+28.2     +20.3
+                                               (mean -5.6)
+route-top-28 gated trees first  -25.2/+36.0    -14.0/+23.8    +32.9
+                                               (mean -2.6)
+============ ================== ============== ============== ===========
 
 A trial with a longest distance of 100 um between tree cells raised the
 main tree's latency to 589 to 861 ps and was dropped.
@@ -216,6 +216,17 @@ south-east corner (x = 200 to 250 um, y = 20 to 40 um), having reached 21
 on the way. The final stage read, on the flow's own extraction, setup
 -43.7 ps (TNS -131.6 ps) at SS and hold -2.5 ps (TNS -4.0 ps) at FF, where
 route-top-22 had read -125.7 ps and -24.3 ps.
+
+A sign-off run of its slack and clocks checks on the final layout
+(``signoff run -j 4 signoff/l2c.toml -D LAYOUT=build/l2c --only
+slack,clocks``) had written its timing reports, but not its verdict, when
+this was written. Its functional-mode reports give these paths::
+
+    -0.0576 u_south_strip.g_station[1].u_station.phase[1]$_SDFF_PP0_ -> u_south_strip.end_wr_payload[92]$_DFF_P_   (setup, SS)
+    -0.0474 u_reset_sync.stage2$_DFF_PN0_ -> u_bank3                                                            (setup, SS)
+    -0.0147 u_bank2 -> u_south_strip.g_station[2].u_station.g_err_entry[0].value[6]$_DFF_P_                    (hold, FF)
+
+The route stage's ECO on the sign-off extraction had not ended either.
 
 9. What failed or was left
 ==========================
