@@ -96,13 +96,13 @@ coreN_rsp_last      out   1      Last beat of the response
 =================== ===== ====== ==============================================
 
 ReadShared and ReadUnique responses have four data beats in address order.
-CleanUnique, WriteBack and Evict responses have one beat, with ``last`` high
-and the data zero. The ID, state and ack fields are the same on every beat of
-a response. ``rsp_err`` rises on the first beat that holds a word that could
-not be corrected and stays high to the last beat, so a core takes the whole
-line as failed when ``rsp_err`` is high on any beat. Responses to different requests may return in any order,
-but the beats of one response are never interleaved with another's on the
-same port.
+CleanUnique, WriteBack, Evict and reserved-code responses have one beat, with
+``last`` high and the data zero. The ID, state and ack fields are the same on
+every beat of a response. ``rsp_err`` rises on the first beat that holds a word
+that could not be corrected and stays high to the last beat, so a core takes
+the whole line as failed when ``rsp_err`` is high on any beat. Responses to
+different requests may return in any order, but the beats of one response are
+never interleaved with another's on the same port.
 
 The snoop link carries snoops to the core.
 
@@ -129,8 +129,9 @@ coreN_snprsp_last   in    1      Last flit
 =================== ===== ====== ==============================================
 
 SnpRespData is four flits carrying the line in address order, ``last`` on the
-fourth. SnpResp and CompAck are one flit with ``last`` high. CompAck travels on
-this link, so that it never waits behind a request.
+fourth. The four flits of a SnpRespData follow each other on the link, with no
+other flit between them. SnpResp and CompAck are one flit with ``last`` high.
+CompAck travels on this link, so that it never waits behind a request.
 
 2.3 Request operations
 ----------------------
@@ -147,8 +148,8 @@ Op   Name          Use                                       Response
 4    Evict         Drop a clean line                         1 beat, I
 ==== ============= ========================================= ================
 
-Codes 5 to 7 are reserved. A request with a reserved code gets a one-beat
-response with state I and changes nothing.
+Codes 5 to 7 are reserved. A request with a reserved code gets a response with
+state I and changes nothing.
 
 Granted states are as follows:
 
@@ -158,6 +159,7 @@ Granted states are as follows:
 * A shared CleanUnique is granted E, with ``rsp_ack`` high, when the filter
   lists the requester as a holder. Otherwise it is granted I, and the core
   must issue ReadUnique. A private CleanUnique is granted E, ``rsp_ack`` low.
+* Every other response has ``rsp_ack`` low.
 * A core may write a line that it holds in E. It then holds the line dirty
   and must return it by WriteBack; a clean line it leaves by Evict, or
   silently if private.
@@ -175,10 +177,11 @@ signals are the standard ones: ``axi_awvalid``, ``axi_awready``, ``axi_awid``,
 ``axi_arburst``, ``axi_rvalid``, ``axi_rready``, ``axi_rid``, ``axi_rdata``,
 ``axi_rresp`` and ``axi_rlast``.
 
-Reads may complete out of order between IDs. Write data follows its address
-in order. A read response with SLVERR or DECERR fills the line and marks it
-with an uncorrectable error: the requester's response has ``rsp_err`` set and
-the error is logged as a data error. A write response with SLVERR or DECERR,
+Reads may complete out of order between IDs. Write data can be offered before
+its address, and the bursts' data come in the order of their addresses. A read
+response with SLVERR or DECERR fills the line and marks the whole line, so
+``rsp_err`` is set on every beat of a response with that line. The error is
+logged as an uncorrectable data error. A write response with SLVERR or DECERR,
 to a writeback or to a non-allocating write, is logged as an uncorrectable
 data error that no core request received (section 6.5). The write is not
 retried, and its writeback buffer line is freed as after OKAY.
@@ -248,6 +251,7 @@ testbench's core models follow:
 * At most one request per line address is outstanding from a core, counted
   from its first flit until its last response beat and, where ``rsp_ack`` is
   high, its CompAck.
+* A core keeps the IDs of its outstanding requests distinct.
 * A core sends CompAck after the last beat of every response with
   ``rsp_ack`` high.
 * A core that has sent a WriteBack answers snoops for that line with
@@ -260,8 +264,8 @@ testbench's core models follow:
 * A core whose copy of a line is invalidated by a snoop while its CleanUnique
   for the line is outstanding takes the grant as I and issues ReadUnique.
 * Software cleans and invalidates the cores' private copies of an address
-  range before it widens a shared range over it, because private lines are
-  never snooped.
+  range before it widens a shared range over it, and waits for the responses
+  of those WriteBacks and Evicts, because private lines are never snooped.
 
 4. Ordering where requests meet
 ===============================
@@ -311,8 +315,9 @@ Mask or range write in a walk   The walk restarts at set 0 under the new
                                 whole pass ends with no further write.
 Requests from one core          Any order between lines. Responses may return
                                 out of order.
-APB against ``rst_n``           An access made while the ``clk`` side is in
-                                reset or initialization waits, then completes on
+APB against ``rst_n``           An access made or in progress while the ``clk``
+                                side is in reset or initialization waits until
+                                initialization ends and is then carried out on
                                 the reset values.
 APB against ``presetn``         The access in progress is abandoned. The ``clk``
                                 side drops a request that falls before it is
@@ -336,10 +341,10 @@ shared-line update a cycle for the whole cache.
 6.1 Access rules
 ----------------
 
-Registers are 32 bits wide at word addresses. Reads of unlisted addresses
-return zero and writes to them are ignored, both with OKAY. A write that would
-leave the configuration illegal (section 6.3) gets PSLVERR and changes
-nothing.
+Registers are 32 bits wide at word addresses, and ``apb_paddr[1:0]`` is
+ignored. Reads of unlisted addresses return zero and writes to them are
+ignored, both with OKAY. A write that would leave the configuration illegal
+(section 6.3) gets PSLVERR and changes nothing.
 
 6.2 Register map
 ----------------
@@ -479,8 +484,10 @@ An uncorrectable error increments ERR_COUNT[31:16], sets ERR_STATUS[0],
 records ERR_INFO and ERR_ADDR and raises ``err_irq``. ERR_INFO[2:0] is 1 for
 data, 3 for a tag entry and 5 for a filter entry, and ERR_INFO[8] is set when
 no core request received the data (an eviction or a walker writeback). Such
-data is still written to memory. A core that reads a line with an
-uncorrectable data error gets ``rsp_err`` from the failing beat to the last.
+data is still written to memory. For tag and filter entry errors ERR_INFO[8]
+is 0, ERR_ADDR[13:6] gives the bank and set of the entry and ERR_ADDR[31:14]
+is undefined. A core that reads a line with an uncorrectable data error gets
+``rsp_err`` from the failing beat to the last.
 
 A write that memory answers with SLVERR or DECERR is logged as a data error
 in the same way. ERR_INFO[2:0] is 1, ERR_INFO[5:4] gives the line's bank,
@@ -493,11 +500,11 @@ is rewritten as invalid, and if the snoop filter lists holders for that set and
 way, they are sent SnpUnique for the line whose tag the filter entry holds;
 data that they return is written to memory. The request that found the error
 is then replayed, and every beat of its response has ``rsp_err`` set, because a
-dirty copy of its line may have been lost with the entry. ERR_ADDR then gives
-the bank and set of the entry. Requests to that set wait until the recall of
-the lost line has ended. A fill or snoop completion that finds a lost entry in
-another way of its row completes as usual, and the next core or walker lookup
-of the set recalls the entry and receives ``rsp_err``.
+dirty copy of its line may have been lost with the entry. Requests to that set
+wait until the recall of the lost line has ended. A fill or snoop completion
+that finds a lost entry in another way of its row completes as usual, and the
+next core or walker lookup of the set recalls the entry and receives
+``rsp_err``.
 
 A way whose line a tracker entry holds is rewritten from the entry instead,
 with no recall. Until the entry completes, at the end of its fill or of its
@@ -521,19 +528,21 @@ ERR_INJECT arms one error of each kind: 1 a single-bit error, 2 a double-bit
 error, 0 none, 3 reserved. The data field applies to the next line written
 into a data way of bank ERR_INJECT[7:6], the tag field to the next tag row
 written there, and the filter field to the next filter entry written. Each
-field returns to zero once used. The injected bits are the lowest data bits
-of the first word or entry.
+error field returns to zero once used, and the bank field keeps its value. The
+injected bits are the lowest data bits of the first word or entry.
 
 7. Reset and initialization
 ===========================
 
 Both resets are asserted asynchronously and released through two-flop
-synchronizers. After ``rst_n`` is released the banks write every tag row (64
-cycles) and the hub every filter row (256 cycles). While ``rst_n`` is asserted
-and until initialization ends, ``coreN_req_ready``, ``coreN_snprsp_ready`` and
-``apb_pready`` stay low. Each ready output is gated by the asynchronously
-asserted reset, so no transfer completes on the first edge at which a reset is
-asserted.
+synchronizers. Each clock must run while its reset is asserted, because the
+other registers are reset synchronously. The ratio of ``clk`` to ``pclk`` is
+free, and ``pclk`` may stop between APB accesses. After ``rst_n`` is released
+the banks write every tag row (64 cycles) and the hub every filter row (256
+cycles). While ``rst_n`` is asserted and until initialization ends,
+``coreN_req_ready``, ``coreN_snprsp_ready`` and ``apb_pready`` stay low. Each
+ready output is gated by the asynchronously asserted reset, so no transfer
+completes on the first edge at which a reset is asserted.
 
 ``rst_n`` alone resets every ``clk`` register: the cache contents become
 invalid (dirty data is lost), the configuration and error registers take their
