@@ -39,7 +39,7 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
 Neither revision is signed off at the top. The base revision's partition is
 signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 28
 passed`` (run route-bank-3). The top on the 6:1 outline has not completed its
-detailed route, so no sign-off check has been run on it, and the ECO
+detailed route, so it has had no whole sign-off run, and the ECO
 revision's top, which is that layout with the changed partition merged in,
 cannot be signed off before it. The ECO revision's partition has been laid
 out once on route-bank-3's routed database (run eco-bank-1): its outline,
@@ -175,9 +175,9 @@ domain alone does.
 Reset alone  Resets                                           Continues
 ============ ================================================ ==========================================
 ``rst_n``    all ``clk`` registers. The cache contents        the APB side of the bridge, where an
-             become invalid and dirty data is lost, the       access made meanwhile waits and then
-             configuration and error registers take their     completes on the reset values
-             reset values, ``err_irq`` falls, and the AXI
+             become invalid and dirty data is lost, the       access made or in progress waits until
+             configuration and error registers take their     initialization ends and is then carried
+             reset values, ``err_irq`` falls, and the AXI     out on the reset values
              master drops its outstanding transactions.
 ``presetn``  the APB side of the bridge, abandoning an        the configuration registers, the cache
              access in progress                               and all ``clk`` ports
@@ -370,8 +370,9 @@ shift    ``constraints/l2c_shift.sdc``    ``constraints/l2c_bank_shift.sdc``
 The functional SDC holds ``scan_en`` at the value of the environment
 variable ``SCAN_ENABLE`` when it is set, and sign-off sets it to 0. The top's
 views can be built today only with the router's markers in them, because its
-detailed route does not complete (section 9). On such a layout the final
-stage writes no SPEF, and the top is timed on placement estimates instead.
+detailed route does not complete (section 9). Where extraction refuses such a
+layout, the final stage writes no SPEF and times the top on placement
+estimates instead. Route-top-32's layout was extracted.
 The ECO revision's top GDS is merged into the base revision's repaired top
 (``eco-top-gds`` reads ``build/l2c/eco/final.def``) and therefore waits on
 the same route.
@@ -426,13 +427,15 @@ The following table lists what stays open. Keys are those of
 ========================== =============== ============================================================
 Item                       Key             Figure
 ========================== =============== ============================================================
-Top detailed route         ``l2c:routing`` 20,909 router markers in the third iteration of
-                                           route-top-28, 10,295 of the 10,455 reported in the band
-                                           under the core pins (x = 775 to 875 um)
-Top timing                 ``l2c:slack``   Not measured by sign-off on the 6:1 outline. The flow
-                                           reads -165.9 ps (TNS -20.2 ns) on route-top-28's global
-                                           routes. The last sign-off figures are -79.0 ps of setup
-                                           at SS and -2.3 ps of hold at FF (route-top-11, 5.38:1).
+Top detailed route         ``l2c:routing`` 25 router markers after the route stage's hour on
+                                           route-top-32, all at the hub's south-east corner (x = 200
+                                           to 250 um, y = 20 to 40 um), where the south strip's buses
+                                           enter the hub end
+Top timing                 ``l2c:slack``   Setup -57.6 ps at SS and hold -14.7 ps at FF, from the
+                                           sign-off command's own timing reports of the functional
+                                           mode on route-top-32 before its ECO stage. No verdict of
+                                           the slack check is recorded, and the shift mode was not
+                                           read.
 Port register skew         ``l2c:clocks``  60.9 ps against 58.8 ps at the last sign-off measurement
                                            (route-top-7). The tree stage of route-top-28 puts the
                                            port registers 2.6 ps from the mean of all registers,
