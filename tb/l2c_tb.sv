@@ -2805,6 +2805,85 @@ module l2c_tb;
     $display("COVER R20 double-bit error in the tag entry of a way held only for CompAck, by a shared hit and by a shared fill");
   endtask
 
+  // one private way for each of cores 0 to 2, way 0 shared
+  localparam logic [31:0] MASKS_ONE_WAY_EACH = 32'hF008_0402;
+
+  // Core 2's ReadShared hits line L, which the L2 holds modified in way 0,
+  // and waits for core 1's answer to its SnpShared. Meanwhile core 3's miss
+  // writes the set's row with a double-bit error in way 0, and core 0's read
+  // finds it, so way 0 is rewritten from core 2's tracker entry. L must stay
+  // dirty through core 2's completion and reach memory when the walker
+  // removes it.
+  task automatic shared_hit_lost_tag_entry();
+    logic [25:0] line;
+    logic [25:0] filling;
+    logic [25:0] reading;
+    longint      reads;
+    longint      writes;
+    line = line_at('h2000, 53, 1);
+    reg_write(REG_WAY_MASK, MASKS_ONE_WAY_EACH);
+    reg_write(REG_RANGE0_LIMIT, page_limit('h2000));
+    reg_write(REG_RANGE0_BASE, page_base('h2000) | 32'h1);
+    wait_walk();
+    filling = line_at(PRIVATE_TAG + 'h68, 53, 1);
+    reading = line_at(PRIVATE_TAG + 'h69, 53, 1);
+
+    // L dirty in the L2, clean in core 1
+    request(1, OP_READ_UNIQUE, line);
+    core_store(1, line);
+    request(1, OP_WRITE_BACK, line);
+    reads = reads_of(line);
+    request(1, OP_READ_UNIQUE, line);
+
+    // core 2's hit waits on core 1's snoop
+    forget_cycles(2, line);
+    control::snp_hold[1] = 1'b1;
+    control::push(2, OP_READ_SHARED, line);
+    tick(40);
+
+    // error written by core 3's miss, found by core 0's read
+    model::expect_tag_uncorrectable(2'd1, 6'd53);
+    reg_write(REG_ERR_INJECT, 32'h48);
+    control::push(3, OP_READ_UNIQUE, filling);
+    wait_core(3, 2000);
+    model::inject_used();
+    control::err_expected[reading] = 1'b1;
+    forget_cycles(0, reading);
+    control::push(0, OP_READ_SHARED, reading);
+    wait_core(0, 2000);
+    if (control::response_cycle.exists(key(2, line))) begin
+      model::fail($sformatf("core 2's ReadShared of line %h completed before core 1 answered its snoop", line));
+    end
+    control::snp_hold[1] = 1'b0;
+    wait_idle();
+    if (reads_of(line) != reads) begin
+      model::fail($sformatf("line %h was read from memory, so no hit held way 0", line));
+    end
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+
+    // walker removes L, back-invalidating cores 1 and 2
+    core_drop(0, reading);
+    core_drop(3, filling);
+    writes = writes_of(line);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE0_BASE, 32'h0);
+    reg_write(REG_WAY_MASK, MASKS_RESET);
+    wait_walk();
+    wait_idle();
+    model::class_exact = 1'b1;
+    for (int i = 0; i < 400 && writes_of(line) == writes; i++) begin
+      @(posedge clk);
+    end
+    if (writes_of(line) == writes) begin
+      model::fail($sformatf("line %h, dirty in the L2, left it with no write to memory", line));
+    end
+    check_memory_line(line, "dirty line of a shared hit whose held way was rewritten");
+    $display("COVER double-bit error in the tag entry of a way held by a shared hit waiting for its snoop");
+  endtask
+
   // R21: memory answers a dirty victim's write and a WriteBack that misses,
   // each with SLVERR and with DECERR, one bank each. The memory model has the
   // reference model expect a data error with no requester at the B response.
@@ -3028,7 +3107,7 @@ module l2c_tb;
   initial begin
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
-                          "compack_tag_error", "write_error"})) begin
+                          "compack_tag_error", "write_error", "shared_hit_tag_error"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin
@@ -3193,6 +3272,7 @@ module l2c_tb;
       wait (compack_first_done);
       compack_last_entry_snoop();
       compack_lost_tag_entry();
+      shared_hit_lost_tag_entry();
       finish_run();
     end
   end
@@ -3210,6 +3290,15 @@ module l2c_tb;
     wait (reset_done);
     if (test_name == "write_error") begin
       ecc_write_responses();
+      finish_run();
+    end
+  end
+
+  // the lost tag entry of a shared hit's way alone, as in the compack run
+  initial begin
+    wait (reset_done);
+    if (test_name == "shared_hit_tag_error") begin
+      shared_hit_lost_tag_entry();
       finish_run();
     end
   end

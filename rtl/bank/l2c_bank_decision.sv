@@ -119,7 +119,9 @@ module l2c_bank_decision
       if ((entries[index].state != TS_IDLE) && entries[index].holds_way && (entries[index].line[13:8] == set)) begin
         // An entry in TS_RETIRE has written its way and will not write it
         // again, so the way gets back the state written then and is not left
-        // fill-pending. way_state is ST_I before completion and after an eviction.
+        // fill-pending. Before completion way_state is the hit's state for a
+        // shared hit, whose completion reads it back as the line's dirty state,
+        // and ST_I otherwise. The owner field of a shared line is never read.
         held_ways[entries[index].way] = 1'b1;
         held_entries[entries[index].way] = '{fill_pending: (entries[index].state != TS_RETIRE), owner: entries[index].core,
                                              shared: entries[index].shared, state: entries[index].way_state,
@@ -448,6 +450,7 @@ module l2c_bank_decision
             entry_value.block_line = 1'b1;
             entry_value.holds_way  = 1'b1;
             entry_value.way        = hit_way;
+            entry_value.way_state  = hit_entry.state;
             entry_value.shared     = 1'b1;
             filter_push            = 1'b1;
             filter_request.op      = FLT_QUERY;
