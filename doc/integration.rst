@@ -446,10 +446,6 @@ Flat timing                ``flat-timing`` setup -36.5 ps at SS and hold -25.8 p
 Top ECO hold repair        --              2,900 buffers for 10 failing endpoints on route-top-11.
                                            The stage now repairs only ends that miss and has not
                                            run on the 6:1 outline.
-Tag double error           --              A shared-hit entry that a tag double error finds not yet
-                                           completed loses a dirty line's writeback without
-                                           ``rsp_err``. This was found by reading the RTL and has
-                                           no test.
 Untested cases             --              Three top mutants survive without a test (the
                                            snoop-response credit check, the error queue's
                                            replacement at station 3 and the held-way test of a
