@@ -254,6 +254,12 @@ set end_top     [expr {2.0 * $south_strip}]
 region hub_end {u_south_strip.end_* u_south_strip.hub_phase*} \
   $end_west 0 $hub_east $end_top
 
+# The strip under partition 0's west end is kept free of cells. Left open,
+# it took the hub end's logic, whose wires then crossed the hub's east edge
+# twice, into the strip and back, and the strip's cut at that edge, the only
+# way from the hub to the stations, overflowed on M2, M4 and M6.
+create_blockage -region [list $hub_east 0 [expr {$hub_width + 20.0}] $strip_top] -max_density 10
+
 # The clk reset synchronizer stands at the rst_n pin, in the hub's
 # north-east corner, where the north strip starts. Its output gates the
 # core ports' ready and valid outputs and the AXI valid and ready outputs,
