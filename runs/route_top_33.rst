@@ -11,7 +11,7 @@ Route-top-33: the strip's cut at the hub's edge
 
 The 25 markers that route-top-32 left after the route stage's hour lay at
 the hub's south-east corner, where the south strip passes under partition
-0's west end. The placement's global route of the committed flow (route
+0's west end. The placement's global route of the committed flow (the
 RTL of 1a3b28a) showed the same place: 500 of its 628 overflowing gcells
 lay in the column x = 220 to 227 um, y = 0 to 36.5 um, all of them short of
 horizontal tracks, and the strip report counted 1,691 nets across the cut
