@@ -2993,6 +2993,102 @@ module l2c_tb;
   endtask
 
   // ===========================================================
+  // Filter entry errors found by a stale request
+  // ===========================================================
+
+  // Core 2's Evict or WriteBack of the line waits on its request link behind
+  // a read whose fill memory holds back. Meanwhile core 1 takes the line
+  // unique, its completion writes the filter entry with a double-bit error,
+  // and core 1 writes the line if store is set. Core 2's stale request then
+  // finds the failing entry first, and core 0's later read must return the
+  // line's latest data.
+  task automatic stale_filter_request(logic [2:0] op, logic [25:0] line, logic [25:0] blocker, bit store);
+    int latency;
+    if (op == OP_EVICT) begin
+      request(2, OP_READ_SHARED, line);
+    end else begin
+      request(2, OP_READ_UNIQUE, line);
+      core_store(2, line);
+    end
+
+    // core 2's request held behind the blocker
+    latency = control::slow_latency;
+    control::slow_latency = 500;
+    control::slow_line[blocker] = 1'b1;
+    control::push(3, OP_READ_SHARED, blocker);
+    tick(40);
+    forget_cycles(2, line);
+    control::push(2, OP_READ_SHARED, blocker);
+    control::push(2, op, line);
+    tick(30);
+
+    // failing entry written by core 1's completion
+    model::expect_uncorrectable(3'd5, line[1:0], line, 1'b0, 1'b0, 1'b1);
+    reg_write(REG_ERR_INJECT, 32'h20);
+    control::push(1, OP_READ_UNIQUE, line);
+    wait_core(1, 2000);
+    model::inject_used();
+    if (store) begin
+      core_store(1, line);
+    end
+    if (control::response_cycle.exists(key(2, line))) begin
+      model::fail($sformatf("core 2's op %0d of line %h completed before core 1's ReadUnique, so it was not held", op,
+                            line));
+    end
+    forget_cycles(1, line);
+    wait_response(2, line, 2000);
+    control::slow_line.delete(blocker);
+    control::slow_latency = latency;
+    wait_idle();
+
+    // core 1 snooped before core 0 is served
+    forget_cycles(0, line);
+    request(0, OP_READ_SHARED, line);
+    if (!control::snoop_cycle.exists(key(1, line)) || !control::response_cycle.exists(key(0, line)) ||
+        control::snoop_cycle[key(1, line)] > control::response_cycle[key(0, line)]) begin
+      model::fail($sformatf("line %h served to core 0 with no snoop of core 1, which held it unique", line));
+    end
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    release_line(0, line);
+    release_line(1, line);
+    release_line(3, blocker);
+    release_line(2, blocker);
+  endtask
+
+  task automatic ecc_stale_filter_error();
+    logic [25:0] line;
+    configure_shared();
+    stale_filter_request(OP_EVICT, line_at(SHARED_TAG + 'hD0, 36, 2), line_at(SHARED_TAG + 'hD8, 37, 2), 1'b1);
+    stale_filter_request(OP_WRITE_BACK, line_at(SHARED_TAG + 'hD1, 38, 2), line_at(SHARED_TAG + 'hD9, 39, 2), 1'b1);
+    stale_filter_request(OP_WRITE_BACK, line_at(SHARED_TAG + 'hD3, 42, 2), line_at(SHARED_TAG + 'hDA, 43, 2), 1'b0);
+
+    // A WriteBack from the owner that finds the failing entry keeps its data.
+    line = line_at(SHARED_TAG + 'hD2, 40, 2);
+    model::expect_uncorrectable(3'd5, line[1:0], line, 1'b0, 1'b0, 1'b1);
+    reg_write(REG_ERR_INJECT, 32'h20);
+    request(2, OP_READ_UNIQUE, line);
+    model::inject_used();
+    core_store(2, line);
+    forget_cycles(2, line);
+    request(2, OP_WRITE_BACK, line);
+    if (!snooped_unique(2, line)) begin
+      model::fail($sformatf("core 2's WriteBack of line %h found a failing filter entry and core 2 was not sent SnpUnique",
+                            line));
+    end
+    request(0, OP_READ_SHARED, line);
+    request(2, OP_READ_SHARED, line);
+    check_error_registers();
+    check_irq();
+    reg_write(REG_ERR_STATUS, 32'h1);
+    check_irq();
+    release_line(0, line);
+    release_line(2, line);
+    $display("COVER filter entry error found first by a stale Evict, by stale WriteBacks and by the owner's WriteBack");
+  endtask
+
+  // ===========================================================
   // Run
   // ===========================================================
 
@@ -3028,7 +3124,7 @@ module l2c_tb;
   initial begin
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
-                          "compack_tag_error", "write_error"})) begin
+                          "compack_tag_error", "write_error", "stale_filter_error"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin
@@ -3277,6 +3373,27 @@ module l2c_tb;
     if (test_name == "models") begin
       wait (models_second_done);
       models_held_hit();
+      finish_run();
+    end
+  end
+
+  // The stale filter error case at the end of the ecc run, and alone
+  initial begin
+    wait (reset_done);
+    if (test_name == "ecc") begin
+      control::extra_cases++;
+      while (!control::extra_cases_due) begin
+        @(posedge clk);
+      end
+      ecc_stale_filter_error();
+      control::extra_cases--;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "stale_filter_error") begin
+      ecc_stale_filter_error();
       finish_run();
     end
   end

@@ -6,8 +6,9 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# The regression's runs by default. TESTS may also name compack_tag_error
-# and write_error, the R20 and R21 cases of the compack and ecc runs alone.
+# The regression's runs by default. TESTS may also name compack_tag_error,
+# write_error and stale_filter_error, the R20 and R21 cases of the compack
+# and ecc runs and the ecc run's stale filter error case, alone.
 build=${BUILD_DIR:-build/tb}
 rtl=${RTL_DIR:-rtl}
 tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}
