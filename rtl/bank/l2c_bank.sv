@@ -126,13 +126,11 @@ module l2c_bank #(
   end
 
   // Scan chains are stitched in the layout, so the inputs end here in the RTL.
-  // The hub logs filter errors itself, and fltr_presence already lists every
-  // core for such an entry, so fltr_err is not used in the bank.
   // verilator lint_off UNUSEDSIGNAL
   logic unused_inputs;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign unused_inputs = ^{scan_in, fltr_err};
+  assign unused_inputs = ^scan_in;
   assign scan_out    = '0;
 
   // ---------------------------------------------------------------
@@ -389,6 +387,7 @@ module l2c_bank #(
   logic [1:0]   result_owner;
   logic         result_owner_valid;
   logic [3:0]   result_snooped;
+  logic         result_err;
   logic         read_sent;
   logic [3:0]   read_entry;
   logic         fill_write;
@@ -422,6 +421,7 @@ module l2c_bank #(
     .result_owner       (result_owner),
     .result_owner_valid (result_owner_valid),
     .result_snooped     (result_snooped),
+    .result_err         (result_err),
     .snoop_valid        (snoop_valid),
     .snoop_kind         (snoop_kind),
     .snoop_core         (snoop_core),
@@ -570,12 +570,14 @@ module l2c_bank #(
     .fltr_owner          (fltr_owner),
     .fltr_owner_valid    (fltr_owner_valid),
     .fltr_snooped        (fltr_snooped),
+    .fltr_err            (fltr_err),
     .result_valid        (result_valid),
     .result_entry        (result_entry),
     .result_presence     (result_presence),
     .result_owner        (result_owner),
     .result_owner_valid  (result_owner_valid),
-    .result_snooped      (result_snooped)
+    .result_snooped      (result_snooped),
+    .result_err          (result_err)
   );
 
   // ---------------------------------------------------------------

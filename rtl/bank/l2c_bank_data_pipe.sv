@@ -241,7 +241,7 @@ module l2c_bank_data_pipe
 
   always_comb begin
     request_pop = '0;
-    if (data_beat && (issue_op.source == SRC_REQUEST)) begin
+    if (data_beat && ((issue_op.source == SRC_REQUEST) || issue_op.drain_request)) begin
       request_pop[issue_op.core] = 1'b1;
     end
   end

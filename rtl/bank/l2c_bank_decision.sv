@@ -628,6 +628,21 @@ module l2c_bank_decision
               end
             endcase
 
+            // A WriteBack or Evict that found a failing filter entry has sent
+            // SnpUnique to every core, and no core holds the line now. Its
+            // WriteBack flits are drained unwritten, because only returned
+            // snoop data is known to be the latest.
+            if (current.filter_error && ((current.op == OP_WRITE_BACK) || (current.op == OP_EVICT))) begin
+              op.write_way     = current.snoop_data;
+              op.drain_request = current.snoop_data && (current.op == OP_WRITE_BACK);
+              new_dirty        = dirty_after;
+              new_presence     = '0;
+              new_owner_valid  = 1'b0;
+              if (current.snoop_data) begin
+                op.source = SRC_BUFFER;
+              end
+            end
+
             // A write-back from a core that is no longer listed changes nothing.
             if ((current.op == OP_WRITE_BACK) && !listed) begin
               new_state = current_way.state;

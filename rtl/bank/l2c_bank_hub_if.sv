@@ -77,12 +77,14 @@ module l2c_bank_hub_if
   input  logic [1:0]     fltr_owner,
   input  logic           fltr_owner_valid,
   input  logic [3:0]     fltr_snooped,
+  input  logic           fltr_err,
   output logic           result_valid,
   output logic [3:0]     result_entry,
   output logic [3:0]     result_presence,
   output logic [1:0]     result_owner,
   output logic           result_owner_valid,
-  output logic [3:0]     result_snooped
+  output logic [3:0]     result_snooped,
+  output logic           result_err
 );
 
   // ---------------------------------------------------------------
@@ -340,6 +342,7 @@ module l2c_bank_hub_if
       result_owner       <= '0;
       result_owner_valid <= 1'b0;
       result_snooped     <= '0;
+      result_err         <= 1'b0;
     end else begin
       result_valid       <= fltr_valid;
       result_entry       <= fltr_entry;
@@ -347,6 +350,7 @@ module l2c_bank_hub_if
       result_owner       <= fltr_owner;
       result_owner_valid <= fltr_owner_valid;
       result_snooped     <= fltr_snooped;
+      result_err         <= fltr_err;
     end
   end
 

@@ -65,6 +65,7 @@ package l2c_bank_pkg;
   typedef struct packed {
     logic [1:0]  source;
     logic        write_way;
+    logic        drain_request;
     logic        to_memory;
     logic [1:0]  response;
     logic [2:0]  way;
@@ -113,6 +114,7 @@ package l2c_bank_pkg;
     logic [3:0]  presence;
     logic [1:0]  owner;
     logic        owner_valid;
+    logic        filter_error;
     logic [2:0]  snoops_expected;
     logic [2:0]  snoops_received;
     logic        snoop_data;

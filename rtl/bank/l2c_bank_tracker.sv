@@ -24,6 +24,7 @@ module l2c_bank_tracker
   input  logic [1:0]     result_owner,
   input  logic           result_owner_valid,
   input  logic [3:0]     result_snooped,
+  input  logic           result_err,
 
   // snoop-response queue head
   input  logic           snoop_valid,
@@ -166,6 +167,7 @@ module l2c_bank_tracker
         next.presence        = result_presence;
         next.owner           = result_owner;
         next.owner_valid     = result_owner_valid;
+        next.filter_error    = result_err;
         next.snoops_expected = popcount4(result_snooped);
       end
 

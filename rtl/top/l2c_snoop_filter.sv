@@ -346,7 +346,10 @@ module l2c_snoop_filter
           targets = holders;
         end
         default: begin
-          targets = 4'h0;
+          // A WriteBack or Evict that finds a failing entry snoops every core,
+          // its own included. Only that core's answer shows whether its
+          // WriteBack still carries the line's latest data.
+          targets = entry_double ? 4'hF : 4'h0;
         end
       endcase
     end
