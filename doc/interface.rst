@@ -213,6 +213,9 @@ allocate. A private Evict changes nothing.
 A shared request reads the line's filter entry. The hub then sends the
 snoops that the operation needs, and the home bank waits for every snoop
 response before it completes the request and writes the new filter entry.
+The following table gives the snoops and new holders of each operation for
+an entry without an uncorrectable error. Section 6.5 gives them for an entry
+with one.
 
 ============= ================================================ ================
 Operation     Snoops                                           New holders
@@ -510,12 +513,34 @@ way can therefore be chosen as a victim again, and the walker does not wait
 for it. The error is logged, and a core request that found it gets
 ``rsp_err``, as above.
 
-A filter entry with an uncorrectable error is taken as held by every core with
-no owner, so that every core but the requester is snooped, and is rewritten
-that way, so that the error is logged once. Counters saturate. Writing 1 to
-ERR_STATUS[0] clears it and ``err_irq``. The log registers keep the last
-uncorrectable error. Errors reported in the same cycle are all counted, and
-the log keeps one of them. Which one it keeps is free.
+A filter entry with an uncorrectable error is taken as held by every core,
+with an owner that is not known. The request that reads it rewrites it at
+once as held by every core with no owner, so that the error is logged once.
+The following table gives the snoops that each operation then sends and the
+holders that its completion writes.
+
+============= ================================ ==============================
+Operation     Snoops                           New holders
+============= ================================ ==============================
+ReadShared    SnpShared to every other core    every core, no owner
+ReadUnique    SnpUnique to every other core    req, as owner
+CleanUnique   SnpUnique to every other core    req, as owner
+WriteBack     SnpUnique to every core          none
+Evict         SnpUnique to every core          none
+Victim        SnpUnique to every core          none
+============= ================================ ==============================
+
+A WriteBack or Evict snoops its own core too, because the entry no longer
+shows whether a SnpUnique has overtaken it. Data returned by any snoop is the
+line's latest and is written into the L2 line, which is then dirty. The
+WriteBack's own data is dropped. Its core returns that data in its snoop
+response while the WriteBack has not been overtaken (section 3.3), so the
+data is written only when it is still the latest.
+
+Counters saturate. Writing 1 to ERR_STATUS[0] clears it and ``err_irq``. The
+log registers keep the last uncorrectable error. Errors reported in the same
+cycle are all counted, and the log keeps one of them. Which one it keeps is
+free.
 
 ERR_INJECT arms one error of each kind: 1 a single-bit error, 2 a double-bit
 error, 0 none, 3 reserved. The data field applies to the next line written
