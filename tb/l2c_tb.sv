@@ -3011,6 +3011,84 @@ module l2c_tb;
     model::finish();
   endtask
 
+  // ===========================================================
+  // One filter error injection
+  // ===========================================================
+
+  // ERR_INJECT arms one filter double error, and two ReadShared hits of
+  // lines in banks 2 and 1 write their filter entries close together. The
+  // requests are 0 to 9 cycles apart, so that some rounds write the two
+  // entries on consecutive cycles. Exactly one entry must fail: when other
+  // cores read the two lines, only one read snoops every other core, and
+  // ERR_COUNT[31:16] rises by one.
+  task automatic ecc_filter_inject_once();
+    logic [25:0] lines [2];
+    logic [31:0] count_start;
+    logic [31:0] count_end;
+    longint      snoops_before [4];
+    int          failed;
+    int          readers [2] = '{3, 2};
+    configure_shared();
+    for (int gap = 0; gap < 10; gap++) begin
+      lines[0] = line_at(SHARED_TAG + 'h60 + gap, 10 + 2 * gap, 2);
+      lines[1] = line_at(SHARED_TAG + 'h70 + gap, 11 + 2 * gap, 1);
+      request(2, OP_READ_SHARED, lines[0]);
+      request(3, OP_READ_SHARED, lines[1]);
+      reg_read(REG_ERR_COUNT, count_start);
+      reg_write(REG_ERR_INJECT, 32'h20);
+      control::push(0, OP_READ_SHARED, lines[0]);
+      tick(gap);
+      control::push(1, OP_READ_SHARED, lines[1]);
+      wait_idle();
+      model::inject_used();
+
+      // A failing entry is logged as the reader's query finds it.
+      model::irq_allowed = 1'b1;
+      failed = 0;
+      for (int i = 0; i < 2; i++) begin
+        for (int c = 0; c < 4; c++) snoops_before[c] = control::snoops[c];
+        request(readers[i], OP_READ_SHARED, lines[i]);
+        for (int c = 0; c < 4; c++) begin
+          if (c != readers[i] && control::snoops[c] != snoops_before[c]) begin
+            failed++;
+            model::expect_uncorrectable(3'd5, lines[i][1:0], lines[i], 1'b0, 1'b0, 1'b0);
+            break;
+          end
+        end
+      end
+      reg_read(REG_ERR_COUNT, count_end);
+      if (failed != 1 || count_end[31:16] - count_start[31:16] != 16'd1) begin
+        model::fail($sformatf("one armed filter error, requests %0d cycles apart: %0d entries failed, ERR_COUNT[31:16] rose by %0d, expected 1 and 1",
+                              gap, failed, count_end[31:16] - count_start[31:16]));
+      end
+      check_error_registers();
+      check_irq();
+      reg_write(REG_ERR_STATUS, 32'h1);
+      check_irq();
+    end
+    $display("COVER one armed filter error in one of two filter entries written close together");
+  endtask
+
+  // The case closes the ecc run, and runs alone as filter_inject.
+  initial begin
+    wait (reset_done);
+    if (test_name inside {"ecc", "filter_inject"}) begin
+      control::extra_cases++;
+      while (!control::extra_cases_due) begin
+        @(posedge clk);
+      end
+      ecc_filter_inject_once();
+      control::extra_cases--;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "filter_inject") begin
+      finish_run();
+    end
+  end
+
   initial begin
     int seed;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -3028,7 +3106,7 @@ module l2c_tb;
   initial begin
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
-                          "compack_tag_error", "write_error"})) begin
+                          "compack_tag_error", "write_error", "filter_inject"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin

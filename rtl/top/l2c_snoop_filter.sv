@@ -378,14 +378,21 @@ module l2c_snoop_filter
   );
 
   // error injection on the lowest entry bits
-  assign inject_now = s2_valid && s2_write && (inject != 2'd0);
+  logic       inject_spent;
+  logic [1:0] inject_mode;
+
+  // A used field is ignored until it reads zero again, because the hub
+  // clears it only after the done pulse and a filter write in between would
+  // take a second error.
+  assign inject_mode = inject_spent ? 2'd0 : inject;
+  assign inject_now  = s2_valid && s2_write && (inject_mode != 2'd0);
 
   always_comb begin
     write_word = {1'b0, write_check, write_entry};
-    if (inject_now && (inject == 2'd1)) begin
+    if (inject_now && (inject_mode == 2'd1)) begin
       write_word[0] = !write_word[0];
     end
-    if (inject_now && (inject == 2'd2)) begin
+    if (inject_now && (inject_mode == 2'd2)) begin
       write_word[1:0] = ~write_word[1:0];
     end
   end
@@ -404,11 +411,13 @@ module l2c_snoop_filter
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      last_valid  <= 1'b0;
-      inject_done <= 1'b0;
+      last_valid   <= 1'b0;
+      inject_done  <= 1'b0;
+      inject_spent <= 1'b0;
     end else begin
-      last_valid  <= s2_valid && s2_write;
-      inject_done <= inject_now;
+      last_valid   <= s2_valid && s2_write;
+      inject_done  <= inject_now;
+      inject_spent <= (inject_spent || inject_now) && (inject != 2'd0);
     end
   end
 
