@@ -3012,8 +3012,96 @@ module l2c_tb;
   endtask
 
   // ===========================================================
-  // One filter error injection
+  // Register access across rst_n, one filter error injection
   // ===========================================================
+
+  localparam logic [31:0] MASKS_SPREAD = 32'h0102_0408;
+  localparam int          INIT_CYCLES  = 256;
+
+  realtime access_end;
+  bit      access_over = '0;
+
+  // An APB access to WAY_MASK is under way when rst_n alone asserts, the
+  // given time after its setup phase, and rst_n stays low for 60 cycles.
+  // Unless it completed before the assertion, the access waits through the
+  // reset and the initialization and is then carried out on the reset values.
+  task automatic access_across_rst_n(bit write, real delay_ns);
+    logic [31:0] prior;
+    logic [31:0] read_data;
+    bit          known;
+    bit          error;
+    bit          done;
+    realtime     assertion;
+    realtime     release_time;
+    string       kind;
+    string       what;
+    prior = model::register_read(REG_WAY_MASK, known);
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    what = $sformatf("APB %s of WAY_MASK with rst_n asserted %0.1f ns after its setup phase", kind, delay_ns);
+    access_over = 1'b0;
+    fork
+      begin
+        apb.access(write, REG_WAY_MASK, MASKS_SPREAD, read_data, error, done);
+        access_end = $realtime;
+        access_over = 1'b1;
+      end
+    join_none
+
+    @(posedge apb_psel);
+    #(delay_ns);
+    rst_n = 1'b0;
+    assertion = $realtime;
+    tick(60);
+    model::reset_registers();
+    release_rst_n();
+    release_time = $realtime;
+    wait (access_over);
+
+    if (!done || error) begin
+      model::fail($sformatf("%s: done %0d PSLVERR %0d", what, done, error));
+    end else if (access_end < assertion) begin
+      if (!write && read_data !== prior) begin
+        model::fail($sformatf("%s: completed before the assertion with %h, expected %h", what, read_data, prior));
+      end
+      $display("COVER %s: completed before the assertion", what);
+    end else begin
+      if (access_end < release_time) begin
+        model::fail($sformatf("%s: completed while rst_n was asserted, %0.1f ns after the assertion", what,
+                              access_end - assertion));
+      end else if (access_end < release_time + INIT_CYCLES * period_ns) begin
+        model::fail($sformatf("%s: completed %0.1f ns after rst_n rose, before initialization ended", what,
+                              access_end - release_time));
+      end else begin
+        $display("COVER %s: carried out %0.1f ns after rst_n rose", what, access_end - release_time);
+      end
+      if (!write && read_data !== MASKS_RESET) begin
+        model::fail($sformatf("%s: returned %h, expected the reset value %h", what, read_data, MASKS_RESET));
+      end
+      if (write) begin
+        void'(model::register_write(REG_WAY_MASK, MASKS_SPREAD));
+      end
+    end
+    wait_walk();
+    reg_read(REG_WAY_MASK, read_data);
+  endtask
+
+  // assertions while the response crosses, and one after the completion
+  task automatic reset_register_access();
+    real delays [5] = '{26.0, 29.9, 32.5, 35.5, 58.0};
+    foreach (delays[i]) begin
+      reg_write(REG_WAY_MASK, MASKS_SPREAD);
+      wait_walk();
+      access_across_rst_n(1'b0, delays[i]);
+    end
+    foreach (delays[i]) begin
+      access_across_rst_n(1'b1, delays[i]);
+      reg_write(REG_WAY_MASK, MASKS_RESET);
+      wait_walk();
+    end
+  endtask
 
   // ERR_INJECT arms one filter double error, and two ReadShared hits of
   // lines in banks 2 and 1 write their filter entries close together. The
@@ -3069,22 +3157,26 @@ module l2c_tb;
     $display("COVER one armed filter error in one of two filter entries written close together");
   endtask
 
-  // The case closes the ecc run, and runs alone as filter_inject.
+  // Both cases close the reset and ecc runs, and run alone as apb_reset and filter_inject.
   initial begin
     wait (reset_done);
-    if (test_name inside {"ecc", "filter_inject"}) begin
+    if (test_name inside {"reset", "ecc", "apb_reset", "filter_inject"}) begin
       control::extra_cases++;
       while (!control::extra_cases_due) begin
         @(posedge clk);
       end
-      ecc_filter_inject_once();
+      if (test_name inside {"reset", "apb_reset"}) begin
+        reset_register_access();
+      end else begin
+        ecc_filter_inject_once();
+      end
       control::extra_cases--;
     end
   end
 
   initial begin
     wait (reset_done);
-    if (test_name == "filter_inject") begin
+    if (test_name inside {"apb_reset", "filter_inject"}) begin
       finish_run();
     end
   end
@@ -3106,7 +3198,7 @@ module l2c_tb;
   initial begin
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
-                          "compack_tag_error", "write_error", "filter_inject"})) begin
+                          "compack_tag_error", "write_error", "apb_reset", "filter_inject"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin

@@ -8,7 +8,8 @@ cd "$(dirname "$0")/.."
 
 # The regression's runs by default. TESTS may also name compack_tag_error
 # and write_error, the R20 and R21 cases of the compack and ecc runs alone,
-# and filter_inject, the ecc run's case of one armed filter error.
+# filter_inject, the ecc run's case of one armed filter error, and
+# apb_reset, the reset run's case of APB accesses across rst_n.
 build=${BUILD_DIR:-build/tb}
 rtl=${RTL_DIR:-rtl}
 tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}

@@ -157,6 +157,7 @@ module l2c (
 
   logic rst_sync_n;
   logic prst_sync_n;
+  logic rst_pclk_sync_n;
 
   l2c_reset_sync u_reset_sync (
     .clk       (clk),
@@ -168,6 +169,13 @@ module l2c (
     .clk       (pclk),
     .rst_in_n  (presetn),
     .rst_out_n (prst_sync_n)
+  );
+
+  // rst_n on the pclk side of the bridge
+  l2c_reset_sync u_reset_pclk_sync (
+    .clk       (pclk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_pclk_sync_n)
   );
 
   // Ports open once every bank and the filter have initialized.
@@ -669,6 +677,7 @@ module l2c (
   l2c_apb_bridge u_apb_bridge (
     .pclk           (pclk),
     .prst_n         (prst_sync_n),
+    .clk_rst_n      (rst_pclk_sync_n),
     .apb_psel       (apb_psel),
     .apb_penable    (apb_penable),
     .apb_pwrite     (apb_pwrite),

@@ -5,6 +5,8 @@
 module l2c_apb_bridge (
   input  logic        pclk,
   input  logic        prst_n,
+  // reset of the clk side, released on pclk
+  input  logic        clk_rst_n,
 
   // APB
   input  logic        apb_psel,
@@ -39,10 +41,16 @@ module l2c_apb_bridge (
   logic [1:0] settle_count;
   logic       acknowledge_sync;
   logic       ready_reg;
+  logic       reset_n;
+
+  // A reset of the clk side drops the access, whose acknowledge and response
+  // would not survive it. The master still holds the access, so it is taken
+  // again once both sides are out of reset.
+  assign reset_n = prst_n && clk_rst_n;
 
   l2c_sync u_acknowledge_sync (
     .clk      (pclk),
-    .rst_n    (prst_n),
+    .rst_n    (reset_n),
     .async_in (acknowledge),
     .sync_out (acknowledge_sync)
   );
@@ -50,7 +58,7 @@ module l2c_apb_bridge (
   // The synchronizer reads low for two cycles after reset whatever the
   // acknowledge is, so the first request waits until it shows the real level.
   always_ff @(posedge pclk) begin
-    if (!prst_n) begin
+    if (!reset_n) begin
       state        <= SETTLE;
       settle_count <= 2'd0;
       request      <= 1'b0;
@@ -105,7 +113,7 @@ module l2c_apb_bridge (
   assign unused_penable = apb_penable;
   assign unused_paddr   = apb_paddr[1:0];
 
-  // falls at once when presetn asserts
-  assign apb_pready = ready_reg && prst_n;
+  // falls at once when either reset asserts
+  assign apb_pready = ready_reg && reset_n;
 
 endmodule

@@ -249,15 +249,20 @@ module l2c_cfg_regs
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      acknowledge    <= 1'b0;
-      response_error <= 1'b0;
-      response_rdata <= 32'd0;
+      acknowledge <= 1'b0;
     end else if (take) begin
-      acknowledge    <= 1'b1;
-      response_error <= take_write && !legal;
-      response_rdata <= take_read ? read_value : 32'd0;
+      acknowledge <= 1'b1;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // The response changes only as acknowledge rises and is kept through
+  // rst_n, so it is stable whenever the pclk side takes it.
+  always_ff @(posedge clk) begin
+    if (take) begin
+      response_error <= take_write && !legal;
+      response_rdata <= take_read ? read_value : 32'd0;
     end
   end
 
