@@ -146,6 +146,10 @@ set ::sta_preset_clear_arcs_enabled 1
 set_max_delay -ignore_clock_latency 1176  -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports presetn]
 
+# rst_n also clears the bridge's own synchronizer of it on pclk, which gates
+# apb_pready. That output is strobed on pclk, so it keeps the 10 ns bound.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_ports apb_pready]
+
 # The assertion of rst_n also reaches every synchronous reset and the
 # partitions' registered rst_n pins. These need not settle within the cycle,
 # because the synchronizer holds its output low until the second edge after

@@ -777,7 +777,7 @@ proc check_top {} {
     } elseif {[string match u_south_strip.relay_* $name]} {
       set unit relay
       set inside [expr {$y < $south_y && abs($x - $relay_x) <= 60.0}]
-    } elseif {[regexp {^(u_snoop_filter|u_wb_buffer|u_axi_read|u_apb_bridge|u_cfg_regs|u_preset_sync|u_south_strip\.end_)} $name]} {
+    } elseif {[regexp {^(u_snoop_filter|u_wb_buffer|u_axi_read|u_apb_bridge|u_cfg_regs|u_preset_sync|u_reset_pclk_sync|u_south_strip\.end_)} $name]} {
       set unit hub
       set inside [expr {$x < $hub_x}]
     } elseif {[string match u_switch.* $name]} {

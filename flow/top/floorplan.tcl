@@ -272,7 +272,7 @@ region reset {u_reset_sync.*} $reset_x1 $reset_y $hub_east $height
 # placement of run route-top-8. The rest of the writeback buffer and the
 # AXI read side keep to a box between the register files' pins and the
 # hub end, and the filter, APB, configuration and the pclk reset
-# synchronizer take the rest of the hub.
+# synchronizers take the rest of the hub.
 set axi_west       [expr {$writeback_x - 36.0}]
 set axi_top        [expr {30.24 - $halo_y}]
 set writeback_west [expr {$writeback_x - 60.0}]
@@ -283,10 +283,10 @@ region writeback {u_wb_buffer.* u_axi_read.*} \
   $writeback_west 0 $axi_west $axi_top \
   $writeback_west $axi_top $end_west $writeback_top
 
-# Hub: filter, APB, configuration and the pclk reset synchronizer, around
+# Hub: filter, APB, configuration and the pclk reset synchronizers, around
 # the boxes above
 region hub {u_snoop_filter.* u_wb_buffer.* u_axi_read.* u_apb_bridge.* u_cfg_regs.*
-            u_preset_sync.*} \
+            u_preset_sync.* u_reset_pclk_sync.*} \
   0 0 $filter_east $height \
   $filter_east 0 $writeback_west $height \
   $writeback_west $writeback_top $end_west $height \
