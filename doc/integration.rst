@@ -167,18 +167,22 @@ top's tree balances the core and AXI port registers as one group.
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are active low, asserted asynchronously and released through two-flop
 synchronizers (``u_reset_sync`` and ``u_preset_sync``), so their release
-needs no timing relation to either clock. The other flip-flops have a
-synchronous reset or none. The following table gives what a reset of one
-domain alone does.
+needs no timing relation to either clock. A third synchronizer
+(``u_reset_pclk_sync``) releases ``rst_n`` on ``pclk`` and holds the APB
+side of the bridge in reset together with the ``clk`` side. The other
+flip-flops have a synchronous reset or none. The following table gives what
+a reset of one domain alone does.
 
 ============ ================================================ ==========================================
 Reset alone  Resets                                           Continues
 ============ ================================================ ==========================================
-``rst_n``    all ``clk`` registers. The cache contents        the APB side of the bridge, where an
-             become invalid and dirty data is lost, the       access made meanwhile waits and then
-             configuration and error registers take their     completes on the reset values
-             reset values, ``err_irq`` falls, and the AXI
-             master drops its outstanding transactions.
+``rst_n``    all ``clk`` registers. The cache contents        the APB bus, where an access made or
+             become invalid and dirty data is lost, the       in progress waits until initialization
+             configuration and error registers take their     ends and is then carried out on the
+             reset values, ``err_irq`` falls, and the AXI     reset values
+             master drops its outstanding transactions. The
+             APB side of the bridge drops the access in
+             progress and takes it again after the reset.
 ``presetn``  the APB side of the bridge, abandoning an        the configuration registers, the cache
              access in progress                               and all ``clk`` ports
 ============ ================================================ ==========================================
@@ -200,9 +204,10 @@ edge in reset.
 The constraints time both edges of the gating as follows:
 
 * The assertion enters with 0 ps of input delay from the clock's edge at the
-  port. It is bounded to one cycle of its clock (1,176 ps for ``rst_n``,
-  10 ns for ``presetn``), and it must reach each gated output within the
-  inside share of section 3.
+  port. It is bounded to one cycle of the gated output's clock (1,176 ps
+  from ``rst_n`` to the core and AXI outputs, 10 ns from either reset to
+  ``apb_pready``), and it must reach each gated output within the inside
+  share of section 3.
 * The release of the ``clk`` synchronizer reaches the gated core outputs
   with two cycles, because in the cycle after the release their own terms
   are still low (the ready terms wait for initialization, the valid terms

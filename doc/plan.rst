@@ -105,7 +105,10 @@ synchronous reset or none, because ASAP7 scan flip-flops have no asynchronous
 reset. The synchronized reset feeds the banks' ``rst_n`` pins. Each ready
 output at a top port is the AND of its register and the synchronizer output,
 so it falls in the same cycle in which a reset is asserted, before any edge
-can take a transfer.
+can take a transfer. ``rst_n`` also has a synchronizer on ``pclk``, which
+resets the APB side of the bridge with the ``clk`` side. The access in
+progress is then taken again after initialization, and no acknowledge or
+response from before the reset is used.
 
 The ``clk`` synchronizer stands fixed in the hub's north-east corner, below
 the ``rst_n`` pin on the north edge, and one buffer next to it is the only

@@ -375,7 +375,7 @@ reason = "the pclk side holds the access while request is high, and the clk side
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cfg_regs.response_rdata", "u_cfg_regs.response_error"]
-reason = "the clk side holds the response while acknowledge is high, and the pclk side reads it only after the synchronized acknowledge"
+reason = "the clk side changes the response only as acknowledge rises and keeps it through rst_n, and the pclk side reads it only after the synchronized acknowledge, never across a reset of the clk side, which resets the pclk side of the bridge too"
 
 # ----- coverage ------------------------------------------------
 
