@@ -7,8 +7,9 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The regression's runs by default. TESTS may also name compack_tag_error,
-# write_error, shared_hit_tag_error or stale_filter_error, to run that case
-# of the compack or ecc run alone.
+# write_error, shared_hit_tag_error, stale_filter_error or filter_inject, to
+# run that case of the compack or ecc run alone, or apb_reset, the reset
+# run's case of APB accesses across rst_n.
 build=${BUILD_DIR:-build/tb}
 rtl=${RTL_DIR:-rtl}
 tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}
