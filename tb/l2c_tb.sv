@@ -3340,11 +3340,17 @@ module l2c_tb;
       while (!control::extra_cases_due) begin
         @(posedge clk);
       end
+      // one extra case at a time
+      while (control::extra_case_busy) begin
+        @(posedge clk);
+      end
+      control::extra_case_busy = 1'b1;
       if (test_name inside {"reset", "apb_reset"}) begin
         reset_register_access();
       end else begin
         ecc_filter_inject_once();
       end
+      control::extra_case_busy = 1'b0;
       control::extra_cases--;
     end
   end
@@ -3645,7 +3651,12 @@ module l2c_tb;
       while (!control::extra_cases_due) begin
         @(posedge clk);
       end
+      while (control::extra_case_busy) begin
+        @(posedge clk);
+      end
+      control::extra_case_busy = 1'b1;
       ecc_stale_filter_error();
+      control::extra_case_busy = 1'b0;
       control::extra_cases--;
     end
   end

@@ -87,6 +87,7 @@ package l2c_tb_control_pkg;
     // cases that other bench files add to the end of a run, and their turn
     static int          extra_cases = '0;
     static bit          extra_cases_due = '0;
+    static bit          extra_case_busy = '0;
     // set when the bench holds the walker limit checks
     static bit          walker_limit_checks = '0;
 
