@@ -145,6 +145,7 @@ module l2c_bank #(
   logic [3:0]   request_mark;
   logic [3:0]   head_valid;
   logic [3:0]   head_marked;
+  logic [3:0]   head_overtaken;
   logic [2:0]   head_op   [4];
   logic [3:0]   head_id   [4];
   logic [31:8]  head_addr [4];
@@ -175,6 +176,7 @@ module l2c_bank #(
     .request_mark     (request_mark),
     .head_valid       (head_valid),
     .head_marked      (head_marked),
+    .head_overtaken   (head_overtaken),
     .head_op          (head_op),
     .head_id          (head_id),
     .head_addr        (head_addr),
@@ -331,6 +333,7 @@ module l2c_bank #(
     .entries           (entries),
     .free_index        (free_index),
     .head_marked       (head_marked),
+    .head_overtaken    (head_overtaken),
     .request_pop       (request_pop_decision),
     .request_hold      (request_hold),
     .request_mark      (request_mark),

@@ -25,6 +25,7 @@ module l2c_bank_decision
 
   // request queues
   input  logic [3:0]     head_marked,
+  input  logic [3:0]     head_overtaken,
   output logic [3:0]     request_pop,
   output logic [3:0]     request_hold,
   output logic [3:0]     request_mark,
@@ -75,6 +76,11 @@ module l2c_bank_decision
   assign tag    = look.line[31:14];
   assign set    = look.line[13:8];
   assign marked = head_marked[look.core];
+
+  // WriteBack whose data a snoop took after it was sent
+  logic overtaken;
+
+  assign overtaken = head_overtaken[look.core] && (look.op == OP_WRITE_BACK);
 
   logic       hit_any;
   logic [2:0] hit_way;
@@ -404,6 +410,13 @@ module l2c_bank_decision
             end else if (read_op) begin
               allocate_miss = victim_found;
               way_wait      = !victim_found;
+            end else if (overtaken) begin
+              // The line has left the shared ranges since a snoop took this
+              // data, so no filter entry can tell that it is stale. It is
+              // dropped, as a stale WriteBack on the shared path.
+              op_push                 = 1'b1;
+              op.source               = SRC_REQUEST;
+              request_hold[look.core] = 1'b1;
             end else if (look.op == OP_WRITE_BACK && hit_any) begin
               op_push                 = 1'b1;
               op.source               = SRC_REQUEST;

@@ -24,6 +24,7 @@ module l2c_bank_input_queues (
   input  logic [3:0]     request_mark,
   output logic [3:0]     head_valid,
   output logic [3:0]     head_marked,
+  output logic [3:0]     head_overtaken,
   output logic [2:0]     head_op   [4],
   output logic [3:0]     head_id   [4],
   output logic [31:8]    head_addr [4],
@@ -47,28 +48,37 @@ module l2c_bank_input_queues (
 
   for (genvar core = 0; core < 4; core++) begin : g_request
     logic push;
+    logic overtake;
 
     assign push = up_valid && !up_class && (up_core == 2'(core));
 
+    // A snoop response's up_id[0] tells that the core's WriteBack of the
+    // line is still behind it in the switch.
+    assign overtake = up_valid && up_class && (up_core == 2'(core)) && (up_op[1:0] == l2c_pkg::SR_RESP_DATA);
+
     l2c_bank_request_queue u_queue (
-      .clk         (clk),
-      .rst_n       (rst_n),
-      .push        (push),
-      .push_op     (up_op),
-      .push_id     (up_id),
-      .push_addr   (up_addr),
-      .push_data   (up_data),
-      .push_last   (up_last),
-      .pop         (request_pop[core]),
-      .hold        (request_hold[core]),
-      .mark        (request_mark[core]),
-      .head_valid  (head_valid[core]),
-      .head_marked (head_marked[core]),
-      .head_op     (head_op[core]),
-      .head_id     (head_id[core]),
-      .head_addr   (head_addr[core]),
-      .head_data   (head_data[core]),
-      .credit      (up_req_credit[core])
+      .clk             (clk),
+      .rst_n           (rst_n),
+      .push            (push),
+      .push_op         (up_op),
+      .push_id         (up_id),
+      .push_addr       (up_addr),
+      .push_data       (up_data),
+      .push_last       (up_last),
+      .pop             (request_pop[core]),
+      .hold            (request_hold[core]),
+      .mark            (request_mark[core]),
+      .overtake        (overtake),
+      .overtake_line   (up_addr),
+      .overtake_behind (up_id[0]),
+      .head_valid      (head_valid[core]),
+      .head_marked     (head_marked[core]),
+      .head_overtaken  (head_overtaken[core]),
+      .head_op         (head_op[core]),
+      .head_id         (head_id[core]),
+      .head_addr       (head_addr[core]),
+      .head_data       (head_data[core]),
+      .credit          (up_req_credit[core])
     );
   end
 

@@ -14,8 +14,12 @@ module l2c_bank_request_queue (
   input  logic           pop,
   input  logic           hold,
   input  logic           mark,
+  input  logic           overtake,
+  input  logic [31:8]    overtake_line,
+  input  logic           overtake_behind,
   output logic           head_valid,
   output logic           head_marked,
+  output logic           head_overtaken,
   output logic [2:0]     head_op,
   output logic [3:0]     head_id,
   output logic [31:8]    head_addr,
@@ -106,11 +110,47 @@ module l2c_bank_request_queue (
     end
   end
 
+  // WriteBacks overtaken by a snoop. A SnpRespData from this core marks its
+  // queued flits of that line. When the switch reports the WriteBack's first
+  // flit still behind the response, the next WriteBack to arrive is marked.
+  logic [DEPTH-1:0] slot_overtaken;
+  logic             push_first;
+  logic             overtake_armed;
+  logic             push_write_back;
+
+  assign push_write_back = push && push_first && (push_op == l2c_pkg::OP_WRITE_BACK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_first     <= 1'b1;
+      overtake_armed <= 1'b0;
+      slot_overtaken <= '0;
+    end else begin
+      if (push) begin
+        push_first <= push_last;
+      end
+      if (push_write_back) begin
+        overtake_armed <= 1'b0;
+      end else if (overtake && overtake_behind) begin
+        overtake_armed <= 1'b1;
+      end
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        if (push && (write_pointer == 2'(slot))) begin
+          slot_overtaken[slot] <= push_write_back && overtake_armed;
+        end else if (overtake && (slot_addr[slot] == overtake_line)) begin
+          slot_overtaken[slot] <= 1'b1;
+        end
+      end
+    end
+  end
+
   // head request
   assign head_op   = slot_op[read_pointer];
   assign head_id   = slot_id[read_pointer];
   assign head_addr = slot_addr[read_pointer];
   assign head_data = slot_data[read_pointer];
+
+  assign head_overtaken = slot_overtaken[read_pointer];
 
   // A write-back is complete once all four of its flits are queued.
   assign head_valid = (count != 3'd0) && !held && (slot_last[read_pointer] || (count == 3'd4));

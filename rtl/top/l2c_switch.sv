@@ -64,6 +64,7 @@ module l2c_switch #(
   logic [3:0]          snprsp_stage_ready;
   logic [3:0][3:0]     req_grant;
   logic [3:0][3:0]     snprsp_grant;
+  logic [3:0]          write_back_behind;
 
   for (genvar core = 0; core < 4; core++) begin : g_port_in
     logic port_open;
@@ -110,6 +111,48 @@ module l2c_switch #(
     // a head targets one bank, so at most one grant
     assign req_pop[core]    = req_grant[0][core] || req_grant[1][core] || req_grant[2][core] || req_grant[3][core];
     assign snprsp_pop[core] = snprsp_grant[0][core] || snprsp_grant[1][core] || snprsp_grant[2][core] || snprsp_grant[3][core];
+
+    // WriteBack whose first flit the core has presented and the switch has
+    // not yet sent to its bank. A snoop response of that line from the core
+    // then tells the bank that the WriteBack is still behind it. The line is
+    // taken at the port, because a full stage holds the presented flit in no
+    // register.
+    logic        port_first;
+    logic        head_first;
+    logic        write_back_open;
+    logic [31:6] write_back_line;
+    logic        write_back_presented;
+
+    assign write_back_presented = core_req_valid[core] && port_open && port_first
+                                  && (core_req_flit[core][2:0] == l2c_pkg::OP_WRITE_BACK);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        port_first      <= 1'b1;
+        head_first      <= 1'b1;
+        write_back_open <= 1'b0;
+      end else begin
+        if (core_req_valid[core] && core_req_ready[core]) begin
+          port_first <= core_req_flit[core][161];
+        end
+        if (req_pop[core]) begin
+          head_first <= req_head[core][161];
+        end
+        if (write_back_presented) begin
+          write_back_open <= 1'b1;
+        end else if (req_pop[core] && head_first && (req_head[core][2:0] == l2c_pkg::OP_WRITE_BACK)) begin
+          write_back_open <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (write_back_presented) begin
+        write_back_line <= core_req_flit[core][32:7];
+      end
+    end
+
+    assign write_back_behind[core] = write_back_open && (write_back_line == snprsp_head[core][27:2]);
   end
 
   // ---------------------------------------------------------------
@@ -131,6 +174,7 @@ module l2c_switch #(
       .snprsp_valid     (snprsp_head_valid),
       .snprsp_flit      (snprsp_head),
       .snprsp_grant     (snprsp_grant[bank]),
+      .snprsp_behind    (write_back_behind),
       .up_valid         (link_valid),
       .up_class         (link_flit[162]),
       .up_core          (link_flit[161:160]),

@@ -19,6 +19,8 @@ module l2c_up_arbiter
   input  logic [3:0]          snprsp_valid,
   input  logic [3:0][156:0]   snprsp_flit,
   output logic [3:0]          snprsp_grant,
+  // the core's WriteBack of the response's line is still in the switch
+  input  logic [3:0]          snprsp_behind,
 
   // up link
   output logic                up_valid,
@@ -145,7 +147,7 @@ module l2c_up_arbiter
     up_core  <= grant_core;
     if (use_snprsp) begin
       up_op   <= {1'b0, snprsp_selected[1:0]};
-      up_id   <= 4'd0;
+      up_id   <= {3'd0, |(snprsp_grant & snprsp_behind)};
       up_addr <= snprsp_selected[27:4];
       up_data <= snprsp_selected[155:28];
       up_last <= snprsp_selected[156];
