@@ -2617,6 +2617,208 @@ module l2c_tb;
     $display("COVER R18 WriteBack held behind a blocked read, overtaken by a SnpUnique, a new owner's write and WriteBack");
   endtask
 
+  // ===========================================================
+  // WriteBacks overtaken before their line leaves the ranges
+  // ===========================================================
+
+  localparam logic [11:0] REG_RANGE3_BASE = 12'h038;
+
+  // range 3 covers the first tag alone
+  localparam int STALE_TAG  = SPARE_TAG + 'h58;
+  localparam int FILLER_TAG = SPARE_TAG + 'h59;
+
+  task automatic wait_memory_write(logic [25:0] line, longint writes, int limit);
+    for (int cycles = 0; writes_of(line) == writes; cycles++) begin
+      if (cycles == limit) begin
+        model::fail($sformatf("line %h not written to memory within %0d cycles", line, limit));
+        return;
+      end
+      @(posedge clk);
+    end
+  endtask
+
+  // Memory holds the new owner's data, written once since the range was disabled.
+  task automatic check_stale_write_back(logic [25:0] line, longint writes, string where);
+    tick(200);
+    for (int cycles = 0; memory.pending_writes.exists(line); cycles++) begin
+      if (cycles == 2000) begin
+        model::fail($sformatf("%s: write of line %h still without its B response", where, line));
+        break;
+      end
+      @(posedge clk);
+    end
+    check_memory_line(line, where);
+    if (writes_of(line) - writes != 1) begin
+      model::fail($sformatf("%s: line %h written %0d times to memory since its range was disabled, expected once",
+                            where, line, writes_of(line) - writes));
+    end
+  endtask
+
+  // Core 0 takes line A unique and writes it. Its WriteBack of A enters bank
+  // 3's queue behind a read of a line that core 2 holds until its CompAck.
+  // Core 3's WriteBack of B waits at its port, behind reads that fill its
+  // queue and its port stage. Core 1 takes both lines through SnpUnique,
+  // writes them and writes them back. Range 3 is then disabled, and the
+  // walker writes both lines to memory before core 2's CompAcks leave. The
+  // two WriteBacks that follow must be dropped with their usual response. In
+  // the second part the walker waits below line C, so core 0's overtaken
+  // WriteBack of C hits the line with its old shared bit.
+  task automatic shared_stale_write_back();
+    logic [25:0] queued;
+    logic [25:0] waiting;
+    logic [25:0] hit;
+    logic [25:0] blocker;
+    logic [25:0] port_blocker;
+    logic [25:0] second_blocker;
+    logic [25:0] walk_blocker;
+    logic [25:0] fillers [$];
+    longint      queued_writes;
+    longint      waiting_writes;
+    longint      hit_writes;
+    logic [31:0] status;
+    queued = line_at(STALE_TAG, 9, 3);
+    waiting = line_at(STALE_TAG, 10, 3);
+    hit = line_at(STALE_TAG, 63, 3);
+    blocker = line_at(STALE_TAG, 40, 3);
+    port_blocker = line_at(STALE_TAG, 42, 3);
+    second_blocker = line_at(STALE_TAG, 41, 3);
+    walk_blocker = line_at(STALE_TAG, 50, 3);
+    for (int i = 0; i < 5; i++) begin
+      fillers.push_back(line_at(FILLER_TAG, 20 + i, 3));
+    end
+
+    reg_write(REG_WAY_MASK, MASKS_SHARED);
+    reg_write(REG_RANGE3_LIMIT, page_limit(STALE_TAG));
+    reg_write(REG_RANGE3_BASE, page_base(STALE_TAG) | 32'h1);
+    wait_walk();
+
+    // dirty copies in cores 0 and 3, and two reads held by core 2's CompAcks
+    request(0, OP_READ_UNIQUE, queued);
+    core_store(0, queued);
+    request(3, OP_READ_UNIQUE, waiting);
+    core_store(3, waiting);
+    control::compack_hold[2] = 1'b1;
+    forget_cycles(2, blocker);
+    forget_cycles(2, port_blocker);
+    control::push(2, OP_READ_SHARED, blocker);
+    control::push(2, OP_READ_SHARED, port_blocker);
+    wait_response(2, blocker, 2000);
+    wait_response(2, port_blocker, 2000);
+
+    // Four of core 3's reads fill its queue and two its port stage.
+    control::push(0, OP_READ_SHARED, blocker);
+    control::push(0, OP_WRITE_BACK, queued);
+    control::push(3, OP_READ_SHARED, port_blocker);
+    foreach (fillers[i]) control::push(3, OP_READ_SHARED, fillers[i]);
+    control::push(3, OP_WRITE_BACK, waiting);
+    tick(60);
+    if (!(req_valid[3] && !req_ready[3] && req_op[3] == OP_WRITE_BACK && req_addr[3] == waiting) ||
+        g_core[3].core.request_beat != 0) begin
+      model::fail($sformatf("the first flit of core 3's WriteBack of line %h does not wait at its port", waiting));
+    end
+
+    forget_cycles(0, queued);
+    forget_cycles(3, waiting);
+    control::push(1, OP_READ_UNIQUE, queued);
+    control::push(1, OP_READ_UNIQUE, waiting);
+    wait_core(1, 3000);
+    if (!snooped_unique(0, queued) || !snooped_unique(3, waiting)) begin
+      model::fail($sformatf("core 1's ReadUniques of lines %h and %h sent no SnpUnique to the WriteBacks' cores",
+                            queued, waiting));
+    end
+    core_store(1, queued);
+    core_store(1, waiting);
+    control::push(1, OP_WRITE_BACK, queued);
+    control::push(1, OP_WRITE_BACK, waiting);
+    wait_core(1, 3000);
+
+    queued_writes = writes_of(queued);
+    waiting_writes = writes_of(waiting);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE3_BASE, page_base(STALE_TAG));
+    wait_memory_write(queued, queued_writes, 3000);
+    wait_memory_write(waiting, waiting_writes, 3000);
+    if (control::response_cycle.exists(key(0, queued)) || control::response_cycle.exists(key(3, waiting))) begin
+      model::fail("a held WriteBack completed before the walker wrote its line");
+    end
+    control::compack_hold[2] = 1'b0;
+    wait_idle();
+    wait_walk();
+    check_stale_write_back(queued, queued_writes, "WriteBack overtaken in the bank's queue");
+    check_stale_write_back(waiting, waiting_writes, "WriteBack overtaken at the core port");
+
+    // the data read back, and a later WriteBack of each line from the same core kept
+    request(2, OP_READ_SHARED, queued);
+    request(2, OP_READ_SHARED, waiting);
+    release_line(2, queued);
+    release_line(2, waiting);
+    request(0, OP_READ_UNIQUE, queued);
+    core_store(0, queued);
+    request(0, OP_WRITE_BACK, queued);
+    request(3, OP_READ_UNIQUE, waiting);
+    core_store(3, waiting);
+    request(3, OP_WRITE_BACK, waiting);
+    request(2, OP_READ_SHARED, queued);
+    request(2, OP_READ_SHARED, waiting);
+    release_line(2, queued);
+    release_line(2, waiting);
+    for (int c = 0; c < 4; c++) begin
+      release_line(c, blocker);
+      release_line(c, port_blocker);
+      foreach (fillers[i]) release_line(c, fillers[i]);
+    end
+
+    // C in set 63, with the walker held at W in set 50
+    reg_write(REG_RANGE3_BASE, page_base(STALE_TAG) | 32'h1);
+    wait_walk();
+    model::class_exact = 1'b1;
+    request(0, OP_READ_UNIQUE, hit);
+    core_store(0, hit);
+    control::compack_hold[3] = 1'b1;
+    forget_cycles(3, walk_blocker);
+    control::push(3, OP_READ_SHARED, walk_blocker);
+    wait_response(3, walk_blocker, 2000);
+    control::compack_hold[2] = 1'b1;
+    forget_cycles(2, second_blocker);
+    control::push(2, OP_READ_SHARED, second_blocker);
+    wait_response(2, second_blocker, 2000);
+    control::push(0, OP_READ_SHARED, second_blocker);
+    control::push(0, OP_WRITE_BACK, hit);
+    tick(30);
+    forget_cycles(0, hit);
+    control::push(1, OP_READ_UNIQUE, hit);
+    wait_core(1, 3000);
+    if (!snooped_unique(0, hit)) begin
+      model::fail($sformatf("core 1's ReadUnique of line %h sent no SnpUnique to core 0", hit));
+    end
+    core_store(1, hit);
+    control::push(1, OP_WRITE_BACK, hit);
+    wait_core(1, 3000);
+
+    hit_writes = writes_of(hit);
+    model::class_exact = 1'b0;
+    reg_write(REG_RANGE3_BASE, page_base(STALE_TAG));
+    control::compack_hold[2] = 1'b0;
+    wait_core(0, 3000);
+    reg_read(REG_WALK_STATUS, status);
+    if (status[7] != 1'b1) begin
+      model::fail($sformatf("the walk of bank 3 ended before core 0's WriteBack of line %h, so it may have removed the line first",
+                            hit));
+    end
+    control::compack_hold[3] = 1'b0;
+    wait_idle();
+    wait_walk();
+    check_stale_write_back(hit, hit_writes, "overtaken WriteBack that hits its line after the range was disabled");
+    model::class_exact = 1'b1;
+    request(2, OP_READ_SHARED, hit);
+    release_line(2, hit);
+    for (int c = 0; c < 4; c++) begin
+      release_line(c, second_blocker);
+      release_line(c, walk_blocker);
+    end
+    $display("COVER WriteBacks overtaken by SnpUnique in the bank's queue and at the core port, dropped after the walker wrote their lines, and one that hits its line after the range was disabled");
+  endtask
+
   // R19: a double-bit error in the tag entry of way 0, the only shared way,
   // whose line core 1 holds modified. Core 0's read of another line in the
   // set finds it, completes with rsp_err on every beat, and core 1's data
@@ -3028,7 +3230,7 @@ module l2c_tb;
   initial begin
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
-                          "compack_tag_error", "write_error"})) begin
+                          "compack_tag_error", "write_error", "stale_write_back"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin
@@ -3088,6 +3290,25 @@ module l2c_tb;
     if (test_name == "shared") begin
       wait (shared_second_done);
       shared_overtaken_write_back();
+      finish_run();
+    end
+  end
+
+  // Stale WriteBacks, at the end of the shared run and alone
+  initial begin
+    wait (reset_done);
+    if (test_name == "shared") begin
+      control::extra_cases++;
+      while (!control::extra_cases_due) @(posedge clk);
+      shared_stale_write_back();
+      control::extra_cases--;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "stale_write_back") begin
+      shared_stale_write_back();
       finish_run();
     end
   end

@@ -411,8 +411,9 @@ package l2c_tb_model_pkg;
     // Checks a whole response against section 2.3. held_shared tells whether
     // the core still held the line in S when a CleanUnique returned. A hit
     // whose stored shared bit differs from the ranges is evicted and replayed
-    // as a miss, so every grant follows the ranges. No test changes a range
-    // while a request to a line that it moves is outstanding.
+    // as a miss, so every grant follows the ranges. A test that changes a
+    // range while a request to a line that it moves is outstanding holds
+    // that request back from its lookup until the change.
     static function void check_grant(int core, logic [2:0] op, logic [25:0] line,
                                      logic [2:0] state, bit ack, int beats,
                                      bit held_shared);

@@ -7,7 +7,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The regression's runs by default. TESTS may also name compack_tag_error
-# and write_error, the R20 and R21 cases of the compack and ecc runs alone.
+# and write_error, the R20 and R21 cases of the compack and ecc runs alone,
+# and stale_write_back, the last case of the shared run.
 build=${BUILD_DIR:-build/tb}
 rtl=${RTL_DIR:-rtl}
 tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}
