@@ -250,11 +250,11 @@ testbench's core models follow:
   high, its CompAck.
 * A core sends CompAck after the last beat of every response with
   ``rsp_ack`` high.
-* A core that has sent a WriteBack answers snoops for that line with
-  SnpRespData carrying the WriteBack's data until the WriteBack's response,
-  or until the first SnpUnique for the line, after which it answers SnpResp
-  as a core that does not hold the line. One that has sent an Evict answers
-  SnpResp.
+* A core that has presented the first flit of a WriteBack answers snoops
+  for that line with SnpRespData carrying the WriteBack's data until the
+  WriteBack's response, or until the first SnpUnique for the line, after
+  which it answers SnpResp as a core that does not hold the line. One that
+  has sent an Evict answers SnpResp.
 * A core accepts every snoop and every response within a bounded time, and
   its snoop responses do not wait for its own requests.
 * A core whose copy of a line is invalidated by a snoop while its CleanUnique
@@ -289,8 +289,10 @@ Request against a victim        A request for a line being evicted waits until
                                 its writeback has entered the writeback buffer,
                                 then misses.
 Snoop against WriteBack         The core answers with its WriteBack data. The
-                                WriteBack is then dropped if the snoop removed
-                                the core from the holders (section 3.2), so
+                                WriteBack is then dropped, with its usual
+                                response, if the snoop removed the core from
+                                the holders (section 3.2), even when the line
+                                has since left the L2 or its shared range, so
                                 that it never overwrites a newer owner's data.
 CompAck                         The bank keeps the line blocked until the
                                 requester's CompAck, so no snoop for the line

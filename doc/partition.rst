@@ -49,7 +49,7 @@ up_valid               in    1      Flit valid
 up_class               in    1      0 request, 1 snoop response or CompAck
 up_core                in    2      Sending core
 up_op                  in    3      Request op, or snoop-response kind
-up_id                  in    4      Request ID
+up_id                  in    4      Request ID; bit 0 of a snoop response, see section 3
 up_addr                in    24     Address [31:8]
 up_data                in    128    Data beat
 up_last                in    1      Last flit
@@ -124,6 +124,13 @@ scan_out               out   4      Scan chain outputs, low in the RTL
 * The switch sends a request only with a credit of that core's queue, and a
   snoop-response flit only with a snoop-response credit. The bank drains
   snoop-response flits every cycle, so they never wait for a request.
+* A SnpRespData can overtake the same core's WriteBack of its line. The bank
+  marks such a WriteBack in the core's queue when the SnpRespData arrives.
+  The switch sets ``up_id[0]`` of a snoop-response flit when the core has
+  presented the first flit of a WriteBack of that line and the switch has
+  not yet sent it, and the bank then marks the next WriteBack that arrives
+  from that core. Where no filter entry decides for it, a marked WriteBack
+  is dropped.
 * AXI read IDs are {bank, tracker entry}. The hub routes read beats by the ID
   and the bank counts the four beats of each entry.
 * Filter requests of one bank are served in order, so an update is seen by the
