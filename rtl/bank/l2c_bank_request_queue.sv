@@ -110,35 +110,37 @@ module l2c_bank_request_queue (
     end
   end
 
-  // WriteBacks overtaken by a snoop. A SnpRespData from this core marks its
-  // queued flits of that line. When the switch reports the WriteBack's first
-  // flit still behind the response, the next WriteBack to arrive is marked.
-  logic [DEPTH-1:0] slot_overtaken;
-  logic             push_first;
-  logic             overtake_armed;
-  logic             push_write_back;
+  // WriteBacks overtaken by a snoop. A WriteBack fills the queue, so at most
+  // one whose lookup is still to come is queued, and it is the last one
+  // pushed. A SnpRespData of its line from this core marks it. When the
+  // switch reports the WriteBack's first flit still behind the response, the
+  // next WriteBack to arrive is marked instead.
+  logic       push_first;
+  logic       push_write_back;
+  logic       overtake_armed;
+  logic [1:0] write_back_slot;
+  logic       write_back_overtaken;
 
   assign push_write_back = push && push_first && (push_op == l2c_pkg::OP_WRITE_BACK);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      push_first     <= 1'b1;
-      overtake_armed <= 1'b0;
-      slot_overtaken <= '0;
+      push_first           <= 1'b1;
+      overtake_armed       <= 1'b0;
+      write_back_slot      <= '0;
+      write_back_overtaken <= 1'b0;
     end else begin
       if (push) begin
         push_first <= push_last;
       end
       if (push_write_back) begin
-        overtake_armed <= 1'b0;
-      end else if (overtake && overtake_behind) begin
-        overtake_armed <= 1'b1;
-      end
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (push && (write_pointer == 2'(slot))) begin
-          slot_overtaken[slot] <= push_write_back && overtake_armed;
-        end else if (overtake && (slot_addr[slot] == overtake_line)) begin
-          slot_overtaken[slot] <= 1'b1;
+        overtake_armed       <= 1'b0;
+        write_back_slot      <= write_pointer;
+        write_back_overtaken <= overtake_armed;
+      end else if (overtake) begin
+        overtake_armed <= overtake_armed || overtake_behind;
+        if (slot_addr[write_back_slot] == overtake_line) begin
+          write_back_overtaken <= 1'b1;
         end
       end
     end
@@ -150,7 +152,7 @@ module l2c_bank_request_queue (
   assign head_addr = slot_addr[read_pointer];
   assign head_data = slot_data[read_pointer];
 
-  assign head_overtaken = slot_overtaken[read_pointer];
+  assign head_overtaken = write_back_overtaken && (read_pointer == write_back_slot);
 
   // A write-back is complete once all four of its flits are queued.
   assign head_valid = (count != 3'd0) && !held && (slot_last[read_pointer] || (count == 3'd4));
