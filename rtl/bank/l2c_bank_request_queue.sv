@@ -14,8 +14,12 @@ module l2c_bank_request_queue (
   input  logic           pop,
   input  logic           hold,
   input  logic           mark,
+  input  logic           overtake,
+  input  logic [31:8]    overtake_line,
+  input  logic           overtake_behind,
   output logic           head_valid,
   output logic           head_marked,
+  output logic           head_overtaken,
   output logic [2:0]     head_op,
   output logic [3:0]     head_id,
   output logic [31:8]    head_addr,
@@ -106,11 +110,49 @@ module l2c_bank_request_queue (
     end
   end
 
+  // WriteBacks overtaken by a snoop. A WriteBack fills the queue, so at most
+  // one whose lookup is still to come is queued, and it is the last one
+  // pushed. A SnpRespData of its line from this core marks it. When the
+  // switch reports the WriteBack's first flit still behind the response, the
+  // next WriteBack to arrive is marked instead.
+  logic       push_first;
+  logic       push_write_back;
+  logic       overtake_armed;
+  logic [1:0] write_back_slot;
+  logic       write_back_overtaken;
+
+  assign push_write_back = push && push_first && (push_op == l2c_pkg::OP_WRITE_BACK);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_first           <= 1'b1;
+      overtake_armed       <= 1'b0;
+      write_back_slot      <= '0;
+      write_back_overtaken <= 1'b0;
+    end else begin
+      if (push) begin
+        push_first <= push_last;
+      end
+      if (push_write_back) begin
+        overtake_armed       <= 1'b0;
+        write_back_slot      <= write_pointer;
+        write_back_overtaken <= overtake_armed;
+      end else if (overtake) begin
+        overtake_armed <= overtake_armed || overtake_behind;
+        if (slot_addr[write_back_slot] == overtake_line) begin
+          write_back_overtaken <= 1'b1;
+        end
+      end
+    end
+  end
+
   // head request
   assign head_op   = slot_op[read_pointer];
   assign head_id   = slot_id[read_pointer];
   assign head_addr = slot_addr[read_pointer];
   assign head_data = slot_data[read_pointer];
+
+  assign head_overtaken = write_back_overtaken && (read_pointer == write_back_slot);
 
   // A write-back is complete once all four of its flits are queued.
   assign head_valid = (count != 3'd0) && !held && (slot_last[read_pointer] || (count == 3'd4));
