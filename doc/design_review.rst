@@ -14,8 +14,9 @@ of failure: ordinary operation; limits, errors and mode changes; budgets.
 Every finding below has a concrete failing case. The two Murphi models added
 rows of their own (section 3). Each row names the testbench run or the flow
 run that covers it. Rows R14 to R19 come from a second reading of the plan, row R20 from
-reading the RTL of their fixes, row R21 from the top's unread inputs at sign-off, and
-row R22 from the reset paths of the 6:1 outline.
+reading the RTL of their fixes, row R21 from the top's unread inputs at sign-off,
+row R22 from the reset paths of the 6:1 outline, and rows R23 to R27 from
+simulation at the top's ports with inputs that the interface datasheet allows.
 Bench runs are named by their ``+test=`` argument and print ``COVER`` lines
 with the row's name.
 
@@ -113,6 +114,30 @@ R22   On the 6:1 outline the farthest core port  serious   ``rst_n`` and its syn
       into the same outputs misses by 157 ps               terms are low, so that path has two
       once the tree balances it to the mean.               cycles, and the bench asserts the low
                                                            terms.
+R23   An APB access is in progress when          serious   ``rst_n`` is synchronized to ``pclk``  bench ``reset``
+      ``rst_n`` alone is asserted. The bridge              and resets the bridge's ``pclk`` side, (``apb_reset`` alone)
+      takes a short acknowledge and the cleared            so ``apb_pready`` stays low and the
+      response, and ``apb_pready`` rises during            held access is taken again after
+      the reset.                                           initialization. The ``clk`` side keeps
+                                                           its response through ``rst_n``.
+R24   A tag double error hits a way held by a    serious   A shared hit's entry keeps the hit's   bench ``compack``
+      shared hit that waits for its snoop. The             way state from its grant.              (``shared_hit_tag_error``
+      way is rewritten from the entry, whose                                                      alone)
+      state is still I, and a dirty line
+      leaves the L2 without a write.
+R25   One armed filter error is injected into    minor     A used injection field is ignored      bench ``ecc``
+      two filter entries written on                        until it reads zero again, as in the   (``filter_inject`` alone)
+      consecutive cycles.                                  partitions.
+R26   A WriteBack overtaken by a SnpUnique       serious   The switch marks a snoop response that bench ``shared``
+      arrives after its line's range was                   overtakes its core's presented         (``stale_write_back`` alone)
+      disabled, takes the private path and                 WriteBack of the line, and the bank's
+      overwrites the newer owner's data in                 request queue marks that WriteBack,
+      memory.                                              which is then dropped on the private
+                                                           path too.
+R27   A stale Evict or WriteBack finds a         serious   Such an Evict or WriteBack sends       bench ``ecc``
+      filter entry with a double error first.              SnpUnique to every core, only snoop    (``stale_filter_error``
+      No snoop is sent, the owner is lost, and             data is written, and the WriteBack's   alone)
+      a later read is served stale data.                   own data is dropped.
 ===== ========================================== ========= ====================================== ==============================
 
 3. Findings of the models

@@ -2816,7 +2816,7 @@ module l2c_tb;
       release_line(c, second_blocker);
       release_line(c, walk_blocker);
     end
-    $display("COVER WriteBacks overtaken by SnpUnique in the bank's queue and at the core port, dropped after the walker wrote their lines, and one that hits its line after the range was disabled");
+    $display("COVER R26 WriteBacks overtaken by SnpUnique in the bank's queue and at the core port, dropped after the walker wrote their lines, and one that hits its line after the range was disabled");
   endtask
 
   // R19: a double-bit error in the tag entry of way 0, the only shared way,
@@ -3083,7 +3083,7 @@ module l2c_tb;
       model::fail($sformatf("line %h, dirty in the L2, left it with no write to memory", line));
     end
     check_memory_line(line, "dirty line of a shared hit whose held way was rewritten");
-    $display("COVER double-bit error in the tag entry of a way held by a shared hit waiting for its snoop");
+    $display("COVER R24 double-bit error in the tag entry of a way held by a shared hit waiting for its snoop");
   endtask
 
   // R21: memory answers a dirty victim's write and a WriteBack that misses,
@@ -3366,7 +3366,7 @@ module l2c_tb;
     check_irq();
     release_line(0, line);
     release_line(2, line);
-    $display("COVER filter entry error found first by a stale Evict, by stale WriteBacks and by the owner's WriteBack");
+    $display("COVER R27 filter entry error found first by a stale Evict, by stale WriteBacks and by the owner's WriteBack");
   endtask
 
   // ===========================================================
@@ -3443,7 +3443,7 @@ module l2c_tb;
       if (!write && read_data !== prior) begin
         model::fail($sformatf("%s: completed before the assertion with %h, expected %h", what, read_data, prior));
       end
-      $display("COVER %s: completed before the assertion", what);
+      $display("COVER R23 %s: completed before the assertion", what);
     end else begin
       if (access_end < release_time) begin
         model::fail($sformatf("%s: completed while rst_n was asserted, %0.1f ns after the assertion", what,
@@ -3452,7 +3452,7 @@ module l2c_tb;
         model::fail($sformatf("%s: completed %0.1f ns after rst_n rose, before initialization ended", what,
                               access_end - release_time));
       end else begin
-        $display("COVER %s: carried out %0.1f ns after rst_n rose", what, access_end - release_time);
+        $display("COVER R23 %s: carried out %0.1f ns after rst_n rose", what, access_end - release_time);
       end
       if (!write && read_data !== MASKS_RESET) begin
         model::fail($sformatf("%s: returned %h, expected the reset value %h", what, read_data, MASKS_RESET));
@@ -3531,7 +3531,7 @@ module l2c_tb;
       reg_write(REG_ERR_STATUS, 32'h1);
       check_irq();
     end
-    $display("COVER one armed filter error in one of two filter entries written close together");
+    $display("COVER R25 one armed filter error in one of two filter entries written close together");
   endtask
 
   // Both cases close the reset and ecc runs, and run alone as apb_reset and filter_inject.
