@@ -657,7 +657,7 @@ class Checker:
                     key = design.leaf_key(current)
                     value = design.constant_of(key)
                     if value is not None:
-                        names[current] = constant(value)
+                        names[current] = constant(value ^ int(design.inverted_leaf(current)))
                     else:
                         names[current] = temporary()
                         row = "0 1" if design.inverted_leaf(current) else "1 1"
