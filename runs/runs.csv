@@ -109,3 +109,4 @@ eco-bank-1,5534a7a (start) and 34fb425,l2c_bank,eco,-2.8002,-142.7,0.0013,0,0,38
 route-top-31,1a3b28a (trial on route-top-28's netlist),l2c,route,-0.0035,-0.0049,0.0070,946,227,,the top 20 um under the core pins placed at 35%; route stage -0.0243 after setup repair; 227 markers after the fifth routing iteration (223 at the hub's south-east corner); stopped at its 15-minute limit
 route-top-32,1a3b28a,l2c,final,-0.0437,-0.1316,-0.0025,946,25,172779,committed flow with the band at 35%; route stage -0.0035 on global routes; 25 router markers after the hour, all at the hub's south-east corner; flow extraction
 route-top-33,ba4e398 with 87b23d2 (trial on route-top-32's netlist),l2c,final,-0.0538,,,464,0,173230,the strip under partition 0's west end placed to 10%; route stage -0.1142 (TNS -7.7 ns) after repair; 0 router markers after the fifth iteration; flow extraction
+eco-bank-2,5fd3e52 (start rebuilt on four threads) and 4e9ab4c,l2c_bank,eco,-3.6188,-204.3,0.0024,0,0,38706,walker limit by the committed cone copy on the rebuilt base: 498 cells added (goal 150) and 28 moved; 662 slew pins over at SS; whole signal reroute; a change-point patch was tried and gave no patch that the proof accepts
