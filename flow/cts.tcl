@@ -94,6 +94,26 @@ file mkdir $reports
 # that the partition's pins see one known load and drive. Clock and
 # constant ports are left out, and the scan enable already has its tree.
 buffer_ports -inputs -outputs
+
+# A port whose net already ends in one repeater gets no new buffer, and the
+# tree stage's repair then took that repeater out and joined the logic to
+# the pin (up_op[0] of route-bank-4). Each port's lone buffer is kept.
+set kept_port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1} {
+    set inst [[lindex $iterms 0] getInst]
+    if {[[$inst getMaster] getType] eq "CORE" && [string match BUF* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      incr kept_port_buffers
+    }
+  }
+}
+puts "cts: $kept_port_buffers port buffers kept through repair"
 detailed_placement
 
 # ===============================================================

@@ -82,11 +82,6 @@ what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches between clock groups of the scan chains, transparent while the clock is low"
 
-[[allow]]
-what   = "unread_input"
-names  = ["fltr_err"]
-reason = "the hub logs an uncorrectable filter entry itself, and its result already lists every core as a holder"
-
 # ----- frozen outline ------------------------------------------
 
 # The outline that the 52% utilization gave at RTL freeze
