@@ -183,7 +183,10 @@ if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""}
     }
     puts "route: [llength $held_cells] hold cells of the tree stage held through setup repair"
   }
-  repair_timing -setup -setup_margin 0
+  # Removing buffers on short paths cost the port stages their hold, and
+  # the repair was then taken back whole (run route-top-34).
+  set removal [expr {$::env(LEVEL) eq "l2c" ? "-skip_buffer_removal" : ""}]
+  repair_timing -setup -setup_margin 0 {*}$removal
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
