@@ -155,7 +155,11 @@ set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [get_ports
 # because the synchronizer holds its output low until the second edge after
 # rst_n rises, so they take the reset on a later edge. The bound then covers
 # only the synchronizer's own clears and the gated outputs.
-set_false_path -setup -from [get_ports rst_n] -to [concat [all_registers -data_pins] [get_pins u_bank*/rst_n]]
+set_false_path -setup -from [get_ports rst_n] -to [concat [all_registers -clock clk -data_pins] [get_pins u_bank*/rst_n]]
+
+# The bridge's pclk registers take the same assertion through their own
+# synchronizer's clear, on the next pclk edge, so they keep a pclk cycle.
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n] -to [all_registers -clock pclk -data_pins]
 
 # Removal is not checked on an asynchronous assertion, which the
 # synchronizers release two edges later.
