@@ -110,3 +110,5 @@ route-top-31,1a3b28a (trial on route-top-28's netlist),l2c,route,-0.0035,-0.0049
 route-top-32,1a3b28a,l2c,final,-0.0437,-0.1316,-0.0025,946,25,172779,committed flow with the band at 35%; route stage -0.0035 on global routes; 25 router markers after the hour, all at the hub's south-east corner; flow extraction
 route-top-33,ba4e398 with 87b23d2 (trial on route-top-32's netlist),l2c,final,-0.0538,,,464,0,173230,the strip under partition 0's west end placed to 10%; route stage -0.1142 (TNS -7.7 ns) after repair; 0 router markers after the fifth iteration; flow extraction
 eco-bank-2,5fd3e52 (start rebuilt on four threads) and 4e9ab4c,l2c_bank,eco,-3.6188,-204.3,0.0024,0,0,38706,walker limit by the committed cone copy on the rebuilt base: 498 cells added (goal 150) and 28 moved; 662 slew pins over at SS; whole signal reroute; a change-point patch was tried and gave no patch that the proof accepts
+route-top-34,092b93f,l2c,eco,-0.1230,,,501,9,,RTL with rows R23 to R27 mended; route-stage setup repair taken back for hold at core 3's port stages (-0.4637 after it); ECO stage -0.3095 to -0.1310 on sign-off extraction; flow extraction after ECO
+route-top-35,7686ad1,l2c,final,-0.0326,-0.0407,-0.0071,501,4,173417,port buffers held from the tree stage and no buffer removal in the route stage's repair; route stage -0.0499 (TNS -1.8 ns); 4 markers at partition 0's south-west corner; flow extraction
