@@ -20,15 +20,15 @@ l2c_bank,bench_beats_per_cycle,4
 l2c_bank,bench_cycles,4483
 l2c_bank,bench_hit_latency_cycles,11
 l2c_bank,bench_shared_updates_per_cycle,0.276
-l2c_bank,cell_area_um2,7478.81
+l2c_bank,cell_area_um2,7510.06
 l2c_bank,core_area_um2,38705.8
 l2c_bank,die_area_um2,38705.8
 l2c_bank,excepted_endpoints,0
 l2c_bank,exceptions,2
-l2c_bank,hold_slack_ns,0.006031
+l2c_bank,hold_slack_ns,0.00576
 l2c_bank,period_ns,1.176
-l2c_bank,power_mw,89.1176
-l2c_bank,setup_slack_ns,0.065053
-l2c_bank,synth_cells,37677
-l2c_bank,timed_endpoints,43676
-l2c_bank,wire_length_um,622366
+l2c_bank,power_mw,89.0507
+l2c_bank,setup_slack_ns,0.069358
+l2c_bank,synth_cells,38176
+l2c_bank,timed_endpoints,43804
+l2c_bank,wire_length_um,604330
