@@ -49,7 +49,6 @@ Static drop, VDD and VSS       0.33%, 0.43%       0.31%, 0.30%
 Lines and branches covered     99.0%, 98.4%       99.3%, 98.9%
 Mutants caught, all and        90%, 95%           93.3%, 100%
 control
-Bench on the RTL               41 s               25.0 s
 ============================== ================== ==================
 
 Figures from the sign-off command's report of each run. The later
