@@ -27,8 +27,8 @@ compares the two.
 Item                    Base revision                         ECO revision
 ======================= ===================================== ==========================================
 Partition RTL           ``rtl/``, frozen at netlist freeze    ``rtl/`` with ``eco/walker_limit.patch``
-                        (commit 5534a7a)                      applied to a copy (``make eco-rtl``)
-Partition layout        route-bank-3                          the ECO stage on route-bank-3's routed
+                        (commit e19f00f)                      applied to a copy (``make eco-rtl``)
+Partition layout        route-bank-5                          the ECO stage on route-bank-5's routed
                                                               database, with its outline, pins and
                                                               clock tree kept
 Top layout              the 6:1 outline of section 2          the base revision's top, unchanged
@@ -38,15 +38,16 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
 
 Neither revision is signed off at the top. The base revision's partition is
 signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 28
-passed`` (run route-bank-3). The top on the 6:1 outline has not completed its
-detailed route, so it has had no whole sign-off run, and the ECO
-revision's top, which is that layout with the changed partition merged in,
-cannot be signed off before it. The ECO revision's partition has been laid
-out once on route-bank-3's routed database (run eco-bank-1): its outline,
-pins and clock tree held, and equivalence, routing and the scan shift
-passed, but the patch added 481 cells against the 150 allowed and setup
-missed by 2.8 ns at SS, so it is not signed off either. The items that stay
-open are listed in section 9.
+passed`` (run route-bank-5). The top on the 6:1 outline has had no whole
+sign-off run. On route-top-35 after its ECO stage, the sign-off command's
+checks other than ``drc``, ``gatesim`` and ``levels`` pass but for setup at
+SS and the routing rules, and the ECO revision's top, which is that layout
+with the changed partition merged in, cannot be signed off before it. The
+ECO revision's partition has been laid out on route-bank-5's routed database
+(run eco-bank-3): its outline, pins and clock tree held and it routed clean,
+but the patch added 507 cells against the 150 allowed and setup missed by
+2.128 ns at SS, so it is not signed off either. The items that stay open are
+listed in section 9.
 
 Because the macros have typical-only timing views, the timing, power and
 drop figures in this guide are estimates.
@@ -256,13 +257,12 @@ is 51 mW a bank and 16 mW in the hub.
 ========== ======= ============================== =======================
 Level      Share   Measured (VDD, VSS)            Run
 ========== ======= ============================== =======================
-l2c_bank   1.0%    0.33%, 0.43%                   route-bank-3
-l2c        2.0%    not measured on the 6:1        --
-                   outline (section 9)
-Sum        3.0%    not measured                   --
+l2c_bank   1.0%    0.31%, 0.30%                   route-bank-5
+l2c        2.0%    1.97%, 1.98%                   route-top-35
+Sum        3.0%    2.28%, 2.28%                   --
 ========== ======= ============================== =======================
 
-The partition's power at sign-off is 89.1 mW (route-bank-3).
+The partition's power at sign-off is 89.1 mW (route-bank-5).
 
 6. Scan
 =======
@@ -373,14 +373,11 @@ shift    ``constraints/l2c_shift.sdc``    ``constraints/l2c_bank_shift.sdc``
 ======== ================================ ==================================
 
 The functional SDC holds ``scan_en`` at the value of the environment
-variable ``SCAN_ENABLE`` when it is set, and sign-off sets it to 0. The top's
-views can be built today only with the router's markers in them, because its
-detailed route does not complete (section 9). Where extraction refuses such a
-layout, the final stage writes no SPEF and times the top on placement
-estimates instead. Route-top-32's layout was extracted.
-The ECO revision's top GDS is merged into the base revision's repaired top
-(``eco-top-gds`` reads ``build/l2c/eco/final.def``) and therefore waits on
-the same route.
+variable ``SCAN_ENABLE`` when it is set, and sign-off sets it to 0. Where
+extraction refuses a layout with router markers in it, the final stage
+writes no SPEF and times the top on placement estimates instead. The ECO
+revision's top GDS is merged into the base revision's repaired top
+(``eco-top-gds`` reads ``build/l2c/eco/final.def``).
 
 8. Walker issue limit
 =====================
@@ -432,43 +429,36 @@ The following table lists what stays open. Keys are those of
 ========================== =============== ============================================================
 Item                       Key             Figure
 ========================== =============== ============================================================
-Top detailed route         ``l2c:routing`` 25 router markers after the route stage's hour on
-                                           route-top-32, all at the hub's south-east corner (x = 200
-                                           to 250 um, y = 20 to 40 um), where the south strip's buses
-                                           enter the hub end
-Top timing                 ``l2c:slack``   Setup -57.6 ps at SS and hold -14.7 ps at FF, from the
-                                           sign-off command's own timing reports of the functional
-                                           mode on route-top-32 before its ECO stage. No verdict of
-                                           the slack check is recorded, and the shift mode was not
-                                           read.
-Port register skew         ``l2c:clocks``  60.9 ps against 58.8 ps at the last sign-off measurement
-                                           (route-top-7). The tree stage of route-top-28 puts the
-                                           port registers 2.6 ps from the mean of all registers,
-                                           spread -14.0 to +23.8 ps (flow estimate).
-Top static drop            ``l2c:ir``      Not measured on the 6:1 outline. On route-top-11 (5.38:1)
-                                           VDD read 2.47% and VSS 2.50% against 2%, worst at the
-                                           writeback buffer's register files.
-Drop of both levels        ``check-ir``    not rerun, since the top's drop is not measured
-Flat timing                ``flat-timing`` setup -36.5 ps at SS and hold -25.8 ps at FF (flat-4, on
-                                           route-top-11 and route-bank-2), not rerun
-Top ECO hold repair        --              2,900 buffers for 10 failing endpoints on route-top-11.
-                                           The stage now repairs only ends that miss and has not
-                                           run on the 6:1 outline.
+Top routing rules          ``l2c:routing`` Route-top-35 ends its ECO stage with no router marker, but
+                                           the sign-off routing check reports rule faults in the hub
+                                           (minimum width on M4 to M6, spacing on M2 and M6).
+                                           Route-top-36, the committed flow, left 111 markers at
+                                           partition 0's south-west corner before its ECO stage.
+Top timing                 ``l2c:slack``   Setup -65.6 ps at SS in the functional mode on
+                                           route-top-35 after its ECO stage (the synchronizer into
+                                           partition 3's ``rst_n``). Hold is met at every corner
+                                           (+0.8 ps at FF), and TT, FF and the shift mode meet setup.
+Drop of both levels        ``check-ir``    Not run, since the top has no whole sign-off report. The
+                                           levels' figures add to 2.28% on VDD against 3%
+                                           (partition 0.31%, top 1.97%).
+Flat timing                ``flat-timing`` Setup -66.4 ps at SS in the functional mode, hold +0.8 ps
+                                           at FF (flat-5, on route-bank-5 and route-top-35)
 Untested cases             --              Three top mutants survive without a test (the
                                            snoop-response credit check, the error queue's
-                                           replacement at station 3 and the held-way test of a
-                                           walker eviction). The R20 case after an eviction and the
-                                           clearing of ERR_INFO[9] by a later error are not tested.
-                                           The bench's runs take 41 s against the 40 s that
-                                           sign-off expects.
+                                           replacement at station 3 and a bit of the decision
+                                           stage's lost-way mask). The R20 case after an eviction,
+                                           the clearing of ERR_INFO[9] by a later error and an
+                                           earlier WriteBack's trailing flits ahead of a stale
+                                           WriteBack in the switch's port stage are not tested.
 Scan shift simulation      --              Runs without delays, so it cannot show a missing lockup
                                            latch. Shift-mode hold at the top rests on the sign-off
                                            run's slack check.
-ECO partition              --              481 cells added against 150, setup -2.800 ns at SS on 63
-                                           endpoints, 306 slew violations, design rules not finished
-                                           (run eco-bank-1; keys ``l2c_bank_eco:goals``, ``:slack``,
+ECO partition              --              507 cells added against 150, setup -2.128 ns at SS on 70
+                                           endpoints, 358 slew violations, design rules not run (run
+                                           eco-bank-3; keys ``l2c_bank_eco:goals``, ``:slack``,
                                            ``:electrical`` and ``:drc``)
-ECO top                    ``l2c_eco``     not run, since the base top has not completed its route
+ECO top                    ``l2c_eco``     not run, since the base top misses setup and the ECO
+                                           partition its limits
 Top views                  --              The top has no LEF or Liberty view, and one SPEF serves
                                            all three corners, since the kit has one set of
                                            extraction rules.
