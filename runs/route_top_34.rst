@@ -72,3 +72,48 @@ The four markers of route-top-35 lie at partition 0's south-west corner
 (x = 226.2 to 226.4 um, y = 36.5 to 36.9 um), two spacing faults on M2
 and two shorts on M6 and M7, where the strip's wires turn round the
 partition's corner above the placed-to-10% area.
+
+4. Sign-off of route-top-35
+===========================
+
+Route-top-35's ECO stage repaired hold from -45.5 ps to met on the sign-off
+extraction, left setup at -66.1 ps (its repair found no move on the
+synchronizer's path into partition 3), and routed its changes with no
+marker after three rounds. The flow's final stage then read setup -14.1 ps
+and hold -3.5 ps. A sign-off run of every check but ``drc``, ``gatesim``,
+``levels``, ``record`` and the bench group (``signoff run -j 6
+signoff/l2c.toml --only size,equiv,rtl,...``, laid out at 7686ad1 and
+judged with the constraints of 10a3f43) passed size, structure,
+crossings, placement, equivalence, grid, the RTL check, macros,
+parasitics, electrical, corners, LVS, power, the clocks (port skew), the
+static drop (VDD 1.97%, VSS 1.98%), constrained, exceptions and sdc. Its
+timing reports give, worst first::
+
+    func  SS  setup -0.0656  u_reset_sync.stage2 -> u_bank3 (rst_n)
+    func  SS  setup -0.0518  u_cfg_regs.range_limit[50] -> u_bank1
+    func  SS  setup -0.0506  u_snoop_filter.fltr_owner_valid -> u_south_strip.relay_fltr_result[10]
+    func  FF  hold  +0.0008  (met at every corner, both modes)
+
+Its routing check reported rule faults that the router had not, 411 in
+its first 18 tiles (229 end-of-line keep-outs, 57 minimum widths, 53
+spacings, 38 corner spacings, 34 end-of-line spacings), spread over the
+die. The slack, routing and goals verdicts had not been written when
+this was recorded.
+
+5. Route-top-36: the committed flow
+===================================
+
+Route-top-36 is ``make synth-top eco-top`` at 10a3f43, which differs
+from route-top-35 only in the constraint that bounds ``rst_n`` into the
+bridge's ``pclk`` registers. Synthesis gave another netlist, the placement
+read -185.8 ps on its global routes, and the route stage's setup repair
+was taken back for hold at core 3's port stages, as on route-top-34::
+
+    [INFO RSZ-9930] The repair is taken back (WNS -103.032, TNS -8013.2, area +6.6%): it cost hold slack.
+
+The stage ended at -331.9 ps with 111 router markers, 109 of them at
+partition 0's south-west corner (x = 200 to 250 um, y = 20 to 40 um), and
+the final stage read -186.0 ps on the flow's extraction. So the placed
+corner and the route stage's repair hold on some netlists and not on
+others, and the hold at core 3's port stages, which the repair cannot
+meet, decides which.
