@@ -41,7 +41,7 @@ signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 28
 passed`` (run route-bank-5). The top on the 6:1 outline has had no whole
 sign-off run. On route-top-35 after its ECO stage, the sign-off command's
 checks other than ``drc``, ``gatesim`` and ``levels`` pass but for setup at
-SS and the routing rules, and the ECO revision's top, which is that layout
+SS, and the ECO revision's top, which is that layout
 with the changed partition merged in, cannot be signed off before it. The
 ECO revision's partition has been laid out on route-bank-5's routed database
 (run eco-bank-3): its outline, pins and clock tree held and it routed clean,
@@ -429,11 +429,11 @@ The following table lists what stays open. Keys are those of
 ========================== =============== ============================================================
 Item                       Key             Figure
 ========================== =============== ============================================================
-Top routing rules          ``l2c:routing`` Route-top-35 ends its ECO stage with no router marker, but
-                                           the sign-off routing check reports rule faults in the hub
-                                           (minimum width on M4 to M6, spacing on M2 and M6).
-                                           Route-top-36, the committed flow, left 111 markers at
-                                           partition 0's south-west corner before its ECO stage.
+Committed flow             --              Route-top-36, the committed flow, left 111 markers at
+                                           partition 0's south-west corner before its ECO stage and
+                                           read -186.0 ps on the flow's extraction, where its route
+                                           stage's repair was taken back for hold at core 3's port
+                                           stages (route-top-35 routes clean).
 Top timing                 ``l2c:slack``   Setup -65.6 ps at SS in the functional mode on
                                            route-top-35 after its ECO stage (the synchronizer into
                                            partition 3's ``rst_n``). Hold is met at every corner

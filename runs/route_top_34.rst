@@ -94,11 +94,13 @@ timing reports give, worst first::
     func  SS  setup -0.0506  u_snoop_filter.fltr_owner_valid -> u_south_strip.relay_fltr_result[10]
     func  FF  hold  +0.0008  (met at every corner, both modes)
 
-Its routing check reported rule faults that the router had not, 411 in
-its first 18 tiles (229 end-of-line keep-outs, 57 minimum widths, 53
-spacings, 38 corner spacings, 34 end-of-line spacings), spread over the
-die. The slack, routing and goals verdicts had not been written when
-this was recorded.
+Its routing check passed (its only failing item is the pending row, which
+no longer covers a failure), the slack check failed only on the setup
+item above, 51 of 20,637 endpoints missing by 0.83 ns in all, and the
+goals check could not read the bench's figures, which this run left out::
+
+    OPEN  slack        41 of 42 items passed
+            fail setup/func/SS: -0.06556 ns (at least 0), u_reset_sync.stage2$_DFF_PN0_/QN to u_bank3/rst_n; 51 of 20637 endpoints miss
 
 5. Route-top-36: the committed flow
 ===================================
