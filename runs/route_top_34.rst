@@ -115,7 +115,11 @@ was taken back for hold at core 3's port stages, as on route-top-34::
 
 The stage ended at -331.9 ps with 111 router markers, 109 of them at
 partition 0's south-west corner (x = 200 to 250 um, y = 20 to 40 um), and
-the final stage read -186.0 ps on the flow's extraction. So the placed
+the final stage read -186.0 ps on the flow's extraction. Its ECO stage
+on the sign-off extraction repaired setup from its start to -97.7 ps and
+met hold, but its route ended with 138 markers after three rounds, so
+extraction refused the layout (RCX-0577) and the final stage read
+-159.2 ps on placement estimates. No sign-off check was run on it. So the placed
 corner and the route stage's repair hold on some netlists and not on
 others, and the hold at core 3's port stages, which the repair cannot
 meet, decides which.

@@ -115,3 +115,4 @@ route-top-35,7686ad1,l2c,final,-0.0326,-0.0407,-0.0071,501,4,173417,port buffers
 eco-bank-3,route-bank-5 (start) and fb283a6,l2c_bank,eco,-2.1280,-110.9,0.0005,0,0,38706,walker limit patched into route-bank-5: 507 cells added (goal 150) and 3 moved; 358 slew violations at SS; routing clean
 flat-5,e19f00f and 7686ad1,both,flat,-0.0664,-0.8468,0.0008,,,,route-bank-5 inside route-top-35 after its ECO stage; shift mode met
 route-top-36,10a3f43,l2c,final,-0.1860,,-0.0046,,111,,committed flow; placement's global routes -0.1858; route-stage setup repair taken back for hold at core 3's port stages (-0.3319 after it); 111 markers before the ECO stage, 109 at partition 0's south-west corner; flow extraction
+route-top-36-eco,10a3f43,l2c,eco,-0.1592,-8.7200,-0.0017,,138,,ECO stage of route-top-36: -0.0977 after repair on the sign-off extraction; 138 markers after three rounds; final stage on placement estimates (extraction refused)
