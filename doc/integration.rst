@@ -429,11 +429,11 @@ The following table lists what stays open. Keys are those of
 ========================== =============== ============================================================
 Item                       Key             Figure
 ========================== =============== ============================================================
-Committed flow             --              Route-top-36, the committed flow, left 111 markers at
-                                           partition 0's south-west corner before its ECO stage and
-                                           read -186.0 ps on the flow's extraction, where its route
-                                           stage's repair was taken back for hold at core 3's port
-                                           stages (route-top-35 routes clean).
+Committed flow             ``l2c:routing`` Route-top-36, the committed flow, left 138 markers after
+                                           its ECO stage, most at partition 0's south-west corner,
+                                           and read -186.0 ps on the flow's extraction before it,
+                                           where its route stage's repair was taken back for hold at
+                                           core 3's port stages (route-top-35 routes clean).
 Top timing                 ``l2c:slack``   Setup -65.6 ps at SS in the functional mode on
                                            route-top-35 after its ECO stage (the synchronizer into
                                            partition 3's ``rst_n``). Hold is met at every corner
