@@ -163,10 +163,27 @@ global_route {*}$congestion_options -verbose \
 # routed layout then read 180 ps worse at sign-off (-374.6 against
 # -196.8 ps in run route-top-4), while the estimate from the global routes
 # came within 35 ps of sign-off's extraction (-339.7 ps). A level that sets
-# ROUTE_REPAIR_SETUP repairs setup on the global routes before hold.
+# ROUTE_REPAIR_SETUP repairs setup on the global routes before the last
+# hold repair.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+if {$::env(LEVEL) eq "l2c"} {
+  source $::env(FLOW_DIR)/top/port_hold.tcl
+}
+# The top's setup repair checks hold as it goes, and takes itself back
+# whole where hold is worse at its end. On the global routes of run
+# route-top-36, core 3's port registers had their clock 127 ps after the
+# input ports' reference at FF (a leaf of 42 registers), so their input
+# paths missed hold by 68 ps before any setup move. The repair's own hold
+# passes, without the delay cells, left -53 ps, and the repair was taken
+# back (-331.9 ps). Replayed from the same tree stage, hold repaired first
+# with the delay cells let the setup repair stand: -334.6 to -14.9 ps,
+# hold met (+8.0 ps). The top repairs hold before setup here, and again
+# after it.
+if {$::env(LEVEL) eq "l2c" && [info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""} {
+  repair_hold 8 20
+}
 if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""} {
   # The top's tree stage puts delay cells on its port inputs for hold, and
   # this repair sized and removed them: it reached -152.8 ps and was then
@@ -181,7 +198,7 @@ if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""}
         lappend held_cells $inst
       }
     }
-    puts "route: [llength $held_cells] hold cells of the tree stage held through setup repair"
+    puts "route: [llength $held_cells] hold cells held through setup repair"
   }
   # Removing buffers on short paths cost the port stages their hold, and
   # the repair was then taken back whole (run route-top-34).
@@ -190,9 +207,6 @@ if {[info exists ::env(ROUTE_REPAIR_SETUP)] && $::env(ROUTE_REPAIR_SETUP) ne ""}
   foreach inst $held_cells {
     $inst setDoNotTouch 0
   }
-}
-if {$::env(LEVEL) eq "l2c"} {
-  source $::env(FLOW_DIR)/top/port_hold.tcl
 }
 repair_hold 8 20
 detailed_placement

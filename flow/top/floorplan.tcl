@@ -1010,9 +1010,7 @@ tapcell -distance 25.0 \
 # chains of repair buffers with 200 um gaps (-541 ps in pnr-top-3j). They
 # now have trunks of their own, laid straight from the synchronizer and
 # fixed, which repair leaves alone.
-set invert_master      [$db findMaster INVx11_ASAP7_75t_L]
 set leaf_invert_master [$db findMaster INVx6_ASAP7_75t_L]
-set invert_pitch       60.0
 
 # Free sites of each row, after the taps
 set rows [dict create]
@@ -1231,14 +1229,22 @@ $head_net setDoNotTouch 1
 # ===============================================================
 
 # The region buffers of the synchronous reset stand fixed at the middle of
-# their regions and hang from two trunks of inverters that leave the
-# synchronizer, one along the north strip and one down the hub's east
-# side and along the south strip. Left to repair, the buffers' inputs were
-# chained across the die and missed the cycle by up to 536 ps (station 3
-# and the relay at the far end), and a trunk of buffers took 1,070 ps to
-# reach bank 3. Each region buffer takes the nearest stop and becomes an
-# inverter where the stop's polarity is not its own. The partitions'
-# reset pins take the nearest stop of their own polarity.
+# their regions and hang from two trunks that leave the synchronizer, one
+# along the north strip and one down the hub's east side and along the
+# south strip. Left to repair, the buffers' inputs were chained across the
+# die and missed the cycle by up to 536 ps (station 3 and the relay at the
+# far end), and a trunk of small buffers took 1,070 ps to reach bank 3.
+# Trunks of INVx11 every 60 um, whose input pins were half of each stage's
+# load, still took 830 ps from the synchronizer to bank 3's rst_n over 23
+# stages, the worst setup path of run route-top-35's sign-off (-65.6 ps
+# at SS). The trunks are now strong buffers every 120 um, as the gating
+# trunks are, which crossed the north strip at about 42 ps a stage. A
+# trunk starts from the source net of its partitions' polarity, so that
+# every stop serves their reset pins; each region buffer takes the
+# nearest stop and becomes an inverter where the stop's polarity is not
+# its own.
+set trunk_master [$db findMaster BUFx16f_ASAP7_75t_L]
+set trunk_pitch  120.0
 set trunk_y(north) [expr {$height - 9.0}]
 set trunk_y(south) [expr {$south_strip / 2.0}]
 set targets {}
@@ -1287,15 +1293,27 @@ foreach side {north south} {
     set corners [list [list $start_x $trunk_y(north)] [list $start_x $trunk_y(south)] \
       [list $east $trunk_y(south)]]
   }
-  set net $low_net
+  # The partitions' reset pins on this trunk share one polarity.
+  set block_polarity {}
+  foreach tap $taps {
+    if {[[[lindex $tap 0] getMaster] isBlock]} {
+      lappend block_polarity [lindex $tap 4]
+    }
+  }
+  set block_polarity [lsort -unique $block_polarity]
+  if {[llength $block_polarity] > 1} {
+    error "floorplan: the partitions on the $side reset trunk take both polarities"
+  }
+  set trunk_inverted [expr {[llength $block_polarity] == 1 ? $block_polarity : 0}]
+  set net [expr {$trunk_inverted ? $high_net : $low_net}]
   set index 0
   set trunk_nets {}
   set stops {}
-  foreach point [points_along $corners $invert_pitch] {
-    lassign [new_stage $invert_master reset_trunk_${side}_$index $net] inst net
+  foreach point [points_along $corners $trunk_pitch] {
+    lassign [new_stage $trunk_master reset_trunk_${side}_$index $net] inst net
     place_fixed $inst {*}$point
     lappend trunk_nets $net
-    lappend stops [list {*}$point $net [expr {($index + 1) % 2}]]
+    lappend stops [list {*}$point $net $trunk_inverted]
     incr index
   }
   foreach tap $taps {
@@ -1329,7 +1347,7 @@ foreach side {north south} {
       $inst setDoNotTouch 1
     }
   }
-  puts [format "floorplan: reset trunk %-5s %2d inverters to x = %.1f um, %d taps" $side $index $east [llength $taps]]
+  puts [format "floorplan: reset trunk %-5s %2d buffers to x = %.1f um, %d taps" $side $index $east [llength $taps]]
 }
 
 # ===============================================================
