@@ -9,3 +9,22 @@
 # (RSZ-9933). Area is cheap on the routed top, whose hub and strips fill
 # a small part of their rows, so speed is priced higher.
 set_opt_config -area_per_period 20
+
+# Routes kept and taken back
+#
+# The ECO stage's rounds against router markers (flow/eco.tcl) keep the
+# best route so far and take a worse round back. The layout tool keeps a
+# copy of the design, wires and all, under a name, and its router counts
+# the markers of a route without routing.
+proc eco_keep_route {} {
+  save_snapshot -replace eco_best_route
+}
+
+proc eco_take_back_route {} {
+  restore_snapshot eco_best_route
+}
+
+proc eco_check_route {report} {
+  detailed_route -check_only -output_drc $report \
+    -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER)
+}
