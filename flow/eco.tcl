@@ -68,14 +68,21 @@ foreach inst [$block getInsts] {
 # margin of 2 ps the hold repair added 7,682 buffers for 495 endpoints, so
 # it keeps none beyond the constraints' uncertainty.
 global_route -start_incremental
-if {[info exists ::env(ECO_TOOL_SETTINGS)]} {
-  source $::env(ECO_TOOL_SETTINGS)
-}
-repair_timing -setup -setup_margin 0
+source $::env(ECO_TOOL_SETTINGS)
 
+# The reset trunks take the double rule, and hold cells that paths
+# missing setup no longer need go (flow/top/eco_moves.tcl). Replayed on
+# route-top-37 the removal took 698 of the 1,108 hold cells on 609 such
+# paths and TNS from -15.4 to -3.3 ns before the setup repair.
 # The port inputs' hold is timed against sign-off's FF reference register
-# (flow/top/port_hold.tcl).
+# (flow/top/port_hold.tcl), so that the hold cells that go are judged on
+# the same hold as the repair's.
 source $::env(FLOW_DIR)/top/port_hold.tcl
+source $::env(FLOW_DIR)/top/eco_moves.tcl
+set widened [widen_reset_trunks reset_trunk_*_net]
+set joined [remove_excess_hold_cells 10]
+
+repair_timing -setup -setup_margin 0
 repair_hold 0
 
 foreach inst [$block getInsts] {
@@ -112,6 +119,14 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
+  }
+}
+# The widened trunks and the nets joined by removed hold cells are routed
+# again too.
+foreach name [concat $widened $joined] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
   }
 }
 dict for {name net} $touched {
@@ -154,10 +169,18 @@ lassign [router_markers $reports/eco_drc.rpt] violations marker_nets
 # The incremental route of run route-top-5 left 45 markers, where the
 # router itself says that a further call goes on from its wires. Each
 # further round takes out the wires of the signal nets at the markers and
-# routes them again along their guides, up to three rounds.
-for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
+# routes them again along their guides. On route-top-37 with this stage's
+# moves the rounds left 72, 6, 4 and 8 markers, all at partition 0's
+# south-west corner, so each round after the first draws the router's
+# choices anew (its seed), a round that leaves more markers than the best
+# so far is taken back, and up to eight rounds are made. The layout tool's settings
+# (ECO_TOOL_SETTINGS) keep the best route and take a round back.
+set best_violations $violations
+set best_nets       $marker_nets
+eco_keep_route
+for {set round 1} {$best_violations > 0 && $round <= 8} {incr round} {
   set ripped 0
-  foreach name $marker_nets {
+  foreach name $best_nets {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
@@ -174,11 +197,24 @@ for {set round 1} {$violations > 0 && $round <= 3} {incr round} {
       incr ripped
     }
   }
-  puts "eco: round $round, $violations markers, wires of $ripped nets taken out"
   detailed_route -output_drc $reports/eco_drc.rpt \
     -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
-    -droute_time_limit 3600 -verbose 1
+    -droute_time_limit 3600 -verbose 1 -or_seed [expr {$round - 1}]
   lassign [router_markers $reports/eco_drc.rpt] violations marker_nets
+  puts "eco: round $round, wires of $ripped nets taken out, $violations markers after it (best $best_violations)"
+  if {$violations < $best_violations} {
+    set best_violations $violations
+    set best_nets       $marker_nets
+    eco_keep_route
+  } else {
+    eco_take_back_route
+  }
+}
+# The report of the route that is kept
+eco_check_route $reports/eco_drc.rpt
+lassign [router_markers $reports/eco_drc.rpt] violations marker_nets
+if {$violations != $best_violations} {
+  error "eco: $violations markers in the kept route, where its round left $best_violations"
 }
 set antennas [check_antennas -report_file $reports/eco_antenna.rpt]
 puts "eco: $violations router violations, $antennas antenna violations"
