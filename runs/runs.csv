@@ -116,3 +116,8 @@ eco-bank-3,route-bank-5 (start) and fb283a6,l2c_bank,eco,-2.1280,-110.9,0.0005,0
 flat-5,e19f00f and 7686ad1,both,flat,-0.0664,-0.8468,0.0008,,,,route-bank-5 inside route-top-35 after its ECO stage; shift mode met
 route-top-36,10a3f43,l2c,final,-0.1860,,-0.0046,,111,,committed flow; placement's global routes -0.1858; route-stage setup repair taken back for hold at core 3's port stages (-0.3319 after it); 111 markers before the ECO stage, 109 at partition 0's south-west corner; flow extraction
 route-top-36-eco,10a3f43,l2c,eco,-0.1592,-8.7200,-0.0017,,138,,ECO stage of route-top-36: -0.0977 after repair on the sign-off extraction; 138 markers after three rounds; final stage on placement estimates (extraction refused)
+route-top-37,b773f18,l2c,final,-0.0791,-1.196,0.0014,1379,70,,hold repaired before the route stage's setup repair (which stood: -0.1128 after it) and reset trunks of BUFx16f every 120 um; placement's global routes -0.0811; 70 markers all in the strip's first 22 um east of the hub; sign-off extraction -0.1314 (TNS -15.4 ns) and hold -0.0155 before the ECO stage; flow extraction; built twice with the same figures
+route-top-37-eco,b773f18,l2c,eco,-0.0929,-1.7,0.0046,,76,,ECO stage of route-top-37: setup repair stopped at -0.1310 on the sign-off extraction (the reset trunk into bank 3); 263 hold buffers; 76 markers after three rounds; final stage on placement estimates (extraction refused)
+route-top-37r,b773f18 with the strip's rows cut under partition 0's west end (trial),l2c,place,-0.1743,-2.648,,6070,,,no cell in the strip's first 22 um east of the hub: global-route overflow 6070 tracks against 1379 and 2482 congested gcells in x = 220 to 250 um; stopped at placement
+route-top-37-eco-m,b773f18 with the ECO moves (trial on route-top-37),l2c,eco,-0.1158,-2.062,-0.0038,,8,,reset trunks on the double rule and 448 hold cells in excess removed; sign-off run of slack and electrical: 72 endpoints miss setup at SS (snoop queue into the snoop stage); 8 markers at partition 0's south-west corner after three rounds (72 6 4 8)
+route-top-37-eco-r,d253d5a,l2c,eco,-0.1158,-2.062,-0.0038,,5,,committed ECO stage on route-top-37: reset trunks on the double rule; 448 hold cells in excess removed; best of eight seeded marker rounds kept (5 markers at partition 0's south-west corner); sign-off run of slack electrical and routing; one slew pin over
