@@ -37,11 +37,13 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
 ======================= ===================================== ==========================================
 
 Neither revision is signed off at the top. The base revision's partition is
-signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 28
+signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 29
 passed`` (run route-bank-5). The top on the 6:1 outline has had no whole
 sign-off run. On route-top-35 after its ECO stage, the sign-off command's
 checks other than ``drc``, ``gatesim`` and ``levels`` pass but for setup at
-SS, and the ECO revision's top, which is that layout
+SS; the committed flow's top (route-top-37) ends its ECO stage with 5
+router markers and misses setup at SS by 115.8 ps. The ECO revision's top,
+which is the base top
 with the changed partition merged in, cannot be signed off before it. The
 ECO revision's partition has been laid out on route-bank-5's routed database
 (run eco-bank-3): its outline, pins and clock tree held and it routed clean,
@@ -426,38 +428,42 @@ the ECO revision's RTL.
 The following table lists what stays open. Keys are those of
 ``signoff/pending``, and items without a key are recorded in the README.
 
-========================== =============== ============================================================
-Item                       Key             Figure
-========================== =============== ============================================================
-Committed flow             ``l2c:routing`` Route-top-36, the committed flow, left 138 markers after
-                                           its ECO stage, most at partition 0's south-west corner,
-                                           and read -186.0 ps on the flow's extraction before it,
-                                           where its route stage's repair was taken back for hold at
-                                           core 3's port stages (route-top-35 routes clean).
-Top timing                 ``l2c:slack``   Setup -65.6 ps at SS in the functional mode on
-                                           route-top-35 after its ECO stage (the synchronizer into
-                                           partition 3's ``rst_n``). Hold is met at every corner
-                                           (+0.8 ps at FF), and TT, FF and the shift mode meet setup.
-Flat timing                ``flat-timing`` Setup -66.4 ps at SS in the functional mode, hold +0.8 ps
-                                           at FF (flat-5, on route-bank-5 and route-top-35)
-Untested cases             --              Three top mutants survive without a test (the
-                                           snoop-response credit check, the error queue's
-                                           replacement at station 3 and a bit of the decision
-                                           stage's lost-way mask). The R20 case after an eviction,
-                                           the clearing of ERR_INFO[9] by a later error and an
-                                           earlier WriteBack's trailing flits ahead of a stale
-                                           WriteBack in the switch's port stage are not tested.
-Scan shift simulation      --              Runs without delays, so it cannot show a missing lockup
-                                           latch. Shift-mode hold at the top rests on the sign-off
-                                           run's slack check.
-ECO partition              --              507 cells added against 150, setup -2.128 ns at SS on 70
-                                           endpoints, 358 slew violations, design rules not run (run
-                                           eco-bank-3; keys ``l2c_bank_eco:goals``, ``:slack``,
-                                           ``:electrical`` and ``:drc``)
-ECO top                    ``l2c_eco``     not run, since the base top misses setup and the ECO
-                                           partition its limits
-Top views                  --              The top has no LEF or Liberty view, and one SPEF serves
-                                           all three corners, since the kit has one set of
-                                           extraction rules.
-Locked cell limits         --              52,000 and 35,000, twice the planned sizes, unchanged
-========================== =============== ============================================================
+========================== ================== ============================================================
+Item                       Key                Figure
+========================== ================== ============================================================
+Committed flow             ``l2c:routing``    Route-top-37, the committed flow, left 5 markers at
+                                              partition 0's south-west corner after its ECO stage, and
+                                              70 in the strip's cut at the hub's east edge after its
+                                              route stage, where 1,684 nets cross against 650 planned
+                                              (route-top-35 routes clean).
+Top timing                 ``l2c:slack``      Setup -115.8 ps at SS in the functional mode on
+                                              route-top-37 after its ECO stage (the snoop queue into
+                                              the snoop stage), and hold -3.8 ps at FF on one port
+                                              input. Route-top-35 missed setup by 65.6 ps (the
+                                              synchronizer into partition 3's ``rst_n``) and met hold
+                                              at every corner (+0.8 ps at FF).
+Top slew                   ``l2c:electrical`` One pin over the slew limit at SS on route-top-37 after
+                                              its ECO stage (0.357 ns against 0.32 ns).
+Flat timing                ``flat-timing``    Setup -66.4 ps at SS in the functional mode, hold +0.8 ps
+                                              at FF (flat-5, on route-bank-5 and route-top-35)
+Untested cases             --                 Three top mutants survive without a test (the
+                                              snoop-response credit check, the error queue's
+                                              replacement at station 3 and a bit of the decision
+                                              stage's lost-way mask). The R20 case after an eviction,
+                                              the clearing of ERR_INFO[9] by a later error and an
+                                              earlier WriteBack's trailing flits ahead of a stale
+                                              WriteBack in the switch's port stage are not tested.
+Scan shift simulation      --                 Runs without delays, so it cannot show a missing lockup
+                                              latch. Shift-mode hold at the top rests on the sign-off
+                                              run's slack check.
+ECO partition              --                 507 cells added against 150, setup -2.128 ns at SS on 70
+                                              endpoints, 358 slew violations, design rules not run (run
+                                              eco-bank-3; keys ``l2c_bank_eco:goals``, ``:slack``,
+                                              ``:electrical`` and ``:drc``)
+ECO top                    ``l2c_eco``        not run, since the base top misses setup and the ECO
+                                              partition its limits
+Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
+                                              all three corners, since the kit has one set of
+                                              extraction rules.
+Locked cell limits         --                 52,000 and 35,000, twice the planned sizes, unchanged
+========================== ================== ============================================================
