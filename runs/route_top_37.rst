@@ -183,7 +183,9 @@ and routing (-j 8)                  endpoints (TNS -2.06 ns); one output
                                     misses by 0.4 ps; hold -3.8 ps at FF
                                     (``core3_req_addr[17]`` into a skid
                                     register of core 3's request stage);
-                                    one slew pin over at SS
+                                    one slew pin over at SS; routing fails
+                                    on the 5 shorts alone (4 of 10 items
+                                    pass)
 =================================== =======================================
 
 Two more tries on this layout, not in the flow: the layout tool's marker
