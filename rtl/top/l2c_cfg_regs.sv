@@ -242,7 +242,7 @@ module l2c_cfg_regs
       ADDR_ERR_COUNT:   read_value = {err_count_uncorrectable, err_count_corrected};
       ADDR_ERR_INFO:    read_value = {22'd0, err_info_write, err_info_no_requester, 2'd0, err_info_bank, 1'b0, err_info_source};
       ADDR_ERR_ADDR:    read_value = {err_addr, 6'd0};
-      ADDR_ERR_INJECT:  read_value = {24'd0, err_inject};
+      ADDR_ERR_INJECT:  read_value = {24'd0, (arm_wait != 3'd0) ? inject_next : err_inject};
       default:          read_value = read_value;
     endcase
   end
@@ -270,11 +270,28 @@ module l2c_cfg_regs
   // Error injection, each field cleared once used
   // ---------------------------------------------------------------
 
+  // A write clears the error fields and loads them ARM_DELAY cycles later.
+  // Every use of the previous value has then reported done, which is
+  // ignored meanwhile, and each bank's and the filter's lock has seen the
+  // fields at zero, so the new value always arms. The value is loaded
+  // before the write's APB transfer completes.
+  localparam int ARM_DELAY = 7;
+
+  logic [7:0] inject_next;
+  logic [2:0] arm_wait;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       err_inject <= 8'd0;
+      arm_wait   <= 3'd0;
     end else if (write_inject) begin
-      err_inject <= held_wdata[7:0];
+      err_inject[5:0] <= 6'd0;
+      arm_wait        <= 3'(ARM_DELAY);
+    end else if (arm_wait != 3'd0) begin
+      arm_wait <= arm_wait - 3'd1;
+      if (arm_wait == 3'd1) begin
+        err_inject <= inject_next;
+      end
     end else begin
       if (inject_data_done != 4'd0) begin
         err_inject[1:0] <= 2'd0;
@@ -285,6 +302,12 @@ module l2c_cfg_regs
       if (inject_filter_done) begin
         err_inject[5:4] <= 2'd0;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_inject) begin
+      inject_next <= held_wdata[7:0];
     end
   end
 
