@@ -486,15 +486,22 @@ for {set pass 0} {$pass < 4} {incr pass} {
     # the region of most of its neighbours. Left free, such gates were
     # pushed out of the full north strip, one of them 140 um down into the
     # south strip (-289.5 ps in run route-top-9).
+    #
+    # Likewise a gate among the hub's regions, such as the AXI write data
+    # multiplexers and the gates between the chains' end and the write-back
+    # lines. Left free, 400 of them stood in the south strip east of the hub,
+    # and their nets crossed the hub's edge there twice (run route-top-37).
     set names [lmap group $groups {$group getName}]
-    if {[llength [lsort -unique $names]] > 1 &&
-        [llength [lsearch -all -inline -regexp -not $names {^(switch|response[0-9])$}]] == 0} {
-      set counts [dict create]
-      foreach name $names {
-        dict incr counts $name
+    foreach family {{^(switch|response[0-9])$} {^(hub|hub_end|writeback|axi_write|reset)$}} {
+      if {[llength [lsort -unique $names]] > 1 &&
+          [llength [lsearch -all -inline -regexp -not $names $family]] == 0} {
+        set counts [dict create]
+        foreach name $names {
+          dict incr counts $name
+        }
+        set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
+        set groups [list [$block findGroup $best]]
       }
-      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $counts] 0]
-      set groups [list [$block findGroup $best]]
     }
     set groups [lsort -unique $groups]
     if {[llength $groups] == 1} {
