@@ -82,6 +82,10 @@ source $::env(FLOW_DIR)/top/eco_moves.tcl
 set widened [widen_reset_trunks reset_trunk_*_net]
 set joined [remove_excess_hold_cells 10]
 
+# The setup repair alone left one pin over the slew limit at sign-off
+# (0.357 against 0.32 ns, run route-top-37-eco-r), so slew and
+# capacitance are repaired first on the routed wires.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0
 repair_hold 0
 
