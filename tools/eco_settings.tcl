@@ -10,6 +10,12 @@
 # a small part of their rows, so speed is priced higher.
 set_opt_config -area_per_period 20
 
+# On route-top-39 the repair stopped at its worst end, bank 3's reset pin
+# behind the fixed reset trunk, after resizing one cell, and left eight
+# other ends of the strip's chains missing by up to 46 ps at sign-off. The
+# repair goes on past an end that it cannot close.
+set_opt_config -close_reachable 1
+
 # Routes kept and taken back
 #
 # The ECO stage's rounds against router markers (flow/eco.tcl) keep the
