@@ -3534,6 +3534,243 @@ module l2c_tb;
     $display("COVER R25 one armed filter error in one of two filter entries written close together");
   endtask
 
+  // ===========================================================
+  // ERR_INJECT written again as its error is used
+  // ===========================================================
+
+  localparam int FIELD_DATA   = 0;
+  localparam int FIELD_TAG    = 1;
+  localparam int FIELD_FILTER = 2;
+
+  // The south strip gives each bank a slot every fourth cycle, so the
+  // latency of a use depends on the cycle in which its request is taken.
+  localparam int STRIP_SLOTS = 4;
+
+  realtime pclk_edge_time = 0.0;
+  realtime pclk_period = 0.0;
+
+  always @(posedge pclk) begin
+    pclk_period = $realtime - pclk_edge_time;
+    pclk_edge_time = $realtime;
+  end
+
+  function automatic longint picoseconds(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Writes ERR_INJECT while core 0 presents a request lead cycles ahead of
+  // the first clk edge after the write's setup phase, the earliest edge at
+  // which the clk side can see the write. The edge is found from the last
+  // edges of both free-running clocks, and the request is kept on one strip
+  // slot phase, so each step of lead moves the write by exactly one cycle
+  // against the use.
+  task automatic write_inject_aimed(logic [31:0] value, logic [2:0] op, logic [25:0] line, int lead);
+    longint first_cycle;
+    longint start;
+    longint clock;
+    longint apb_clock;
+    longint setup;
+    longint sample_edge;
+    int     call_wait;
+    int     push_wait;
+
+    @(posedge clk);
+    start = picoseconds($realtime);
+    #(period_ns * 0.25);
+    first_cycle = model::cycle;
+    clock = picoseconds(period_ns);
+    apb_clock = picoseconds(pclk_period);
+
+    // setup and request edges
+    setup = picoseconds(pclk_edge_time);
+    do begin
+      setup += apb_clock;
+      sample_edge = (setup + apb_clock - start) / clock + 1;
+    end while (sample_edge - lead < 1 || (first_cycle + sample_edge - lead) % STRIP_SLOTS != 0);
+    push_wait = int'(sample_edge - lead - 1);
+    call_wait = 0;
+    while (start + call_wait * clock + clock / 4 <= setup - apb_clock) begin
+      call_wait++;
+    end
+
+    fork
+      begin
+        if (call_wait > 0) begin
+          repeat (call_wait) @(posedge clk);
+          #(period_ns * 0.25);
+        end
+        reg_write(REG_ERR_INJECT, value);
+      end
+      begin
+        if (push_wait > 0) begin
+          repeat (push_wait) @(posedge clk);
+          #(period_ns * 0.25);
+        end
+        control::push(0, op, line);
+      end
+    join
+  endtask
+
+  // One point of a sweep. Core 0's use takes the armed error, a second write
+  // of the same value meets it, and core 1's use follows once that write has
+  // completed. Gives how many of the two lines then show a corrected error.
+  task automatic inject_rearm_point(int field, string name, int point, int lead, output int found);
+    logic [25:0] lines [2];
+    logic [2:0]  operation;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    bit          error;
+    bit          done;
+
+    // lines and uses of each field
+    case (field)
+      FIELD_DATA: begin
+        value = 32'h81;
+        operation = OP_READ_SHARED;
+        lines[0] = line_at(SPARE_TAG + 'hC0 + point, 40 + point, 2);
+        lines[1] = line_at(SPARE_TAG + 'hC0 + point, 16 + point, 2);
+      end
+      FIELD_TAG: begin
+        value = 32'h04;
+        operation = OP_WRITE_BACK;
+        lines[0] = line_at(SPARE_TAG + 'hC0 + point, 40 + point, 0);
+        lines[1] = line_at(SPARE_TAG + 'hC0 + point, 16 + point, 0);
+        for (int i = 0; i < 2; i++) begin
+          request(i, OP_READ_UNIQUE, lines[i]);
+          core_store(i, lines[i]);
+        end
+      end
+      default: begin
+        value = 32'h10;
+        operation = OP_READ_SHARED;
+        lines[0] = line_at(SHARED_TAG + 'hE0 + point, 40 + point, 0);
+        lines[1] = line_at(SHARED_TAG + 'hE0 + point, 16 + point, 3);
+        for (int i = 0; i < 2; i++) begin
+          request(2, OP_READ_SHARED, lines[i]);
+        end
+      end
+    endcase
+
+    // A failing point can leave the field locked, and a write of zero frees it.
+    reg_write(REG_ERR_INJECT, 32'h0);
+    reg_write(REG_ERR_INJECT, value);
+
+    // uses around the second write
+    write_inject_aimed(value, operation, lines[0], lead);
+    wait_idle();
+    request(1, operation, lines[1]);
+    model::inject_used();
+    apb.access(1'b0, REG_ERR_INJECT, 32'h0, data, error, done);
+    if (!done) begin
+      model::fail("APB read of ERR_INJECT did not complete");
+    end else if (data[5:0] != 6'h0) begin
+      model::fail($sformatf("%s field: ERR_INJECT reads %h after its second write met the first use, core 0's request %0d cycles ahead, and core 1's use followed, expected the field at zero",
+                            name, data, lead));
+    end
+
+    // lines that took an error
+    reg_read(REG_ERR_COUNT, count_before);
+    found = 0;
+    for (int i = 0; i < 2; i++) begin
+      if (field == FIELD_DATA) begin
+        core_drop(i, lines[i]);
+      end
+      request((field == FIELD_FILTER) ? 3 : i, OP_READ_SHARED, lines[i]);
+      apb.access(1'b0, REG_ERR_COUNT, 32'h0, count_after, error, done);
+      if (count_after[15:0] != count_before[15:0]) begin
+        found++;
+        model::expect_corrected();
+      end
+      count_before = count_after;
+    end
+  endtask
+
+  // A second write taken ahead of the first use only arms again the error
+  // that the use takes, so one line fails. One taken after the use arms
+  // another, so both fail. Every point must leave the field at zero, no
+  // point may fall back to one line after a point with two, and the sweep
+  // must show both outcomes, which proves that it crossed the use.
+  task automatic inject_rearm_sweep(int field, int first_lead, int last_lead);
+    int    found;
+    int    counts [$];
+    string name;
+    string outcomes;
+    name = (field == FIELD_DATA) ? "data" : ((field == FIELD_TAG) ? "tag" : "filter");
+    outcomes = "";
+    for (int lead = first_lead; lead <= last_lead; lead++) begin
+      inject_rearm_point(field, name, lead - first_lead, lead, found);
+      if (found == 0 || found > 2) begin
+        model::fail($sformatf("%s field: %0d lines took an error with core 0's request %0d cycles ahead of the second write, expected 1 or 2",
+                              name, found, lead));
+      end else if (found == 1 && counts.size() != 0 && counts[$] == 2) begin
+        model::fail($sformatf("%s field: the second write with core 0's request %0d cycles ahead armed no error, though the one a cycle earlier did",
+                              name, lead));
+      end
+      counts.push_back(found);
+      outcomes = {outcomes, $sformatf("%0d", found)};
+    end
+    $display("%s field: lines with an error for leads %0d to %0d: %s", name, first_lead, last_lead, outcomes);
+    if (counts[0] != 1 || counts[$] != 2) begin
+      model::fail($sformatf("%s field: the sweep did not cross the first use, with %0d lines failing at its first point and %0d at its last, expected 1 and 2",
+                            name, counts[0], counts[$]));
+    end
+    check_error_registers();
+    reg_write(REG_ERR_STATUS, 32'h2);
+  endtask
+
+  task automatic ecc_inject_rearm();
+    int latency_min;
+    int latency_max;
+    int ready_percent;
+    configure_shared();
+
+    // fills at a fixed latency
+    latency_min = control::memory_latency_min;
+    latency_max = control::memory_latency_max;
+    ready_percent = control::memory_ready_percent;
+    control::memory_latency_min = 20;
+    control::memory_latency_max = 20;
+    control::memory_ready_percent = 100;
+
+    // sweeps across the first use
+    inject_rearm_sweep(FIELD_FILTER, 19, 27);
+    inject_rearm_sweep(FIELD_DATA, 38, 49);
+    inject_rearm_sweep(FIELD_TAG, 4, 13);
+
+    // memory restored
+    control::memory_latency_min = latency_min;
+    control::memory_latency_max = latency_max;
+    control::memory_ready_percent = ready_percent;
+  endtask
+
+  // The case closes the ecc run and runs alone as inject_rearm.
+  initial begin
+    wait (reset_done);
+    if (test_name == "ecc") begin
+      control::extra_cases++;
+      while (!control::extra_cases_due) begin
+        @(posedge clk);
+      end
+      while (control::extra_case_busy) begin
+        @(posedge clk);
+      end
+      control::extra_case_busy = 1'b1;
+      ecc_inject_rearm();
+      control::extra_case_busy = 1'b0;
+      control::extra_cases--;
+    end
+  end
+
+  initial begin
+    wait (reset_done);
+    if (test_name == "inject_rearm") begin
+      ecc_inject_rearm();
+      finish_run();
+    end
+  end
+
   // Both cases close the reset and ecc runs, and run alone as apb_reset and filter_inject.
   initial begin
     wait (reset_done);
@@ -3582,7 +3819,7 @@ module l2c_tb;
     wait (reset_done);
     if (!(test_name inside {"workload", "latency", "shared", "walker", "ecc", "reset", "backpressure", "config", "compack", "hits", "blocking", "models",
                           "compack_tag_error", "write_error", "shared_hit_tag_error", "stale_filter_error",
-                          "apb_reset", "filter_inject", "stale_write_back"})) begin
+                          "apb_reset", "filter_inject", "stale_write_back", "inject_rearm"})) begin
       model::fail($sformatf("unknown test %s", test_name));
     end
     if ($test$plusargs("walker_limit") && !control::walker_limit_checks) begin

@@ -7,10 +7,10 @@ set -u
 cd "$(dirname "$0")/.."
 
 # The regression's runs by default. TESTS may also name compack_tag_error,
-# write_error, shared_hit_tag_error, stale_filter_error or filter_inject, to
-# run that case of the compack or ecc run alone, apb_reset, the reset run's
-# case of APB accesses across rst_n, or stale_write_back, the shared run's
-# last case.
+# write_error, shared_hit_tag_error, stale_filter_error, filter_inject or
+# inject_rearm, to run that case of the compack or ecc run alone, apb_reset,
+# the reset run's case of APB accesses across rst_n, or stale_write_back, the
+# shared run's last case.
 build=${BUILD_DIR:-build/tb}
 rtl=${RTL_DIR:-rtl}
 tests=${TESTS:-"workload latency shared walker ecc reset backpressure config compack hits blocking models"}
