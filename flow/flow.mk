@@ -311,43 +311,56 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
 
 # The routed top is extracted by the sign-off command alone, the ECO stage
 # repairs setup and hold on those parasitics and routes again what it
-# changed, and the final stage writes the repaired views to
-# $(TOP_ECO_OUT), which sign-off reads (LAYOUT in signoff/l2c.toml).
+# changed, and the final stage writes the repaired views. The stage runs
+# twice. On route-top-39 the first round's setup repair stopped at bank
+# 3's reset pin, whose trunk it widens but whose new wires its parasitics
+# do not hold yet, and eight chain endpoints still missed by up to 45.9 ps
+# at sign-off. The second round repairs on the sign-off extraction of the
+# first round's layout and writes $(TOP_ECO_OUT), which sign-off reads
+# (LAYOUT in signoff/l2c.toml).
 .PHONY: eco-top
 
+TOP_ECO_FIRST   ?= $(TOP_OUT)/eco_first
 TOP_ECO_OUT     ?= $(TOP_OUT)/eco
 TOP_ECO_EXTRACT ?= $(TOP_OUT)/eco_extraction
-TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) RESULTS=$(TOP_ECO_OUT) ECO_TOOL_SETTINGS=$(PNR_ECO_SETTINGS)
+TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) ECO_TOOL_SETTINGS=$(PNR_ECO_SETTINGS)
 
 eco-top: $(TOP_ECO_OUT)/final.gds
 
-$(TOP_ECO_EXTRACT).sum: $(TOP_OUT)/final.gds FORCE
-	@$(STAMP) $@ $(TOP_OUT)/final.def $(TOP_OUT)/final.gds signoff/l2c.toml -- "$(SIGNOFF_VERSION)"
-$(TOP_ECO_EXTRACT)/parasitics/SS.spef: $(TOP_ECO_EXTRACT).sum
-	signoff run -j $(TOP_THREADS) signoff/l2c.toml -D LAYOUT=$(TOP_OUT) --only parasitics --out $(TOP_ECO_EXTRACT) \
-	  > $(TOP_OUT)/logs/eco_extraction.log 2>&1 || { tail -n 20 $(TOP_OUT)/logs/eco_extraction.log; exit 1; }
-	test -s $@
+# $(call eco_round,OUT,INPUT,LAYOUT,EXTRACTION) repairs the routed
+# database INPUT in OUT on the sign-off extraction of the views in LAYOUT,
+# which it writes to EXTRACTION.
+define eco_round
+$(4).sum: $(3)/final.gds FORCE
+	@$$(STAMP) $$@ $(3)/final.def $(3)/final.gds signoff/l2c.toml -- "$$(SIGNOFF_VERSION)"
+$(4)/parasitics/SS.spef: $(4).sum
+	signoff run -j $$(TOP_THREADS) signoff/l2c.toml -D LAYOUT=$(3) --only parasitics --out $(4) \
+	  > $(3)/logs/eco_extraction.log 2>&1 || { tail -n 20 $(3)/logs/eco_extraction.log; exit 1; }
+	test -s $$@
 
-$(TOP_ECO_OUT)/7_eco.sum: $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef FORCE
-	@mkdir -p $(@D)
-	@$(STAMP) $@ flow/eco.tcl flow/top/eco_moves.tcl flow/hold.tcl $(PNR_HOLD_SETTINGS) flow/corners.tcl flow/top/port_hold.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $(TOP_OUT)/7_route.odb $(TOP_ECO_EXTRACT)/parasitics/SS.spef \
-	  $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
-$(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
-	$(call pnr_stage,flow/eco.tcl,$(TOP_ECO_ENV) ECO_INPUT=$(TOP_OUT)/7_route.odb \
-	  ECO_SPEF=$(TOP_ECO_EXTRACT)/parasitics/SS.spef)
+$(1)/7_eco.sum: $(2) $(4)/parasitics/SS.spef FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ flow/eco.tcl flow/top/eco_moves.tcl flow/hold.tcl $$(PNR_HOLD_SETTINGS) flow/corners.tcl flow/top/port_hold.tcl $$(PNR_ECO_SETTINGS) $$(FLOW_COMMON) $(2) $(4)/parasitics/SS.spef \
+	  $$(TOP_SDC) $$(TOP_SHIFT_SDC) -- "$$(PNR_VERSION)" "$$(TOP_ECO_ENV) RESULTS=$(1)"
+$(1)/7_eco.odb: $(1)/7_eco.sum
+	$$(call pnr_stage,flow/eco.tcl,$$(TOP_ECO_ENV) RESULTS=$(1) ECO_INPUT=$(2) ECO_SPEF=$(4)/parasitics/SS.spef)
 
-$(TOP_ECO_OUT)/8_final.sum: $(TOP_ECO_OUT)/7_eco.odb FORCE
-	@$(STAMP) $@ flow/final.tcl $(FLOW_COMMON) $< $(TOP_SDC) $(TOP_SHIFT_SDC) -- "$(PNR_VERSION)" "$(TOP_ECO_ENV)"
-$(TOP_ECO_OUT)/final.odb: $(TOP_ECO_OUT)/8_final.sum
-	$(call pnr_stage,flow/final.tcl,$(TOP_ECO_ENV) FINAL_INPUT=$(TOP_ECO_OUT)/7_eco.odb)
-$(TOP_ECO_OUT)/final.def $(TOP_ECO_OUT)/final.v $(TOP_ECO_OUT)/final.spef: $(TOP_ECO_OUT)/final.odb ;
+$(1)/8_final.sum: $(1)/7_eco.odb FORCE
+	@$$(STAMP) $$@ flow/final.tcl $$(FLOW_COMMON) $$< $$(TOP_SDC) $$(TOP_SHIFT_SDC) -- "$$(PNR_VERSION)" "$$(TOP_ECO_ENV) RESULTS=$(1)"
+$(1)/final.odb: $(1)/8_final.sum
+	$$(call pnr_stage,flow/final.tcl,$$(TOP_ECO_ENV) RESULTS=$(1) FINAL_INPUT=$(1)/7_eco.odb)
+$(1)/final.def $(1)/final.v $(1)/final.spef: $(1)/final.odb ;
 
-$(TOP_ECO_OUT)/final_gds.sum: $(TOP_ECO_OUT)/final.odb $(BANK_OUT)/final.gds FORCE
-	@$(STAMP) $@ scripts/merge_gds.py $(TOP_ECO_OUT)/final.def $(BANK_OUT)/final.gds \
-	  $(ABSTRACT_OUT)/l2c_bank.lef -- "$(TOP_GDS_MERGE)"
-$(TOP_ECO_OUT)/final.gds: $(TOP_ECO_OUT)/final_gds.sum
-	$(TOP_GDS_MERGE) --def $(TOP_ECO_OUT)/final.def --out $@ \
-	  > $(TOP_ECO_OUT)/logs/merge_gds.log 2>&1 || { tail -n 20 $(TOP_ECO_OUT)/logs/merge_gds.log; exit 1; }
+$(1)/final_gds.sum: $(1)/final.odb $$(BANK_OUT)/final.gds FORCE
+	@$$(STAMP) $$@ scripts/merge_gds.py $(1)/final.def $$(BANK_OUT)/final.gds \
+	  $$(ABSTRACT_OUT)/l2c_bank.lef -- "$$(TOP_GDS_MERGE)"
+$(1)/final.gds: $(1)/final_gds.sum
+	$$(TOP_GDS_MERGE) --def $(1)/final.def --out $$@ \
+	  > $(1)/logs/merge_gds.log 2>&1 || { tail -n 20 $(1)/logs/merge_gds.log; exit 1; }
+endef
+
+$(eval $(call eco_round,$(TOP_ECO_FIRST),$(TOP_OUT)/7_route.odb,$(TOP_OUT),$(TOP_ECO_EXTRACT)))
+$(eval $(call eco_round,$(TOP_ECO_OUT),$(TOP_ECO_FIRST)/7_eco.odb,$(TOP_ECO_FIRST),$(TOP_ECO_FIRST)_extraction))
 
 # ===============================================================
 # Floorplan and scan checks

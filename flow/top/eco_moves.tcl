@@ -27,11 +27,17 @@ proc widen_reset_trunks {pattern} {
   if {[llength [get_nets -quiet $pattern]] == 0} {
     error "eco_moves: no net matches $pattern"
   }
-  create_ndr -name reset_trunk -width *2 -spacing *2
+  # A second round finds the rule and the trunks already widened.
+  if {[$block findNonDefaultRule reset_trunk] eq "NULL"} {
+    create_ndr -name reset_trunk -width *2 -spacing *2
+  }
   set nets {}
   foreach net [get_nets $pattern] {
     set name [get_full_name $net]
     set db_net [$block findNet $name]
+    if {[$db_net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
     assign_ndr -ndr reset_trunk -net $name
     set wire [$db_net getWire]
     if {$wire ne "NULL"} {
