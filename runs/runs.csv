@@ -121,3 +121,10 @@ route-top-37-eco,b773f18,l2c,eco,-0.0929,-1.7,0.0046,,76,,ECO stage of route-top
 route-top-37r,b773f18 with the strip's rows cut under partition 0's west end (trial),l2c,place,-0.1743,-2.648,,6070,,,no cell in the strip's first 22 um east of the hub: global-route overflow 6070 tracks against 1379 and 2482 congested gcells in x = 220 to 250 um; stopped at placement
 route-top-37-eco-m,b773f18 with the ECO moves (trial on route-top-37),l2c,eco,-0.1158,-2.062,-0.0038,,8,,reset trunks on the double rule and 448 hold cells in excess removed; sign-off run of slack and electrical: 72 endpoints miss setup at SS (snoop queue into the snoop stage); 8 markers at partition 0's south-west corner after three rounds (72 6 4 8)
 route-top-37-eco-r,d253d5a,l2c,eco,-0.1158,-2.062,-0.0038,,5,,committed ECO stage on route-top-37: reset trunks on the double rule; 448 hold cells in excess removed; best of eight seeded marker rounds kept (5 markers at partition 0's south-west corner); sign-off run of slack electrical and routing; one slew pin over
+trial-D,e2a1674 with the placer leaving the netlist alone (trial on route-top-37's netlist),l2c,place,-0.1505,-4.754,,2273,,,no buffering during global placement: busiest south cut 1888 nets at the hub's edge; dropped
+trial-E,e2a1674 with the hub's gates joined to their regions (trial on route-top-37's netlist),l2c,place,-0.0538,-0.536,,108,,,nets across the hub's edge after global placement 394 against 1366; busiest south cut 1423 nets at the relay; kept as 0fed482
+route-top-39,0fed482,l2c,final,-0.0092,-0.0106,-0.0017,160,0,172704,ERR_INJECT repair and the hub's gates in their regions; placement's global routes -0.0704; route stage -0.0127 after repair with 0 markers; sign-off extraction -0.0626 (TNS -1.0 ns) and hold -0.0128 before the ECO stage; flow extraction
+route-top-39-eco1,c3fa93e,l2c,eco,-0.0459,-0.1333,,,0,,first ECO round: slew repair then setup (stopped at bank 3's reset pin) and 206 hold buffers; sign-off run of slack and electrical: 8 chain endpoints miss setup at SS (station 3's credits into the relay's write payload); hold and electrical pass
+route-top-39-eco2,4d9fe19,l2c,sign-off,0.0086,0,0.0038,,0,172704,committed ECO stage in two rounds on route-top-39 (make eco-top; the second round by hand first gave the same layout); whole sign-off run: all checks pass but ir (VSS 2.0197% against 2% at the write-back register file); shift hold +0.0008
+flat-6,e19f00f and 4d9fe19,both,flat,0.0015,0,0.0018,,,,route-bank-5 inside route-top-39-eco2; shift mode met (hold +0.0007)
+trial-F,4d9fe19 with a denser grid over the hub's macros (trial from the power stage),l2c,eco,,,,,0,,M5 straps every 1.08 um and M6 straps every 2.16 um over the register files and filter macros: sign-off setup met at SS; static drop on VDD 2.11% (route-top-39-eco2 1.98%); VSS analysis stopped; dropped
