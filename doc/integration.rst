@@ -36,20 +36,20 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
                         ``signoff/l2c.toml``                  ``signoff/l2c_eco.toml``
 ======================= ===================================== ==========================================
 
-Neither revision is signed off at the top. The base revision's partition is
-signed off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 29
-passed`` (run route-bank-5). The top on the 6:1 outline has had no whole
-sign-off run. On route-top-35 after its ECO stage, the sign-off command's
-checks other than ``drc``, ``gatesim`` and ``levels`` pass but for setup at
-SS; the committed flow's top (route-top-37) ends its ECO stage with 5
-router markers and misses setup at SS by 115.8 ps. The ECO revision's top,
-which is the base top
-with the changed partition merged in, cannot be signed off before it. The
-ECO revision's partition has been laid out on route-bank-5's routed database
-(run eco-bank-3): its outline, pins and clock tree held and it routed clean,
-but the patch added 507 cells against the 150 allowed and setup missed by
-2.128 ns at SS, so it is not signed off either. The items that stay open are
-listed in section 9.
+Neither revision is signed off. The base revision's partition is signed
+off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 29
+passed`` (run route-bank-5). The top's whole sign-off run (run
+route-top-39-eco2) passes 27 checks and fails three: the static drop on
+VSS, which reads 2.02% against the top's 2.0% share at the write-back
+buffer's register files, the levels check, because the partition's report
+predates the ERR_INJECT repair, and the record of the top's figures. Setup at SS keeps 8.6 ps and hold at FF 3.8 ps there.
+Flat timing across the levels meets setup and hold in both modes (run
+flat-6). The ECO revision is not signed off. Its partition has been laid out
+on route-bank-5's routed database (run eco-bank-3): its outline, pins and
+clock tree held and it routed clean, but the patch added 507 cells against
+the 150 allowed and setup missed by 2.128 ns at SS. Its top, which is the
+base top with the changed partition merged in, has not been run. The items
+that stay open are listed in section 9.
 
 Because the macros have typical-only timing views, the timing, power and
 drop figures in this guide are estimates.
@@ -260,8 +260,8 @@ is 51 mW a bank and 16 mW in the hub.
 Level      Share   Measured (VDD, VSS)            Run
 ========== ======= ============================== =======================
 l2c_bank   1.0%    0.31%, 0.30%                   route-bank-5
-l2c        2.0%    1.97%, 1.98%                   route-top-35
-Sum        3.0%    2.27%, 2.28%                   check-ir
+l2c        2.0%    1.98%, 2.02%                   route-top-39-eco2
+Sum        3.0%    2.29%, 2.32%                   check-ir
 ========== ======= ============================== =======================
 
 The partition's power at sign-off is 89.1 mW (route-bank-5).
@@ -431,21 +431,9 @@ The following table lists what stays open. Keys are those of
 ========================== ================== ============================================================
 Item                       Key                Figure
 ========================== ================== ============================================================
-Committed flow             ``l2c:routing``    Route-top-37, the committed flow, left 5 markers at
-                                              partition 0's south-west corner after its ECO stage, and
-                                              70 in the strip's cut at the hub's east edge after its
-                                              route stage, where 1,684 nets cross against 650 planned
-                                              (route-top-35 routes clean).
-Top timing                 ``l2c:slack``      Setup -115.8 ps at SS in the functional mode on
-                                              route-top-37 after its ECO stage (the snoop queue into
-                                              the snoop stage), and hold -3.8 ps at FF on one port
-                                              input. Route-top-35 missed setup by 65.6 ps (the
-                                              synchronizer into partition 3's ``rst_n``) and met hold
-                                              at every corner (+0.8 ps at FF).
-Top slew                   ``l2c:electrical`` One pin over the slew limit at SS on route-top-37 after
-                                              its ECO stage (0.357 ns against 0.32 ns).
-Flat timing                ``flat-timing``    Setup -66.4 ps at SS in the functional mode, hold +0.8 ps
-                                              at FF (flat-5, on route-bank-5 and route-top-35)
+Top drop                   ``l2c:ir``         VSS 2.02% against the top's 2.0% share on route-top-39-eco2,
+                                              at the write-back buffer's register files; VDD 1.98%, and
+                                              the sum with the partition's stays under 3%
 Untested cases             --                 Three top mutants survive without a test (the
                                               snoop-response credit check, the error queue's
                                               replacement at station 3 and a bit of the decision
@@ -460,8 +448,7 @@ ECO partition              --                 507 cells added against 150, setup
                                               endpoints, 358 slew violations, design rules not run (run
                                               eco-bank-3; keys ``l2c_bank_eco:goals``, ``:slack``,
                                               ``:electrical`` and ``:drc``)
-ECO top                    ``l2c_eco``        not run, since the base top misses setup and the ECO
-                                              partition its limits
+ECO top                    ``l2c_eco``        not run, since the ECO partition misses its limits
 Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
                                               all three corners, since the kit has one set of
                                               extraction rules.
