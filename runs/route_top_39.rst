@@ -190,3 +190,15 @@ met setup at SS, but its drop on VDD read 2.11%, worse than route-top-39's
 1.98%, and its VSS analysis was stopped unfinished. The denser macro grid
 is no cure as it stands, and where the drop arises on the register files'
 supply path is still to be found.
+
+6. The partition's report
+=========================
+
+The partition's whole sign-off run was repeated on route-bank-5 with the
+present RTL after the top's run (-j 8), and gave ``SIGNOFF PASS l2c_bank:
+29 passed`` with the same figures as before (setup +69.4 ps at SS, hold
++5.8 ps at FF). ``make check-ir`` on the two reports then gave 2.29% on
+VDD and 2.32% on VSS against 3%. A run of the top's size, placement and
+exceptions checks with ``--record``, to renew the top's figures in
+runs/signoff.csv, had not ended when the session closed, so that file is
+unchanged.
