@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ---------------------------------------------------------------
-# eco_patch.py  Functional ECO patch from two synthesized netlists
+# eco_patch.py  Proof of a functional ECO patch of the layout
 # ---------------------------------------------------------------
 
 import argparse
@@ -738,507 +738,126 @@ class Checker:
 # Patch
 # ===============================================================
 
-# The layout tool's netlist update gives the layout's netlist the new
-# netlist's logic, but it also drops the scan chains and the buffers of
-# repair that the new netlist lacks. The patch keeps from it only what
-# changes a function: its new cells, and the pins that it moved to a net
-# of another function. Everything else of the layout stays.
-class Patch:
-    def __init__(self, arguments):
-        self.arguments = arguments
-        self.library = read_liberty(arguments.liberty)
-        self.constants = {f"port:{name}": int(value) for name, value in (item.split("=") for item in arguments.hold)}
-        self.base_registers = read_registers(arguments.base_registers)
-        self.new_registers = read_registers(arguments.new_registers)
-        registers = dict(self.base_registers)
-        registers.update(self.new_registers)
-        self.registers = registers
-        self.new = Design("new", Netlist(arguments.new, self.library), self.library, self.new_registers,
-                          self.constants)
-        self.layout = Design("layout", Netlist(arguments.layout, self.library), self.library,
-                             self.base_registers, self.constants)
-        self.updated = Design("updated", Netlist(arguments.updated, self.library), self.library, registers,
-                              self.constants)
-        for design in (self.new, self.layout, self.updated):
-            print(f"eco_patch: {design.label}: {len(design.netlist.instances)} cells, "
-                  f"{len(design.register_of)} registers, {len(design.endpoints)} endpoints", flush=True)
-        self.checker = Checker(arguments.abc.split(), tempfile.mkdtemp(prefix="eco_patch_"), arguments.conflicts)
-        self.rename = {}
-        self.recycled = {}
-        self.registers_changed()
-        self.cells_added()
-        self.pins_moved()
-        self.reduce()
-        self.share_ties()
-        # Pins moved on cells that the patch leaves dead are dropped, which
-        # can leave more new cells unused, until nothing changes.
-        while True:
-            self.prune()
-            self.sweep()
-            kept = [move for move in self.moves if move[0][0] not in self.dead]
-            if len(kept) == len(self.moves):
-                break
-            print(f"eco_patch: {len(self.moves) - len(kept)} moved pins are on dead cells and dropped")
-            self.moves = kept
-        self.recycle()
-        self.verify()
-
-    # ----- registers --------------------------------------------
-
-    def registers_changed(self):
-        base = {source for source, _, _ in self.layout.register_of.values()}
-        new = {source for source, _, _ in self.new.register_of.values()}
-        self.added_registers = sorted(new - base)
-        self.removed_registers = sorted(base - new)
-        print(f"eco_patch: {len(self.added_registers)} registers added, {len(self.removed_registers)} removed")
-
-    # ----- new cells --------------------------------------------
-
-    # Cells of the update that the layout lacks, with their nets in the
-    # layout's terms
-    def cells_added(self):
-        layout = self.layout.netlist
-        updated = self.updated.netlist
-        self.new_cells = {}
-        self.new_flops = {}
-        self.replaced = {}
-        for name, (master, pins) in updated.instances.items():
-            if name in layout.instances:
-                # Both syntheses name cells by number, so the update can put
-                # a cell of another function under a layout cell's name. It
-                # is a new cell, named apart.
-                old = self.library[layout.instances[name][0]]
-                cell = self.library[master]
-                if self.updated.kinds[name] != "logic" or \
-                        {pin: str(tree) for pin, tree in old.functions.items()} == \
-                        {pin: str(tree) for pin, tree in cell.functions.items()}:
-                    continue
-                self.replaced[name] = f"eco_{name}"
-                self.new_cells[self.replaced[name]] = (master, pins)
+# A patch is the layout stage's list of steps, a tab-separated line each:
+# net NAME, cell NAME MASTER, connect CELL PIN NET, flop NAME MASTER CLOCK
+# OUTPUT, remove CELL and dead CELL. Lines that start with # are comments.
+def read_patch(path):
+    steps = []
+    with open(path) as patch:
+        for number, line in enumerate(patch, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
                 continue
-            if self.updated.kinds[name] == "register":
-                source = self.updated.register_of[name][0]
-                if source not in self.added_registers:
-                    raise EcoError(f"the update rebuilt register {source} as {name}")
-                clock_pin = next(pin for pin in pins if pin in ("CLK", "clk"))
-                clock = self.updated.clock_source(pins[clock_pin])
-                if not clock.startswith(("port:", "gate:")):
-                    raise EcoError(f"new register {source} is clocked from {clock}")
-                self.new_flops[name] = (master, clock, pins)
-            elif self.updated.kinds[name] == "logic":
-                self.new_cells[name] = (master, pins)
-            else:
-                raise EcoError(f"the update adds {name} ({master}), which the patch cannot place")
-        for source in self.added_registers:
-            instance = self.new.netlist.instances and next(
-                name for name, entry in self.new.register_of.items() if entry[0] == source)
-            if instance not in self.new_flops:
-                raise EcoError(f"the update lacks the new register {source}")
-        print(f"eco_patch: {len(self.new_cells)} cells and {len(self.new_flops)} registers added by the update, "
-              f"{len(self.replaced)} of them under the name of a layout cell of another function")
+            words = line.split("\t")
+            if words[0] not in STEP_WORDS or len(words) != STEP_WORDS[words[0]]:
+                raise EcoError(f"{path}:{number}: unreadable step '{line}'")
+            steps.append(words)
+    return steps
 
-    def layout_net(self, net):
-        # the layout's net for a net of the update: the net at the same
-        # driver pin, or a net of its own for a new driver
-        driver = self.updated.netlist.driver.get(net)
-        if net.startswith("<const"):
-            raise EcoError(f"the update ties a pin to {net}")
-        if driver is None:
-            raise EcoError(f"net {net} of the update has no driver")
-        instance, pin = driver
-        if instance == "port":
-            return self.layout.netlist.port_net[pin]
-        if instance in self.new_cells or instance in self.new_flops or instance in self.replaced:
-            return net if net not in self.layout.netlist.driver and net not in self.layout.netlist.loads \
-                else f"eco_{net}"
-        found = self.layout.netlist.instances.get(instance)
-        if found is None or found[1].get(pin) is None:
-            raise EcoError(f"net {net} of the update is driven by {instance}/{pin}, which the layout lacks")
-        return found[1][pin]
 
-    # ----- moved pins -------------------------------------------
+STEP_WORDS = {"net": 2, "cell": 3, "connect": 4, "flop": 5, "remove": 2, "dead": 2}
 
-    # A pin of a layout cell whose net the update gave another driver is
-    # moved too, unless the two nets carry one function: the update also
-    # takes out buffers, and such moves are left alone. Candidates with
-    # equal signatures are proved equal before they are left. Net names
-    # tell nothing, since the update may drive a kept name anew.
-    def pins_moved(self):
-        layout = self.layout.netlist
-        updated = self.updated.netlist
-        moves = []
-        for name, (master, pins) in layout.instances.items():
-            if name not in updated.instances or name in self.replaced:
-                continue
-            cell = self.library[master]
-            kind = self.layout.kinds[name]
-            updated_pins = updated.instances[name][1]
-            for pin, net in pins.items():
-                if cell.directions.get(pin.split("[")[0]) != "input":
-                    continue
-                if kind == "register" and pin in ("SI", "SE", "CLK"):
-                    continue
-                if pin in ("CLK", "clk") or net in self.trees_of_layout():
-                    continue
-                target = updated_pins.get(pin)
-                if target is None:
-                    # the update leaves the pins of cells that it took out of use open
-                    continue
-                driver = updated.driver.get(target)
-                if driver != layout.driver.get(net) or driver[0] in self.replaced:
-                    moves.append(((name, pin), net, target))
-        for port, direction in layout.ports.items():
-            net = layout.port_net[port]
-            target = updated.port_net[port]
-            if self.kept_port(port):
-                continue
-            driver = updated.driver.get(target)
-            if direction == "output" and (driver != layout.driver.get(net) or driver[0] in self.replaced):
-                moves.append((("port", port), net, target))
 
-        # a move to a net that the layout does not know is real; others
-        # are real where the functions differ
-        self.moves = []
-        suspects = {}
-        for index, (where, old, target) in enumerate(moves):
-            driver = updated.driver.get(target)
-            if driver and (driver[0] in self.new_cells or driver[0] in self.new_flops or driver[0] in self.replaced):
-                self.moves.append((where, self.layout_net(target)))
-            elif self.layout.signature(old) != self.updated.signature(target):
-                self.moves.append((where, self.layout_net(target)))
-            else:
-                suspects[f"move{index}"] = (target, old, False, where)
-        differ = self.checker.differing(self.updated, self.layout,
-                                        {name: entry[:3] for name, entry in suspects.items()})
-        for name in sorted(differ):
-            target, _, _, where = suspects[name]
-            self.moves.append((where, self.layout_net(target)))
-        print(f"eco_patch: {len(moves)} pins moved by the update, {len(self.moves)} to a net of another function "
-              f"({len(differ)} found by the check alone)", flush=True)
+# The layout's netlist after the patch, as the layout stage builds it
+# before the sweep. A new register is its plain twin here: its clock and
+# scan pins are joined by the layout stage and are not compared.
+def apply_patch(layout, steps, library):
+    instances = {name: (master, dict(pins)) for name, (master, pins) in layout.instances.items()}
+    nets = set()
+    added = set()
+    bereft = set()
+    for step in steps:
+        kind = step[0]
+        if kind == "net":
+            if step[1] in layout.driver or step[1] in layout.loads or step[1] in nets:
+                raise EcoError(f"net {step[1]} of the patch exists")
+            nets.add(step[1])
+        elif kind in ("cell", "flop"):
+            name, master = step[1], step[2]
+            if name in instances:
+                raise EcoError(f"cell {name} of the patch exists")
+            if master not in library:
+                raise EcoError(f"no Liberty view of {master}")
+            instances[name] = (master, {"QN": step[4]} if kind == "flop" else {})
+            added.add(name)
+        elif kind == "connect":
+            name, pin, net = step[1:]
+            if name not in instances:
+                raise EcoError(f"the patch connects {name}, which is not in the layout")
+            if net not in nets and net not in layout.driver:
+                raise EcoError(f"the patch names net {net}, which the layout lacks")
+            old = instances[name][1].get(pin)
+            if old is not None and old != net and \
+                    library[instances[name][0]].directions.get(pin) == "input":
+                bereft.add(old)
+            instances[name][1][pin] = net
+        elif kind == "remove":
+            for pin, net in instances.pop(step[1])[1].items():
+                bereft.add(net)
+    return instances, added, bereft
 
-    # The update copies logic that the layout already has. A new cell's
-    # output that equals a layout net, proved by the check, takes that
-    # net. Nets behind moved pins change their function and are not
-    # taken.
-    def reduce(self):
-        layout = self.layout.netlist
-        changing = set()
-        frontier = []
-        for (instance, pin), _ in self.moves:
-            if instance != "port":
-                master, pins = layout.instances[instance]
-                frontier.extend(pins[name] for name in self.library[master].outputs() if name in pins)
-        while frontier:
-            net = frontier.pop()
-            if net in changing:
-                continue
-            changing.add(net)
-            for instance, pin in layout.loads.get(net, []):
-                if self.layout.kinds[instance] == "logic":
-                    master, pins = layout.instances[instance]
-                    frontier.extend(pins[name] for name in self.library[master].outputs() if name in pins)
-        by_signature = {}
-        for net in layout.driver:
-            if net in changing or net in self.trees_of_layout() or net.startswith("<const"):
-                continue
-            if not self.layout.is_leaf(net) or self.layout.leaf_key(net).startswith(("reg:", "port:", "out:")):
-                by_signature.setdefault(self.layout.signature(net), net)
-        pairs = {}
-        for name, (master, pins) in self.new_cells.items():
-            for pin in self.library[master].outputs():
-                net = pins.get(pin)
-                if net is None:
-                    continue
-                found = by_signature.get(self.updated.signature(net))
-                if found is not None:
-                    pairs[f"{name}/{pin}"] = (net, found, False)
-        differ = self.checker.differing(self.updated, self.layout, pairs)
-        for key, (net, found, _) in pairs.items():
-            if key not in differ:
-                self.rename[self.layout_net(net)] = found
-        print(f"eco_patch: {len(pairs) - len(differ)} outputs of new cells equal layout nets "
-              f"({len(differ)} candidates refused by the check)", flush=True)
 
-    def final(self, net):
-        # a layout net name after ties are shared and dead cells reused
-        return self.rename.get(net, net)
+# Logic left without loads, back through its inputs from the nets that
+# lost a load, as the layout stage sweeps it
+def sweep(instances, added, bereft, library, ports):
+    loads = defaultdict(set)
+    driver = {}
+    for name, (master, pins) in instances.items():
+        cell = library[master]
+        for pin, net in pins.items():
+            if cell.directions.get(pin) == "input":
+                loads[net].add(name)
+            elif cell.directions.get(pin) == "output":
+                driver[net] = name
+    swept = set()
+    queue = list(bereft)
+    while queue:
+        net = queue.pop()
+        if loads[net] or net in ports or net not in driver:
+            continue
+        name = driver[net]
+        master, pins = instances[name]
+        cell = library[master]
+        if name in added or name in swept or cell.sequential or not cell.functions:
+            continue
+        if any(loads[pins[pin]] or pins[pin] in ports for pin in cell.outputs() if pin in pins):
+            continue
+        swept.add(name)
+        for pin in cell.inputs():
+            if pin in pins:
+                loads[pins[pin]].discard(name)
+                queue.append(pins[pin])
+    return swept
 
-    def net_of(self, net):
-        return self.final(self.layout_net(net))
 
-    # The update gives each constant input a tie cell of its own. All of
-    # them share one tie of each value, the layout's where it has one.
-    def share_ties(self):
-        ties = {}
-        for name, (master, pins) in self.layout.netlist.instances.items():
-            cell = self.library[master]
-            if self.layout.kinds[name] == "logic" and not cell.inputs() and len(cell.outputs()) == 1:
-                tree = cell.functions[cell.outputs()[0]]
-                net = pins.get(cell.outputs()[0])
-                if tree[0] == "const" and net is not None and net not in self.trees_of_layout():
-                    ties.setdefault(tree[1], net)
-        shared = 0
-        for name, (master, pins) in sorted(self.new_cells.items()):
-            cell = self.library[master]
-            if cell.inputs() or len(cell.outputs()) != 1 or cell.functions[cell.outputs()[0]][0] != "const":
-                continue
-            value = cell.functions[cell.outputs()[0]][1]
-            net = self.layout_net(pins[cell.outputs()[0]])
-            if value in ties:
-                self.rename[net] = ties[value]
-                shared += 1
-            else:
-                ties[value] = net
-        print(f"eco_patch: {shared} new ties share another tie")
-
-    # New cells that drive only what the patch leaves out, such as the
-    # ties of the RTL's scan outputs or ties that share another, go.
-    def prune(self):
-        driver_of = {}
-        for name, (master, pins) in self.new_cells.items():
-            for pin, net in pins.items():
-                if self.library[master].directions.get(pin) == "output" and \
-                        self.final(self.layout_net(net)) == self.layout_net(net):
-                    driver_of[self.layout_net(net)] = name
-        needed = set()
-        frontier = [self.final(net) for _, net in self.moves]
-        for master, clock, pins in self.new_flops.values():
-            frontier.extend(self.net_of(net) for pin, net in pins.items()
-                            if self.library[master].directions.get(pin) == "input" and pin not in ("CLK", "clk"))
-        while frontier:
-            net = frontier.pop()
-            name = driver_of.get(net)
-            if name is None or name in needed:
-                continue
-            needed.add(name)
-            master, pins = self.new_cells[name]
-            frontier.extend(self.net_of(net) for pin, net in pins.items()
-                            if self.library[master].directions.get(pin) == "input")
-        unused = sorted(set(self.new_cells) - needed)
-        for name in unused:
-            del self.new_cells[name]
-        print(f"eco_patch: {len(unused)} cells of the update drive nothing that the patch keeps")
-
-    def kept_port(self, port):
-        # ports that the layout adds, such as the scan outputs, keep their nets
-        return any(fnmatch.fnmatchcase(port, pattern) for pattern in self.arguments.keep_port)
-
-    def trees_of_layout(self):
-        if not hasattr(self, "trees"):
-            netlist = self.layout.netlist
-            nets = set()
-            frontier = [netlist.port_net.get(port) for port in self.arguments.tree_port]
-            while frontier:
-                net = frontier.pop()
-                if net is None or net in nets:
-                    continue
-                nets.add(net)
-                for instance, pin in netlist.loads.get(net, []):
-                    kind = self.layout.kinds[instance]
-                    master, pins = netlist.instances[instance]
-                    cell = self.library[master]
-                    if (kind == "clock_gate" and pin == "CLK") or (kind == "logic" and len(cell.inputs()) == 1):
-                        frontier.extend(pins[output] for output in cell.outputs() if output in pins)
-            self.trees = nets
-        return self.trees
-
-    # ----- dead logic -------------------------------------------
-
-    # Layout cells whose every load moved away or is dead. The clock and
-    # scan enable trees and the registers stay.
-    def sweep(self):
-        layout = self.layout
-        netlist = layout.netlist
-        moved = {where for where, _ in self.moves}
-        self.removed_flops = [name for name, (source, _, _) in layout.register_of.items()
-                              if source in self.removed_registers]
-        for name in self.removed_flops:
-            for pin in netlist.instances[name][1]:
-                moved.add((name, pin))
-        moved_ports = {pin for instance, pin in moved if instance == "port"}
-        used = set()
-        for master, pins in list(self.new_cells.values()) + [(entry[0], entry[2]) for entry in self.new_flops.values()]:
-            for pin, net in pins.items():
-                if self.library[master].directions.get(pin.split("[")[0]) == "input":
-                    used.add(self.net_of(net))
-        used.update(self.final(net) for _, net in self.moves)
-
-        dead = set()
-        candidates = set()
-        for instance, pin in moved:
-            net = netlist.port_net[pin] if instance == "port" else netlist.instances[instance][1].get(pin)
-            driver = netlist.driver.get(net) if net else None
-            if driver and driver[0] != "port":
-                candidates.add(driver[0])
-        while candidates:
-            instance = candidates.pop()
-            if instance in dead or layout.kinds[instance] != "logic":
-                continue
-            master, pins = netlist.instances[instance]
-            cell = self.library[master]
-            outputs = [pins[pin] for pin in cell.outputs() if pin in pins]
-            alive = any(net in used or net in self.trees_of_layout() or
-                        set(netlist.port_loads.get(net, [])) - moved_ports for net in outputs)
-            if not alive:
-                alive = any(load not in moved and load[0] not in dead
-                            for net in outputs for load in netlist.loads.get(net, []))
-            if alive:
-                continue
-            dead.add(instance)
-            for pin in cell.inputs():
-                driver = netlist.driver.get(pins.get(pin))
-                if driver and driver[0] != "port":
-                    candidates.add(driver[0])
-        self.dead = dead
-        print(f"eco_patch: {len(dead)} layout cells left dead")
-
-    # ----- dead cells reused -----------------------------------
-
-    # A new cell takes the place of a dead layout cell of the same master,
-    # which keeps its name and place and gets the new cell's nets. Dead
-    # cells that share input nets with the new cell come first.
-    def recycle(self):
-        netlist = self.layout.netlist
-        by_master = defaultdict(list)
-        for name in sorted(self.dead):
-            by_master[netlist.instances[name][0]].append(name)
-        taken = set()
-        for name, (master, pins) in sorted(self.new_cells.items()):
-            cell = self.library[master]
-            best = None
-            best_score = -1
-            for candidate in by_master.get(master, []):
-                old_pins = netlist.instances[candidate][1]
-                if candidate in taken or any(old_pins.get(pin) is None for pin in cell.outputs() if pin in pins):
-                    continue
-                score = sum(1 for pin in cell.inputs() if pin in pins and old_pins.get(pin) == self.net_of(pins[pin]))
-                if score > best_score:
-                    best, best_score = candidate, score
-            if best is None:
-                continue
-            taken.add(best)
-            self.recycled[name] = best
-            for pin in cell.outputs():
-                if pin in pins:
-                    self.rename[self.layout_net(pins[pin])] = netlist.instances[best][1][pin]
-        self.dead -= taken
-        print(f"eco_patch: {len(self.recycled)} of {len(self.new_cells)} new cells reuse dead layout cells, "
-              f"{len(self.dead)} cells left dead")
-
-    # ----- patched layout ---------------------------------------
-
-    def patched(self):
-        netlist = self.layout.netlist
-        instances = {name: (master, dict(pins)) for name, (master, pins) in netlist.instances.items()}
-        for name in self.dead | set(self.removed_flops):
-            del instances[name]
-        for name, (master, pins) in self.new_cells.items():
-            target = self.recycled.get(name, name)
-            instances[target] = (master, {pin: self.net_of(net) for pin, net in pins.items()})
-        for name, (master, clock, pins) in self.new_flops.items():
-            instances[name] = (master, {pin: self.net_of(net) for pin, net in pins.items()
-                                        if pin not in ("CLK", "clk")})
-        moved_ports = {}
-        for (instance, pin), net in self.moves:
-            if instance == "port":
-                moved_ports[pin] = self.final(net)
-            else:
-                instances[instance][1][pin] = self.final(net)
-        design = Design("patched", Netlist(self.arguments.layout, self.library, netlist.ports, instances),
-                        self.library, self.registers, self.constants)
-        for port, net in moved_ports.items():
-            design.endpoints[f"port:{port}"] = net
-        return design
-
-    def verify(self):
-        design = self.patched()
-        pairs = {}
-        for key, net in self.new.endpoints.items():
-            if self.new.clock_pin(key) or key.startswith("port:") and self.kept_port(key[5:]):
-                continue
-            if key not in design.endpoints:
-                raise EcoError(f"endpoint {key} of the new netlist is not in the patched layout")
-            pairs[key] = (net, design.endpoints[key], False)
-        wrong = self.checker.differing(self.new, design, pairs)
-        if wrong:
-            raise EcoError(f"{len(wrong)} endpoints of the patched layout differ from the new netlist, "
-                           f"first {sorted(wrong)[:5]}")
-        print(f"eco_patch: the patched layout equals the new netlist at all {len(pairs)} endpoints", flush=True)
-
-    # ----- output -----------------------------------------------
-
-    def write(self, path):
-        netlist = self.layout.netlist
-        lines = []
-        nets = set()
-        for name, (master, pins) in list(self.new_cells.items()) + \
-                [(name, (entry[0], entry[2])) for name, entry in self.new_flops.items()]:
-            if name in self.recycled:
-                continue
-            for pin, net in pins.items():
-                if self.library[master].directions.get(pin) == "output":
-                    nets.add(self.net_of(net))
-        for net in sorted(nets):
-            lines.append(["net", net])
-        for name, (master, pins) in sorted(self.new_cells.items()):
-            if name in self.recycled:
-                lines.append(["reuse", self.recycled[name], master])
-            else:
-                lines.append(["cell", name, master])
-        for name, (master, pins) in sorted(self.new_cells.items()):
-            target = self.recycled.get(name, name)
-            old_pins = netlist.instances[target][1] if target in netlist.instances else {}
-            for pin, net in sorted(pins.items()):
-                if old_pins.get(pin) != self.net_of(net):
-                    lines.append(["connect", target, pin, self.net_of(net)])
-        for name, (master, clock, pins) in sorted(self.new_flops.items()):
-            output_pin = self.new_registers[name][1]
-            lines.append(["flop", name, master, clock, self.net_of(pins[output_pin])])
-            for pin, net in sorted(pins.items()):
-                if pin not in ("CLK", "clk", output_pin):
-                    lines.append(["connect", name, pin, self.net_of(net)])
-        for (instance, pin), net in sorted(self.moves):
-            if instance == "port":
-                lines.append(["port", pin, self.final(net)])
-            else:
-                lines.append(["connect", instance, pin, self.final(net)])
-        for name in self.removed_flops:
-            lines.append(["remove", name])
-        for name in sorted(self.dead):
-            lines.append(["dead", name])
-        with open(path, "w") as patch:
-            patch.write(f"# scripts/eco_patch.py: {self.arguments.layout} to {self.arguments.new}\n")
-            for line in lines:
-                patch.write("\t".join(line) + "\n")
-
-    def summary(self, path):
-        added = len(self.new_cells) - len(self.recycled) + len(self.new_flops)
-        rows = [
-            ("registers added", len(self.added_registers)),
-            ("registers removed", len(self.removed_registers)),
-            ("cells of new logic", len(self.new_cells)),
-            ("dead cells reused", len(self.recycled)),
-            ("cells added", added),
-            ("pins moved", len(self.moves)),
-            ("cells left dead", len(self.dead)),
-            ("runs of the check", self.checker.runs),
-        ]
-        with open(path, "w") as report:
-            report.write("Functional patch of the layout\n\n")
-            for label, value in rows:
-                report.write(f"{label:24s} {value:8d}\n")
-            report.write("\nCells of new logic\n")
-            for name, (master, _) in sorted(self.new_cells.items()):
-                reuse = f"in {self.recycled[name]}" if name in self.recycled else "added"
-                report.write(f"  {name:40s} {master:24s} {reuse}\n")
-            for name, (master, clock, _) in sorted(self.new_flops.items()):
-                report.write(f"  {name:40s} {master:24s} added, on {clock}\n")
-            report.write("\nPins moved\n")
-            for (instance, pin), net in sorted(self.moves):
-                report.write(f"  {instance}/{pin} to {self.final(net)}\n")
-            report.write("\nRegisters removed\n")
-            for source in self.removed_registers:
-                report.write(f"  {source}\n")
+def prove_patch(arguments):
+    library = read_liberty(arguments.liberty)
+    constants = {f"port:{name}": int(value) for name, value in (item.split("=") for item in arguments.hold)}
+    registers = read_registers(arguments.base_registers)
+    registers.update(read_registers(arguments.new_registers))
+    new = Design("new", Netlist(arguments.new, library), library, read_registers(arguments.new_registers), constants)
+    layout = Netlist(arguments.layout, library)
+    steps = read_patch(arguments.patch)
+    instances, added, bereft = apply_patch(layout, steps, library)
+    ports = {layout.port_net[port] for port in layout.ports}
+    swept = sweep(instances, added, bereft, library, ports)
+    predicted = {step[1] for step in steps if step[0] == "dead"}
+    if swept != predicted:
+        raise EcoError(f"the patch leaves {len(swept)} cells without loads and names {len(predicted)} as dead: "
+                       f"unnamed {sorted(swept - predicted)[:5]}, named but kept {sorted(predicted - swept)[:5]}")
+    for name in swept:
+        del instances[name]
+    patched = Design("patched", Netlist(arguments.layout, library, layout.ports, instances), library, registers,
+                     constants)
+    compare(arguments, new, patched, f"{arguments.layout} with {arguments.patch}")
+    kinds = defaultdict(int)
+    for name in added:
+        kinds[instances[name][0]] += 1
+    with open(arguments.report, "a") as report:
+        report.write(f"\ncells added         {len(added):8d}\n")
+        report.write(f"cells swept         {len(swept):8d}\n")
+        for master, count in sorted(kinds.items()):
+            report.write(f"  {master:28s} {count:4d}\n")
 
 
 # ===============================================================
@@ -1247,13 +866,7 @@ class Patch:
 
 # The netlist of the changed layout against the new netlist, at every
 # endpoint of the new netlist
-def check(arguments):
-    library = read_liberty(arguments.liberty)
-    constants = {f"port:{name}": int(value) for name, value in (item.split("=") for item in arguments.hold)}
-    registers = read_registers(arguments.base_registers)
-    registers.update(read_registers(arguments.new_registers))
-    new = Design("new", Netlist(arguments.new, library), library, read_registers(arguments.new_registers), constants)
-    layout = Design("layout", Netlist(arguments.check, library), library, registers, constants)
+def compare(arguments, new, layout, label):
     checker = Checker(arguments.abc.split(), tempfile.mkdtemp(prefix="eco_check_"), arguments.conflicts)
     pairs = {}
     missing = []
@@ -1267,7 +880,7 @@ def check(arguments):
         pairs[key] = (net, layout.endpoints[key], False)
     wrong = sorted(checker.differing(new, layout, pairs))
     with open(arguments.report, "w") as report:
-        report.write(f"{arguments.check} against {arguments.new}\n\n")
+        report.write(f"{label} against {arguments.new}\n\n")
         report.write(f"endpoints compared  {len(pairs):8d}\n")
         report.write(f"endpoints missing   {len(missing):8d}\n")
         report.write(f"endpoints differing {len(wrong):8d}\n")
@@ -1277,38 +890,44 @@ def check(arguments):
             report.write(f"  differing {key}\n")
     if missing or wrong:
         raise EcoError(f"{len(missing)} endpoints missing and {len(wrong)} differing, see {arguments.report}")
-    print(f"eco_patch: {arguments.check} equals {arguments.new} at all {len(pairs)} endpoints")
+    print(f"eco_patch: {label} equals {arguments.new} at all {len(pairs)} endpoints")
+
+
+def check(arguments):
+    library = read_liberty(arguments.liberty)
+    constants = {f"port:{name}": int(value) for name, value in (item.split("=") for item in arguments.hold)}
+    registers = read_registers(arguments.base_registers)
+    registers.update(read_registers(arguments.new_registers))
+    new = Design("new", Netlist(arguments.new, library), library, read_registers(arguments.new_registers), constants)
+    layout = Design("layout", Netlist(arguments.check, library), library, registers, constants)
+    compare(arguments, new, layout, arguments.check)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write the patch that makes a routed layout's netlist compute "
-                                                 "a resynthesized netlist, or check a changed layout's netlist.")
+    parser = argparse.ArgumentParser(description="Prove a layout patch, or a changed layout's netlist, equal to "
+                                                 "the synthesized netlist of the changed RTL at every endpoint.")
     parser.add_argument("--base-registers", required=True, help="register record of the base synthesis")
     parser.add_argument("--new", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--new-registers", required=True, help="register record of that synthesis")
-    parser.add_argument("--layout", help="netlist written from the base layout")
-    parser.add_argument("--updated", help="that netlist after the layout tool's update to the new netlist")
-    parser.add_argument("--check", help="netlist of a changed layout to check, in place of writing a patch")
+    parser.add_argument("--layout", help="netlist written from the base layout, which the patch changes")
+    parser.add_argument("--patch", help="patch of the layout stage to prove on that netlist")
+    parser.add_argument("--check", help="netlist of a changed layout to check, in place of a patch")
     parser.add_argument("--liberty", action="append", default=[], help="Liberty file of cells and macros")
     parser.add_argument("--hold", action="append", default=[], help="PORT=VALUE held in every design")
-    parser.add_argument("--tree-port", action="append", default=[], help="port whose buffer tree stays whole")
     parser.add_argument("--keep-port", action="append", default=[],
                         help="pattern of ports that the layout adds, which keep their nets and are not compared")
     parser.add_argument("--abc", default="yosys-abc", help="ABC, which checks equivalence")
     parser.add_argument("--conflicts", type=int, default=100000, help="SAT conflicts that ABC spends on one pair")
-    parser.add_argument("--patch", help="patch to write")
     parser.add_argument("--report", required=True, help="summary to write")
     arguments = parser.parse_args()
     try:
         if arguments.check:
             check(arguments)
             return
-        for option in ("layout", "updated", "patch"):
+        for option in ("layout", "patch"):
             if getattr(arguments, option) is None:
-                parser.error(f"--{option} is required to write a patch")
-        patch = Patch(arguments)
-        patch.write(arguments.patch)
-        patch.summary(arguments.report)
+                parser.error(f"--{option} is required to prove a patch")
+        prove_patch(arguments)
     except EcoError as error:
         sys.exit(f"eco_patch: {error}")
 

@@ -4,14 +4,17 @@
 
 # The change is a patch of the RTL in eco/, applied to a copy of the
 # tree. The copy is synthesized by the base's script, following the
-# base's choices, and the difference between the two netlists is
-# patched into the base's routed database.
+# base's choices, and its netlist is the reference that the layout is
+# proved against. The layout takes the change from a patch written by
+# hand at the RTL's change points (eco/walker_limit_layout.tsv), which
+# reuses the routed database's own nets.
 
 # ===============================================================
 # Inputs
 # ===============================================================
 
 ECO_PATCHES     ?= $(sort $(wildcard eco/*.patch))
+BANK_ECO_PATCH  ?= eco/walker_limit_layout.tsv
 ECO_SOURCE      ?= .
 ECO_TREE        ?= build/eco
 BANK_ECO_OUT    ?= build/l2c_bank_eco
@@ -84,34 +87,29 @@ $(BANK_ECO_OUT)/synth.v: $(BANK_ECO_OUT)/synth.sum
 # Patch
 # ===============================================================
 
-# The layout tool updates a copy of the start database to the new
-# netlist (tools/eco_netlist.tcl) and writes the netlist before and after.
-# The patch keeps of that update only the changes of function, and is
-# proved equal to the new netlist at every endpoint before it is applied.
-# The route's time limit and the repair's settings do not reach the
-# update, so its stamp leaves them out.
-$(BANK_ECO_OUT)/updated.sum: $(BANK_ECO_OUT)/synth.v FORCE
-	@$(STAMP) $@ $(PNR_ECO_NETLIST) flow/libraries.tcl $(BANK_ECO_START) $< -- "$(PNR_VERSION)" \
-	  "$(BANK_ENV) THREADS=$(BANK_ECO_THREADS)"
-$(BANK_ECO_OUT)/updated.v: $(BANK_ECO_OUT)/updated.sum
-	$(call pnr_stage,$(PNR_ECO_NETLIST),$(BANK_ECO_ENV) ECO_INPUT=$(BANK_ECO_START) \
-	  ECO_NETLIST=$(BANK_ECO_OUT)/synth.v ECO_START_NETLIST=$(BANK_ECO_OUT)/start.v ECO_UPDATED_NETLIST=$@)
-$(BANK_ECO_OUT)/start.v: $(BANK_ECO_OUT)/updated.v ;
+# The start database's netlist, which the patch names and which the
+# equivalence check must find different
+$(BANK_ECO_OUT)/start.sum: FORCE
+	@$(STAMP) $@ scripts/write_netlist.tcl $(BANK_ECO_START) -- "$(PNR_VERSION)"
+$(BANK_ECO_OUT)/start.v: $(BANK_ECO_OUT)/start.sum
+	$(call pnr_stage,scripts/write_netlist.tcl,DATABASE=$(BANK_ECO_START) NETLIST=$@)
 
 ECO_PATCH_ARGS = --base-registers $(BANK_ECO_BASE)/registers.tsv --new $(BANK_ECO_OUT)/synth.v \
   --new-registers $(BANK_ECO_OUT)/registers.tsv $(addprefix --liberty ,$(ECO_LIBERTY)) \
   --hold scan_en=0 --keep-port 'scan_out*'
 
-$(BANK_ECO_OUT)/patch.sum: $(BANK_ECO_OUT)/updated.v FORCE
-	@$(STAMP) $@ scripts/eco_patch.py $(BANK_ECO_BASE)/registers.tsv $(BANK_ECO_OUT)/synth.v \
-	  $(BANK_ECO_OUT)/registers.tsv $(BANK_ECO_OUT)/start.v $(BANK_ECO_OUT)/updated.v -- "$(ECO_PATCH_ARGS)"
+# The start netlist with the patch applied must equal the new netlist at
+# every endpoint, and the cells that the patch names as dead must be the
+# ones that its changes leave without loads, before the layout stage runs.
+$(BANK_ECO_OUT)/patch.sum: $(BANK_ECO_OUT)/synth.v $(BANK_ECO_OUT)/start.v FORCE
+	@$(STAMP) $@ scripts/eco_patch.py $(BANK_ECO_PATCH) $(BANK_ECO_BASE)/registers.tsv $(BANK_ECO_OUT)/synth.v \
+	  $(BANK_ECO_OUT)/registers.tsv $(BANK_ECO_OUT)/start.v -- "$(ECO_PATCH_ARGS)"
 $(BANK_ECO_OUT)/patch.txt: $(BANK_ECO_OUT)/patch.sum
 	@mkdir -p $(@D)/reports $(@D)/logs
-	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --layout $(BANK_ECO_OUT)/start.v \
-	  --updated $(BANK_ECO_OUT)/updated.v --tree-port clk --tree-port scan_en \
-	  --patch $@ --report $(@D)/reports/patch.rpt > $(@D)/logs/patch.log 2>&1 || \
-	  { tail -n 20 $(@D)/logs/patch.log; exit 1; }
-	head -n 9 $(@D)/reports/patch.rpt
+	$(PYTHON) scripts/eco_patch.py $(ECO_PATCH_ARGS) --layout $(BANK_ECO_OUT)/start.v --patch $(BANK_ECO_PATCH) \
+	  --report $(@D)/reports/patch.rpt > $(@D)/logs/patch.log 2>&1 || { tail -n 20 $(@D)/logs/patch.log; exit 1; }
+	cp $(BANK_ECO_PATCH) $@
+	cat $(@D)/reports/patch.rpt
 
 # ===============================================================
 # Layout

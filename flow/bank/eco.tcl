@@ -310,7 +310,7 @@ global_route -start_incremental
 # Patch
 # ===============================================================
 
-# The patch of scripts/eco_patch.py, a tab-separated line for each step
+# The patch that scripts/eco_patch.py proved, a tab-separated line a step
 set patch_file [open $::env(ECO_PATCH)]
 set patch_lines {}
 foreach line [split [read $patch_file] \n] {
