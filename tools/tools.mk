@@ -33,9 +33,7 @@ PNR_VERSION   := $(shell laypnr --version 2>/dev/null)
 # settings of the layout tool's own for the ECO stage on a routed layout
 PNR_ECO_SETTINGS = tools/eco_settings.tcl
 
-# the partition's routed netlist updated to a changed netlist, for the
-# functional ECO's patch, and the settings of that ECO's repair
-PNR_ECO_NETLIST      = tools/eco_netlist.tcl
+# settings of the repair in the partition's functional ECO
 PNR_BANK_ECO_SETTINGS = tools/bank_eco_settings.tcl
 
 # settings of the layout tool's own for the top, kept in its database
