@@ -169,7 +169,7 @@ ci:
 # Whole runs, outside CI. The partition passes first, because the top's
 # levels check reads its report.
 BANK_FINAL ?= $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth.v
-TOP_FINAL  ?= $(TOP)/eco/final.def $(TOP)/eco/final.gds $(TOP)/synth.v
+TOP_FINAL  ?= $(TOP)/eco_grid/final.def $(TOP)/eco_grid/final.gds $(TOP)/synth.v
 
 signoff: signoff-bank signoff-top signoff-bank-eco signoff-top-eco
 	$(MAKE) scan-sim check-targets flat-timing check-ir

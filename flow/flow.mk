@@ -316,12 +316,15 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/final_gds.sum
 # 3's reset pin, whose trunk it widens but whose new wires its parasitics
 # do not hold yet, and eight chain endpoints still missed by up to 45.9 ps
 # at sign-off. The second round repairs on the sign-off extraction of the
-# first round's layout and writes $(TOP_ECO_OUT), which sign-off reads
-# (LAYOUT in signoff/l2c.toml).
+# first round's layout and writes $(TOP_ECO_SECOND). A last stage lays
+# the register files' own straps on that layout (flow/top/grid_eco.tcl)
+# and writes $(TOP_ECO_OUT), which sign-off reads (LAYOUT in
+# signoff/l2c.toml).
 .PHONY: eco-top
 
 TOP_ECO_FIRST   ?= $(TOP_OUT)/eco_first
-TOP_ECO_OUT     ?= $(TOP_OUT)/eco
+TOP_ECO_SECOND  ?= $(TOP_OUT)/eco
+TOP_ECO_OUT     ?= $(TOP_OUT)/eco_grid
 TOP_ECO_EXTRACT ?= $(TOP_OUT)/eco_extraction
 TOP_ECO_ENV      = $(TOP_ENV) $(TOP_MODES) ECO_TOOL_SETTINGS=$(PNR_ECO_SETTINGS)
 
@@ -344,7 +347,10 @@ $(1)/7_eco.sum: $(2) $(4)/parasitics/SS.spef FORCE
 	  $$(TOP_SDC) $$(TOP_SHIFT_SDC) -- "$$(PNR_VERSION)" "$$(TOP_ECO_ENV) RESULTS=$(1)"
 $(1)/7_eco.odb: $(1)/7_eco.sum
 	$$(call pnr_stage,flow/eco.tcl,$$(TOP_ECO_ENV) RESULTS=$(1) ECO_INPUT=$(2) ECO_SPEF=$(4)/parasitics/SS.spef)
+endef
 
+# $(call eco_final,OUT) writes the views of OUT/7_eco.odb.
+define eco_final
 $(1)/8_final.sum: $(1)/7_eco.odb FORCE
 	@$$(STAMP) $$@ flow/final.tcl $$(FLOW_COMMON) $$< $$(TOP_SDC) $$(TOP_SHIFT_SDC) -- "$$(PNR_VERSION)" "$$(TOP_ECO_ENV) RESULTS=$(1)"
 $(1)/final.odb: $(1)/8_final.sum
@@ -360,7 +366,17 @@ $(1)/final.gds: $(1)/final_gds.sum
 endef
 
 $(eval $(call eco_round,$(TOP_ECO_FIRST),$(TOP_OUT)/7_route.odb,$(TOP_OUT),$(TOP_ECO_EXTRACT)))
-$(eval $(call eco_round,$(TOP_ECO_OUT),$(TOP_ECO_FIRST)/7_eco.odb,$(TOP_ECO_FIRST),$(TOP_ECO_FIRST)_extraction))
+$(eval $(call eco_final,$(TOP_ECO_FIRST)))
+$(eval $(call eco_round,$(TOP_ECO_SECOND),$(TOP_ECO_FIRST)/7_eco.odb,$(TOP_ECO_FIRST),$(TOP_ECO_FIRST)_extraction))
+$(eval $(call eco_final,$(TOP_ECO_SECOND)))
+
+$(TOP_ECO_OUT)/7_eco.sum: $(TOP_ECO_SECOND)/7_eco.odb FORCE
+	@mkdir -p $(@D)
+	@$(STAMP) $@ flow/top/grid_eco.tcl $(PNR_ECO_SETTINGS) $(FLOW_COMMON) $< \
+	  -- "$(PNR_VERSION)" "$(TOP_ECO_ENV) RESULTS=$(TOP_ECO_OUT)"
+$(TOP_ECO_OUT)/7_eco.odb: $(TOP_ECO_OUT)/7_eco.sum
+	$(call pnr_stage,flow/top/grid_eco.tcl,$(TOP_ECO_ENV) RESULTS=$(TOP_ECO_OUT) ECO_INPUT=$(TOP_ECO_SECOND)/7_eco.odb)
+$(eval $(call eco_final,$(TOP_ECO_OUT)))
 
 # ===============================================================
 # Floorplan and scan checks

@@ -10,11 +10,12 @@ design  = "designs/l2c.json"
 # timer can expand; every time-out is tripled.
 patience = 3
 
-# The layout signed off is the one repaired on the routed layout
-# (build/l2c/eco). The ECO stage reads the extraction of the routed layout
-# before repair, from a run with LAYOUT = "build/l2c".
+# The layout signed off is the one repaired on the routed layout, with
+# the register files' straps added (build/l2c/eco_grid). The ECO stage
+# reads the extraction of the routed layout before repair, from a run with
+# LAYOUT = "build/l2c".
 [vars]
-LAYOUT = "build/l2c/eco"
+LAYOUT = "build/l2c/eco_grid"
 
 [files]
 synth = "build/l2c/synth.v"

@@ -18,7 +18,7 @@ patience = 3
 # eco-top-gds merges that GDS into the top's and copies the top's DEF
 # beside it unchanged.
 [vars]
-LAYOUT = "build/l2c/eco"
+LAYOUT = "build/l2c/eco_grid"
 ECO    = "build/l2c_bank_eco"
 
 [files]
