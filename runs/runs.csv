@@ -128,3 +128,4 @@ route-top-39-eco1,c3fa93e,l2c,eco,-0.0459,-0.1333,,,0,,first ECO round: slew rep
 route-top-39-eco2,4d9fe19,l2c,sign-off,0.0086,0,0.0038,,0,172704,committed ECO stage in two rounds on route-top-39 (make eco-top; the second round by hand first gave the same layout); whole sign-off run: all checks pass but ir (VSS 2.0197% against 2% at the write-back register file); shift hold +0.0008
 flat-6,e19f00f and 4d9fe19,both,flat,0.0015,0,0.0018,,,,route-bank-5 inside route-top-39-eco2; shift mode met (hold +0.0007)
 trial-F,4d9fe19 with a denser grid over the hub's macros (trial from the power stage),l2c,eco,,,,,0,,M5 straps every 1.08 um and M6 straps every 2.16 um over the register files and filter macros: sign-off setup met at SS; static drop on VDD 2.11% (route-top-39-eco2 1.98%); VSS analysis stopped; dropped
+eco-bank-4,route-bank-5 (start) and e64f992,l2c_bank,eco,-0.4247,-15.5,0.0053,0,0,38706,walker limit by the hand-written layout patch eco/walker_limit_layout.tsv: 126 cells added (goal 150) and 228 moved (goal 400); slew and capacitance pass; routing clean; layout equals the patched RTL's netlist at 11949 endpoints; every chain shifts; setup misses behind the core-waiting term
