@@ -48,9 +48,9 @@ cells without loads, which the stage sweeps.
 ``scripts/eco_patch.py`` proves the patch on the start netlist before the
 layout stage runs, and ``make check-eco-bank`` proves the routed result.
 Both compare 11,949 endpoints of the patched RTL's netlist with registers
-cut and ``scan_en`` low. The start netlist fails the same check, and a copy
-of the patch without its step on the grant's write term fails the patch
-proof::
+cut and ``scan_en`` low. The start netlist fails the same check. A copy of
+the patch without its step on the grant's write term fails the patch proof,
+and so does a copy that leaves one swept cell out of its dead list::
 
     build/l2c_bank_eco_hand/start.v with eco/walker_limit_layout.tsv against build/l2c_bank_eco_hand/synth.v
     endpoints compared     11949
@@ -60,6 +60,7 @@ proof::
     endpoints differing       70
     check-eco-bank-bad: failed as expected
     eco_patch: 0 endpoints missing and 55 differing
+    eco_patch: the patch leaves 11 cells without loads and names 10 as dead: unnamed ['remap12853'], named but kept []
 
 3. Results
 ==========
