@@ -371,13 +371,9 @@ class Netlist:
     def index(self, library):
         self.driver = {}
         self.loads = defaultdict(list)
-        self.port_loads = defaultdict(list)
         for port, direction in self.ports.items():
-            net = self.resolve(port)
             if direction == "input":
-                self.driver[net] = ("port", port)
-            elif direction == "output":
-                self.port_loads[net].append(port)
+                self.driver[self.resolve(port)] = ("port", port)
         for name, (master, pins) in self.instances.items():
             cell = library[master]
             for pin, net in list(pins.items()):
@@ -468,10 +464,6 @@ class Design:
         self.signatures = {}
         self.simulate()
         self.find_endpoints()
-        self.leaf_nets = {}
-        for net, driver in netlist.driver.items():
-            if driver[0] == "port" or self.kinds[driver[0]] != "logic":
-                self.leaf_nets.setdefault(self.leaf_key(net), net)
 
     def kind(self, instance):
         cell = self.library[self.netlist.instances[instance][0]]
@@ -583,23 +575,6 @@ class Design:
     def clock_pin(self, key):
         instance, pin = self.endpoint_pins[key]
         return instance != "port" and pin in ("CLK", "clk")
-
-    def clock_source(self, net):
-        # port or clock gate that a clock net comes from through buffers
-        while True:
-            driver = self.netlist.driver.get(net)
-            if driver is None:
-                return f"undriven:{net}"
-            if driver[0] == "port":
-                return f"port:{driver[1]}"
-            instance = driver[0]
-            if self.kinds[instance] == "clock_gate":
-                return f"gate:{instance}"
-            cell = self.library[self.netlist.instances[instance][0]]
-            if self.kinds[instance] == "logic" and len(cell.inputs()) == 1:
-                net = self.netlist.instances[instance][1][cell.inputs()[0]]
-                continue
-            return f"other:{instance}"
 
 
 # ===============================================================
