@@ -36,20 +36,18 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
                         ``signoff/l2c.toml``                  ``signoff/l2c_eco.toml``
 ======================= ===================================== ==========================================
 
-Neither revision is signed off. The base revision's partition is signed
-off, and its whole sign-off run ends with ``SIGNOFF PASS l2c_bank: 29
-passed`` (run route-bank-5). The top's whole sign-off run (run
-route-top-39-eco2) passes 27 checks and fails three: the static drop on
-VSS, which reads 2.02% against the top's 2.0% share at the write-back
-buffer's register files, the levels check, because the partition's report
-predates the ERR_INJECT repair, and the record of the top's figures. Setup at SS keeps 8.6 ps and hold at FF 3.8 ps there.
-Flat timing across the levels meets setup and hold in both modes (run
-flat-6). The ECO revision is not signed off. Its partition has been laid out
-on route-bank-5's routed database (run eco-bank-3): its outline, pins and
-clock tree held and it routed clean, but the patch added 507 cells against
-the 150 allowed and setup missed by 2.128 ns at SS. Its top, which is the
-base top with the changed partition merged in, has not been run. The items
-that stay open are listed in section 9.
+The base revision is signed off. Its partition's whole sign-off run ends
+with ``SIGNOFF PASS l2c_bank: 29 passed`` (run route-bank-5), and the top's
+with ``SIGNOFF PASS l2c: 29 passed`` (run route-top-39-grid). Setup at SS keeps 8.6 ps there
+and hold at FF +3.6 ps, and flat timing across the levels meets setup and
+hold in both modes (run flat-7). The ECO revision is not signed off. Its
+partition is the base partition's routed database with a layout patch
+written at the RTL's change points (run eco-bank-4). The outline, pins and
+clock tree hold, the patch adds 126 cells and moves 228, the result routes
+clean and equals the patched RTL's netlist at every endpoint, but setup
+misses by 0.425 ns at SS. Its top, which is the base top with the changed
+partition merged in, has not been run. The items that stay open are listed
+in section 9.
 
 Because the macros have typical-only timing views, the timing, power and
 drop figures in this guide are estimates.
@@ -232,10 +230,17 @@ Layer  Width (um)        Pitch a rail (um)   Extent
 M1, M2 0.018             0.54                rails on the cell rows
 M5     0.12              5.4                 straps, and denser straps over the
                                              macros' M4 supply pins
-M6     0.288             5.4                 straps
-M7     0.544             10.8                straps over the whole die
+M6     0.288             5.4                 straps, and 2.7 over the write-back
+                                             register files
+M7     0.544             10.8                straps over the whole die, and 2.7
+                                             over the write-back register files
 M8, M9 1.6               12.5                mesh, no signal
 ====== ================= =================== ===================================
+
+Each write-back register file draws 7.7 mW through a column 8.4 um wide,
+so its M6 and M7 straps are four times denser than the core grid's. They
+are laid on the routed layout by the last stage of ``make eco-top``
+(``flow/top/grid_eco.tcl``), on the core grid's tracks.
 
 The sign-off drop analysis of the top feeds the grid from a model of the bump
 array above the block, written into ``signoff/l2c.toml``. Each bump sits on a
@@ -260,8 +265,8 @@ is 51 mW a bank and 16 mW in the hub.
 Level      Share   Measured (VDD, VSS)            Run
 ========== ======= ============================== =======================
 l2c_bank   1.0%    0.31%, 0.30%                   route-bank-5
-l2c        2.0%    1.98%, 2.02%                   route-top-39-eco2
-Sum        3.0%    2.29%, 2.32%                   check-ir
+l2c        2.0%    1.67%, 1.57%                   route-top-39-grid
+Sum        3.0%    1.98%, 1.87%                   check-ir
 ========== ======= ============================== =======================
 
 The partition's power at sign-off is 89.1 mW (route-bank-5).
@@ -316,7 +321,8 @@ Target                       Revision Builds
                                       (``final-bank`` and ``abstract-bank``)
 ``make final-top``           base     the routed top, under ``build/l2c/``
 ``make eco-top``             base     the top repaired on the sign-off extraction of the
-                                      routed top, under ``build/l2c/eco/``, which
+                                      routed top, with the register files' straps
+                                      added, under ``build/l2c/eco_grid/``, which
                                       sign-off reads
 ``make handoff-bank-eco``    ECO      the changed partition and its views
                                       (``eco-bank`` and ``abstract-bank-eco``), and the
@@ -353,16 +359,16 @@ GDS.
 The top's views are listed in the following table. The top has no LEF or
 Liberty view, because the flow writes these for the partition alone.
 
-=================== ================================ ================================
-View                Base revision                    ECO revision
-=================== ================================ ================================
-routed database     ``build/l2c/eco/final.odb``      as base
-layout              ``build/l2c/eco/final.def``,     ``build/l2c_bank_eco/top/``
-                    ``build/l2c/eco/final.gds``      ``final.def`` (a copy of the
-                                                     base DEF), ``final.gds``
-netlist             ``build/l2c/eco/final.v``        as base
-parasitics          ``build/l2c/eco/final.spef``     as base
-=================== ================================ ================================
+=================== ===================================== ================================
+View                Base revision                         ECO revision
+=================== ===================================== ================================
+routed database     ``build/l2c/eco_grid/final.odb``      as base
+layout              ``build/l2c/eco_grid/final.def``,     ``build/l2c_bank_eco/top/``
+                    ``build/l2c/eco_grid/final.gds``      ``final.def`` (a copy of the
+                                                          base DEF), ``final.gds``
+netlist             ``build/l2c/eco_grid/final.v``        as base
+parasitics          ``build/l2c/eco_grid/final.spef``     as base
+=================== ===================================== ================================
 
 The constraints by mode are the same in both revisions. The following table
 lists them.
@@ -379,7 +385,7 @@ variable ``SCAN_ENABLE`` when it is set, and sign-off sets it to 0. Where
 extraction refuses a layout with router markers in it, the final stage
 writes no SPEF and times the top on placement estimates instead. The ECO
 revision's top GDS is merged into the base revision's repaired top
-(``eco-top-gds`` reads ``build/l2c/eco/final.def``).
+(``eco-top-gds`` reads ``build/l2c/eco_grid/final.def``).
 
 8. Walker issue limit
 =====================
@@ -431,9 +437,6 @@ The following table lists what stays open. Keys are those of
 ========================== ================== ============================================================
 Item                       Key                Figure
 ========================== ================== ============================================================
-Top drop                   ``l2c:ir``         VSS 2.02% against the top's 2.0% share on route-top-39-eco2,
-                                              at the write-back buffer's register files; VDD 1.98%, and
-                                              the sum with the partition's stays under 3%
 Untested cases             --                 Three top mutants survive without a test (the
                                               snoop-response credit check, the error queue's
                                               replacement at station 3 and a bit of the decision
@@ -444,11 +447,12 @@ Untested cases             --                 Three top mutants survive without 
 Scan shift simulation      --                 Runs without delays, so it cannot show a missing lockup
                                               latch. Shift-mode hold at the top rests on the sign-off
                                               run's slack check.
-ECO partition              --                 507 cells added against 150, setup -2.128 ns at SS on 70
-                                              endpoints, 358 slew violations, design rules not run (run
-                                              eco-bank-3; keys ``l2c_bank_eco:goals``, ``:slack``,
-                                              ``:electrical`` and ``:drc``)
-ECO top                    ``l2c_eco``        not run, since the ECO partition misses its limits
+ECO partition              --                 Setup -0.425 ns at SS on 92 endpoints, behind the walker
+                                              limit's core-waiting term; 126 cells added and 228 moved;
+                                              design rules and the die's figures not run (run
+                                              eco-bank-4; keys ``l2c_bank_eco:slack``, ``:goals`` and
+                                              ``:drc``)
+ECO top                    ``l2c_eco``        not run, since the ECO partition misses setup
 Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
                                               all three corners, since the kit has one set of
                                               extraction rules.

@@ -129,3 +129,7 @@ route-top-39-eco2,4d9fe19,l2c,sign-off,0.0086,0,0.0038,,0,172704,committed ECO s
 flat-6,e19f00f and 4d9fe19,both,flat,0.0015,0,0.0018,,,,route-bank-5 inside route-top-39-eco2; shift mode met (hold +0.0007)
 trial-F,4d9fe19 with a denser grid over the hub's macros (trial from the power stage),l2c,eco,,,,,0,,M5 straps every 1.08 um and M6 straps every 2.16 um over the register files and filter macros: sign-off setup met at SS; static drop on VDD 2.11% (route-top-39-eco2 1.98%); VSS analysis stopped; dropped
 eco-bank-4,route-bank-5 (start) and e64f992,l2c_bank,eco,-0.4247,-15.5,0.0053,0,0,38706,walker limit by the hand-written layout patch eco/walker_limit_layout.tsv: 126 cells added (goal 150) and 228 moved (goal 400); slew and capacitance pass; routing clean; layout equals the patched RTL's netlist at 11949 endpoints; every chain shifts; setup misses behind the core-waiting term
+trial-G,a366789 with straps laid over the register files on sign-off's copy of route-top-39-eco2 (trial for the drop analysis alone),l2c,ir,,,,,,,M6 and M7 pairs every 2.7 um over the two write-back register files beside the core grid: static drop VSS 1.47% and VDD 1.63% (route-top-39-eco2 2.02% and 1.98%); M6 alone 1.95% and 1.96%; M7 alone 1.70% and 1.78%
+route-top-40,a366789 with the register files' straps in the power stage (not committed),l2c,eco,-0.0203,-0.404,0.0030,186,0,,placement's global routes -0.0845; route stage -0.0242 with 0 markers; second ECO round stopped with 167 endpoints missing (switch input ports' write-back line registers behind hold buffers); flow extraction; dropped
+flat-7,e19f00f and a68b1e8,both,flat,0.0012,0,0.0018,,,,route-bank-5 inside route-top-39-grid; shift mode met (hold +0.0008)
+route-top-39-grid,a68b1e8,l2c,sign-off,0.0086,0,0.0036,,0,172704,register file straps laid on route-top-39-eco2 by the last ECO stage (85 nets routed again with 0 markers); whole sign-off run with --record: SIGNOFF PASS l2c 29 passed; static drop VDD 1.67% and VSS 1.57%; shift hold +0.0008

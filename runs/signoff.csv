@@ -3,19 +3,21 @@ l2c,bench_beats_per_cycle,4
 l2c,bench_cycles,4483
 l2c,bench_hit_latency_cycles,11
 l2c,bench_shared_updates_per_cycle,0.276
-l2c,cell_area_um2,15981.2
-l2c,core_area_um2,306442
-l2c,die_area_um2,306442
-l2c,excepted_endpoints,24535
-l2c,exceptions,20
-l2c,hold_slack_ns,-0.004946
+l2c,cell_area_um2,14604.1
+l2c,core_area_um2,341912
+l2c,die_area_um2,341912
+l2c,die_aspect,6.00181
+l2c,excepted_endpoints,24865
+l2c,exceptions,26
+l2c,hold_slack_ns,0.000789
 l2c,max_delays_ns,11.176
+l2c,multicycles,3
 l2c,period_ns,1.176
-l2c,power_mw,406.394
-l2c,setup_slack_ns,0.004388
-l2c,synth_cells,45230
-l2c,timed_endpoints,60795
-l2c,wire_length_um,2.45378e+06
+l2c,power_mw,407.334
+l2c,setup_slack_ns,0.008639
+l2c,synth_cells,46223
+l2c,timed_endpoints,61283
+l2c,wire_length_um,2.41167e+06
 l2c_bank,bench_beats_per_cycle,4
 l2c_bank,bench_cycles,4483
 l2c_bank,bench_hit_latency_cycles,11
