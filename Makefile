@@ -49,16 +49,16 @@ $(BANK)/synth.v: $(BANK)/synth.sum
 	$(call synth_log_check,$(@D)/synth.log)
 	cat $(@D)/counts.txt
 
-# The partition is a black box at the top: by its timing view once the
-# partition flow has written one, else by the ports of its RTL.
-$(TOP)/synth.sum: FORCE
+# The partition is a black box at the top, timed by its slow view, so the
+# partition's flow runs before the top's synthesis, with or without -j.
+$(TOP)/synth.sum: $(BANK_VIEW) FORCE
 	@scripts/stamp.sh $@ $(TOP_RTL) constraints/l2c.sdc $(SYNTH_INPUTS) $(BANK_VIEW) -- "$(SYNTH_VERSION)" "$(SYNTH)" "$(PLATFORM_DIR)"
 
 $(TOP)/synth.v: $(TOP)/synth.sum
 	rm -f $@
 	printf '%s\n' $(TOP_RTL) > $(@D)/rtl.f
 	$(SYNTH) top=l2c out=$(@D) files=$(@D)/rtl.f sdc=constraints/l2c.sdc platform=$(PLATFORM_DIR) \
-	    resets=rst_n,presetn blackbox=l2c_bank $(if $(wildcard $(BANK_VIEW)),blackbox_lib=$(BANK_VIEW)) \
+	    resets=rst_n,presetn blackbox=l2c_bank blackbox_lib=$(BANK_VIEW) \
 	    > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	$(call synth_log_check,$(@D)/synth.log)
 	cat $(@D)/counts.txt
@@ -147,10 +147,15 @@ model:
 
 # ----- continuous integration ----------------------------------
 
-# The partition's flow runs through global placement, and its floorplan
-# and scan rules are checked on that database. The top's floorplan, made
-# from it, is held to the outline and pin rules.
+# The rules are held to building every file that a sign-off run reads
+# before it. The partition's flow runs through global placement, and its
+# floorplan and scan rules are checked on that database. The top's
+# synthesis reads the routed partition's slow view, so the partition's
+# flow then runs on to its views. The top's floorplan is held to the
+# outline and pin rules.
 ci:
+	$(MAKE) check-signoff-inputs
+	$(MAKE) check-signoff-inputs-bad
 	$(MAKE) bench
 	$(MAKE) reset-sim
 	$(MAKE) port-trace
@@ -166,28 +171,44 @@ ci:
 
 # ----- sign-off ------------------------------------------------
 
-# Whole runs, outside CI. The partition passes first, because the top's
-# levels check reads its report.
+# Whole runs, outside CI, each on the files that its configuration reads,
+# which make builds first: the layout, the synthesized netlist and the
+# views and GDS of the partition in it. A top's levels check reads its
+# partition's report, so the partition's run comes first.
 BANK_FINAL ?= $(BANK)/final.def $(BANK)/final.gds $(BANK)/synth.v
-TOP_FINAL  ?= $(TOP)/eco_grid/final.def $(TOP)/eco_grid/final.gds $(TOP)/synth.v
-
-signoff: signoff-bank signoff-top signoff-bank-eco signoff-top-eco
-	$(MAKE) scan-sim check-targets flat-timing check-ir
+TOP_FINAL  ?= $(TOP_ECO_OUT)/final.def $(TOP_ECO_OUT)/final.gds $(TOP)/synth.v $(TOP_MACRO_VIEWS)
+BANK_ECO_FINAL ?= $(BANK_ECO_OUT)/final.def $(BANK_ECO_OUT)/final.gds $(BANK_ECO_OUT)/synth.v $(ECO_TREE)/rtl.done \
+  $(BANK_ECO_START:.odb=.def)
+TOP_ECO_FINAL  ?= $(BANK_ECO_OUT)/top/final.def $(BANK_ECO_OUT)/top/final.gds $(TOP)/synth.v \
+  $(BANK_ECO_MACRO_VIEWS) $(TOP_ECO_OUT)/final.def $(ECO_TREE)/rtl.done
 
 signoff-bank: $(BANK_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c_bank.toml
 
-signoff-top: signoff-bank $(TOP_FINAL)
+signoff-top: $(TOP_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c.toml
 
 # The ECO revision: its partition from the base's routed database, and the
 # base top with that partition's views and GDS
-signoff-bank-eco: signoff-bank eco-bank
-	$(MAKE) scan-sim-bank-eco check-eco-bank
+signoff-bank-eco: $(BANK_ECO_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c_bank_eco.toml
 
-signoff-top-eco: signoff-top signoff-bank-eco eco-top-gds
+signoff-top-eco: $(TOP_ECO_FINAL)
 	$(SIGNOFF_RUN) signoff/l2c_eco.toml
+
+# Every part runs, in this order and one at a time, before the target
+# fails, and the parts that failed are named at the end.
+SIGNOFF_PARTS = signoff-bank signoff-top scan-sim check-targets flat-timing check-ir \
+  signoff-bank-eco scan-sim-bank-eco check-eco-bank signoff-top-eco
+
+signoff:
+	@status=0; failed=; \
+	for part in $(SIGNOFF_PARTS); do \
+	  echo "signoff: $$part"; \
+	  $(MAKE) --no-print-directory $$part || { status=1; failed="$$failed $$part"; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "signoff: failed:$$failed"; else echo "signoff: every part passed"; fi; \
+	exit $$status
 
 # Views of both revisions and both levels
 handoff: handoff-bank eco-top handoff-bank-eco

@@ -215,6 +215,11 @@ $(ABSTRACT_OUT)/l2c_bank_fast.sum: $(BANK_OUT)/final.odb FORCE
 $(ABSTRACT_OUT)/l2c_bank_fast.lib: $(ABSTRACT_OUT)/l2c_bank_fast.sum
 	$(call pnr_stage,flow/bank/abstract.tcl,$(BANK_ENV) CORNER=FF)
 
+# What a top's sign-off run reads of the partition: its LEF, GDS and the
+# three corners' views
+TOP_MACRO_VIEWS = $(ABSTRACT_OUT)/l2c_bank.lef $(ABSTRACT_OUT)/l2c_bank.lib $(ABSTRACT_OUT)/l2c_bank_typical.lib \
+  $(ABSTRACT_OUT)/l2c_bank_fast.lib $(BANK_OUT)/final.gds
+
 # ===============================================================
 # Top
 # ===============================================================
@@ -332,10 +337,11 @@ eco-top: $(TOP_ECO_OUT)/final.gds
 
 # $(call eco_round,OUT,INPUT,LAYOUT,EXTRACTION) repairs the routed
 # database INPUT in OUT on the sign-off extraction of the views in LAYOUT,
-# which it writes to EXTRACTION.
+# which it writes to EXTRACTION. The extraction reads all that the top's
+# sign-off configuration names, the partition's views among them.
 define eco_round
-$(4).sum: $(3)/final.gds FORCE
-	@$$(STAMP) $$@ $(3)/final.def $(3)/final.gds signoff/l2c.toml -- "$$(SIGNOFF_VERSION)"
+$(4).sum: $(3)/final.def $(3)/final.gds $$(TOP_NETLIST) $$(TOP_MACRO_VIEWS) FORCE
+	@$$(STAMP) $$@ $(3)/final.def $(3)/final.gds $$(TOP_NETLIST) $$(TOP_MACRO_VIEWS) signoff/l2c.toml -- "$$(SIGNOFF_VERSION)"
 $(4)/parasitics/SS.spef: $(4).sum
 	signoff run -j $$(TOP_THREADS) signoff/l2c.toml -D LAYOUT=$(3) --only parasitics --out $(4) \
 	  > $(3)/logs/eco_extraction.log 2>&1 || { tail -n 20 $(3)/logs/eco_extraction.log; exit 1; }
@@ -521,12 +527,16 @@ endef
 
 scan-sim: scan-sim-bank scan-sim-top
 
-scan-sim-bank:
+# written by the stitch stage beside its database
+$(TOP_OUT)/4_stitch.v $(SCAN_TOP_REPORT): $(TOP_OUT)/4_stitch.odb ;
+$(SCAN_BANK_REPORT): $(BANK_OUT)/4_stitch.odb ;
+
+scan-sim-bank: $(SCAN_BANK_NETLIST) $(SCAN_BANK_REPORT)
 	@mkdir -p $(BANK_OUT)/scan_sim
 	$(call scan_sim,l2c_bank_scan_tb,tb/scan/l2c_bank_scan.f,$(SCAN_BANK_NETLIST),$(BANK_OUT)/scan_sim,$(SCAN_BANK_REPORT),4,4)
 
 # The top runs with the partition's netlist in each of its four places.
-scan-sim-top:
+scan-sim-top: $(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_BANK_REPORT) $(SCAN_TOP_REPORT)
 	@mkdir -p $(TOP_OUT)/scan_sim
 	$(call scan_sim,l2c_scan_tb,tb/scan/l2c_scan.f,$(SCAN_BANK_NETLIST) $(SCAN_TOP_NETLIST),$(TOP_OUT)/scan_sim,$(SCAN_TOP_REPORT) $(SCAN_BANK_REPORT),20,20)
 

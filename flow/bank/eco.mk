@@ -72,7 +72,7 @@ $(ECO_TREE)/rtl.done: $(ECO_TREE)/rtl.sum
 
 # The base's script, led by the base run's choices, so that logic that
 # the change does not reach comes out as in the base netlist.
-$(BANK_ECO_OUT)/synth.sum: $(ECO_TREE)/rtl.done FORCE
+$(BANK_ECO_OUT)/synth.sum: $(ECO_TREE)/rtl.done $(BANK_ECO_BASE)/synth.v FORCE
 	@$(STAMP) $@ $(ECO_TREE)/rtl $(BANK_SDC) $(SYNTH_INPUTS) $(BANK_ECO_BASE)/choices.txt -- \
 	  "$(SYNTH_VERSION)" "$(SYNTH)" "$(PLATFORM_DIR)"
 $(BANK_ECO_OUT)/synth.v: $(BANK_ECO_OUT)/synth.sum
@@ -89,7 +89,7 @@ $(BANK_ECO_OUT)/synth.v: $(BANK_ECO_OUT)/synth.sum
 
 # The start database's netlist, which the patch names and which the
 # equivalence check must find different
-$(BANK_ECO_OUT)/start.sum: FORCE
+$(BANK_ECO_OUT)/start.sum: $(BANK_ECO_START) FORCE
 	@$(STAMP) $@ scripts/write_netlist.tcl $(BANK_ECO_START) -- "$(PNR_VERSION)"
 $(BANK_ECO_OUT)/start.v: $(BANK_ECO_OUT)/start.sum
 	$(call pnr_stage,scripts/write_netlist.tcl,DATABASE=$(BANK_ECO_START) NETLIST=$@)
@@ -150,6 +150,10 @@ $(BANK_ECO_OUT)/abstract/l2c_bank_fast.sum: $(BANK_ECO_OUT)/final.odb FORCE
 	@$(STAMP) $@ flow/bank/abstract.tcl $(FLOW_COMMON) $< $(BANK_ECO_OUT)/final.spef $(BANK_SDC) -- "$(PNR_VERSION)" "$(BANK_ECO_ENV) CORNER=FF"
 $(BANK_ECO_OUT)/abstract/l2c_bank_fast.lib: $(BANK_ECO_OUT)/abstract/l2c_bank_fast.sum
 	$(call pnr_stage,flow/bank/abstract.tcl,$(BANK_ECO_ENV) CORNER=FF)
+
+# What the revision's top sign-off run reads of the changed partition
+BANK_ECO_MACRO_VIEWS = $(BANK_ECO_OUT)/abstract/l2c_bank.lef $(BANK_ECO_OUT)/abstract/l2c_bank.lib \
+  $(BANK_ECO_OUT)/abstract/l2c_bank_typical.lib $(BANK_ECO_OUT)/abstract/l2c_bank_fast.lib $(BANK_ECO_OUT)/final.gds
 
 # ===============================================================
 # Top with the changed partition
