@@ -137,7 +137,9 @@ early: early-bank early-top
 early-bank: $(BANK_PLACED).def
 	$(SIGNOFF_RUN) signoff/l2c_bank.toml --early $< --out $(BUILD)/early/l2c_bank
 
-early-top: $(TOP_EARLY)
+# The top's early run times the partition by its views as the whole run
+# does.
+early-top: $(TOP_EARLY) $(TOP_MACRO_VIEWS)
 	$(SIGNOFF_RUN) signoff/l2c.toml --early $< --out $(BUILD)/early/l2c
 
 # ----- models --------------------------------------------------

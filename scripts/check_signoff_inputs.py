@@ -4,7 +4,8 @@
 #                          is made before that run
 # ---------------------------------------------------------------
 """For each make target whose recipe runs the sign-off command on a whole
-configuration (no --only, or --only with parasitics), read the
+configuration (no --only, or --only with parasitics) or early on a given
+netlist or DEF (--early), read the
 configuration with the recipe's -D settings, its design file and its
 limits, and collect every path under build/ that they name. Each one must
 be among the target's prerequisites, followed through the whole rule
@@ -88,8 +89,7 @@ def signoff_runs(recipes):
             configurations = [word for word in words if word.endswith(".toml")]
             if len(configurations) != 1:
                 sys.exit(f"FAIL  {target}  cannot read the configuration of: {line.strip()}")
-            if "--early" in words:
-                continue
+            early = "--early" in words
             if "--only" in words:
                 items = set(words[words.index("--only") + 1].split(","))
                 if not items & LAYOUT_ITEMS:
@@ -99,7 +99,7 @@ def signoff_runs(recipes):
                 if word == "-D":
                     name, _, value = words[index + 1].partition("=")
                     settings[name] = value
-            runs.append((target, configurations[0], settings))
+            runs.append((target, configurations[0], settings, early))
     return runs
 
 
@@ -120,16 +120,20 @@ def expand(text, variables):
     return text
 
 
-def configuration_inputs(path, settings):
+def configuration_inputs(path, settings, early):
     """Paths under build/ that a configuration, its design file and its
-    limits name"""
+    limits name. An early run takes the file given to --early, its first
+    prerequisite, in place of the layout (files.def and files.gds)."""
     if not os.path.isfile(path):
         sys.exit(f"FAIL  {path}  the configuration is missing")
     with open(path, "rb") as handle:
         configuration = tomllib.load(handle)
     variables = dict(configuration.get("vars", {}))
     variables.update(settings)
-    texts = list(strings({key: value for key, value in configuration.items() if key != "vars"}))
+    read = {key: value for key, value in configuration.items() if key != "vars"}
+    if early:
+        read["files"] = {key: value for key, value in read.get("files", {}).items() if key not in ("def", "gds")}
+    texts = list(strings(read))
     for key in ("include", "design"):
         name = configuration.get(key)
         if name is None:
@@ -169,15 +173,15 @@ def main():
     if not runs:
         sys.exit("FAIL  sign-off inputs  no recipe runs the sign-off command")
     failed = 0
-    for target, configuration, settings in sorted(runs):
+    for target, configuration, settings, early in sorted(runs):
         prerequisites = closure(rules, target)
-        inputs = configuration_inputs(configuration, settings)
+        inputs = configuration_inputs(configuration, settings, early)
         if not inputs:
             print(f"FAIL  {target}  {configuration} names no build file")
             failed += 1
             continue
         missing = sorted(path for path in inputs if not made(path, prerequisites))
-        label = configuration + "".join(f" -D {k}={v}" for k, v in sorted(settings.items()))
+        label = configuration + "".join(f" -D {k}={v}" for k, v in sorted(settings.items())) + (" --early" if early else "")
         if missing:
             failed += 1
             print(f"FAIL  {target}  {label}: not made first: {' '.join(missing)}")
