@@ -449,10 +449,10 @@ Scan shift simulation      --                 Runs without delays, so it cannot 
                                               run's slack check.
 ECO partition              --                 Setup -0.425 ns at SS on 92 endpoints, behind the walker
                                               limit's core-waiting term; 126 cells added and 228 moved;
-                                              design rules and the die's figures not run (run
-                                              eco-bank-4; keys ``l2c_bank_eco:slack``, ``:goals`` and
-                                              ``:drc``)
-ECO top                    ``l2c_eco``        not run, since the ECO partition misses setup
+                                              design rules and the die's goals pass (runs eco-bank-4
+                                              and clean-1; key ``l2c_bank_eco:slack``)
+ECO top                    ``l2c_eco``        built, whole sign-off run not made; the ECO partition
+                                              misses setup
 Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
                                               all three corners, since the kit has one set of
                                               extraction rules.

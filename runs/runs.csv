@@ -133,3 +133,6 @@ trial-G,a366789 with straps laid over the register files on sign-off's copy of r
 route-top-40,a366789 with the register files' straps in the power stage (not committed),l2c,eco,-0.0203,-0.404,0.0030,186,0,,placement's global routes -0.0845; route stage -0.0242 with 0 markers; second ECO round stopped with 167 endpoints missing (switch input ports' write-back line registers behind hold buffers); flow extraction; dropped
 flat-7,e19f00f and a68b1e8,both,flat,0.0012,0,0.0018,,,,route-bank-5 inside route-top-39-grid; shift mode met (hold +0.0008)
 route-top-39-grid,a68b1e8,l2c,sign-off,0.0086,0,0.0036,,0,172704,register file straps laid on route-top-39-eco2 by the last ECO stage (85 nets routed again with 0 markers); whole sign-off run with --record: SIGNOFF PASS l2c 29 passed; static drop VDD 1.67% and VSS 1.57%; shift hold +0.0008
+clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank,sign-off,0.0694,0,0.0058,,0,38706,from an empty build folder: make handoff-bank then make signoff-bank; SIGNOFF PASS l2c_bank 29 passed with the figures of route-bank-5 (its record check passes); static drop 0.31% VDD
+clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c,sign-off,0.0086,0,0.0036,,0,172704,from the same folder: make eco-top then make signoff with the partition's part already run; synthesis 46231 cells; routed top's sign-off extraction -0.0626 as route-top-39; SIGNOFF PASS l2c 30 passed; scan 20 of 20 chains; target checks pass; flat setup +1.2 ps and hold +1.8 ps (shift +0.8 ps); summed drop VDD 1.98% VSS 1.87%; shift hold +0.0008
+clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank_eco,sign-off,-0.4247,-15.5,0.0053,,0,38706,from the same folder: make eco-bank then make signoff-bank-eco and a --record run; 126 cells added and 228 moved as eco-bank-4; design rules and goals pass; SIGNOFF OPEN l2c_bank_eco 28 passed; open: slack (92 endpoints at SS)

@@ -34,3 +34,19 @@ l2c_bank,setup_slack_ns,0.069358
 l2c_bank,synth_cells,38176
 l2c_bank,timed_endpoints,43804
 l2c_bank,wire_length_um,604330
+l2c_bank_eco,bench_beats_per_cycle,4
+l2c_bank_eco,bench_cycles,4483
+l2c_bank_eco,bench_hit_latency_cycles,11
+l2c_bank_eco,bench_shared_updates_per_cycle,0.276
+l2c_bank_eco,cell_area_um2,7533.08
+l2c_bank_eco,core_area_um2,38705.8
+l2c_bank_eco,die_area_um2,38705.8
+l2c_bank_eco,excepted_endpoints,0
+l2c_bank_eco,exceptions,2
+l2c_bank_eco,hold_slack_ns,0.005288
+l2c_bank_eco,period_ns,1.176
+l2c_bank_eco,power_mw,89.0814
+l2c_bank_eco,setup_slack_ns,-0.424728
+l2c_bank_eco,synth_cells,38602
+l2c_bank_eco,timed_endpoints,43828
+l2c_bank_eco,wire_length_um,610730
