@@ -451,8 +451,12 @@ ECO partition              --                 Setup -0.425 ns at SS on 92 endpoi
                                               limit's core-waiting term; 126 cells added and 228 moved;
                                               design rules and the die's goals pass (runs eco-bank-4
                                               and clean-1; key ``l2c_bank_eco:slack``)
-ECO top                    ``l2c_eco``        built, whole sign-off run not made; the ECO partition
-                                              misses setup
+ECO top                    ``l2c_eco``        SIGNOFF FAIL, 26 passed (run clean-1): the partition's
+                                              view gives u_bank*/clk a minimum period 0.442 ns over
+                                              the clock, the ECO patch's assertion stops every
+                                              gate-level run at the first edge from the all-ones
+                                              start, the frozen check refuses the copied DEF, and
+                                              levels is open on the partition
 Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
                                               all three corners, since the kit has one set of
                                               extraction rules.

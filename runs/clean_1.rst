@@ -79,10 +79,34 @@ Every stage made the same results as the runs it repeats:
       fail setup/func/SS: -0.42473 ns (at least 0), u_issue.walker_history[3]$_SDFF_PP0_/QN to
         u_tag_pipe.u_tag_array.u_macro/addr_in[2]; 92 of 21497 endpoints miss, by 15.5 ns in all
 
-3. What was not run
-===================
+3. The ECO revision's top
+=========================
 
-The ECO revision's scan shift simulation and equivalence check and its
-top's whole run are reported in section 4 where they finished before the
-end of this record; a part named there as unfinished was not run to its
-end.
+After the partition, the revision's own checks ran through ``make
+signoff`` with ``SIGNOFF_PARTS="scan-sim-bank-eco check-eco-bank"``
+(``SCAN PASS: 4 of 4 chains``; the layout equals the patched RTL's
+netlist at all 11,949 endpoints), and the top's whole run was made with
+``--record`` (``-j 11``, 1 h 47 min). It is the first run of that top::
+
+    FAIL  slack    fail min_period/func/SS: -0.44244 ns (at least 0), u_bank0/clk; 4 of 4 endpoints miss
+    FAIL  gatesim  0 of 24 items passed
+                   fail synth/test=workload,walker_limit: fails from ones: %Error: l2c_bank_issue.sv:394:
+                     Assertion failed in l2c_tb.dut.u_u_bank0.u_issue.held_write_alone
+    ERROR frozen   error run: frozen.start is the final layout itself
+    OPEN  levels   0 of 1 items passed
+    SIGNOFF FAIL l2c_eco (not signed off): 26 passed; failed: gatesim, frozen, slack; open: levels; ...
+
+* The slack miss is the partition's own: its slow view gives the clock
+  pin a minimum period that its internal paths set.
+* Every gate-level run stops at 1 ns, the first clock edge. The bench
+  holds ``rst_n`` high over the first edges, and the assertion that the
+  ECO patch adds in the issue stage (``tag_write_hold`` excludes a valid
+  decision stage) is judged on the all-ones state from before the first
+  reset. The partition's own gate-level runs use its netlist, which has
+  no assertion, and pass. The assertion was not changed here.
+* The frozen check compares the judged layout with its start; the
+  revision's top DEF is the base top's, copied unchanged, and the check
+  stops rather than compare a layout with itself.
+
+Design rules, LVS, routing, the drop and the goals pass. The four items
+are rows of ``signoff/pending``.

@@ -136,3 +136,4 @@ route-top-39-grid,a68b1e8,l2c,sign-off,0.0086,0,0.0036,,0,172704,register file s
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank,sign-off,0.0694,0,0.0058,,0,38706,from an empty build folder: make handoff-bank then make signoff-bank; SIGNOFF PASS l2c_bank 29 passed with the figures of route-bank-5 (its record check passes); static drop 0.31% VDD
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c,sign-off,0.0086,0,0.0036,,0,172704,from the same folder: make eco-top then make signoff with the partition's part already run; synthesis 46231 cells; routed top's sign-off extraction -0.0626 as route-top-39; SIGNOFF PASS l2c 30 passed; scan 20 of 20 chains; target checks pass; flat setup +1.2 ps and hold +1.8 ps (shift +0.8 ps); summed drop VDD 1.98% VSS 1.87%; shift hold +0.0008
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank_eco,sign-off,-0.4247,-15.5,0.0053,,0,38706,from the same folder: make eco-bank then make signoff-bank-eco and a --record run; 126 cells added and 228 moved as eco-bank-4; design rules and goals pass; SIGNOFF OPEN l2c_bank_eco 28 passed; open: slack (92 endpoints at SS)
+clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_eco,sign-off,,,,,0,172704,first whole run of the ECO revision's top (base top with the changed partition's views and GDS) with --record: SIGNOFF FAIL l2c_eco 26 passed; failed: slack (partition's min period -0.442 ns at SS), gatesim (ECO patch's assertion held_write_alone from the all-ones start), frozen (start equals the copied DEF); open: levels; drc lvs routing ir pass

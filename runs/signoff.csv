@@ -50,3 +50,22 @@ l2c_bank_eco,setup_slack_ns,-0.424728
 l2c_bank_eco,synth_cells,38602
 l2c_bank_eco,timed_endpoints,43828
 l2c_bank_eco,wire_length_um,610730
+l2c_eco,bench_beats_per_cycle,4
+l2c_eco,bench_cycles,4483
+l2c_eco,bench_hit_latency_cycles,11
+l2c_eco,bench_shared_updates_per_cycle,0.276
+l2c_eco,cell_area_um2,14604.1
+l2c_eco,core_area_um2,341912
+l2c_eco,die_area_um2,341912
+l2c_eco,die_aspect,6.00181
+l2c_eco,excepted_endpoints,24865
+l2c_eco,exceptions,26
+l2c_eco,hold_slack_ns,0.000789
+l2c_eco,max_delays_ns,11.176
+l2c_eco,multicycles,3
+l2c_eco,period_ns,1.176
+l2c_eco,power_mw,407.457
+l2c_eco,setup_slack_ns,0.008639
+l2c_eco,synth_cells,46223
+l2c_eco,timed_endpoints,61283
+l2c_eco,wire_length_um,2.41167e+06
