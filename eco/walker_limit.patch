@@ -4,7 +4,7 @@
 
 --- a/rtl/bank/l2c_bank.sv
 +++ b/rtl/bank/l2c_bank.sv
-@@ -211,6 +211,8 @@
+@@ -214,6 +214,8 @@
    // verilator lint_on UNUSEDSIGNAL
    lookup_t     decide_stage;
    logic        tag_write_pending;
@@ -13,7 +13,7 @@
    logic [2:0]  data_queue_free;
    logic [2:0]  filter_queue_free;
    logic        walk_request;
-@@ -251,6 +253,8 @@
+@@ -255,6 +257,8 @@
      .tag_write_set      (tag_write_set),
      .released           (released),
      .walk_start         (walk_start),
@@ -22,7 +22,7 @@
      .grant              (grant)
    );
  
-@@ -283,6 +287,7 @@
+@@ -287,6 +291,7 @@
      .write_set       (tag_write_set),
      .write_entries   (tag_write_entries),
      .write_poison    (tag_write_poison),
@@ -30,7 +30,7 @@
      .lru_write       (lru_write),
      .lru_set         (lru_set),
      .lru_bits        (lru_bits),
-@@ -292,6 +297,7 @@
+@@ -296,6 +301,7 @@
      .inject_mode     (inject_tag_mode),
      .inject_used     (inject_tag_used),
      .write_pending   (tag_write_pending),
@@ -40,7 +40,7 @@
      .decide_entries  (decide_entries),
 --- a/rtl/bank/l2c_bank_issue.sv
 +++ b/rtl/bank/l2c_bank_issue.sv
-@@ -45,6 +45,10 @@
+@@ -46,6 +46,10 @@
    input  logic           released,
    input  logic           walk_start,
  
@@ -51,7 +51,7 @@
    output lookup_t        grant
  );
  
-@@ -92,21 +96,28 @@
+@@ -93,21 +97,28 @@
    // Set spacing and line blocking
    // ---------------------------------------------------------------
  
@@ -84,7 +84,7 @@
      end
    end
  
-@@ -144,6 +155,7 @@
+@@ -145,6 +156,7 @@
    logic [3:0]                 fill_index;
    logic [TRACKER_ENTRIES-1:0] snoop_ready;
    logic [TRACKER_ENTRIES-1:0] fill_ready;
@@ -92,7 +92,7 @@
  
    // Completions take turns from the entry after the last one granted.
    // Every index is a constant, so no read can pass the last entry.
-@@ -151,8 +163,10 @@
+@@ -152,8 +164,10 @@
  
    always_comb begin
      for (int index = 0; index < TRACKER_ENTRIES; index++) begin
@@ -105,7 +105,7 @@
      end
    end
  
-@@ -183,27 +197,34 @@
+@@ -184,27 +198,34 @@
    logic [31:8] fill_line;
    logic [2:0]  snoop_way;
    logic [2:0]  fill_way;
@@ -149,7 +149,7 @@
  
    // A miss that found every allowed way filling or held is not granted again
    // until a tag write to its set, a released entry or a new walk can free a way.
-@@ -237,6 +258,44 @@
+@@ -238,6 +259,44 @@
      end
    end
  
@@ -194,7 +194,7 @@
    // round robin over the cores
    logic [1:0] round_robin;
    logic       core_found;
-@@ -261,28 +320,32 @@
+@@ -262,28 +321,32 @@
  
    logic may_grant;
  
@@ -243,14 +243,14 @@
        end else if (core_found) begin
          grant.valid = 1'b1;
          grant.kind  = LK_CORE;
-@@ -325,4 +388,50 @@
-   set_spacing_write : assert property (@(posedge clk) disable iff (!rst_n)
+@@ -326,4 +389,50 @@
+   set_spacing_write : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
      (grant.valid && decide_stage_valid) |-> (grant.line[13:8] != decide_stage_set));
  
-+  held_write_set : assert property (@(posedge clk) disable iff (!rst_n)
++  held_write_set : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    (grant.valid && tag_write_hold) |-> (grant.line[13:8] != tag_write_row));
 +
-+  held_write_alone : assert property (@(posedge clk) disable iff (!rst_n)
++  held_write_alone : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    tag_write_hold |-> !decide_stage_valid);
 +
 +  // Walker slots for the checks below, taken from the grant and the tag
@@ -265,29 +265,29 @@
 +  assign row_write     = tag_write_pending && !tag_write_hold;
 +
 +  // walker row write in slot 4 alone
-+  walker_slot_empty : assert property (@(posedge clk) disable iff (!rst_n)
++  walker_slot_empty : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    $past(walker_lookup) |-> !grant.valid);
 +
-+  walker_write_held : assert property (@(posedge clk) disable iff (!rst_n)
++  walker_write_held : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    ($past(walker_lookup, 3) && tag_write_pending) |-> tag_write_hold);
 +
-+  held_write_owner : assert property (@(posedge clk) disable iff (!rst_n)
++  held_write_owner : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    tag_write_hold |-> $past(walker_lookup, 3));
 +
-+  held_write_lands : assert property (@(posedge clk) disable iff (!rst_n)
++  held_write_lands : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    $past(tag_write_hold) |-> (row_write && !grant.valid && (tag_write_row == $past(grant.line[13:8], 4))));
 +
 +  // Design review R15: no lookup of the walker's set until its row write.
-+  walker_set_decide : assert property (@(posedge clk) disable iff (!rst_n)
++  walker_set_decide : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    ($past(walker_lookup, 2) && grant.valid) |-> (grant.line[13:8] != $past(grant.line[13:8], 2)));
 +
-+  walker_set_held : assert property (@(posedge clk) disable iff (!rst_n)
++  walker_set_held : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    ($past(walker_lookup, 3) && tag_write_pending && grant.valid) |-> (grant.line[13:8] != $past(grant.line[13:8], 3)));
 +
 +  // Design review R10: in a slot where a core request waits, a walker slot
 +  // only with none in the three slots before. A walker row write is a row
 +  // write four slots after a walker lookup, which the checks above pin.
-+  walker_limit : assert property (@(posedge clk) disable iff (!rst_n)
++  walker_limit : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
 +    ((walker_lookup || (row_write && $past(walker_lookup, 4))) && core_waiting)
 +    |-> !($past(walker_lookup, 1) || ($past(row_write, 1) && $past(walker_lookup, 5))
 +          || $past(walker_lookup, 2) || ($past(row_write, 2) && $past(walker_lookup, 6))

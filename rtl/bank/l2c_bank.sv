@@ -87,6 +87,9 @@ module l2c_bank #(
 
   // The reset is retimed by one flip-flop at the partition edge, so the wire
   // from the hub drives one load and the fan-out tree starts inside the bank.
+  // That flip-flop holds its start value at the first edge of a reset, so
+  // the modules with assertions also take the reset input (rst_in_n), which
+  // is asserted asynchronously, to turn them off.
   logic bank_rst_n;
 
   always_ff @(posedge clk) begin
@@ -227,6 +230,7 @@ module l2c_bank #(
   ) u_issue (
     .clk                (clk),
     .rst_n              (bank_rst_n),
+    .rst_in_n           (rst_n),
     .init_done          (init_done),
     .tag_write_pending  (tag_write_pending),
     .tag_stage_valid    (tag_stage.valid),
@@ -518,6 +522,7 @@ module l2c_bank #(
   ) u_hub_if (
     .clk                 (clk),
     .rst_n               (bank_rst_n),
+    .rst_in_n            (rst_n),
     .bank_index          (bank_index),
     .entries             (entries),
     .mem_rd_valid        (mem_rd_valid),

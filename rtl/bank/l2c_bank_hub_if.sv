@@ -10,6 +10,7 @@ module l2c_bank_hub_if
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_in_n,
   input  logic [1:0]     bank_index,
   input  tracker_entry_t [TRACKER_ENTRIES-1:0] entries,
 
@@ -208,7 +209,7 @@ module l2c_bank_hub_if
 
   assign written_valid = notice_held && memory_credit_ready;
 
-  single_notice : assert property (@(posedge clk) disable iff (!rst_n)
+  single_notice : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
     notice_valid |-> !notice_held);
 
   // ---------------------------------------------------------------

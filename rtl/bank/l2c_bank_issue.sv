@@ -10,6 +10,7 @@ module l2c_bank_issue
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           rst_in_n,
   input  logic           init_done,
   input  logic           tag_write_pending,
 
@@ -316,13 +317,13 @@ module l2c_bank_issue
 
   assign any_ready = snoop_found || fill_found || walk_ready || (|core_ready);
 
-  grant_when_ready : assert property (@(posedge clk) disable iff (!rst_n)
+  grant_when_ready : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
     (may_grant && any_ready) |-> grant.valid);
 
-  set_spacing : assert property (@(posedge clk) disable iff (!rst_n)
+  set_spacing : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
     (grant.valid && tag_stage_valid) |-> (grant.line[13:8] != tag_stage_set));
 
-  set_spacing_write : assert property (@(posedge clk) disable iff (!rst_n)
+  set_spacing_write : assert property (@(posedge clk) disable iff (!rst_n || !rst_in_n)
     (grant.valid && decide_stage_valid) |-> (grant.line[13:8] != decide_stage_set));
 
 endmodule
