@@ -160,6 +160,7 @@ ci:
 	$(MAKE) check-signoff-inputs-bad
 	$(MAKE) bench
 	$(MAKE) reset-sim
+	$(MAKE) power-up
 	$(MAKE) port-trace
 	$(MAKE) coverage
 	$(MAKE) mutants

@@ -40,20 +40,30 @@ if ! verilator --binary --timing -j "${JOBS:-3}" -Wno-fatal --top-module l2c_tb 
   exit 1
 fi
 
-# runs
+# runs, each from every start state: zeros, ones, or a random state by its seed
+starts=${STARTS:-zeros}
 status=0
 for test in $tests; do
-  timeout 300 "$build/obj/l2c_tb" +test=$test $plusargs +period_ns=1.176 > "$build/$test.log" 2>&1
-  code=$?
-  last=$(grep -E '^BENCH (PASS|FAIL)' "$build/$test.log" | tail -1)
-  grep -E '^FIGURE' "$build/$test.log" | sed "s/^/$test: /"
-  if [ $code -ne 0 ] || [ "${last%% *}" != "BENCH" ] || [[ "$last" != "BENCH PASS"* ]] ||
-     grep -q -E '%Error|BENCH FAIL' "$build/$test.log"; then
-    status=1
-    echo "$test: ${last:-no verdict} (exit $code)"
-  else
-    echo "$test: $last ($(grep -o -E 'walltime [0-9.]+ s' "$build/$test.log"))"
-  fi
+  for start in $starts; do
+    case $start in
+      zeros) name=$test; state="" ;;
+      ones)  name=$test.ones; state="+verilator+rand+reset+1" ;;
+      *)     name=$test.seed$start; state="+verilator+rand+reset+2 +verilator+seed+$start" ;;
+    esac
+    log="$build/$name.log"
+    timeout 300 "$build/obj/l2c_tb" +test=$test $plusargs +period_ns=1.176 $state > "$log" 2>&1
+    code=$?
+    last=$(grep -E '^BENCH (PASS|FAIL)' "$log" | tail -1)
+    grep -E '^FIGURE' "$log" | sed "s/^/$name: /"
+    if [ $code -ne 0 ] || [ "${last%% *}" != "BENCH" ] || [[ "$last" != "BENCH PASS"* ]] ||
+       grep -q -E '%Error|BENCH FAIL' "$log"; then
+      status=1
+      echo "$name: ${last:-no verdict} (exit $code)"
+      grep -m 1 -E '%Error|BENCH FAIL' "$log"
+    else
+      echo "$name: $last ($(grep -o -E 'walltime [0-9.]+ s' "$log"))"
+    fi
+  done
 done
 
 exit $status

@@ -60,6 +60,21 @@ reset-sim-bad:
 	grep -m 1 '^RESET FAIL' $(RESET_DIR)/bad/sim.log
 	grep -m 3 'apb_pready x' $(RESET_DIR)/bad/sim.log
 
+# ----- power-up ------------------------------------------------
+
+# The regression's reset run on both revisions' RTL, from all ones and from
+# random start states. Every flip-flop and memory then holds its start value
+# at the first edges of the reset, which no assertion may judge.
+POWER_UP_DIR    := $(BUILD)/power_up
+POWER_UP_STARTS := ones $(shell seq 1 16)
+
+power-up: $(ECO_TREE)/rtl.done
+	status=0; \
+	BUILD_DIR=$(POWER_UP_DIR)/base JOBS=$(THREADS) TESTS=reset STARTS="$(POWER_UP_STARTS)" tb/run.sh || status=1; \
+	BUILD_DIR=$(POWER_UP_DIR)/eco JOBS=$(THREADS) RTL_DIR=$(ECO_TREE)/rtl WALKER_LIMIT=1 TESTS=reset \
+	  STARTS="$(POWER_UP_STARTS)" tb/run.sh || status=1; \
+	exit $$status
+
 # ----- port traces ---------------------------------------------
 
 TRACE_DIR       := $(BUILD)/trace
@@ -157,4 +172,4 @@ coverage-bad:
 	    short = [item["text"] for item in check["items"] if item["name"] in ("lines", "branches") and item["status"] == "fail"]; \
 	    print("\n".join(short)); sys.exit(0 if check["status"] == "fail" and short else 1)' $(COVERAGE_BAD)/out/report.json
 
-.PHONY: reset-sim reset-sim-netlist reset-sim-bad port-trace port-trace-bad port-trace-eco coverage coverage-bad
+.PHONY: reset-sim reset-sim-netlist reset-sim-bad power-up port-trace port-trace-bad port-trace-eco coverage coverage-bad
