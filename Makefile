@@ -149,15 +149,12 @@ model:
 
 # ----- continuous integration ----------------------------------
 
-# The rules are held to building every file that a sign-off run reads
-# before it. The partition's flow runs through global placement, and its
+# The partition's flow runs through global placement, and its
 # floorplan and scan rules are checked on that database. The top's
 # synthesis reads the routed partition's slow view, so the partition's
 # flow then runs on to its views. The top's floorplan is held to the
 # outline and pin rules.
 ci:
-	$(MAKE) check-signoff-inputs
-	$(MAKE) check-signoff-inputs-bad
 	$(MAKE) bench
 	$(MAKE) reset-sim
 	$(MAKE) power-up

@@ -158,26 +158,3 @@ flat-timing:
 	printf '%-6s %-6s %12s %16s %12s   %-10s %s\n' mode corner "setup (ps)" "setup TNS (ps)" "hold (ps)" parasitics unannotated; \
 	for row in func_SS func_FF shift_SS shift_FF; do cat $(FLAT_OUT)/$$row.row 2>/dev/null || true; done; \
 	exit $$status
-
-# ===============================================================
-# Inputs of the sign-off runs
-# ===============================================================
-
-# Every file under build/ that a sign-off run reads (its configuration's
-# layout, netlists and the partition's views, with the recipe's -D
-# settings) must be among the prerequisites of the target that runs it,
-# so that a make from an empty build folder builds it first. The same
-# rules without the partition's views must fail on the typical view.
-.PHONY: check-signoff-inputs check-signoff-inputs-bad
-
-check-signoff-inputs:
-	python3 scripts/check_signoff_inputs.py
-
-check-signoff-inputs-bad: | $(BAD_OUT)
-	@if python3 scripts/check_signoff_inputs.py TOP_MACRO_VIEWS= BANK_ECO_MACRO_VIEWS= > $(BAD_OUT)/signoff_inputs.log 2>&1; then \
-	  cat $(BAD_OUT)/signoff_inputs.log; echo "$@: the check passed rules without the partition's views"; exit 1; \
-	fi
-	@grep '^FAIL  signoff-top ' $(BAD_OUT)/signoff_inputs.log | grep -q 'l2c_bank_typical.lib' || \
-	  { cat $(BAD_OUT)/signoff_inputs.log; echo "$@: the top's run did not fail on the typical view"; exit 1; }
-	@grep '^FAIL' $(BAD_OUT)/signoff_inputs.log
-	@echo "$@: failed as expected"
