@@ -89,7 +89,7 @@ route-top-10,f1e5a52,l2c,repair,0.0775,0.000,,610,,,regions released before repa
 route-top-11,f178120,l2c,final,-0.0948,-1.865,-0.0008,0,0,,placed +0.0559 (TNS 0); route stage on global routes -0.1343; 9271 route-stage hold buffers; sign-off extraction -0.1147 and hold -0.0023 before the ECO; ECO stopped at -0.1011
 route-top-12,a9ff2f6,l2c,final,,,,,1208,,route-top-11 with the partition's supply straps in pieces; 1208 router markers at the core pins after the route's hour; stopped
 route-top-13,a9ff2f6,l2c,route,-0.1091,,0.0079,,,,north strip's regions kept through repair (not committed); placed +0.0551; 10144 route-stage hold buffers; stopped
-route-top-14,fb2f1b4,l2c,eco,-0.0827,-18.0,,,0,,regions kept until the tree; placed -0.1688 (TNS -13.6); 3637 route-stage hold endpoints; ECO added 8164 hold buffers and routed clean; sign-off --only slack: setup -0.0827 over 627 endpoints at SS, every hold item passing
+route-top-14,fb2f1b4,l2c,eco,-0.0827,-18.0,,,0,,"regions kept until the tree; placed -0.1688 (TNS -13.6); 3637 route-stage hold endpoints; ECO added 8164 hold buffers and routed clean; sign-off --only slack: setup -0.0827 over 627 endpoints at SS, every hold item passing"
 flat-4,f178120,l2c and l2c_bank,flat timing,-0.0365,-0.1257,-0.0258,,,,func SS setup -0.0365 and FF hold -0.0258; shift SS +0.0324 and FF hold -0.0258; parasitics of route-top-11 (before its ECO) and route-bank-2 as sign-off wrote them
 route-top-15,ed282e3 (floorplan trial),l2c,place,-0.0416,-0.19,,,,,6:1 outline; second writeback register file 28 um east of the first; hub logic free in the whole hub; stopped
 route-top-16,ed282e3 (floorplan trial),l2c,place,-0.1204,-3.43,,,,,6:1 outline; register files stacked as before; axi_wready into the AXI write registers; stopped
@@ -107,14 +107,14 @@ route-top-29,fp (trial),l2c,cts,0.0022,0,0.0076,,,,route-top-28 with no setup ma
 trial-C,11c8100 (trial),l2c,route,-1.1590,-1133.75,-0.0098,,1179362,,route-top-28 with each core's port stages in a region under its own pins; placed -0.0324 and -0.4216 on the placement's global routes; dropped
 eco-bank-1,5534a7a (start) and 34fb425,l2c_bank,eco,-2.8002,-142.7,0.0013,0,0,38706,walker limit patched into route-bank-3: 481 cells added (goal 150) and 1 moved (goal 400); 306 slew violations; equivalence and RTL check pass; every chain shifts
 route-top-31,1a3b28a (trial on route-top-28's netlist),l2c,route,-0.0035,-0.0049,0.0070,946,227,,the top 20 um under the core pins placed at 35%; route stage -0.0243 after setup repair; 227 markers after the fifth routing iteration (223 at the hub's south-east corner); stopped at its 15-minute limit
-route-top-32,1a3b28a,l2c,final,-0.0437,-0.1316,-0.0025,946,25,172779,committed flow with the band at 35%; route stage -0.0035 on global routes; 25 router markers after the hour, all at the hub's south-east corner; flow extraction
+route-top-32,1a3b28a,l2c,final,-0.0437,-0.1316,-0.0025,946,25,172779,"committed flow with the band at 35%; route stage -0.0035 on global routes; 25 router markers after the hour, all at the hub's south-east corner; flow extraction"
 route-top-33,ba4e398 with 87b23d2 (trial on route-top-32's netlist),l2c,final,-0.0538,,,464,0,173230,the strip under partition 0's west end placed to 10%; route stage -0.1142 (TNS -7.7 ns) after repair; 0 router markers after the fifth iteration; flow extraction
 eco-bank-2,5fd3e52 (start rebuilt on four threads) and 4e9ab4c,l2c_bank,eco,-3.6188,-204.3,0.0024,0,0,38706,walker limit by the committed cone copy on the rebuilt base: 498 cells added (goal 150) and 28 moved; 662 slew pins over at SS; whole signal reroute; a change-point patch was tried and gave no patch that the proof accepts
 route-top-34,092b93f,l2c,eco,-0.1230,,,501,9,,RTL with rows R23 to R27 mended; route-stage setup repair taken back for hold at core 3's port stages (-0.4637 after it); ECO stage -0.3095 to -0.1310 on sign-off extraction; flow extraction after ECO
 route-top-35,7686ad1,l2c,final,-0.0326,-0.0407,-0.0071,501,4,173417,port buffers held from the tree stage and no buffer removal in the route stage's repair; route stage -0.0499 (TNS -1.8 ns); 4 markers at partition 0's south-west corner; flow extraction
 eco-bank-3,route-bank-5 (start) and fb283a6,l2c_bank,eco,-2.1280,-110.9,0.0005,0,0,38706,walker limit patched into route-bank-5: 507 cells added (goal 150) and 3 moved; 358 slew violations at SS; routing clean
 flat-5,e19f00f and 7686ad1,both,flat,-0.0664,-0.8468,0.0008,,,,route-bank-5 inside route-top-35 after its ECO stage; shift mode met
-route-top-36,10a3f43,l2c,final,-0.1860,,-0.0046,,111,,committed flow; placement's global routes -0.1858; route-stage setup repair taken back for hold at core 3's port stages (-0.3319 after it); 111 markers before the ECO stage, 109 at partition 0's south-west corner; flow extraction
+route-top-36,10a3f43,l2c,final,-0.1860,,-0.0046,,111,,"committed flow; placement's global routes -0.1858; route-stage setup repair taken back for hold at core 3's port stages (-0.3319 after it); 111 markers before the ECO stage, 109 at partition 0's south-west corner; flow extraction"
 route-top-36-eco,10a3f43,l2c,eco,-0.1592,-8.7200,-0.0017,,138,,ECO stage of route-top-36: -0.0977 after repair on the sign-off extraction; 138 markers after three rounds; final stage on placement estimates (extraction refused)
 route-top-37,b773f18,l2c,final,-0.0791,-1.196,0.0014,1379,70,,hold repaired before the route stage's setup repair (which stood: -0.1128 after it) and reset trunks of BUFx16f every 120 um; placement's global routes -0.0811; 70 markers all in the strip's first 22 um east of the hub; sign-off extraction -0.1314 (TNS -15.4 ns) and hold -0.0155 before the ECO stage; flow extraction; built twice with the same figures
 route-top-37-eco,b773f18,l2c,eco,-0.0929,-1.7,0.0046,,76,,ECO stage of route-top-37: setup repair stopped at -0.1310 on the sign-off extraction (the reset trunk into bank 3); 263 hold buffers; 76 markers after three rounds; final stage on placement estimates (extraction refused)
@@ -136,4 +136,8 @@ route-top-39-grid,a68b1e8,l2c,sign-off,0.0086,0,0.0036,,0,172704,register file s
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank,sign-off,0.0694,0,0.0058,,0,38706,from an empty build folder: make handoff-bank then make signoff-bank; SIGNOFF PASS l2c_bank 29 passed with the figures of route-bank-5 (its record check passes); static drop 0.31% VDD
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c,sign-off,0.0086,0,0.0036,,0,172704,from the same folder: make eco-top then make signoff with the partition's part already run; synthesis 46231 cells; routed top's sign-off extraction -0.0626 as route-top-39; SIGNOFF PASS l2c 30 passed; scan 20 of 20 chains; target checks pass; flat setup +1.2 ps and hold +1.8 ps (shift +0.8 ps); summed drop VDD 1.98% VSS 1.87%; shift hold +0.0008
 clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_bank_eco,sign-off,-0.4247,-15.5,0.0053,,0,38706,from the same folder: make eco-bank then make signoff-bank-eco and a --record run; 126 cells added and 228 moved as eco-bank-4; design rules and goals pass; SIGNOFF OPEN l2c_bank_eco 28 passed; open: slack (92 endpoints at SS)
-clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_eco,sign-off,,,,,0,172704,first whole run of the ECO revision's top (base top with the changed partition's views and GDS) with --record: SIGNOFF FAIL l2c_eco 26 passed; failed: slack (partition's min period -0.442 ns at SS), gatesim (ECO patch's assertion held_write_alone from the all-ones start), frozen (start equals the copied DEF); open: levels; drc lvs routing ir pass
+clean-1,2ea5319 to 20e0998 (stages unchanged among them),l2c_eco,sign-off,,,,,0,172704,"first whole run of the ECO revision's top (base top with the changed partition's views and GDS) with --record: SIGNOFF FAIL l2c_eco 26 passed; failed: slack (partition's min period -0.442 ns at SS), gatesim (ECO patch's assertion held_write_alone from the all-ones start), frozen (start equals the copied DEF); open: levels; drc lvs routing ir pass"
+power-up-1,2b15732,l2c_bank,sign-off,0.0694,0,0.0058,,0,38706,whole run on the RTL whose assertions also take the partition's reset input; same netlist and layout as route-bank-5; SIGNOFF PASS l2c_bank 29 passed; record check passes; gatesim 24 of 24; mutants 28 of 30 all and 20 of 20 control
+power-up-1,2b15732,l2c_bank_eco,sign-off,-0.4247,-15.5,0.0053,,0,38706,whole run on the repaired ECO patch; same netlist and layout as eco-bank-4; SIGNOFF OPEN l2c_bank_eco 29 passed; open: slack; record check passes; gatesim 24 of 24; mutants 28 of 30 all and 19 of 20 control (up_snprsp_credit stuck at 1 survives)
+power-up-1,2b15732,l2c,sign-off,0.0086,0,0.0036,,0,172704,whole run on route-top-39-grid with the repaired partition RTL as its model; SIGNOFF PASS l2c 30 passed; record check passes; gatesim 24 of 24; static drop VDD 1.67% VSS 1.57%; shift hold +0.0008
+power-up-1,2b15732,l2c_eco,sign-off,,,,,0,172704,whole run with the repaired ECO patch as the partition's model; SIGNOFF OPEN l2c_eco 28 passed; open: frozen slack levels; gatesim 24 of 24; min period of u_bank*/clk -0.442 ns at SS; frozen stops on the copied DEF; mutants 26 of 30 all and 16 of 20 control
