@@ -26,8 +26,8 @@ compares the two.
 ======================= ===================================== ==========================================
 Item                    Base revision                         ECO revision
 ======================= ===================================== ==========================================
-Partition RTL           ``rtl/``, frozen at netlist freeze    ``rtl/`` with ``eco/walker_limit.patch``
-                        (commit e19f00f)                      applied to a copy (``make eco-rtl``)
+Partition RTL           ``rtl/``, whose netlist is that of    ``rtl/`` with ``eco/walker_limit.patch``
+                        the netlist freeze (commit e19f00f)   applied to a copy (``make eco-rtl``)
 Partition layout        route-bank-5                          the ECO stage on route-bank-5's routed
                                                               database, with its outline, pins and
                                                               clock tree kept
@@ -37,17 +37,19 @@ Sign-off configuration  ``signoff/l2c_bank.toml`` and         ``signoff/l2c_bank
 ======================= ===================================== ==========================================
 
 The base revision is signed off. Its partition's whole sign-off run ends
-with ``SIGNOFF PASS l2c_bank: 29 passed`` (run route-bank-5), and the top's
-with ``SIGNOFF PASS l2c: 29 passed`` (run route-top-39-grid). Setup at SS keeps 8.6 ps there
-and hold at FF +3.6 ps, and flat timing across the levels meets setup and
-hold in both modes (run flat-7). The ECO revision is not signed off. Its
-partition is the base partition's routed database with a layout patch
-written at the RTL's change points (run eco-bank-4). The outline, pins and
-clock tree hold, the patch adds 126 cells and moves 228, the result routes
-clean and equals the patched RTL's netlist at every endpoint, but setup
-misses by 0.425 ns at SS. Its top, which is the base top with the changed
-partition merged in, has not been run. The items that stay open are listed
-in section 9.
+with ``SIGNOFF PASS l2c_bank: 29 passed`` (layout of run route-bank-5), and
+the top's with ``SIGNOFF PASS l2c: 30 passed`` (layout of run
+route-top-39-grid), both last run on the present RTL in run power-up-1.
+Setup at SS keeps 8.6 ps on the top and hold at FF +3.6 ps, and flat timing
+across the levels meets setup and hold in both modes (run flat-7). The ECO
+revision is not signed off. Its partition is the base partition's routed
+database with a layout patch written at the RTL's change points (run
+eco-bank-4). The outline, pins and clock tree hold, the patch adds 126 cells
+and moves 228, the result routes clean and equals the patched RTL's netlist
+at every endpoint, but setup misses by 0.425 ns at SS. Its top, which is the
+base top with the changed partition merged in, reads that miss as the
+partition's minimum clock period, and neither level of the ECO revision
+passes sign-off. The items that stay open are listed in section 9.
 
 Because the macros have typical-only timing views, the timing, power and
 drop figures in this guide are estimates.
@@ -171,8 +173,11 @@ synchronizers (``u_reset_sync`` and ``u_preset_sync``), so their release
 needs no timing relation to either clock. A third synchronizer
 (``u_reset_pclk_sync``) releases ``rst_n`` on ``pclk`` and holds the APB
 side of the bridge in reset together with the ``clk`` side. The other
-flip-flops have a synchronous reset or none. The following table gives what
-a reset of one domain alone does.
+flip-flops have a synchronous reset or none. Each partition retimes its
+``rst_n`` input by one flip-flop, so its registers are reset from the second
+edge of a reset on, and its assertions are off while either the input or the
+retimed copy is asserted. The following table gives what a reset of one
+domain alone does.
 
 ============ ================================================ ==========================================
 Reset alone  Resets                                           Continues
@@ -437,26 +442,27 @@ The following table lists what stays open. Keys are those of
 ========================== ================== ============================================================
 Item                       Key                Figure
 ========================== ================== ============================================================
-Untested cases             --                 Three top mutants survive without a test (the
+Untested cases             --                 Seven top mutants survive without a test (the
                                               snoop-response credit check, the error queue's
-                                              replacement at station 3 and a bit of the decision
-                                              stage's lost-way mask). The R20 case after an eviction,
-                                              the clearing of ERR_INFO[9] by a later error and an
-                                              earlier WriteBack's trailing flits ahead of a stale
-                                              WriteBack in the switch's port stage are not tested.
+                                              replacement at station 3, a bit of the decision
+                                              stage's lost-way mask, the switch's WriteBack
+                                              first-flit term, two request queues' first-flit flags
+                                              and the decision stage's tag write after a held way).
+                                              The R20 case after an eviction, the clearing of
+                                              ERR_INFO[9] by a later error and an earlier
+                                              WriteBack's trailing flits ahead of a stale WriteBack
+                                              in the switch's port stage are not tested.
 Scan shift simulation      --                 Runs without delays, so it cannot show a missing lockup
                                               latch. Shift-mode hold at the top rests on the sign-off
                                               run's slack check.
 ECO partition              --                 Setup -0.425 ns at SS on 92 endpoints, behind the walker
                                               limit's core-waiting term; 126 cells added and 228 moved;
                                               design rules and the die's goals pass (runs eco-bank-4
-                                              and clean-1; key ``l2c_bank_eco:slack``)
-ECO top                    ``l2c_eco``        SIGNOFF FAIL, 26 passed (run clean-1): the partition's
-                                              view gives u_bank*/clk a minimum period 0.442 ns over
-                                              the clock, the ECO patch's assertion stops every
-                                              gate-level run at the first edge from the all-ones
-                                              start, the frozen check refuses the copied DEF, and
-                                              levels is open on the partition
+                                              and power-up-1; key ``l2c_bank_eco:slack``)
+ECO top                    ``l2c_eco``        SIGNOFF OPEN, 28 passed (run power-up-1). The partition's
+                                              view gives u_bank*/clk a minimum period 0.442 ns over the
+                                              clock, the frozen check refuses the copied DEF, and levels
+                                              is open on the partition. The gate-level runs pass.
 Top views                  --                 The top has no LEF or Liberty view, and one SPEF serves
                                               all three corners, since the kit has one set of
                                               extraction rules.
